@@ -1,0 +1,216 @@
+Viviers-CCS design review
+=========================
+
+The plan was reviewed twice against the requirements. Each row below is a
+fault that a review showed with a concrete case. Rows R1 to R18 come from
+the first review and rows C1 to C6 from the second. Where a later fix
+replaced an earlier one, the row gives the fix now in the design. The last
+column names the run that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With the bank taken from the chunk index alone, every one-chunk step
+       lands in bank 0 and issue falls to a quarter chunk a cycle.
+       Four-chunk steps with one dependency saturate banks 0 to 3.
+     - Serious
+     - The bank is ``(slot[2:0] + row[2:0]) mod 8``, which spreads a step's
+       chunks over distinct banks and starts each step on another bank, at
+       both sizes.
+     - bench run +test=short_steps (R1 check), at 512 and 1024 slots
+   * - R2
+     - A receive in the cycle after its descriptor reaches the bank before
+       the INIT and is dropped, so the chunk never becomes ready and the id
+       is never freed.
+     - Serious
+     - A per-step initialized bit. A completion for an active step that is
+       not yet initialized waits in its port register.
+     - bench run +test=early_receive (R2 check)
+   * - R3
+     - One-chunk steps need a step table write and read each, which halves
+       the issue rate, and picks that alternate between steps can lock the
+       intake out of the table.
+     - Serious
+     - A four-entry record cache, a two-entry write buffer that the issue
+       path searches, and a four-cycle bound on any client's wait. The
+       interface states the one- and two-chunk step rates as the limit of
+       the single-port macro.
+     - bench run +test=short_steps (R3 check)
+   * - R4
+     - A chunk timed out on rail 3 and reissued on rail 5 leaves its size on
+       rail 3's load for good, and the rail was charged before the size had
+       been read.
+     - Serious
+     - INIT writes the chunk size into every entry, TIMEOUT releases the old
+       rail's load, and the rail is chosen at edge 7 from the record.
+     - bench run +test=replay (R4 check), loads read back 0 when idle
+   * - R5
+     - A sent completion that leaves the entry issued lets a later TIMEOUT
+       reissue a chunk already sent, and a duplicate sent completion
+       releases the load twice, so it wraps to 254.
+     - Serious
+     - Each attempt leaves the issued state once. A sent completion writes
+       released, a TIMEOUT writes timed out, and either is dropped in any
+       other state.
+     - bench run +test=replay (R5 check), replay model
+   * - R6
+     - An issue port held not ready past the timeout keeps an old copy that
+       leaves after the id has been reused and matches the new step's
+       chunk.
+     - Serious
+     - A step's report waits while any rail register holds one of its
+       chunks, and the tag carries the lap (11 bits since C4).
+     - bench run +test=stall (R6 check)
+   * - R7
+     - A reissue caches a step's record, the id is reused, and the new
+       step's first chunk leaves with the old base and lap, so its sent
+       completion is stale for good.
+     - Serious
+     - An intake write removes any cached copy of its row, and a step's
+       INITs go out only after its row is written.
+     - bench run +test=id_reuse (R7 check)
+   * - R8
+     - A reset asserted just after an edge leaves the handshake outputs high
+       until the next edge, where the engine completes transfers that the
+       block then loses.
+     - Serious
+     - Every handshake output is gated by its domain's asynchronously
+       asserted reset in the last gate before the pin.
+     - bench run +test=reset_phase (R8 check)
+   * - R9
+     - With toggles that reset to 0 on both sides, a core reset after an
+       even number of writes leaves the core on reset values while APB
+       reads back the last write.
+     - Serious
+     - After a core reset the core asks for the bundle again and holds
+       ``desc_ready`` low until it arrives. After an APB reset the bundle is
+       sent once. Writes during a core reset are kept and sent after it.
+     - bench run +test=config_cross (R9 check)
+   * - R10
+     - Reserving the ISSUE write slot from the pick in its own cycle makes a
+       path through the 1,024-bit pick and the bank arbiter of about
+       1.4 ns against 1.25 ns.
+     - Serious
+     - The slot is reserved from a registered stage, now the rail choice
+       (C3).
+     - flow to global placement, setup report of the arbiter paths (R10
+       check), bench run +test=monitor (R10 check)
+   * - R11
+     - One issue and eight completions a cycle need ten bank operations
+       against eight, and the scan, last in priority, finds no timeout while
+       the banks are full.
+     - Serious
+     - The interface states eight completions a cycle with the issue path
+       idle and six at full issue rate. The scan reads in every free read
+       cycle and takes one after 64 cycles without.
+     - bench run +test=cmpl_burst (R11 check), bench run +test=monitor (R11
+       check)
+   * - R12
+     - The limits left out the eight banks' 12 mW, and the grid frozen at A0
+       carries 800/770 of the cell power at B0.
+     - Serious
+     - The specification's limits give each bank 1.5 mW, and the grid is
+       sized for the B0 workload.
+     - sign-off IR drop at A0 and at B0 (R12 check)
+   * - R13
+     - With rails 0 and 1 enabled, rail 1's skid full and a timeout on
+       rail 0, the waiting reissue stops all issue until rail 1 drains.
+     - Minor
+     - New picks go ahead while no rail other than the timed-out one is
+       eligible for the reissue.
+     - bench run +test=replay (R13 check)
+   * - R14
+     - Done defined as no live bit reports a step before its INITs land,
+       and a count of 0 or above the limit has no outcome.
+     - Minor
+     - The initialized bit of R2. A malformed descriptor takes its id and
+       is reported with status 1.
+     - bench run +test=descriptors (R14 check)
+   * - R15
+     - A receive that never comes keeps its step active for good, since the
+       stall monitor watches issued chunks only.
+     - Minor
+     - None in hardware, because the requirements give timeouts to issued
+       chunks. The interface states it, and OLDEST_AGE shows the age of the
+       oldest active step.
+     - bench run +test=monitor (R15 check)
+   * - R16
+     - The ceiling of 100,000 cells lets synthesis grow far past the
+       planned 50,000.
+     - Minor
+     - None. The ceiling is twice the planned size because synthesis
+       settings alone move the count by half. The README tracks the count
+       against 50,000.
+     - cell count of each synthesis run in runs/
+   * - R17
+     - B0 keeps 39 ps of setup uncertainty, 1.5 ps more than 3% of 1.25 ns.
+     - Minor
+     - None. The limits give 3% of the A0 period, and the plan states it.
+     - B0 sign-off configuration (R17 check)
+   * - R18
+     - The SLVT room left for B0 does not bind, because the 5% instance
+       allowance is reached first.
+     - Minor
+     - A0 is closed with a setup margin derived from its slack histogram at
+       1.25 ns, and keeps SLVT at or below 23%.
+     - A0 slack histogram at 1.25 ns and each ECO round's changed-instance
+       count in runs/
+   * - C1
+     - Receives counted by rail miss and double count. Two receives of one
+       chunk on one rail set one bit and the chunk waits for ever, while a
+       receive resent on a second rail counts twice and readies the chunk
+       early.
+     - Serious
+     - A receive names its dependency number, and the entry keeps a seen bit
+       for each number. The rail mask stays as a record only.
+     - bench run +test=receives (C1 check), replay model
+   * - C2
+     - A rail that stops taking issues holds a chunk in its output register
+       for ever, and the step's report waits for that register.
+     - Serious
+     - The engine must take every issue within 65,536 cycles, discarding
+       those on stopped or disabled rails. Timed-out chunks still in the
+       skid behind the output register are removed by the block.
+     - bench run +test=stall (C2 check)
+   * - C3
+     - A write slot reserved from the pick is wrong when the issue is
+       delayed or is a reissue, and a reservation held while the issue
+       waits can deadlock the bank.
+     - Serious
+     - The slot is reserved from the registered rail choice, for picks and
+       reissues alike, and the ISSUE write lands at edge 10.
+     - bench run +test=monitor (C3 check), bank model
+   * - C4
+     - A two-bit lap wraps after 512 descriptors, about 5 us at full issue
+       rate, so a late sent completion can release a chunk of a later step
+       that was never sent.
+     - Serious
+     - An 11-bit lap, which wraps after at least 327 us, and a maximum
+       completion age of 250 us that the engine enforces.
+     - bench run +test=id_reuse (C4 check)
+   * - C5
+     - A receive presented before its step's descriptor has been taken is
+       dropped as stale, and the chunk waits for ever.
+     - Serious
+     - The engine presents a receive only after its step's descriptor
+       handshake. The step is active from that handshake, also while the
+       descriptor waits in the skid register.
+     - bench run +test=early_receive (C5 check)
+   * - C6
+     - After a core reset alone, ids and laps start again from 0, so
+       completions from before the reset match the new steps' chunks.
+     - Serious
+     - A core reset clears CTRL.ENABLE, and ``desc_ready`` stays low until
+       software, having had the engine discard all earlier traffic, writes
+       ENABLE again.
+     - bench run +test=config_cross (C6 check)
+
+The test names are the intended ones and are fixed when the bench runs are
+written. No row has been checked by a run yet.

@@ -1,0 +1,189 @@
+Viviers-CCS integration notes
+=============================
+
+Viviers-CCS is a flat ASAP7 block that sits under the transport engine on the
+NIC's north side. Its wide ports face the engine along the north edge, and
+its APB, scan, clock and reset pins are on the west edge. It has one supply
+and is fed from the bumps through its own M8 and M9 mesh. The ports and
+registers are specified in the interface specification.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Pin
+     - Functional mode
+     - Scan shift
+   * - ``clk``
+     - 770 MHz (1.2987 ns) for A0, 800 MHz (1.25 ns) for B0
+     - 100 MHz
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+   * - ``rst_n``
+     - Active low, asserted asynchronously, at least 4 ``clk`` cycles and
+       3 ``pclk`` cycles long
+     - Passed straight to the flops with ``test_mode`` at 1
+   * - ``presetn``
+     - Active low, asserted asynchronously, at least 4 ``pclk`` cycles long
+     - Passed straight to the flops with ``test_mode`` at 1
+
+Both clocks must run while either reset is asserted. You may release each
+reset at any phase of its clock, because each is synchronized inside the
+block. The block is timed with 39 ps of setup uncertainty on ``clk`` at both
+frequencies and 8 ps of hold uncertainty. Your clock at the ``clk`` pin
+must not need more.
+
+Port timing
+-----------
+
+Each budget is the share of the period that the logic outside the block may
+use, in either direction. The block uses the rest, counted from the mean
+clock arrival at its port registers. Every port is timed as driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
+
+==========================  =======  ============  ============
+Interface                   Budget   A0            B0
+==========================  =======  ============  ============
+Descriptors                 35%      0.455 ns      0.438 ns
+Issue                       45%      0.584 ns      0.563 ns
+Completions                 40%      0.519 ns      0.500 ns
+Reports                     40%      0.519 ns      0.500 ns
+APB (``pclk``)              40%      4.0 ns        4.0 ns
+==========================  =======  ============  ============
+
+Every handshake output is gated by its domain's reset in the last gate before
+the pin. It can fall without a clock edge while the reset is asserted. Do
+not time those paths from the reset as synchronous.
+
+Pin order
+---------
+
+The north edge holds the wide ports, west to east, in the transport engine's
+order. Within each interface the valid comes first, then the ready, then the
+data bits in ascending order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 73 15
+
+   * - Order
+     - Ports
+     - Pins
+   * - 1
+     - ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``
+     - 130
+   * - 2
+     - ``issue0_valid``, ``issue0_ready``, ``issue0_data[95:0]``
+     - 98
+   * - 3
+     - ``cmpl0_valid``, ``cmpl0_ready``, ``cmpl0_data[63:0]``
+     - 66
+   * - 4 to 17
+     - Issue, then completion, of rails 1 to 7 in turn
+     - 1,148
+   * - 18
+     - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
+     - 66
+
+The 1,508 north pins are on M5, spread evenly over the core width, about
+0.155 um apart at the planned width of 233.55 um. The west edge holds 103
+pins on M4 at a 0.864 um pitch, centred, in this order from north to south:
+``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``,
+``prdata[31:0]``, ``pready``, ``pslverr``, ``pclk``, ``presetn``, ``clk``,
+``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``.
+Bits of each bus run from bit 0 in the north.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, at 0.7 V nominal and 0.63 V at the
+slow sign-off corner. Signals use M1 to M7, and M8 and M9 carry the power
+mesh only. You must not route over the block on M8 or M9.
+
+The static IR drop within the block is at most 2.5% of the supply on each
+net, measured from the bumps to the cells. The drop in the package and in
+the chip above the bumps is not part of that share, and you must budget it
+at the chip level.
+
+Bump grid
+~~~~~~~~~
+
+The IR analysis assumes that bumps feed the M9 straps directly. Each net has
+its bumps on a 40 um square grid, and the VSS grid is offset from the VDD
+grid by 10 um east and 20 um north, so that every bump lands on an M9 strap
+of its own net. Each bump has a 16 um square pad. The analysis models a bump
+as three feed points on the M9 strap under it, at the pad's centre and 6 um
+north and south of it. Coordinates below are measured from the core's
+south-west corner, which lies 2.16 um inside the die on both axes.
+
+========  =====================  ===============  ==========================
+Net       x (um)                 y (um)           Bumps at 233.55 x 93.42 um
+========  =====================  ===============  ==========================
+VDD       25 + 40i, i = 0 to 5   18 and 58        12
+VSS       15 + 40i, i = 0 to 5   38 and 78        12
+========  =====================  ===============  ==========================
+
+The M9 straps are 1.6 um wide, with VDD at 5 + 20k um and VSS at 15 + 20k um
+from the core's west edge. If the outline changes after the first synthesis,
+the grid keeps its pitch and its origin, and bumps whose pad would leave the
+core are dropped. At the assumed 55 mW over the core this is about 6.5 mA a
+VDD bump. That power figure is an assumption until the workload's power run
+at 800 MHz replaces it.
+
+SRAM power
+~~~~~~~~~~
+
+The IR analysis adds a fixed power to each macro, as the specification's
+limits state.
+
+======================  ==================  =========  =========
+Macro                   Kind                Count      Power
+======================  ==================  =========  =========
+``fakeregfile_128x64``  Two-port bank       8          1.5 mW
+``fakeregfile_64x64``   Two-port bank       8          1.5 mW
+                        (512 slots)
+``fakeram7_128x64``     Single-port table   2          1.0 mW
+======================  ==================  =========  =========
+
+That gives 14 mW of macro power at either size. Figures that rest on these
+assumptions or on the typical-only SRAM timing views are estimates.
+
+Scan
+----
+
+The scan ports are ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]``. Tie ``scan_en`` and ``test_mode`` to 0 in functional
+mode. In scan shift, set both to 1 and run both clocks at 100 MHz. Chains 0
+to 6 hold the ``clk`` flops and chain 7 the ``pclk`` flops, and each chain
+shifts on one clock. The chains are stitched by location after the first
+global placement. Because the kit's scan flop has only an inverted output, a
+chain can invert its data. The hand-off gives each chain's length and
+inversion. The scan data ports are timed at 40% of the period of their
+chain's clock.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the repository. None of them is kept in
+the repository.
+
+=================  ===========================================================
+View               Contents
+=================  ===========================================================
+GDS                Merged layout of the block with the macros' layouts
+LEF                Abstract with pins, obstructions on M1 to M7 and the M8
+                   and M9 mesh as supply pins
+Liberty            Timing models at the slow, typical and fast corners, each
+                   written in a session of its own
+Netlist            Routed Verilog netlist with scan
+SPEF               Parasitics at each corner
+SDC                Constraints for functional mode and for scan shift
+=================  ===========================================================
+
+A0 views are built at 770 MHz and B0 views at 800 MHz from the last ECO
+round. Timing arcs that pass through an SRAM rest on its typical-only view
+and are estimates.
