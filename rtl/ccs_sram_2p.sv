@@ -1,0 +1,43 @@
+// Two-port SRAM wrapper
+
+module ccs_sram_2p #(
+  parameter int DEPTH = 128,
+  parameter int WIDTH = 64
+) (
+  input  logic                     clk,
+  input  logic                     read_enable,
+  input  logic [$clog2(DEPTH)-1:0] read_address,
+  output logic [WIDTH-1:0]         read_data,
+  input  logic                     write_enable,
+  input  logic [$clog2(DEPTH)-1:0] write_address,
+  input  logic [WIDTH-1:0]         write_data,
+  input  logic [WIDTH-1:0]         write_mask
+);
+
+  if (DEPTH == 64) begin : depth_64
+    fakeregfile_64x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (read_enable),
+      .raddr_in  (read_address),
+      .rdata_out (read_data),
+      .wclk      (clk),
+      .wen_in    (write_enable),
+      .waddr_in  (write_address),
+      .wdata_in  (write_data),
+      .wmask_in  (write_mask)
+    );
+  end else begin : depth_128
+    fakeregfile_128x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (read_enable),
+      .raddr_in  (read_address),
+      .rdata_out (read_data),
+      .wclk      (clk),
+      .wen_in    (write_enable),
+      .waddr_in  (write_address),
+      .wdata_in  (write_data),
+      .wmask_in  (write_mask)
+    );
+  end
+
+endmodule
