@@ -1,0 +1,6 @@
+# Viviers-CCS functional mode
+
+set ccs_mode func
+source constraints/clocks.sdc
+source constraints/ports.sdc
+source constraints/crossings.sdc

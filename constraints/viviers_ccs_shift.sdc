@@ -1,0 +1,6 @@
+# Viviers-CCS scan shift mode
+
+set ccs_mode shift
+source constraints/clocks.sdc
+source constraints/ports.sdc
+source constraints/crossings.sdc

@@ -1,0 +1,57 @@
+# Floorplan
+
+source flow/load.tcl
+
+# Sum the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+    }
+}
+puts [format "floorplan: %d cells in %.1f um2, macros %.1f um2" $cell_count $cell_area $macro_area]
+
+# Size the core at the target utilization and outline
+# The height is rounded to whole rows and the width to whole sites, so the ratio moves by under a site.
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_aspect * $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+puts [format "floorplan: core %.3f x %.3f um, %d rows, utilization %.1f%%" \
+    $core_width $core_height $rows [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+# Make the routing tracks
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
+foreach layer {M8 M9} {
+    make_tracks $layer -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+source flow/macros.tcl
+source flow/pins.tcl
+source flow/taps.tcl
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

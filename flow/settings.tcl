@@ -1,0 +1,69 @@
+# Layout settings by stage
+
+# Kit
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# Wire values (kohm/um and fF/um)
+set layer_rc {
+    M1 {0.0704 0.100}
+    M2 {0.0462 0.185}
+    M3 {0.0363 0.154}
+    M4 {0.0203 0.189}
+    M5 {0.0193 0.172}
+    M6 {0.0119 0.176}
+    M7 {0.0125 0.147}
+}
+set signal_wire_layer M3
+set clock_wire_layer M5
+
+# Floorplan
+set core_utilization 0.48
+set core_aspect 2.5
+set core_margin 2.16
+
+# Macros
+set step_table_master fakeram7_*
+set bank_master fakeregfile_*
+set step_channel 16.0
+set bank_channel 12.0
+set macro_halo 1.08
+set pin_edge_keepout 3.0
+
+# Pins
+set north_pin_layer M5
+set west_pin_layer M4
+set pin_depth 0.3
+set west_pin_pitch 0.864
+
+# Crossbar band under the pin field
+set register_band 8.1
+set crossbar_band 16.2
+set crossbar_density 50
+
+# Taps
+set tap_distance 20.0
+
+# Power grid
+set rail_width 0.018
+set m5_strap {0.120 10.80 1.00}
+set m6_strap {0.288 10.80 2.00}
+set m7_strap {0.544 21.60 4.00}
+set mesh_strap {1.600 20.00 5.00}
+set macro_strap {0.120 2.40 0.60}
+set macro_grid_halo 0.54
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Placement
+set place_density 0.65
+set place_pad 1
+set port_buffer BUFx4_ASAP7_75t_R
+set setup_margin 0.0
+set scan_chains 8
+set scan_core_chains 7
+set scan_band 2.7

@@ -1,0 +1,117 @@
+# Layout flow stages
+
+include flow/settings.mk
+ifndef SYNTH_TOOL
+include tools/tools.mk
+endif
+
+FLOW_DIR := build/flow
+SYNTH_SOURCES ?= $(RTL_SOURCES)
+
+export DESIGN LAYOUT_DONT_USE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC SHIFT_SDC FLOW_DIR
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: synth floorplan pdn scan global-place place flow-image ci-flow equiv floorplan-check FORCE
+FORCE:
+
+# Record the content of a stage's inputs
+# The stamp is rewritten only when the hashes differ, so a stage reruns on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run one layout stage from the database before it
+# $(1) script, $(2) input, $(3) output stem
+define layout_stage
+	@echo "flow: $(notdir $(3)) from $(notdir $(2))"
+	STAGE_IN=$(2) STAGE_OUT=$(3) $(call run_layout,$(1)) > $(3).log 2>&1 || (tail -30 $(3).log; exit 1)
+	@grep -E "^(floorplan|macros|pins|pdn|scan|place|timing|checks):" $(3).log || true
+endef
+
+flow_common := flow/settings.tcl flow/settings.mk flow/load.tcl tools/tools.mk $(SDC_FILES)
+
+# Synthesis
+synth_inputs := $(SYNTH_SOURCES) $(SDC_FILES) tools/synth.tcl flow/settings.mk tools/tools.mk
+$(FLOW_DIR)/synth.inputs: $(synth_inputs) FORCE
+	$(call content_stamp,$(synth_inputs))
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
+	@echo "flow: synthesis of $(words $(SYNTH_SOURCES)) files"
+	rm -rf $(FLOW_DIR)/synth_stages
+	$(call run_synthesis,$(SYNTH_SOURCES),$(FLOW_DIR)/synth_stages,$@.new) > $(FLOW_DIR)/synth.log 2>&1 || (tail -30 $(FLOW_DIR)/synth.log; exit 1)
+	mv $@.new $@
+	@python3 scripts/count_cells.py $@ $(FLOW_DIR)/synth.log
+synth: $(FLOW_DIR)/synth.v
+
+# Floorplan, macros, pins and taps
+floorplan_inputs := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl $(flow_common) $(FLOW_DIR)/synth.v
+$(FLOW_DIR)/2_floorplan.inputs: $(floorplan_inputs) FORCE
+	$(call content_stamp,$(floorplan_inputs))
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
+	$(call layout_stage,flow/floorplan.tcl,$(FLOW_DIR)/synth.v,$(FLOW_DIR)/2_floorplan)
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+# Power grid
+pdn_inputs := flow/pdn.tcl $(flow_common) $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/3_pdn.inputs: $(pdn_inputs) FORCE
+	$(call content_stamp,$(pdn_inputs))
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.inputs
+	$(call layout_stage,flow/pdn.tcl,$(FLOW_DIR)/2_floorplan.odb,$(FLOW_DIR)/3_pdn)
+pdn: $(FLOW_DIR)/3_pdn.odb
+
+# Scan flops
+scan_inputs := flow/scan_swap.tcl $(flow_common) $(FLOW_DIR)/3_pdn.odb
+$(FLOW_DIR)/4_scan.inputs: $(scan_inputs) FORCE
+	$(call content_stamp,$(scan_inputs))
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.inputs
+	$(call layout_stage,flow/scan_swap.tcl,$(FLOW_DIR)/3_pdn.odb,$(FLOW_DIR)/4_scan)
+scan: $(FLOW_DIR)/4_scan.odb
+
+# Global placement and chain stitching
+global_inputs := flow/global_place.tcl flow/scan_stitch.tcl $(flow_common) $(FLOW_DIR)/4_scan.odb
+$(FLOW_DIR)/5_1_global.inputs: $(global_inputs) FORCE
+	$(call content_stamp,$(global_inputs))
+$(FLOW_DIR)/5_1_global.odb: $(FLOW_DIR)/5_1_global.inputs
+	$(call layout_stage,flow/global_place.tcl,$(FLOW_DIR)/4_scan.odb,$(FLOW_DIR)/5_1_global)
+global-place: $(FLOW_DIR)/5_1_global.odb
+
+# Repair and detailed placement
+place_inputs := flow/place.tcl $(flow_common) $(FLOW_DIR)/5_1_global.odb
+$(FLOW_DIR)/5_2_place.inputs: $(place_inputs) FORCE
+	$(call content_stamp,$(place_inputs))
+$(FLOW_DIR)/5_2_place.odb: $(FLOW_DIR)/5_2_place.inputs
+	$(call layout_stage,flow/place.tcl,$(FLOW_DIR)/5_1_global.odb,$(FLOW_DIR)/5_2_place)
+place: $(FLOW_DIR)/5_2_place.odb
+
+# Picture and density of the placed design
+$(FLOW_DIR)/5_2_place.png: $(FLOW_DIR)/5_2_place.odb flow/image.tcl
+	STAGE_IN=$(FLOW_DIR)/5_2_place.def STAGE_OUT=$(FLOW_DIR)/5_2_place openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/image.tcl > $(FLOW_DIR)/5_2_place.image.log 2>&1 || (tail -20 $(FLOW_DIR)/5_2_place.image.log; exit 1)
+	@grep -E '^(image|band):|^(M[1-9]|Total) +[0-9]' $(FLOW_DIR)/5_2_place.image.log
+flow-image: $(FLOW_DIR)/5_2_place.png
+
+# Floorplan and scan targets
+CHECK_DEF ?= $(FLOW_DIR)/5_1_global.def
+floorplan-check: $(FLOW_DIR)/5_1_global.odb
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Checks on every landing
+SIGNOFF_CONFIG ?= signoff/viviers_ccs.toml
+ci-flow: $(FLOW_DIR)/5_1_global.odb
+	python3 scripts/check_stage.py $(FLOW_DIR)/5_1_global.log
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_1_global.def --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_1_global.def --out $(FLOW_DIR)/signoff-early
+
+# Equivalence of the stitched netlist with the RTL
+# The check refuses paths through links, so it runs in the real folder with its inputs one level down.
+EQ_DIR = $(realpath $(FLOW_DIR))/eq
+equiv: $(FLOW_DIR)/5_1_global.odb
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(call run_reference,$(SYNTH_SOURCES),$(EQ_DIR)/in/ref.v) > $(EQ_DIR)/reference.log 2>&1 || (tail -20 $(EQ_DIR)/reference.log; exit 1)
+	python3 scripts/strip_scan.py $(FLOW_DIR)/5_1_global.v $(EQ_DIR)/in/net.v
+	cp -r $(FLOW_DIR)/synth_stages $(EQ_DIR)/in/stages
+	python3 tools/eq_job.py $(DESIGN) $(SLOW_LIBS) $(MACRO_LIBS) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(call run_equivalence,job.yaml)
