@@ -1,0 +1,78 @@
+# Viviers-CCS sign-off at 770 MHz
+include = "signoff/viviers_ccs.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/viviers_ccs.sdc"]
+
+# Scan shift, both clocks at 10 ns
+[[mode]]
+name = "shift"
+sdc = ["constraints/viviers_ccs_shift.sdc"]
+
+# Step table
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+# Scoreboard banks
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# Reset inputs, 10% of their own clock
+[[timing.port]]
+name = ["rst_n", "presetn"]
+input_pct = [0, 10]
+
+# Scan data, 40% of the chain clock in both modes
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Functional ports in scan shift keep their shares of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 35]
+output_pct = [0, 35]
+
+# Handshake levels into two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.config_request_q", "u_apb.read_request_q", "u_apb.u_core.running_q", "u_apb.u_core.config_ack_q", "u_apb.u_core.read_ack_q"]
+reason = "four-phase request and acknowledge levels and the core's running flag, each into a ccs_sync first stage"
+
+# Held configuration and read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.bundle_*", "u_apb.read_address_q", "u_apb.u_core.read_data_q"]
+reason = "held from before its request or acknowledge rises until the far side has answered, and captured only under the synchronized level"
+
+# Resets in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through ccs_reset_sync in each domain"
+
+# Resets in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode takes the raw reset to every synchronous clear, so that the chains can be shifted under a held reset"
+
+# Power of the 64-row banks that the 512-slot build uses
+# The specification gives every two-port bank 1.5 mW, and the locked entry names only the 128-row macro.
+[power]
+macro_mw.fakeregfile_64x64 = 1.5

@@ -1,0 +1,2199 @@
+// Viviers-CCS testbench
+`timescale 1ns/1ps
+
+module viviers_ccs_tb;
+  import ccs_tb_pkg::*;
+  import ccs_tb_model_pkg::*;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  real  period_ns = 1.2987;
+  real  pclk_offset_ns = 3.7183;
+
+  // Ports
+  logic                        desc_valid = 1'b0;
+  logic                        desc_ready;
+  logic [127:0]                desc_data = '0;
+  logic [RAILS-1:0]            issue_valid;
+  logic [RAILS-1:0]            issue_ready = '0;
+  logic [RAILS-1:0][95:0]      issue_data;
+  logic [RAILS-1:0]            cmpl_valid = '0;
+  logic [RAILS-1:0]            cmpl_ready;
+  logic [RAILS-1:0][63:0]      cmpl_data = '0;
+  logic                        rpt_valid;
+  logic                        rpt_ready = 1'b0;
+  logic [63:0]                 rpt_data;
+  logic                        psel;
+  logic                        penable;
+  logic                        pwrite;
+  logic [11:0]                 paddr;
+  logic [31:0]                 pwdata;
+  logic [31:0]                 prdata;
+  logic                        pready;
+  logic                        pslverr;
+  logic                        scan_en = 1'b0;
+  logic                        test_mode = 1'b0;
+  logic [7:0]                  scan_in = '0;
+  logic [7:0]                  scan_out;
+
+  viviers_ccs dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .desc_valid   (desc_valid),
+    .desc_ready   (desc_ready),
+    .desc_data    (desc_data),
+    .issue0_valid (issue_valid[0]),
+    .issue0_ready (issue_ready[0]),
+    .issue0_data  (issue_data[0]),
+    .cmpl0_valid  (cmpl_valid[0]),
+    .cmpl0_ready  (cmpl_ready[0]),
+    .cmpl0_data   (cmpl_data[0]),
+    .issue1_valid (issue_valid[1]),
+    .issue1_ready (issue_ready[1]),
+    .issue1_data  (issue_data[1]),
+    .cmpl1_valid  (cmpl_valid[1]),
+    .cmpl1_ready  (cmpl_ready[1]),
+    .cmpl1_data   (cmpl_data[1]),
+    .issue2_valid (issue_valid[2]),
+    .issue2_ready (issue_ready[2]),
+    .issue2_data  (issue_data[2]),
+    .cmpl2_valid  (cmpl_valid[2]),
+    .cmpl2_ready  (cmpl_ready[2]),
+    .cmpl2_data   (cmpl_data[2]),
+    .issue3_valid (issue_valid[3]),
+    .issue3_ready (issue_ready[3]),
+    .issue3_data  (issue_data[3]),
+    .cmpl3_valid  (cmpl_valid[3]),
+    .cmpl3_ready  (cmpl_ready[3]),
+    .cmpl3_data   (cmpl_data[3]),
+    .issue4_valid (issue_valid[4]),
+    .issue4_ready (issue_ready[4]),
+    .issue4_data  (issue_data[4]),
+    .cmpl4_valid  (cmpl_valid[4]),
+    .cmpl4_ready  (cmpl_ready[4]),
+    .cmpl4_data   (cmpl_data[4]),
+    .issue5_valid (issue_valid[5]),
+    .issue5_ready (issue_ready[5]),
+    .issue5_data  (issue_data[5]),
+    .cmpl5_valid  (cmpl_valid[5]),
+    .cmpl5_ready  (cmpl_ready[5]),
+    .cmpl5_data   (cmpl_data[5]),
+    .issue6_valid (issue_valid[6]),
+    .issue6_ready (issue_ready[6]),
+    .issue6_data  (issue_data[6]),
+    .cmpl6_valid  (cmpl_valid[6]),
+    .cmpl6_ready  (cmpl_ready[6]),
+    .cmpl6_data   (cmpl_data[6]),
+    .issue7_valid (issue_valid[7]),
+    .issue7_ready (issue_ready[7]),
+    .issue7_data  (issue_data[7]),
+    .cmpl7_valid  (cmpl_valid[7]),
+    .cmpl7_ready  (cmpl_ready[7]),
+    .cmpl7_data   (cmpl_data[7]),
+    .rpt_valid    (rpt_valid),
+    .rpt_ready    (rpt_ready),
+    .rpt_data     (rpt_data),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .psel         (psel),
+    .penable      (penable),
+    .pwrite       (pwrite),
+    .paddr        (paddr),
+    .pwdata       (pwdata),
+    .prdata       (prdata),
+    .pready       (pready),
+    .pslverr      (pslverr),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  ccs_tb_apb apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .paddr   (paddr),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  ccs_tb_model model = new();
+
+  // Run control
+  string  test_name = "workload";
+  bit     started = 0;
+  int     seed = 1;
+  longint cycle = 0;
+  longint watchdog_cycles = 60000;
+  int     bench_errors = 0;
+  string  bench_first_error = "";
+  longint bench_first_cycle = 0;
+
+  // Random numbers from the testbench's own generator, so that a seed repeats in every simulator
+  bit [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic void error(string text);
+    bench_errors++;
+    if (bench_errors == 1) begin
+      bench_first_error = $sformatf("cycle %0d: %s", cycle, text);
+      bench_first_cycle = cycle;
+    end
+    if (bench_errors <= 20)
+      $display("[%0d] ERROR %s", cycle, text);
+  endfunction
+
+  function automatic void progress(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  // Engine queues
+  typedef struct {
+    logic [63:0] data;
+    longint      not_before;
+  } queued_t;
+
+  queued_t      cmpl_queue[RAILS][$];
+  queued_t      held_sent[$];
+  logic [127:0] desc_queue[$];
+
+  // Traffic knobs
+  int  auto_steps = 0;
+  int  count_min = MAX_CHUNKS;
+  int  count_max = MAX_CHUNKS;
+  int  deps_min = 0;
+  int  deps_max = 0;
+  int  size_min = 1;
+  int  size_max = 4;
+  int  desc_gap_pct = 0;
+  bit  recv_auto = 1;
+  int  recv_delay_min = 0;
+  int  recv_delay_max = 16;
+  int  recv_rail = -1;
+  int  sent_delay_min = 2;
+  int  sent_delay_max = 24;
+  bit  sent_hold = 0;
+  int  cmpl_gap_pct = 0;
+  int  withhold_pct = 0;
+  int  late_sent_delay = 0;
+  int  give_up_steps = 0;
+  int  dup_sent_pct = 0;
+  int  wrong_rail_pct = 0;
+  int  wrong_attempt_pct = 0;
+  int  dup_recv_pct = 0;
+  int  dup_recv_other_pct = 0;
+  int  lap_stale_pct = 0;
+  int  unknown_pct = 0;
+  int  malformed_pct = 0;
+  int  bad_number_pct = 0;
+  int  ready_pct[RAILS];
+  bit  ready_low[RAILS];
+  int  rpt_ready_pct = 100;
+  bit  rpt_low = 0;
+  longint timeout_bound = 0;
+  longint withhold_seq = -1;
+  bit [7:0] rail_sets[5] = '{8'h0F, 8'hF0, 8'h81, 8'h3C, 8'hFF};
+
+  bit [7:0] withhold_mask[STEPS][MAX_CHUNKS];
+  int       withhold_delay[STEPS][MAX_CHUNKS];
+
+  // Statistics
+  longint cmpl_taken_total = 0;
+  longint cmpl_blocked = 0;
+  int     taken_this_edge = 0;
+  longint issue_total = 0;
+  longint class_count[4];
+  longint rail_presented[RAILS];
+
+  function automatic logic [127:0] make_descriptor(int count, int deps, int size);
+    descriptor_t desc;
+    logic [31:0] word;
+    desc = '0;
+    word = random32();
+    desc.base[47:32] = word[15:0];
+    desc.base[31:0] = random32();
+    desc.size = 8'(size);
+    desc.count = 4'(count);
+    desc.deps = 4'(deps);
+    word = random32();
+    desc.peer = word[15:0];
+    word = random32();
+    desc.cookie = word[23:0];
+    return desc;
+  endfunction
+
+  function automatic void push_completion(int rail, logic [63:0] data, longint not_before);
+    queued_t item;
+    int position;
+    item.data = data;
+    item.not_before = not_before;
+    position = cmpl_queue[rail].size();
+    while (position > 0 && cmpl_queue[rail][position - 1].not_before > not_before)
+      position--;
+    cmpl_queue[rail].insert(position, item);
+  endfunction
+
+  // Malformed by a reserved bit, or by a chunk index past MAX_CHUNKS where the index field allows one
+  function automatic logic [63:0] malformed_word();
+    logic [63:0] word;
+    if (MAX_CHUNKS < 8 && chance(50))
+      return receive_word(random_range(0, STEPS - 1), random_range(0, 2047), random_range(MAX_CHUNKS, 7), 0);
+    word = receive_word(random_range(0, STEPS - 1), random_range(0, 2047), random_range(0, 7), 0);
+    word[random_range(25, 63)] = 1'b1;
+    return word;
+  endfunction
+
+  // Completion naming an id that is not active, with a lap far from any it can take soon
+  function automatic logic [63:0] unknown_word();
+    int id;
+    id = random_range(0, STEPS - 1);
+    for (int tries = 0; tries < STEPS && model.steps[id].active; tries++)
+      id = (id + 1) % STEPS;
+    return receive_word(id, (model.lap_of(model.accepted_total) + 1024) % 2048, random_range(0, MAX_CHUNKS - 1), 0);
+  endfunction
+
+  // Engine side of a descriptor taken by the block
+  function automatic void engine_accept(int id);
+    descriptor_t desc;
+    int lap;
+    int rail;
+    int start;
+    logic [63:0] word;
+    desc = model.steps[id].desc;
+    lap = model.steps[id].lap;
+    for (int c = 0; c < MAX_CHUNKS; c++) begin
+      withhold_mask[id][c] = 0;
+      withhold_delay[id][c] = 0;
+    end
+    if (model.steps[id].malformed)
+      return;
+    if (model.steps[id].seq == withhold_seq)
+      withhold_mask[id][0][0] = 1'b1;
+    if (give_up_steps > 0) begin
+      give_up_steps--;
+      withhold_mask[id][0] = 8'hFF;
+    end
+    for (int c = 0; c < desc.count; c++) begin
+      if (chance(withhold_pct)) begin
+        withhold_mask[id][c][0] = 1'b1;
+        withhold_delay[id][c] = late_sent_delay;
+      end
+      if (!recv_auto || desc.deps == 0)
+        continue;
+
+      // Put every receive of the chunk on one rail behind a bad dependency number, so that the bad one
+      // finds the entry pending; whether it counts as malformed or stale in another state is not fixed
+      rail = recv_rail >= 0 ? recv_rail : random_range(0, RAILS - 1);
+      start = random_range(recv_delay_min, recv_delay_max);
+      if (desc.deps < MAX_DEPS && chance(bad_number_pct)) begin
+        push_completion(rail, receive_word(id, lap, c, random_range(desc.deps, 7)), cycle + 1 + recv_delay_min);
+        start = recv_delay_min;
+      end else if (recv_rail < 0)
+        rail = -1;
+
+      for (int k = 0; k < desc.deps; k++) begin
+        int target;
+        longint when;
+        target = rail >= 0 ? rail : random_range(0, RAILS - 1);
+        when = cycle + 1 + (rail >= 0 ? start + k : random_range(recv_delay_min, recv_delay_max));
+        word = receive_word(id, lap, c, k);
+        push_completion(target, word, when);
+        if (chance(dup_recv_pct))
+          push_completion(target, word, when + random_range(1, 30));
+        if (rail < 0 && chance(dup_recv_other_pct))
+          push_completion((target + random_range(1, RAILS - 1)) % RAILS, word, when + random_range(0, 30));
+        if (chance(lap_stale_pct))
+          push_completion(random_range(0, RAILS - 1), receive_word(id, (lap + 1024) % 2048, c, k),
+                          when + random_range(0, 30));
+      end
+    end
+    if (chance(unknown_pct))
+      push_completion(random_range(0, RAILS - 1), unknown_word(), cycle + 1 + random_range(0, 30));
+    if (chance(malformed_pct))
+      push_completion(random_range(0, RAILS - 1), malformed_word(), cycle + 1 + random_range(0, 30));
+  endfunction
+
+  // Engine side of a chunk taken from an issue port
+  function automatic void engine_issue(int rail, logic [95:0] data);
+    issue_t word;
+    int id;
+    int index;
+    int attempt;
+    logic [63:0] sent;
+    word = data;
+    id = word.id;
+    index = word.index;
+    attempt = word.attempt;
+    sent = sent_word(id, word.lap, index, attempt);
+    if (model.steps[id].active && model.steps[id].lap == int'(word.lap) && withhold_mask[id][index][attempt]) begin
+      if (withhold_delay[id][index] > 0)
+        push_completion(rail, sent, cycle + withhold_delay[id][index]);
+      return;
+    end
+    if (sent_hold) begin
+      queued_t item;
+      item.data = sent;
+      item.not_before = rail;
+      held_sent.push_back(item);
+    end else
+      push_completion(rail, sent, cycle + 1 + random_range(sent_delay_min, sent_delay_max));
+    if (chance(dup_sent_pct))
+      push_completion(rail, sent, cycle + 1 + random_range(sent_delay_max + 4, sent_delay_max + 60));
+    if (chance(wrong_rail_pct))
+      push_completion((rail + random_range(1, RAILS - 1)) % RAILS, sent,
+                      cycle + 1 + random_range(sent_delay_min, sent_delay_max));
+    if (chance(wrong_attempt_pct))
+      push_completion(rail, sent_word(id, word.lap, index, (attempt + random_range(1, 7)) % 8),
+                      cycle + 1 + random_range(sent_delay_min, sent_delay_max));
+  endfunction
+
+  function automatic void release_held_sent(int spread);
+    foreach (held_sent[i])
+      push_completion(int'(held_sent[i].not_before), held_sent[i].data, cycle + 1 + random_range(0, spread));
+    held_sent.delete();
+  endfunction
+
+  // Engine side of a core reset. Queued work is discarded, and a completion already on the pins stays
+  // valid, so it is taken after the reset and counted as stale.
+  function automatic void engine_core_reset();
+    for (int r = 0; r < RAILS; r++)
+      cmpl_queue[r].delete();
+    held_sent.delete();
+    desc_queue.delete();
+  endfunction
+
+  // Configuration held in the APB registers, as the testbench wrote it
+  bit [31:0] shadow_ctrl = 0;
+  bit [7:0]  shadow_rail = 8'hFF;
+  int        shadow_prescale = 63;
+  int        shadow_timeout[RAILS] = '{default: 1024};
+  bit        enable_cleared = 1;
+  longint    enable_low_since = -1;
+  bit        restarted_pending = 0;
+
+  function automatic void push_config();
+    model.set_config(shadow_rail, shadow_prescale, shadow_timeout, cycle);
+  endfunction
+
+  function automatic void apb_side_reset();
+    shadow_ctrl = 0;
+    shadow_rail = 8'hFF;
+    shadow_prescale = 63;
+    foreach (shadow_timeout[r])
+      shadow_timeout[r] = 1024;
+    push_config();
+    enable_low_since = cycle;
+  endfunction
+
+  function automatic void note_write(logic [11:0] address, logic [31:0] data);
+    if (address == ADDR_STATUS) begin
+      if (data[2])
+        restarted_pending = 0;
+    end else if (address == ADDR_CTRL) begin
+      shadow_ctrl = {31'b0, data[0] && !restarted_pending};
+      if (data[0] && !restarted_pending) begin
+        enable_cleared = 0;
+        enable_low_since = -1;
+      end else if (enable_low_since < 0)
+        enable_low_since = cycle;
+    end else if (address == ADDR_RAIL_EN) begin
+      shadow_rail = data[7:0];
+      push_config();
+    end else if (address == ADDR_PRESCALE) begin
+      shadow_prescale = int'(data[15:0]);
+      push_config();
+    end else if (address >= ADDR_TIMEOUT && address < ADDR_TIMEOUT + 32) begin
+      shadow_timeout[(address - ADDR_TIMEOUT) / 4] = int'(data[10:0]);
+      push_config();
+    end
+  endfunction
+
+  // Per-edge state of the monitors
+  bit [2:0]         core_history = '0;
+  bit               core_reset_done = 0;
+  longint           core_high_edges = 0;
+  bit               clear_reported = 0;
+  bit [RAILS-1:0]   issue_seen = '0;
+  bit [RAILS-1:0]   issue_took = '0;
+  logic [95:0]      issue_last[RAILS];
+  longint           issue_choice[RAILS];
+  bit               rpt_seen = 0;
+  bit               rpt_took = 0;
+  logic [63:0]      rpt_last;
+  longint           all_ready_since = 0;
+  bit               desc_taken_now = 0;
+  bit [RAILS-1:0]   cmpl_taken_now = '0;
+  longint           last_accept = -1;
+
+  function automatic void check_core_outputs_low(string where);
+    if (desc_ready !== 1'b0 || cmpl_ready !== '0 || issue_valid !== '0 || rpt_valid !== 1'b0)
+      error($sformatf("handshake output not low in core reset (%s): desc_ready %b cmpl_ready %b issue_valid %b rpt_valid %b",
+                      where, desc_ready, cmpl_ready, issue_valid, rpt_valid));
+  endfunction
+
+  function automatic void edge_running();
+    bit next_busy;
+    int presented;
+    bit quiet;
+    cmpl_class_t kind;
+
+    next_busy = model.next_id_active();
+    taken_this_edge = 0;
+    desc_taken_now = 0;
+    cmpl_taken_now = '0;
+
+    if ($isunknown({desc_ready, cmpl_ready, issue_valid, rpt_valid}))
+      error($sformatf("handshake output unknown: desc_ready %b cmpl_ready %b issue_valid %b rpt_valid %b",
+                      desc_ready, cmpl_ready, issue_valid, rpt_valid));
+
+    // Every scoreboard row is cleared, one a cycle, before any completion or descriptor is taken
+    if (core_high_edges <= ROWS && (cmpl_ready !== '0 || desc_ready === 1'b1) && !clear_reported) begin
+      clear_reported = 1'b1;
+      error($sformatf("cmpl_ready %b desc_ready %b %0d cycles after rst_n release, before the %0d-row clear",
+                      cmpl_ready, desc_ready, core_high_edges, ROWS));
+    end
+
+    // Completions
+    for (int r = 0; r < RAILS; r++)
+      if (cmpl_valid[r] && cmpl_ready[r] !== 1'b1) begin
+        cmpl_blocked++;
+        if (model.trace)
+          $display("[%0d] rail %0d completion %h waits", cycle, r, cmpl_data[r]);
+      end
+    for (int r = 0; r < RAILS; r++)
+      if (cmpl_valid[r] && cmpl_ready[r] === 1'b1) begin
+        kind = model.take_completion(r, cmpl_data[r], cycle);
+        if (model.trace)
+          $display("[%0d] rail %0d completion %h taken as %s", cycle, r, cmpl_data[r], kind.name());
+        class_count[kind]++;
+        taken_this_edge++;
+        cmpl_taken_total++;
+        cmpl_taken_now[r] = 1'b1;
+      end
+
+    // Issues
+    presented = 0;
+    for (int r = 0; r < RAILS; r++)
+      if (issue_valid[r] === 1'b1 && (!issue_seen[r] || issue_took[r]))
+        presented++;
+    quiet = presented == 1 && cycle - all_ready_since >= 4;
+    for (int r = 0; r < RAILS; r++) begin
+      if (issue_valid[r] === 1'b1) begin
+        if (!issue_seen[r] || issue_took[r]) begin
+          issue_choice[r] = issue_seen[r] ? issue_choice[r] + 1 : cycle - 1;
+          if ($isunknown(issue_data[r]))
+            error($sformatf("rail %0d issue data unknown: %h", r, issue_data[r]));
+          model.present_issue(r, issue_data[r], cycle, issue_choice[r], quiet);
+          rail_presented[r]++;
+        end else if (issue_data[r] !== issue_last[r])
+          error($sformatf("rail %0d issue data changed while valid and not ready: %h to %h", r, issue_last[r],
+                          issue_data[r]));
+        issue_last[r] = issue_data[r];
+        issue_took[r] = issue_ready[r];
+        if (issue_ready[r]) begin
+          model.take_issue(r, issue_data[r], cycle);
+          engine_issue(r, issue_data[r]);
+          issue_total++;
+        end
+        issue_seen[r] = 1'b1;
+      end else begin
+        if (issue_seen[r] && !issue_took[r])
+          error($sformatf("rail %0d issue valid dropped before the transfer", r));
+        issue_seen[r] = 1'b0;
+        issue_took[r] = 1'b0;
+      end
+    end
+    if (issue_ready != '1)
+      all_ready_since = cycle;
+
+    // Report
+    if (rpt_valid === 1'b1) begin
+      if (!rpt_seen || rpt_took) begin
+        if ($isunknown(rpt_data))
+          error($sformatf("report data unknown: %h", rpt_data));
+        model.present_report(rpt_data, cycle);
+      end else if (rpt_data !== rpt_last)
+        error($sformatf("report data changed while valid and not ready: %h to %h", rpt_last, rpt_data));
+      rpt_last = rpt_data;
+      rpt_took = rpt_ready;
+      if (rpt_ready)
+        model.take_report(rpt_data, cycle);
+      rpt_seen = 1'b1;
+    end else begin
+      if (rpt_seen && !rpt_took)
+        error("report valid dropped before the transfer");
+      rpt_seen = 1'b0;
+      rpt_took = 1'b0;
+    end
+
+    // Descriptor
+    if (desc_ready === 1'b1) begin
+      if (next_busy)
+        error($sformatf("desc_ready high while the next id %0d is still active", model.next_id()));
+      if (enable_cleared)
+        error("desc_ready high after a core reset before CTRL.ENABLE was written 1");
+      if (enable_low_since >= 0 && cycle > enable_low_since + CONFIG_WINDOW)
+        error($sformatf("desc_ready high while CTRL.ENABLE has been 0 since cycle %0d", enable_low_since));
+      if (desc_valid) begin
+        int id;
+        id = model.accept(desc_data, cycle);
+        engine_accept(id);
+        desc_taken_now = 1'b1;
+        last_accept = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void drive_inputs();
+    // Descriptors
+    if (auto_steps > 0 && desc_queue.size() < 2) begin
+      desc_queue.push_back(make_descriptor(random_range(count_min, count_max), random_range(deps_min, deps_max),
+                                           random_range(size_min, size_max)));
+      auto_steps--;
+    end
+    if (!desc_valid || desc_taken_now) begin
+      if (desc_queue.size() > 0 && !chance(desc_gap_pct)) begin
+        desc_valid <= 1'b1;
+        desc_data <= desc_queue.pop_front();
+      end else
+        desc_valid <= 1'b0;
+    end
+
+    // Completions
+    for (int r = 0; r < RAILS; r++)
+      if (!cmpl_valid[r] || cmpl_taken_now[r]) begin
+        if (cmpl_queue[r].size() > 0 && cmpl_queue[r][0].not_before <= cycle + 1 && !chance(cmpl_gap_pct)) begin
+          queued_t item;
+          item = cmpl_queue[r].pop_front();
+          cmpl_valid[r] <= 1'b1;
+          cmpl_data[r] <= item.data;
+        end else
+          cmpl_valid[r] <= 1'b0;
+      end
+
+    // Ready patterns
+    for (int r = 0; r < RAILS; r++)
+      issue_ready[r] <= !ready_low[r] && chance(ready_pct[r]);
+    rpt_ready <= !rpt_low && chance(rpt_ready_pct);
+  endfunction
+
+  // Timeout detection bound, checked while the test sets one
+  function automatic void check_timeout_bound();
+    foreach (model.steps[id]) begin
+      if (!model.steps[id].active || model.steps[id].malformed)
+        continue;
+      for (int c = 0; c < model.steps[id].desc.count; c++)
+        if (model.chunks[id][c].charged && !model.chunks[id][c].released &&
+            model.chunks[id][c].uncertain == 0 && model.chunks[id][c].attempt < 7 &&
+            cycle - model.chunks[id][c].present_time > model.timeout_cycles(model.chunks[id][c].rail, cycle) +
+                                                       timeout_bound)
+          error($sformatf("step %0d chunk %0d attempt %0d on rail %0d not taken back %0d cycles after its issue",
+                          id, c, model.chunks[id][c].attempt, model.chunks[id][c].rail,
+                          cycle - model.chunks[id][c].present_time));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    core_history = {core_history[1:0], rst_n === 1'b1};
+    core_high_edges = rst_n === 1'b1 ? core_high_edges + 1 : 0;
+    if (rst_n !== 1'b1)
+      clear_reported = 1'b0;
+    if (core_history != 3'b111) begin
+      check_core_outputs_low("edge");
+      if (rst_n !== 1'b1 && !core_reset_done) begin
+        model.core_reset();
+        engine_core_reset();
+        core_reset_done = 1'b1;
+        enable_cleared = 1'b1;
+        restarted_pending = 1'b1;
+        issue_seen = '0;
+        issue_took = '0;
+        rpt_seen = 1'b0;
+        rpt_took = 1'b0;
+      end
+      desc_taken_now = 1'b0;
+      cmpl_taken_now = '0;
+    end else begin
+      core_reset_done = 1'b0;
+      edge_running();
+      if (timeout_bound > 0 && cycle % 64 == 0)
+        check_timeout_bound();
+    end
+    drive_inputs();
+    if (cycle > watchdog_cycles) begin
+      error($sformatf("watchdog: %0d cycles", cycle));
+      finish_bench();
+    end
+  end
+
+  // Handshake outputs fall with the reset itself, not at the next edge
+  always @(negedge rst_n) begin
+    #0.001;
+    if (rst_n === 1'b0)
+      check_core_outputs_low("assertion");
+  end
+
+  bit [2:0] apb_history = '0;
+
+  always @(posedge pclk) begin
+    apb_history = {apb_history[1:0], presetn === 1'b1};
+    if (apb_history != 3'b111) begin
+      if (pready !== 1'b0)
+        error($sformatf("pready %b in APB reset", pready));
+    end else if (psel && penable && $isunknown(pready))
+      error("pready unknown in an access phase");
+  end
+
+  always @(negedge presetn) begin
+    #0.001;
+    if (presetn === 1'b0 && pready !== 1'b0)
+      error("pready not low at presetn assertion");
+  end
+
+  // APB helpers
+  task automatic apb_raw(input bit write, input logic [11:0] address, input logic [31:0] data,
+                         output logic [31:0] value, output bit slave_error, output int waits, output bit aborted,
+                         input bit now = 0);
+    while (apb.request)
+      @(posedge pclk);
+    apb.request_write = write;
+    apb.request_address = address;
+    apb.request_data = data;
+    apb.request_now = now;
+    apb.request = 1;
+    wait (!apb.request);
+    value = apb.response_data;
+    slave_error = apb.response_error;
+    waits = apb.response_waits;
+    aborted = apb.response_aborted;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    apb_raw(1'b1, address, data, unused, slave_error, waits, aborted);
+    if (aborted) begin
+      error($sformatf("write of %h to %h cut by an APB reset", data, address));
+      return;
+    end
+    if (slave_error)
+      error($sformatf("write of %h to %h ends with pslverr", data, address));
+    if (waits != 0 && !apb.near_reset)
+      error($sformatf("write to %h took %0d wait cycles", address, waits));
+    note_write(address, data);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] value);
+    bit slave_error;
+    int waits;
+    bit aborted;
+    apb_raw(1'b0, address, 32'h0, value, slave_error, waits, aborted);
+    if (aborted)
+      error($sformatf("read of %h cut by an APB reset", address));
+    else if (slave_error)
+      error($sformatf("read of %h ends with pslverr", address));
+    else if (address < ADDR_ISSUED && waits != 0 && !apb.near_reset)
+      error($sformatf("read of APB register %h took %0d wait cycles", address, waits));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== expected)
+      error($sformatf("%s reads %h, expected %h", name, value, expected));
+  endtask
+
+  task automatic expect_slave_error(bit write, logic [11:0] address);
+    logic [31:0] value;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    apb_raw(write, address, 32'hFFFF_FFFF, value, slave_error, waits, aborted);
+    if (!slave_error)
+      error($sformatf("%s of %h ends without pslverr", write ? "write" : "read", address));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_configured();
+    logic [31:0] value;
+    for (int poll = 0; poll < 200; poll++) begin
+      apb_read(ADDR_STATUS, value);
+      if (value[1] && !value[0])
+        return;
+    end
+    error($sformatf("STATUS stays %h: configuration never delivered", value));
+  endtask
+
+  task automatic configure(bit [7:0] rails, int prescale, int timeout);
+    apb_write(ADDR_PRESCALE, prescale);
+    for (int r = 0; r < RAILS; r++)
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), timeout);
+    apb_write(ADDR_RAIL_EN, rails);
+  endtask
+
+  // Assert both resets with a falling edge before the first clock edge, so that the asynchronous
+  // reset acts before any output is judged
+  task automatic start_up();
+    logic [31:0] value;
+    #0.2;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        #(pclk_offset_ns + 5.0 + apb_reset_min_ns + random_range(0, 3000) / 100.0);
+        presetn = 1'b1;
+      end
+      begin
+        #(pclk_offset_ns + 5.0 + core_reset_min_ns + random_range(0, 5000) / 100.0);
+        rst_n = 1'b1;
+      end
+    join
+    apb_side_reset();
+    progress("resets released");
+    wait_configured();
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    apb_write(ADDR_STATUS, 32'h4);
+  endtask
+
+  function automatic bit drained();
+    if (desc_queue.size() != 0 || desc_valid || auto_steps != 0 || held_sent.size() != 0)
+      return 0;
+    if (model.active_steps() != 0 || issue_valid !== '0 || rpt_valid === 1'b1)
+      return 0;
+    for (int r = 0; r < RAILS; r++)
+      if (cmpl_queue[r].size() != 0 || cmpl_valid[r])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_drained(int limit, string where);
+    longint start;
+    start = cycle;
+    while (!drained()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        error($sformatf("%s: not drained after %0d cycles (active %0d, descriptors %0d, held %0d)", where, limit,
+                        model.active_steps(), desc_queue.size(), held_sent.size()));
+        return;
+      end
+    end
+    wait_cycles(64);
+    progress($sformatf("%s drained, %0d steps so far", where, model.accepted_total));
+  endtask
+
+  function automatic bit compare_count(logic [31:0] value, longint expected, string name);
+    if (value !== 32'(expected)) begin
+      error($sformatf("%s reads %0d, expected %0d", name, value, expected));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic check_counters(string where);
+    logic [31:0] value;
+    apb_read(ADDR_ISSUED, value);
+    void'(compare_count(value, model.issued, "ISSUED"));
+    apb_read(ADDR_COMPLETIONS, value);
+    void'(compare_count(value, model.completions, "COMPLETIONS"));
+    apb_read(ADDR_STALE, value);
+    void'(compare_count(value, model.stale, "STALE"));
+    apb_read(ADDR_MALFORMED, value);
+    void'(compare_count(value, model.malformed, "MALFORMED"));
+    apb_read(ADDR_TIMEOUTS, value);
+    void'(compare_count(value, model.timeouts, "TIMEOUTS"));
+    apb_read(ADDR_REPORTS, value);
+    void'(compare_count(value, model.reports, "REPORTS"));
+    apb_read(ADDR_ACTIVE, value);
+    void'(compare_count(value, model.active_steps(), "ACTIVE"));
+    if (model.active_steps() == 0) begin
+      apb_read(ADDR_OLDEST_AGE, value);
+      if (value[31])
+        error($sformatf("OLDEST_AGE %h shows an active step while none is", value));
+    end
+    if (!model.any_timeout_possible(cycle))
+      for (int r = 0; r < RAILS; r++) begin
+        apb_read(ADDR_LOAD + 12'(4 * r), value);
+        void'(compare_count(value, model.load[r], $sformatf("LOAD%0d", r)));
+        if (model.active_steps() == 0 && model.load[r] != 0)
+          error($sformatf("model load of rail %0d is %0d with no step active", r, model.load[r]));
+      end
+    progress($sformatf("%s counters: issued %0d completions %0d stale %0d malformed %0d timeouts %0d reports %0d",
+                       where, model.issued, model.completions, model.stale, model.malformed, model.timeouts,
+                       model.reports));
+  endtask
+
+  // Core reset of the given length, asserted and released at random phases
+  task automatic pulse_core_reset(real length_ns);
+    #(period_ns * random_range(1, 997) / 1000.0);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(real length_ns);
+    #(random_range(1, 9973) / 1000.0);
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  real core_reset_min_ns;
+  real apb_reset_min_ns = APB_RESET_MIN_PCLKS * PCLK_PERIOD_NS + 0.011;
+
+  // Software's restart after a core reset: CTRL.ENABLE must read 0 and CORE_RESTARTED 1
+  task automatic restart_core(bit check_restarted);
+    logic [31:0] value;
+    wait_configured();
+    expect_register(ADDR_CTRL, 32'h0, "CTRL after a core reset");
+    apb_read(ADDR_STATUS, value);
+    if (check_restarted && !value[2])
+      error($sformatf("STATUS %h lacks CORE_RESTARTED after a core reset", value));
+
+    // Write ENABLE while CORE_RESTARTED is set, which must leave it 0
+    apb_write(ADDR_CTRL, 1);
+    expect_register(ADDR_CTRL, 32'h0, "CTRL after ENABLE written with CORE_RESTARTED set");
+    apb_write(ADDR_STATUS, 32'h4);
+    apb_read(ADDR_STATUS, value);
+    if (value[2])
+      error($sformatf("STATUS %h keeps CORE_RESTARTED after the write of 1", value));
+  endtask
+
+  // Eight one-chunk steps with their sent completions held show which rails the core has enabled
+  task automatic verify_rails(bit [7:0] expected, string where);
+    longint start;
+    longint earlier[RAILS];
+    int presented;
+    bit saved_hold;
+    bit saved_exact;
+    saved_hold = sent_hold;
+    saved_exact = model.exact_select;
+    sent_hold = 1;
+    model.exact_select = 1;
+    recv_auto = 1;
+    earlier = rail_presented;
+    for (int s = 0; s < RAILS; s++)
+      desc_queue.push_back(make_descriptor(1, 0, 1));
+    start = cycle;
+    do begin
+      @(posedge clk);
+      presented = 0;
+      for (int r = 0; r < RAILS; r++)
+        presented += int'(rail_presented[r] - earlier[r]);
+    end while (presented < RAILS && cycle - start < 600);
+    if (presented < RAILS)
+      error($sformatf("%s: %0d of 8 chunks issued", where, presented));
+    for (int r = 0; r < RAILS; r++)
+      if ((rail_presented[r] != earlier[r]) != expected[r])
+        error($sformatf("%s: rail %0d used %0d times with RAIL_EN %h", where, r, rail_presented[r] - earlier[r],
+                        expected));
+    wait_cycles(8);
+    release_held_sent(4);
+    sent_hold = saved_hold;
+    wait_drained(2000, where);
+    model.exact_select = saved_exact;
+  endtask
+
+  // Traffic profiles
+  task automatic set_traffic(int counts_low, int counts_high, int deps_low, int deps_high, int sizes_low,
+                             int sizes_high);
+    count_min = counts_low;
+    count_max = counts_high;
+    deps_min = deps_low;
+    deps_max = deps_high;
+    size_min = sizes_low;
+    size_max = sizes_high;
+  endtask
+
+  task automatic all_ready();
+    for (int r = 0; r < RAILS; r++) begin
+      ready_pct[r] = 100;
+      ready_low[r] = 0;
+    end
+    rpt_ready_pct = 100;
+    rpt_low = 0;
+  endtask
+
+  task automatic wait_accepted(longint count, int limit);
+    longint start;
+    start = cycle;
+    while (model.accepted_total < count && cycle - start < limit)
+      @(posedge clk);
+    if (model.accepted_total < count)
+      error($sformatf("only %0d of %0d descriptors accepted", model.accepted_total, count));
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    longint start_issue;
+    longint start_cycle;
+    longint rate;
+    start_up();
+    configure(8'hFF, 63, 1024);
+    apb_write(ADDR_CTRL, 1);
+    model.exact_select = 1;
+    model.order_check = 1;
+    set_traffic(MAX_CHUNKS, MAX_CHUNKS, 0, 2, 1, 8);
+    recv_delay_min = 0;
+    recv_delay_max = 24;
+    sent_delay_min = 4;
+    sent_delay_max = 40;
+    auto_steps = 1000000;
+    while (issue_total < 400)
+      @(posedge clk);
+    progress("steady window starts");
+    start_issue = issue_total;
+    start_cycle = cycle;
+    wait_cycles(4000);
+    rate = (issue_total - start_issue) * 1000 / (cycle - start_cycle);
+    $display("FIGURE issue_per_kcycle %0d", rate);
+    if (rate < 1000)
+      error($sformatf("%0d chunks issued per 1,000 cycles in the sustained workload, below 1000", rate));
+    auto_steps = 0;
+    wait_drained(4000, "workload");
+    check_counters("workload");
+  endtask
+
+  // Completion-to-issue latency and the least-loaded rule
+  task automatic test_latency();
+    int worst;
+    worst = 0;
+    start_up();
+    configure(8'hFF, 63, 1024);
+    apb_write(ADDR_CTRL, 1);
+    model.exact_select = 1;
+    recv_auto = 0;
+    sent_delay_min = 2;
+    sent_delay_max = 8;
+    for (int sample = 0; sample < 48; sample++) begin
+      int id;
+      int lap;
+      int count;
+      int deps;
+      int target;
+      int latency;
+      longint start;
+      count = random_range(1, MAX_CHUNKS);
+      deps = random_range(1, 3);
+      desc_queue.push_back(make_descriptor(count, deps, random_range(1, 16)));
+      wait_accepted(model.accepted_total + 1, 200);
+      id = int'((model.accepted_total - 1) % STEPS);
+      lap = model.steps[id].lap;
+      target = random_range(0, count - 1);
+      for (int c = 0; c < count; c++)
+        for (int k = 0; k < deps; k++)
+          if (c != target || k != deps - 1)
+            push_completion(random_range(0, RAILS - 1), receive_word(id, lap, c, k), cycle + 1 + random_range(0, 4));
+
+      // Let everything else settle so that the selector and banks are idle
+      start = cycle;
+      forever begin
+        bit settled;
+        @(posedge clk);
+        settled = issue_valid == '0;
+        for (int c = 0; c < count; c++)
+          if (c != target && !model.chunks[id][c].released)
+            settled = 0;
+        for (int r = 0; r < RAILS; r++)
+          if (cmpl_queue[r].size() != 0 || cmpl_valid[r])
+            settled = 0;
+        if (settled || cycle - start > 600)
+          break;
+      end
+      wait_cycles(random_range(12, 20));
+
+      push_completion(random_range(0, RAILS - 1), receive_word(id, lap, target, deps - 1), cycle + 1);
+      start = cycle;
+      while (model.chunks[id][target].attempt < 0 && cycle - start < 100)
+        @(posedge clk);
+      if (model.chunks[id][target].attempt < 0) begin
+        error($sformatf("step %0d chunk %0d not issued after its last receive", id, target));
+        latency = 100;
+      end else
+        latency = int'(model.chunks[id][target].present_time - model.chunks[id][target].ready_time);
+      if (latency > worst)
+        worst = latency;
+      wait_drained(600, "latency sample");
+    end
+    progress($sformatf("48 latency samples, worst %0d", worst));
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > 9)
+      error($sformatf("completion-to-issue latency %0d cycles, above 9", worst));
+
+    // Least-loaded rule with held sent completions, large chunks and rail subsets
+    recv_auto = 1;
+    sent_hold = 1;
+    for (int round = 0; round < 6; round++) begin
+      bit [7:0] rails;
+      logic [31:0] value;
+      rails = 8'(random_range(1, 255));
+      if (round == 0)
+        rails = 8'hFF;
+      apb_write(ADDR_RAIL_EN, rails);
+      wait_cycles(CONFIG_WINDOW + 10);
+      for (int s = 0; s < 6; s++)
+        desc_queue.push_back(make_descriptor(random_range(1, MAX_CHUNKS), 0, random_range(8, 120)));
+      for (int pass = 0; pass < 20 && !drained(); pass++) begin
+        longint quiet_since;
+        longint issued_before;
+        quiet_since = cycle;
+        issued_before = issue_total;
+        while (cycle - quiet_since < 80) begin
+          @(posedge clk);
+          if (issue_total != issued_before || desc_valid) begin
+            quiet_since = cycle;
+            issued_before = issue_total;
+          end
+        end
+        for (int r = 0; r < RAILS; r++) begin
+          apb_read(ADDR_LOAD + 12'(4 * r), value);
+          void'(compare_count(value, model.load[r], $sformatf("LOAD%0d with held chunks", r)));
+        end
+        release_held_sent(6);
+      end
+      sent_hold = 0;
+      wait_drained(3000, $sformatf("selection round %0d", round));
+      sent_hold = 1;
+    end
+    sent_hold = 0;
+    apb_write(ADDR_RAIL_EN, 8'hFF);
+    progress($sformatf("%0d exact rail choices checked", model.select_checks));
+    if (model.select_checks < 100)
+      error($sformatf("only %0d rail choices could be checked exactly", model.select_checks));
+    check_counters("latency");
+  endtask
+
+  // Completion bursts into eight banks, with the issue path idle and then busy
+  // Each completion goes to the rail numbered as its chunk's bank. The eight slots of a row sit in eight
+  // different banks, so steps that fill whole rows keep every rail on its own bank in every cycle.
+  task automatic push_burst(longint first_seq, int steps, int number_low, int number_high);
+    if (first_seq % (BANKS / MAX_CHUNKS) != 0 || steps % (BANKS / MAX_CHUNKS) != 0)
+      error($sformatf("burst of %0d steps from %0d does not fill whole rows", steps, first_seq));
+    for (int k = number_low; k <= number_high; k++)
+      for (int s = 0; s < steps; s++) begin
+        int id;
+        id = int'((first_seq + s) % STEPS);
+        for (int c = 0; c < MAX_CHUNKS; c++)
+          push_completion(bank_of(id, c), receive_word(id, model.steps[id].lap, c, k), cycle + 2);
+      end
+  endtask
+
+  task automatic test_burst();
+    longint first;
+    longint start_count;
+    longint start_cycle;
+    longint start_issue;
+    longint rate;
+    longint issue_rate;
+    int idle_steps;
+    int waiting_steps;
+    int issuing_steps;
+    int window;
+    idle_steps = 512 / MAX_CHUNKS;
+    waiting_steps = 40;
+    issuing_steps = 80;
+    window = 20 * MAX_CHUNKS + 40;
+    start_up();
+    configure(8'hFF, 63, 1024);
+    apb_write(ADDR_CTRL, 1);
+    recv_auto = 0;
+    sent_delay_min = 2;
+    sent_delay_max = 10;
+
+    // Idle issue path: 512 chunks that wait for eight receives each
+    first = model.accepted_total;
+    for (int s = 0; s < idle_steps; s++)
+      desc_queue.push_back(make_descriptor(MAX_CHUNKS, 8, 1));
+    wait_accepted(first + idle_steps, 1000);
+    wait_cycles(100);
+    push_burst(first, idle_steps, 0, 6);
+    while (cmpl_taken_total < 8 * 16)
+      @(posedge clk);
+    start_count = cmpl_taken_total;
+    start_cycle = cycle;
+    start_issue = cmpl_blocked;
+    wait_cycles(7 * 64 - 48);
+    rate = (cmpl_taken_total - start_count) * 1000 / (cycle - start_cycle);
+    progress($sformatf("idle burst: %0d completions in %0d cycles, %0d rail-cycles held off",
+                       cmpl_taken_total - start_count, cycle - start_cycle, cmpl_blocked - start_issue));
+    $display("FIGURE completions_per_kcycle %0d", rate);
+    if (rate < 8000)
+      error($sformatf("%0d completions per 1,000 cycles into eight banks with the issue path idle, below 8000",
+                      rate));
+    wait_cycles(100);
+    if (model.issued != 0)
+      error("chunks issued before their last receive");
+    push_burst(first, idle_steps, 7, 7);
+    wait_drained(3000, "idle burst");
+    check_counters("idle burst");
+
+    // Busy issue path: waiting steps, then steps that issue at full rate
+    first = model.accepted_total;
+    sent_hold = 1;
+    for (int s = 0; s < waiting_steps; s++)
+      desc_queue.push_back(make_descriptor(MAX_CHUNKS, 8, 1));
+    for (int s = 0; s < issuing_steps; s++)
+      desc_queue.push_back(make_descriptor(MAX_CHUNKS, 0, 1));
+    wait_accepted(first + waiting_steps, 1000);
+    start_issue = issue_total;
+    while (issue_total < start_issue + 40)
+      @(posedge clk);
+    push_burst(first, waiting_steps, 0, 6);
+    wait_cycles(16);
+    start_count = cmpl_taken_total;
+    start_issue = issue_total;
+    start_cycle = cycle;
+    wait_cycles(window);
+    rate = (cmpl_taken_total - start_count) * 1000 / (cycle - start_cycle);
+    issue_rate = (issue_total - start_issue) * 1000 / (cycle - start_cycle);
+    progress($sformatf("busy burst: %0d completions and %0d issues in %0d cycles", cmpl_taken_total - start_count,
+                       issue_total - start_issue, cycle - start_cycle));
+    $display("FIGURE completions_busy_per_kcycle %0d", rate);
+    $display("FIGURE issue_busy_per_kcycle %0d", issue_rate);
+    for (int r = 0; r < RAILS; r++)
+      while (cmpl_queue[r].size() != 0)
+        @(posedge clk);
+    wait_accepted(first + waiting_steps + issuing_steps, 3000);
+    start_cycle = cycle;
+    while (model.issued < MAX_CHUNKS * (idle_steps + issuing_steps) && cycle - start_cycle < 3000)
+      @(posedge clk);
+    release_held_sent(20);
+    sent_hold = 0;
+    push_burst(first, waiting_steps, 7, 7);
+    wait_drained(4000, "busy burst");
+    check_counters("busy burst");
+  endtask
+
+  // Timeouts, reissues, the retry limit and races of sent completions with timeouts
+  task automatic test_timeout();
+    longint first;
+    logic [31:0] value;
+    start_up();
+    configure(8'hFF, 1, 100);
+    for (int r = 0; r < RAILS; r++)
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), 80 + 10 * r);
+    apb_write(ADDR_CTRL, 1);
+    timeout_bound = 600;
+    set_traffic(1, 4, 0, 1, 1, 8);
+    sent_delay_min = 2;
+    sent_delay_max = 20;
+
+    progress("reissues of withheld chunks");
+    withhold_pct = 30;
+    auto_steps = 24;
+    wait_drained(6000, "reissues");
+    check_counters("reissues");
+    if (model.reissues == 0)
+      error("no chunk was reissued");
+
+    progress("sent completions after the reissue");
+    late_sent_delay = 900;
+    auto_steps = 16;
+    wait_drained(6000, "late sent");
+    check_counters("late sent");
+    withhold_pct = 0;
+    late_sent_delay = 0;
+
+    progress("retry limit");
+    give_up_steps = 2;
+    set_traffic(2, 2, 0, 0, 4, 4);
+    auto_steps = 2;
+    wait_drained(12000, "retry limit");
+    if (model.given_up_chunks != 2)
+      error($sformatf("%0d chunks given up, expected 2", model.given_up_chunks));
+    check_counters("retry limit");
+
+    progress("reissue with one enabled rail");
+    apb_write(ADDR_RAIL_EN, 8'h10);
+    wait_cycles(CONFIG_WINDOW + 10);
+    withhold_pct = 100;
+    set_traffic(1, 1, 0, 0, 2, 2);
+    auto_steps = 3;
+    wait_drained(4000, "one rail");
+    withhold_pct = 0;
+    apb_write(ADDR_RAIL_EN, 8'hFF);
+    wait_cycles(CONFIG_WINDOW + 10);
+    check_counters("one rail");
+
+    // Sent completions swept across the moment of the timeout, in both orders
+    progress("sent completion against TIMEOUT");
+    for (int i = 0; i < 20; i++) begin
+      int id;
+      longint start;
+      desc_queue.push_back(make_descriptor(1, 0, 3));
+      wait_accepted(model.accepted_total + 1, 200);
+      id = int'((model.accepted_total - 1) % STEPS);
+      withhold_mask[id][0] = 8'h01;
+      start = cycle;
+      while (model.chunks[id][0].attempt < 0 && cycle - start < 200)
+        @(posedge clk);
+      if (model.chunks[id][0].attempt >= 0)
+        push_completion(model.chunks[id][0].rail, sent_word(id, model.steps[id].lap, 0, 0),
+                        model.chunks[id][0].present_time + model.timeout_cycles(model.chunks[id][0].rail, cycle) -
+                        12 + 9 * i);
+    end
+    wait_drained(6000, "sent against TIMEOUT");
+    check_counters("sent against TIMEOUT");
+
+    progress("duplicate sent completions");
+    set_traffic(1, MAX_CHUNKS, 0, 1, 1, 8);
+    dup_sent_pct = 50;
+    auto_steps = 16;
+    wait_drained(4000, "duplicate sent");
+    dup_sent_pct = 0;
+    check_counters("duplicate sent");
+
+    // A reissue that reads a step record just before its id is reused
+    progress("reissue before the id's reuse");
+    for (int r = 0; r < RAILS; r++)
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), 400);
+    set_traffic(1, 1, 0, 0, 1, 2);
+    first = model.accepted_total;
+    withhold_seq = first + 10;
+    auto_steps = 200;
+    wait_drained(8000, "id reuse");
+    withhold_seq = -1;
+    if (model.steps[(first + 10) % STEPS].seq <= first + 10)
+      error("the id of the withheld step was not reused");
+    check_counters("id reuse");
+
+    // A timeout found while a flood of stale completions holds the chunk's bank
+    progress("timeout under a stale flood");
+    for (int r = 0; r < RAILS; r++)
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), 100);
+    wait_cycles(CONFIG_WINDOW + 10);
+    begin
+      int id;
+      int bank;
+      longint start;
+      timeout_bound = ROWS * 65 + 64 + 600;
+      desc_queue.push_back(make_descriptor(1, 0, 1));
+      wait_accepted(model.accepted_total + 1, 200);
+      id = int'((model.accepted_total - 1) % STEPS);
+      withhold_mask[id][0] = 8'h01;
+      bank = bank_of(id, 0);
+      start = cycle;
+      while (model.chunks[id][0].attempt < 1 && cycle - start < ROWS * 65 + 1200) begin
+        @(posedge clk);
+        for (int r = 0; r < RAILS; r++)
+          if (cmpl_queue[r].size() < 2) begin
+            int other;
+            other = random_range(0, STEPS - 1);
+            for (int tries = 0; tries < STEPS && (model.steps[other].active || index_in_bank(other, bank) < 0);
+                 tries++)
+              other = (other + 1) % STEPS;
+            push_completion(r, receive_word(other, (model.lap_of(model.accepted_total) + 1024) % 2048,
+                                            index_in_bank(other, bank), 0), cycle + 1);
+          end
+      end
+      progress($sformatf("reissue after %0d cycles of flood", cycle - start));
+      if (model.chunks[id][0].attempt < 1)
+        error("no timeout found under the stale flood");
+    end
+    wait_drained(4000, "stale flood");
+    timeout_bound = 0;
+    check_counters("stale flood");
+  endtask
+
+  // Stale, duplicate, early, malformed and unknown completions, malformed descriptors, step age
+  task automatic test_errors();
+    logic [127:0] desc;
+    logic [31:0] value;
+    longint earlier;
+    longint after;
+    longint accepted;
+    int id;
+    start_up();
+    configure(8'hFF, 15, 1024);
+    apb_write(ADDR_CTRL, 1);
+
+    progress("malformed descriptors");
+    desc_queue.push_back(make_descriptor(1, 0, 4));
+    desc_queue.push_back(make_descriptor(0, 0, 4));
+    desc_queue.push_back(make_descriptor(MAX_CHUNKS, 0, 4));
+    desc_queue.push_back(make_descriptor(MAX_CHUNKS + 1, 0, 4));
+    desc_queue.push_back(make_descriptor(15, 0, 4));
+    desc_queue.push_back(make_descriptor(2, 0, 0));
+    desc_queue.push_back(make_descriptor(2, MAX_DEPS + 1, 4));
+    desc_queue.push_back(make_descriptor(2, MAX_DEPS, 4));
+    desc = make_descriptor(2, 0, 4);
+    desc[random_range(104, 127)] = 1'b1;
+    desc_queue.push_back(desc);
+    wait_drained(2000, "malformed descriptors");
+    check_counters("malformed descriptors");
+    if (model.reports_by_status[STATUS_MALFORMED] != 6)
+      error($sformatf("%0d malformed reports, expected 6", model.reports_by_status[STATUS_MALFORMED]));
+
+    progress("stale, duplicate, early, malformed and unknown completions");
+    set_traffic(1, MAX_CHUNKS, 1, 4, 1, 8);
+    recv_delay_min = 0;
+    recv_delay_max = 3;
+    dup_recv_pct = 20;
+    dup_recv_other_pct = 20;
+    lap_stale_pct = 10;
+    unknown_pct = 40;
+    malformed_pct = 40;
+    bad_number_pct = 20;
+    dup_sent_pct = 20;
+    wrong_rail_pct = 20;
+    wrong_attempt_pct = 20;
+    auto_steps = 40;
+    wait_drained(6000, "completion errors");
+    check_counters("completion errors");
+    if (class_count[CLASS_STALE] < 20 || class_count[CLASS_MALFORMED] < 10)
+      error($sformatf("too few stale (%0d) or malformed (%0d) completions made", class_count[CLASS_STALE],
+                      class_count[CLASS_MALFORMED]));
+    dup_recv_pct = 0;
+    dup_recv_other_pct = 0;
+    lap_stale_pct = 0;
+    unknown_pct = 0;
+    malformed_pct = 0;
+    bad_number_pct = 0;
+    dup_sent_pct = 0;
+    wrong_rail_pct = 0;
+    wrong_attempt_pct = 0;
+
+    // One dependency number on one rail twice and on two rails
+    progress("repeated dependency numbers");
+    recv_auto = 0;
+    desc_queue.push_back(make_descriptor(2, 2, 1));
+    wait_accepted(model.accepted_total + 1, 200);
+    id = int'((model.accepted_total - 1) % STEPS);
+    push_completion(3, receive_word(id, model.steps[id].lap, 0, 0), cycle + 1);
+    push_completion(3, receive_word(id, model.steps[id].lap, 0, 0), cycle + 1);
+    push_completion(5, receive_word(id, model.steps[id].lap, 1, 1), cycle + 1);
+    push_completion(6, receive_word(id, model.steps[id].lap, 1, 1), cycle + 1);
+    wait_cycles(60);
+    if (model.chunks[id][0].attempt >= 0 || model.chunks[id][1].attempt >= 0)
+      error("a chunk issued with one of its two dependencies seen twice");
+    push_completion(0, receive_word(id, model.steps[id].lap, 0, 1), cycle + 1);
+    push_completion(1, receive_word(id, model.steps[id].lap, 1, 0), cycle + 1);
+    wait_drained(1000, "repeated dependencies");
+    check_counters("repeated dependencies");
+
+    // Step age while a receive is withheld
+    progress("step age during a withheld receive");
+    desc_queue.push_back(make_descriptor(1, 1, 1));
+    wait_accepted(model.accepted_total + 1, 200);
+    accepted = last_accept;
+    id = int'((model.accepted_total - 1) % STEPS);
+    for (int sample = 0; sample < 4; sample++) begin
+      longint low;
+      longint high;
+      wait_cycles(200);
+      earlier = cycle;
+      apb_read(ADDR_OLDEST_AGE, value);
+      after = cycle;
+      low = (earlier - accepted) / 16 - 2;
+      high = (after - accepted) / 16 + 2;
+      if (!value[31] || value[11:0] < low || value[11:0] > high)
+        error($sformatf("OLDEST_AGE %h, expected an active step aged %0d to %0d ticks", value, low, high));
+      if (value[30:12] != 0)
+        error($sformatf("OLDEST_AGE %h has bits outside its fields", value));
+      expect_register(ADDR_ACTIVE, 1, "ACTIVE during the withheld receive");
+    end
+    push_completion(2, receive_word(id, model.steps[id].lap, 0, 0), cycle + 1);
+    wait_drained(1000, "withheld receive");
+    check_counters("withheld receive");
+    recv_auto = 1;
+  endtask
+
+  // Issue and report ports held not-ready, rails disabled in traffic
+  task automatic test_stall();
+    longint start;
+    longint first;
+    int picked;
+    start_up();
+    configure(8'hFF, 0, 2000);
+    apb_write(ADDR_CTRL, 1);
+    model.stalls = 1;
+    timeout_bound = 3000;
+
+    progress("random ready patterns");
+    for (int r = 0; r < RAILS; r++)
+      ready_pct[r] = random_range(30, 90);
+    rpt_ready_pct = 50;
+    set_traffic(1, MAX_CHUNKS, 0, 2, 1, 8);
+    auto_steps = 40;
+    wait_drained(8000, "ready patterns");
+    all_ready();
+    check_counters("ready patterns");
+
+    // Rail 0 held past the timeout and past the point where its step's id comes round again
+    progress("issue port held past the timeout");
+    apb_write(ADDR_TIMEOUT, 150);
+    ready_low[0] = 1;
+    set_traffic(1, 2, 0, 0, 1, 4);
+    auto_steps = 100000;
+    first = model.accepted_total;
+    wait_cycles(2500);
+    progress($sformatf("%0d steps accepted while rail 0 was held", model.accepted_total - first));
+    if (model.accepted_total - first < STEPS - 16)
+      error("ids did not come round while rail 0 was held");
+    auto_steps = 0;
+    ready_low[0] = 0;
+    wait_drained(6000, "held issue port");
+    apb_write(ADDR_TIMEOUT, 2000);
+    check_counters("held issue port");
+
+    progress("report port held");
+    rpt_low = 1;
+    set_traffic(1, 4, 0, 1, 1, 4);
+    auto_steps = 100000;
+    start = cycle;
+    while (model.active_steps() < STEPS && cycle - start < 3000)
+      @(posedge clk);
+    if (model.active_steps() < STEPS)
+      error($sformatf("only %0d steps active with the report port held", model.active_steps()));
+    wait_cycles(100);
+    auto_steps = 0;
+    rpt_low = 0;
+    wait_drained(6000, "held report port");
+    check_counters("held report port");
+
+    // An older step finishes while younger reports wait behind the held port. Only the reports chosen
+    // before it finished may leave ahead of it.
+    progress("older step finished behind held reports");
+    rpt_low = 1;
+    recv_auto = 0;
+    first = model.accepted_total;
+    desc_queue.push_back(make_descriptor(1, 1, 1));
+    for (int s = 0; s < 6; s++)
+      desc_queue.push_back(make_descriptor(1, 0, 1));
+    wait_accepted(first + 7, 300);
+    wait_cycles(200);
+    push_completion(random_range(0, RAILS - 1), receive_word(int'(first % STEPS), model.steps[first % STEPS].lap, 0, 0),
+                    cycle + 1);
+    start = cycle;
+    while (model.steps[first % STEPS].due_time < 0 && cycle - start < 300)
+      @(posedge clk);
+    if (model.steps[first % STEPS].due_time < 0)
+      error("the older step did not finish behind the held report port");
+    wait_cycles(100);
+    begin
+      longint reports_before;
+      reports_before = model.reports;
+      rpt_low = 0;
+      start = cycle;
+      while (model.steps[first % STEPS].active && cycle - start < 300)
+        @(posedge clk);
+      progress($sformatf("older step reported as number %0d after the port was released",
+                         model.reports - reports_before));
+    end
+    recv_auto = 1;
+    wait_drained(2000, "older step behind held reports");
+    check_counters("older step behind held reports");
+
+    progress("rails disabled in traffic");
+    set_traffic(1, MAX_CHUNKS, 0, 1, 1, 8);
+    auto_steps = 100000;
+    foreach (rail_sets[i]) begin
+      longint earlier[RAILS];
+      wait_cycles(150);
+      apb_write(ADDR_RAIL_EN, rail_sets[i]);
+      wait_cycles(CONFIG_WINDOW + 20);
+      earlier = rail_presented;
+      wait_cycles(200);
+      for (int r = 0; r < RAILS; r++)
+        if (rail_sets[i][r] && rail_presented[r] == earlier[r])
+          error($sformatf("enabled rail %0d unused with RAIL_EN %h", r, rail_sets[i]));
+    end
+    auto_steps = 0;
+    wait_drained(4000, "rail enables");
+    check_counters("rail enables");
+
+    // New picks go ahead while a reissue has no eligible rail
+    progress("reissue with no eligible rail");
+    apb_write(ADDR_RAIL_EN, 8'h03);
+    apb_write(ADDR_TIMEOUT, 60);
+    apb_write(ADDR_TIMEOUT + 4, 2000);
+    wait_cycles(CONFIG_WINDOW + 10);
+    ready_low[1] = 1;
+    set_traffic(MAX_CHUNKS, MAX_CHUNKS, 0, 0, 1, 1);
+    first = model.accepted_total;
+    withhold_seq = first;
+    auto_steps = 100000;
+    wait_accepted(first + 1, 300);
+    start = cycle;
+    while (model.chunks[first % STEPS][0].attempt < 0 && cycle - start < 300)
+      @(posedge clk);
+    if (model.chunks[first % STEPS][0].rail != 0)
+      error($sformatf("first chunk went to rail %0d, expected 0", model.chunks[first % STEPS][0].rail));
+    wait_cycles(350);
+    begin
+      longint earlier;
+      earlier = rail_presented[0];
+      wait_cycles(300);
+      picked = int'(rail_presented[0] - earlier);
+    end
+    progress($sformatf("%0d new picks on rail 0 while the reissue waited", picked));
+    if (picked < 100)
+      error($sformatf("only %0d chunks issued on rail 0 while the reissue had no eligible rail", picked));
+    if (model.chunks[first % STEPS][0].attempt != 0)
+      error("the timed-out chunk was reissued while rail 1 was full");
+    auto_steps = 0;
+    ready_low[1] = 0;
+    withhold_seq = -1;
+    wait_drained(6000, "no eligible rail");
+    apb_write(ADDR_RAIL_EN, 8'hFF);
+    apb_write(ADDR_TIMEOUT, 2000);
+    apb_write(ADDR_TIMEOUT + 4, 2000);
+    check_counters("no eligible rail");
+    timeout_bound = 0;
+  endtask
+
+
+  // Sent completions of issued chunks, held over a core reset and presented after it before ENABLE. The
+  // chunks have lap 0 and low ids, so an entry left over from before the reset would match them.
+  task automatic stale_sent_across_reset();
+    queued_t saved[$];
+    longint start;
+    int chunks;
+    progress("sent completions from before a core reset");
+    chunks = 16 * MAX_CHUNKS;
+    sent_hold = 1;
+    for (int s = 0; s < 16; s++)
+      desc_queue.push_back(make_descriptor(MAX_CHUNKS, 0, random_range(1, 8)));
+    start = cycle;
+    while (held_sent.size() < chunks && cycle - start < 2000)
+      @(posedge clk);
+    if (held_sent.size() < chunks)
+      error($sformatf("only %0d of %0d chunks issued before the core reset", held_sent.size(), chunks));
+    wait_cycles(50);
+    check_counters("held chunks before the core reset");
+    saved = held_sent;
+    sent_hold = 0;
+    pulse_core_reset(core_reset_min_ns + period_ns * random_range(0, 30));
+
+    // Present them at once, so that they wait for the scoreboard clear
+    foreach (saved[i])
+      push_completion(int'(saved[i].not_before), saved[i].data, cycle + 1);
+    start = cycle;
+    while (!drained() && cycle - start < 1000)
+      @(posedge clk);
+    if (!drained())
+      error("sent completions from before the core reset not taken");
+
+    // Shorten the timeout, so that an entry still issued would be timed out and reissued
+    apb_write(ADDR_PRESCALE, 3);
+    for (int r = 0; r < RAILS; r++)
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), 8);
+    wait_cycles(2 * ROWS + 200);
+    if (model.stale != chunks)
+      error($sformatf("%0d of %0d sent completions from before the core reset taken as stale", model.stale,
+                      chunks));
+    check_counters("stale sent completions before ENABLE");
+    configure(8'hFF, 63, 1024);
+    restart_core(1'b1);
+    apb_write(ADDR_CTRL, 1);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_reset_core();
+    logic [31:0] value;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    start_up();
+    configure(8'hFF, 63, 1024);
+    apb_write(ADDR_CTRL, 1);
+    stale_sent_across_reset();
+    model.stalls = 1;
+    set_traffic(1, MAX_CHUNKS, 0, 2, 1, 8);
+    recv_delay_max = 20;
+    sent_delay_max = 30;
+    for (int r = 0; r < RAILS; r++)
+      ready_pct[r] = random_range(70, 100);
+    rpt_ready_pct = 80;
+    auto_steps = 1000000;
+    for (int i = 0; i < 6; i++) begin
+      real length;
+      bit long_reset;
+      bit [7:0] rails;
+      wait_cycles(random_range(150, 500));
+      long_reset = i == 1 || i == 4;
+      length = i % 2 == 0 ? core_reset_min_ns : core_reset_min_ns + period_ns * random_range(0, 20) + random_range(1, 999) / 1000.0;
+      if (long_reset)
+        length = 120.0 + random_range(1, 999) / 100.0;
+      progress($sformatf("core reset %0d, %0.3f ns, %0d steps active", i, length, model.active_steps()));
+      #(period_ns * random_range(1, 997) / 1000.0);
+      rst_n = 1'b0;
+      if (long_reset) begin
+        // Core registers fail at once, configuration writes are kept
+        #(40.0);
+        apb_read(ADDR_STATUS, value);
+        if (!value[0])
+          error($sformatf("STATUS %h does not show the core in reset", value));
+        apb_raw(1'b0, ADDR_ISSUED, 32'h0, value, slave_error, waits, aborted);
+        if (!slave_error || waits != 0)
+          error($sformatf("core register read in core reset: pslverr %0d after %0d wait cycles", slave_error,
+                          waits));
+        rails = 8'(random_range(1, 254));
+        apb_write(ADDR_RAIL_EN, rails);
+        #(length - 40.0 - (i == 1 ? 30.0 : 0.0));
+      end else
+        #(length);
+      rst_n = 1'b1;
+
+      // Access in the first cycle after the reset
+      apb_raw(1'b0, ADDR_ISSUED, 32'h0, value, slave_error, waits, aborted, 1'b1);
+      if (!slave_error && value !== 32'h0)
+        error($sformatf("ISSUED reads %0d right after a core reset", value));
+      restart_core(1'b1);
+      wait_cycles(40);
+      check_counters($sformatf("after core reset %0d", i));
+      apb_write(ADDR_CTRL, 1);
+      if (long_reset) begin
+        wait_cycles(200);
+        apb_write(ADDR_RAIL_EN, 8'hFF);
+      end
+    end
+    auto_steps = 0;
+    wait_drained(8000, "core resets");
+    check_counters("core resets");
+  endtask
+
+  // APB reset alone in mid-traffic
+  task automatic test_reset_apb();
+    logic [31:0] value;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    start_up();
+    configure(8'hFF, 63, 1024);
+    apb_write(ADDR_CTRL, 1);
+    model.stalls = 1;
+    set_traffic(1, MAX_CHUNKS, 0, 2, 1, 8);
+    for (int r = 0; r < RAILS; r++)
+      ready_pct[r] = random_range(70, 100);
+    auto_steps = 1000000;
+    for (int i = 0; i < 6; i++) begin
+      real length;
+      wait_cycles(random_range(100, 400));
+      length = i % 2 == 0 ? apb_reset_min_ns : 10.0 * random_range(4, 10) + random_range(1, 999) / 100.0;
+      progress($sformatf("APB reset %0d, %0.3f ns", i, length));
+
+      // Cut a core register read at a random point
+      fork
+        apb_raw(1'b0, ADDR_COMPLETIONS, 32'h0, value, slave_error, waits, aborted);
+        begin
+          #(random_range(1, 6000) / 100.0);
+          presetn = 1'b0;
+        end
+      join
+      if (presetn)
+        @(negedge presetn);
+      #(length);
+      presetn = 1'b1;
+      apb_side_reset();
+
+      // Access in the first cycle after the reset
+      apb_raw(1'b0, ADDR_ID, 32'h0, value, slave_error, waits, aborted, 1'b1);
+      if (aborted || slave_error || value !== ID_VALUE)
+        error($sformatf("first access after an APB reset: ID %h, pslverr %0d", value, slave_error));
+      expect_register(ADDR_CTRL, 32'h0, "CTRL after an APB reset");
+      expect_register(ADDR_RAIL_EN, 32'hFF, "RAIL_EN after an APB reset");
+      expect_register(ADDR_PRESCALE, 32'd63, "PRESCALE after an APB reset");
+      expect_register(ADDR_TIMEOUT + 12'(4 * random_range(0, 7)), 32'd1024, "TIMEOUT after an APB reset");
+      wait_cycles(CONFIG_WINDOW + 40);
+      apb_write(ADDR_CTRL, 1);
+    end
+    auto_steps = 0;
+    wait_drained(8000, "APB resets");
+    check_counters("APB resets");
+  endtask
+
+  // Resets in each cycle of a transfer between the clocks
+  task automatic test_reset_cross();
+    logic [31:0] value;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    bit [7:0] rails;
+    start_up();
+    configure(8'hFF, 63, 1024);
+    apb_write(ADDR_CTRL, 1);
+
+    progress("core reset across a configuration write");
+    for (int k = 0; k < 24; k++) begin
+      rails = 8'(random_range(1, 254));
+      fork
+        apb_write(ADDR_RAIL_EN, rails);
+        begin
+          wait_cycles(k);
+          pulse_core_reset(core_reset_min_ns);
+        end
+      join
+      restart_core(1'b1);
+      apb_write(ADDR_CTRL, 1);
+      verify_rails(rails, $sformatf("core reset %0d cycles into a write", k));
+    end
+
+    progress("APB reset across a configuration write");
+    for (int k = 0; k < 24; k++) begin
+      rails = 8'(random_range(1, 254));
+      fork
+        apb_raw(1'b1, ADDR_RAIL_EN, 32'(rails), value, slave_error, waits, aborted);
+        begin
+          wait_cycles(k);
+          pulse_apb_reset(apb_reset_min_ns);
+        end
+      join
+      apb_side_reset();
+      expect_register(ADDR_RAIL_EN, 32'hFF, "RAIL_EN after an APB reset");
+      wait_cycles(CONFIG_WINDOW + 20);
+      if (desc_ready === 1'b1)
+        error("desc_ready high after an APB reset");
+      apb_write(ADDR_CTRL, 1);
+      verify_rails(8'hFF, $sformatf("APB reset %0d cycles into a write", k));
+    end
+
+    progress("core reset across a counter read");
+    for (int k = 0; k < 16; k++) begin
+      longint earlier;
+      earlier = model.issued;
+      fork
+        apb_raw(1'b0, ADDR_ISSUED, 32'h0, value, slave_error, waits, aborted);
+        begin
+          wait_cycles(k);
+          pulse_core_reset(core_reset_min_ns);
+        end
+      join
+      if (!slave_error && value !== 32'(earlier) && value !== 32'h0)
+        error($sformatf("ISSUED read across a core reset gives %0d, expected %0d, 0 or pslverr", value, earlier));
+      restart_core(1'b1);
+      apb_write(ADDR_CTRL, 1);
+      desc_queue.push_back(make_descriptor(2, 0, 1));
+      wait_drained(1000, "counter read across a core reset");
+      expect_register(ADDR_ISSUED, 32'd2, "ISSUED after the reset and one step");
+    end
+
+    progress("APB reset across a counter read");
+    for (int k = 0; k < 12; k++) begin
+      fork
+        apb_raw(1'b0, ADDR_ISSUED, 32'h0, value, slave_error, waits, aborted);
+        begin
+          wait_cycles(k);
+          #(random_range(1, 9973) / 1000.0);
+          presetn = 1'b0;
+          #(apb_reset_min_ns);
+          presetn = 1'b1;
+        end
+      join
+      apb_side_reset();
+      apb_raw(1'b0, ADDR_ISSUED, 32'h0, value, slave_error, waits, aborted, 1'b1);
+      if (aborted || slave_error || value !== 32'(model.issued))
+        error($sformatf("ISSUED read at once after an APB reset gives %0d (pslverr %0d), expected %0d", value,
+                        slave_error, model.issued));
+      wait_cycles(CONFIG_WINDOW + 20);
+      apb_write(ADDR_CTRL, 1);
+    end
+
+    progress("both resets at their minimum length from a random state");
+    for (int i = 0; i < 3; i++) begin
+      model.stalls = 1;
+      set_traffic(1, MAX_CHUNKS, 0, 2, 1, 16);
+      for (int r = 0; r < RAILS; r++)
+        ready_pct[r] = random_range(60, 100);
+      auto_steps = 1000000;
+      wait_cycles(random_range(200, 700));
+      fork
+        pulse_core_reset(core_reset_min_ns);
+        pulse_apb_reset(apb_reset_min_ns);
+      join
+      auto_steps = 0;
+      all_ready();
+      apb_side_reset();
+      wait_configured();
+      expect_register(ADDR_CTRL, 32'h0, "CTRL after both resets");
+      expect_register(ADDR_RAIL_EN, 32'hFF, "RAIL_EN after both resets");
+      expect_register(ADDR_PRESCALE, 32'd63, "PRESCALE after both resets");
+      wait_cycles(20);
+      check_counters("after both resets");
+      configure(8'hFF, 63, 1024);
+      apb_write(ADDR_STATUS, 32'h4);
+      apb_write(ADDR_CTRL, 1);
+      set_traffic(1, MAX_CHUNKS, 0, 2, 1, 8);
+      auto_steps = 30;
+      wait_drained(6000, "after both resets");
+      check_counters("traffic after both resets");
+    end
+  endtask
+
+  // Register map and configuration across resets
+  task automatic test_config();
+    logic [31:0] value;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    bit [7:0] rails;
+    start_up();
+
+    progress("reset values and fields");
+    expect_register(ADDR_CTRL, 32'h0, "CTRL");
+    expect_register(ADDR_RAIL_EN, 32'hFF, "RAIL_EN");
+    expect_register(ADDR_PRESCALE, 32'd63, "PRESCALE");
+    for (int r = 0; r < RAILS; r++)
+      expect_register(ADDR_TIMEOUT + 12'(4 * r), 32'd1024, $sformatf("TIMEOUT%0d", r));
+    apb_read(ADDR_STATUS, value);
+    if (value !== 32'h2)
+      error($sformatf("STATUS reads %h after start-up, expected 2", value));
+    apb_write(ADDR_RAIL_EN, 32'hFFFF_FFFF);
+    expect_register(ADDR_RAIL_EN, 32'hFF, "RAIL_EN written with ones");
+    apb_write(ADDR_PRESCALE, 32'hFFFF_FFFF);
+    expect_register(ADDR_PRESCALE, 32'hFFFF, "PRESCALE written with ones");
+    for (int r = 0; r < RAILS; r++) begin
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), 32'hFFFF_FFFF);
+      expect_register(ADDR_TIMEOUT + 12'(4 * r), 32'h7FF, $sformatf("TIMEOUT%0d written with ones", r));
+    end
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    expect_register(ADDR_CTRL, 32'h0, "CTRL written with ENABLE 0");
+    configure(8'hFF, 63, 1024);
+    for (int r = 0; r < RAILS; r++)
+      expect_register(ADDR_TIMEOUT + 12'(4 * r), 32'd1024, $sformatf("TIMEOUT%0d restored", r));
+
+    progress("unmapped addresses and read-only registers");
+    expect_slave_error(1'b0, 12'h044);
+    expect_slave_error(1'b0, 12'h0FC);
+    expect_slave_error(1'b0, 12'h144);
+    expect_slave_error(1'b0, 12'h200);
+    expect_slave_error(1'b1, 12'h200);
+    expect_slave_error(1'b0, 12'hFFC);
+    expect_slave_error(1'b1, ADDR_ID);
+    expect_slave_error(1'b1, ADDR_ISSUED);
+    expect_slave_error(1'b1, ADDR_ACTIVE);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_register(ADDR_ISSUED, 32'h0, "ISSUED after a write");
+
+    progress("core reset after odd and even numbers of writes");
+    for (int writes = 1; writes <= 4; writes++) begin
+      for (int w = 0; w < writes; w++) begin
+        rails = 8'(random_range(1, 254));
+        apb_write(ADDR_RAIL_EN, rails);
+      end
+      wait_cycles(CONFIG_WINDOW);
+      pulse_core_reset(writes % 2 == 0 ? core_reset_min_ns : core_reset_min_ns + period_ns * random_range(1, 12) + 0.126);
+      restart_core(1'b1);
+      expect_register(ADDR_RAIL_EN, 32'(rails), "RAIL_EN after a core reset");
+      apb_write(ADDR_CTRL, 1);
+      verify_rails(rails, $sformatf("core reset after %0d writes", writes));
+    end
+
+    progress("APB reset after odd and even numbers of writes");
+    for (int writes = 1; writes <= 2; writes++) begin
+      for (int w = 0; w < writes; w++)
+        apb_write(ADDR_RAIL_EN, random_range(1, 254));
+      wait_cycles(CONFIG_WINDOW);
+      pulse_apb_reset(apb_reset_min_ns);
+      apb_side_reset();
+      expect_register(ADDR_RAIL_EN, 32'hFF, "RAIL_EN after an APB reset");
+      wait_cycles(CONFIG_WINDOW);
+      apb_write(ADDR_CTRL, 1);
+      verify_rails(8'hFF, $sformatf("APB reset after %0d writes", writes));
+    end
+
+    progress("writes during a core reset");
+    rails = 8'h5A;
+    #(period_ns * 0.371);
+    rst_n = 1'b0;
+    #(50.0);
+    apb_read(ADDR_STATUS, value);
+    if (value[0] !== 1'b1)
+      error($sformatf("STATUS %h does not show the core in reset", value));
+    apb_raw(1'b0, ADDR_COMPLETIONS, 32'h0, value, slave_error, waits, aborted);
+    if (!slave_error || waits != 0)
+      error($sformatf("core register read in core reset: pslverr %0d after %0d wait cycles", slave_error, waits));
+    apb_write(ADDR_RAIL_EN, rails);
+    apb_write(ADDR_PRESCALE, 7);
+    #(17.3);
+    rst_n = 1'b1;
+    restart_core(1'b1);
+    expect_register(ADDR_RAIL_EN, 32'(rails), "RAIL_EN written in a core reset");
+    apb_write(ADDR_CTRL, 1);
+    verify_rails(rails, "write during a core reset");
+    apb_write(ADDR_PRESCALE, 63);
+    apb_write(ADDR_RAIL_EN, 8'hFF);
+
+    progress("ENABLE cleared in traffic");
+    set_traffic(1, MAX_CHUNKS, 0, 1, 1, 8);
+    auto_steps = 1000000;
+    wait_cycles(300);
+    apb_write(ADDR_CTRL, 0);
+    wait_cycles(400);
+    apb_write(ADDR_CTRL, 1);
+    wait_cycles(200);
+    auto_steps = 0;
+    wait_drained(4000, "ENABLE cleared");
+    check_counters("config");
+  endtask
+
+  // Issue rates from full steps down to one-chunk steps, and one bank shared by issues and completions
+  task automatic test_rates();
+    int chunk_counts[$];
+    int minimum[$];
+    for (int count = MAX_CHUNKS; count >= 1; count /= 2) begin
+      chunk_counts.push_back(count);
+      minimum.push_back(count >= 3 ? 1000 : count == 2 ? 666 : 333);
+    end
+    start_up();
+    configure(8'hFF, 63, 1024);
+    apb_write(ADDR_CTRL, 1);
+    model.order_check = 1;
+    model.exact_select = 1;
+    sent_delay_min = 2;
+    sent_delay_max = 6;
+    foreach (chunk_counts[i]) begin
+      longint start_issue;
+      longint start_cycle;
+      longint rate;
+      set_traffic(chunk_counts[i], chunk_counts[i], 0, 0, 1, 4);
+      start_issue = issue_total;
+      auto_steps = 1000000;
+      while (issue_total < start_issue + 60)
+        @(posedge clk);
+      start_issue = issue_total;
+      start_cycle = cycle;
+      wait_cycles(600);
+      rate = (issue_total - start_issue) * 1000 / (cycle - start_cycle);
+      auto_steps = 0;
+      $display("FIGURE issue_%0dchunk_per_kcycle %0d", chunk_counts[i], rate);
+      if (rate < minimum[i])
+        error($sformatf("%0d chunks issued per 1,000 cycles with %0d-chunk steps, below %0d", rate, chunk_counts[i],
+                        minimum[i]));
+      wait_drained(3000, $sformatf("%0d-chunk steps", chunk_counts[i]));
+    end
+    check_counters("rates");
+
+    progress("issues and completions in one bank");
+    set_traffic(1, 1, 1, 1, 1, 1);
+    recv_delay_min = 0;
+    recv_delay_max = 3;
+    for (int s = 0; s < 96; s++) begin
+      if (bank_of(int'((model.accepted_total + desc_queue.size()) % STEPS), 0) == 0)
+        desc_queue.push_back(make_descriptor(1, random_range(1, 3), 1));
+      else
+        desc_queue.push_back(make_descriptor(0, 0, 1));
+    end
+    wait_drained(3000, "one bank");
+    check_counters("one bank");
+  endtask
+
+  // Everything at random
+  task automatic test_random();
+    bit [7:0] rails;
+    start_up();
+    rails = 8'(random_range(1, 255));
+    if ($countones(rails) < 2)
+      rails = rails | 8'h81;
+    configure(rails, random_range(0, 3), random_range(100, 300));
+    for (int r = 0; r < RAILS; r++)
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), random_range(100, 300));
+    apb_write(ADDR_CTRL, 1);
+    model.stalls = 1;
+    timeout_bound = 3000;
+    for (int r = 0; r < RAILS; r++)
+      ready_pct[r] = random_range(60, 100);
+    rpt_ready_pct = random_range(60, 100);
+    set_traffic(1, MAX_CHUNKS, 0, 3, 1, 32);
+    recv_delay_max = 30;
+    sent_delay_max = 60;
+    desc_gap_pct = 20;
+    cmpl_gap_pct = 10;
+    withhold_pct = 5;
+    late_sent_delay = 1500;
+    dup_sent_pct = 5;
+    wrong_rail_pct = 5;
+    dup_recv_pct = 5;
+    dup_recv_other_pct = 5;
+    unknown_pct = 5;
+    malformed_pct = 5;
+    bad_number_pct = 5;
+    lap_stale_pct = 5;
+    auto_steps = 250;
+    wait_cycles(1500);
+    apb_write(ADDR_RAIL_EN, 8'hFF);
+    wait_drained(20000, "random");
+    check_counters("random");
+  endtask
+
+  function automatic void finish_bench();
+    int total;
+    string first;
+    total = bench_errors + model.errors + apb.errors;
+    first = bench_first_error;
+    if (first == "" || (model.first_error != "" && model.first_cycle < bench_first_cycle))
+      first = model.first_error;
+    if (first == "")
+      first = apb.first_error;
+    progress($sformatf("%0d steps, %0d chunks issued, %0d completions taken, %0d reissues, %0d exact rail choices, %0d order checks",
+                       model.accepted_total, issue_total, cmpl_taken_total, model.reissues, model.select_checks,
+                       model.order_checks));
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors, first at %s", total, first);
+    $finish;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    model.trace = $test$plusargs("trace");
+    rng_state = rng_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(random32());
+    pclk_offset_ns = 1.0 + random_range(0, 899999) / 100000.0 + 0.0314159;
+    core_reset_min_ns = CORE_RESET_MIN_CYCLES * period_ns;
+    if (core_reset_min_ns < CORE_RESET_MIN_PCLKS * PCLK_PERIOD_NS)
+      core_reset_min_ns = CORE_RESET_MIN_PCLKS * PCLK_PERIOD_NS;
+    core_reset_min_ns += 0.011;
+    for (int r = 0; r < RAILS; r++) begin
+      ready_pct[r] = 100;
+      ready_low[r] = 0;
+    end
+    $display("viviers_ccs_tb: test %s seed %0d clk %0.4f ns pclk offset %0.5f ns", test_name, seed, period_ns,
+             pclk_offset_ns);
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(pclk_offset_ns);
+        forever #5.0 pclk = ~pclk;
+      end
+    join_none
+
+    if (!(test_name inside {"workload", "latency", "burst", "timeout", "errors", "stall", "reset_core", "reset_apb",
+                            "reset_cross", "config", "rates", "random"})) begin
+      error($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
+    started = 1;
+  end
+
+  // Run the chosen test; one process each keeps the compiled test code in separate pieces
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "burst") begin
+      test_burst();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "timeout") begin
+      test_timeout();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stall") begin
+      test_stall();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_cross") begin
+      test_reset_cross();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "config") begin
+      test_config();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "rates") begin
+      test_rates();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      finish_bench();
+    end
+  end
+
+
+endmodule
