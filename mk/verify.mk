@@ -1,0 +1,26 @@
+# Verification and sign-off targets
+
+SIGNOFF_OUT := $(BUILD)/signoff
+PYTEST ?= python3 -m pytest
+
+.PHONY: lock-check bench-signoff early-signoff model-test signoff-full
+
+# Compare the locked limits
+lock-check:
+	@echo "verify: locked limits"
+	signoff lock
+
+# Run the bench, design rules and mutants through the sign-off command
+bench-signoff:
+	@echo "verify: design, bench and mutants"
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Hold the placed design's constraints and taps to the limits
+early-signoff: $(FLOW_DIR)/5_1_global.def
+	@echo "verify: early sign-off on the placed design"
+	signoff run $(CONFIG) --early $(FLOW_DIR)/5_1_global.def --out $(SIGNOFF_OUT)/early
+
+# Test the reference model
+model-test:
+	@echo "verify: reference model"
+	$(PYTEST) -q tests
