@@ -470,7 +470,7 @@ module viviers_ccs_tb;
       error($sformatf("handshake output unknown: desc_ready %b cmpl_ready %b issue_valid %b rpt_valid %b",
                       desc_ready, cmpl_ready, issue_valid, rpt_valid));
 
-    // Every scoreboard row is cleared, one a cycle, before any completion or descriptor is taken
+    // Keep the ports closed while the scoreboard rows are cleared
     if (core_high_edges <= ROWS && (cmpl_ready !== '0 || desc_ready === 1'b1) && !clear_reported) begin
       clear_reported = 1'b1;
       error($sformatf("cmpl_ready %b desc_ready %b %0d cycles after rst_n release, before the %0d-row clear",
@@ -1432,6 +1432,7 @@ module viviers_ccs_tb;
     longint start;
     longint first;
     int picked;
+    int id;
     start_up();
     configure(8'hFF, 0, 2000);
     apb_write(ADDR_CTRL, 1);
@@ -1491,12 +1492,12 @@ module viviers_ccs_tb;
       desc_queue.push_back(make_descriptor(1, 0, 1));
     wait_accepted(first + 7, 300);
     wait_cycles(200);
-    push_completion(random_range(0, RAILS - 1), receive_word(int'(first % STEPS), model.steps[first % STEPS].lap, 0, 0),
-                    cycle + 1);
+    id = int'(first % STEPS);
+    push_completion(random_range(0, RAILS - 1), receive_word(id, model.steps[id].lap, 0, 0), cycle + 1);
     start = cycle;
-    while (model.steps[first % STEPS].due_time < 0 && cycle - start < 300)
+    while (model.steps[id].due_time < 0 && cycle - start < 300)
       @(posedge clk);
-    if (model.steps[first % STEPS].due_time < 0)
+    if (model.steps[id].due_time < 0)
       error("the older step did not finish behind the held report port");
     wait_cycles(100);
     begin
@@ -1504,7 +1505,7 @@ module viviers_ccs_tb;
       reports_before = model.reports;
       rpt_low = 0;
       start = cycle;
-      while (model.steps[first % STEPS].active && cycle - start < 300)
+      while (model.steps[id].active && cycle - start < 300)
         @(posedge clk);
       progress($sformatf("older step reported as number %0d after the port was released",
                          model.reports - reports_before));
@@ -1641,7 +1642,9 @@ module viviers_ccs_tb;
       bit [7:0] rails;
       wait_cycles(random_range(150, 500));
       long_reset = i == 1 || i == 4;
-      length = i % 2 == 0 ? core_reset_min_ns : core_reset_min_ns + period_ns * random_range(0, 20) + random_range(1, 999) / 1000.0;
+      length = core_reset_min_ns;
+      if (i % 2 == 1)
+        length += period_ns * random_range(0, 20) + random_range(1, 999) / 1000.0;
       if (long_reset)
         length = 120.0 + random_range(1, 999) / 100.0;
       progress($sformatf("core reset %0d, %0.3f ns, %0d steps active", i, length, model.active_steps()));
@@ -1901,7 +1904,7 @@ module viviers_ccs_tb;
         apb_write(ADDR_RAIL_EN, rails);
       end
       wait_cycles(CONFIG_WINDOW);
-      pulse_core_reset(writes % 2 == 0 ? core_reset_min_ns : core_reset_min_ns + period_ns * random_range(1, 12) + 0.126);
+      pulse_core_reset(core_reset_min_ns + (writes % 2 == 0 ? 0.0 : period_ns * random_range(1, 12) + 0.126));
       restart_core(1'b1);
       expect_register(ADDR_RAIL_EN, 32'(rails), "RAIL_EN after a core reset");
       apb_write(ADDR_CTRL, 1);
