@@ -5,11 +5,13 @@ The plan was reviewed twice against the requirements. Each row below is a
 fault that a review showed with a concrete case. Rows R1 to R18 come from
 the first review and rows C1 to C6 from the second. Where a later fix
 replaced an earlier one, the row gives the fix now in the design. The last
-column names the run that covers the row.
+column names the testbench runs (``+test=`` name) and checks that cover the
+row, in the default build of 512 slots unless another size is named. A check
+that has not produced a result yet says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 36 9 31 18
+   :widths: 5 28 8 29 30
 
    * - Row
      - Failing case
@@ -24,7 +26,10 @@ column names the run that covers the row.
      - The bank is ``(slot[2:0] + row[2:0]) mod 8``, which spreads a step's
        chunks over distinct banks and starts each step on another bank, at
        both sizes.
-     - bench run +test=short_steps (R1 check), at 512 and 1024 slots
+     - ``rates``: four-, two- and one-chunk step rates, and issues and
+       completions in one bank. ``burst``: eight-bank targeting through the
+       bank formula. ``scripts/bench_sizes.sh``: ``workload``, ``burst``
+       and ``rates`` at 512 and 1024 slots
    * - R2
      - A receive in the cycle after its descriptor reaches the bank before
        the INIT and is dropped, so the chunk never becomes ready and the id
@@ -32,17 +37,19 @@ column names the run that covers the row.
      - Serious
      - A per-step initialized bit. A completion for an active step that is
        not yet initialized waits in its port register.
-     - bench run +test=early_receive (R2 check)
+     - ``errors``: receives taken in the cycle after the descriptor while
+       other steps issue. ``workload``: receive delays of 0 to 24 cycles
    * - R3
      - One-chunk steps need a step table write and read each, which halves
        the issue rate, and picks that alternate between steps can lock the
        intake out of the table.
      - Serious
-     - A four-entry record cache, a two-entry write buffer that the issue
-       path searches, and a four-cycle bound on any client's wait. The
-       interface states the one- and two-chunk step rates as the limit of
-       the single-port macro.
-     - bench run +test=short_steps (R3 check)
+     - A four-entry record cache filled by issue reads and by intake
+       writes, and a four-cycle bound on the wait of the report read and
+       the intake write. The interface states the one- and two-chunk step
+       rates as the limit of the single-port macro.
+     - ``rates``: one-chunk steps at least 333 per 1,000 cycles (one chunk
+       every three port cycles)
    * - R4
      - A chunk timed out on rail 3 and reissued on rail 5 leaves its size on
        rail 3's load for good, and the rail was charged before the size had
@@ -50,7 +57,8 @@ column names the run that covers the row.
      - Serious
      - INIT writes the chunk size into every entry, TIMEOUT releases the old
        rail's load, and the rail is chosen at edge 7 from the record.
-     - bench run +test=replay (R4 check), loads read back 0 when idle
+     - ``timeout``: reissues with LOAD0 to LOAD7 read back as zero when
+       idle. ``latency``: LOAD read back exactly while chunks are held
    * - R5
      - A sent completion that leaves the entry issued lets a later TIMEOUT
        reissue a chunk already sent, and a duplicate sent completion
@@ -59,7 +67,8 @@ column names the run that covers the row.
      - Each attempt leaves the issued state once. A sent completion writes
        released, a TIMEOUT writes timed out, and either is dropped in any
        other state.
-     - bench run +test=replay (R5 check), replay model
+     - ``timeout``: sent completions swept across the timeout, duplicate
+       sent completions. ``errors``
    * - R6
      - An issue port held not ready past the timeout keeps an old copy that
        leaves after the id has been reused and matches the new step's
@@ -67,7 +76,10 @@ column names the run that covers the row.
      - Serious
      - A step's report waits while any rail register holds one of its
        chunks, and the tag carries the lap (11 bits since C4).
-     - bench run +test=stall (R6 check)
+     - ``stall``: ``issue0_ready`` held low for 2,500 cycles against a
+       150-cycle timeout. The held step is not reported while a rail holds
+       its chunk, ``desc_ready`` stays low while the next id is active, and
+       an issue that names an inactive step fails the run
    * - R7
      - A reissue caches a step's record, the id is reused, and the new
        step's first chunk leaves with the old base and lap, so its sent
@@ -75,7 +87,8 @@ column names the run that covers the row.
      - Serious
      - An intake write removes any cached copy of its row, and a step's
        INITs go out only after its row is written.
-     - bench run +test=id_reuse (R7 check)
+     - ``timeout``: a reissue just before the id is reused, with the new
+       step's fields checked
    * - R8
      - A reset asserted just after an edge leaves the handshake outputs high
        until the next edge, where the engine completes transfers that the
@@ -83,16 +96,22 @@ column names the run that covers the row.
      - Serious
      - Every handshake output is gated by its domain's asynchronously
        asserted reset in the last gate before the pin.
-     - bench run +test=reset_phase (R8 check)
+     - Every run checks that at each ``clk`` edge in a core reset and up to
+       two edges after it ``desc_ready``, every ``cmpl<r>_ready``, every
+       ``issue<r>_valid`` and ``rpt_valid`` are low, and ``pready`` likewise
+       on ``pclk``. The same is checked 1 ps after the reset is asserted
    * - R9
      - With toggles that reset to 0 on both sides, a core reset after an
        even number of writes leaves the core on reset values while APB
        reads back the last write.
      - Serious
-     - After a core reset the core asks for the bundle again and holds
-       ``desc_ready`` low until it arrives. After an APB reset the bundle is
-       sent once. Writes during a core reset are kept and sent after it.
-     - bench run +test=config_cross (R9 check)
+     - A four-phase handshake on held data. The APB side keeps a send
+       pending after every write, after its own reset and after it sees a
+       core reset, and sends the registers as they then read. The core
+       holds ``desc_ready`` low until a bundle has arrived after its reset.
+       Writes during a core reset are kept and sent after it.
+     - ``config``: a core reset after 1 to 4 writes and an APB reset after 1
+       and 2 writes, writes during a core reset. ``reset_cross``
    * - R10
      - Reserving the ISSUE write slot from the pick in its own cycle makes a
        path through the 1,024-bit pick and the bank arbiter of about
@@ -100,8 +119,7 @@ column names the run that covers the row.
      - Serious
      - The slot is reserved from a registered stage, now the rail choice
        (C3).
-     - flow to global placement, setup report of the arbiter paths (R10
-       check), bench run +test=monitor (R10 check)
+     - ``rates``: issues and completions in one bank. ``workload``
    * - R11
      - One issue and eight completions a cycle need ten bank operations
        against eight, and the scan, last in priority, finds no timeout while
@@ -109,30 +127,36 @@ column names the run that covers the row.
      - Serious
      - The interface states eight completions a cycle with the issue path
        idle and six at full issue rate. The scan reads in every free read
-       cycle and takes one after 64 cycles without.
-     - bench run +test=cmpl_burst (R11 check), bench run +test=monitor (R11
-       check)
+       cycle, and after 30 dropped completions without a scan read (14 at
+       1024 slots) the bank closes its completion input for one cycle, which
+       goes to a waiting TIMEOUT or to the scan. A TIMEOUT never waits for a
+       reissue queue place.
+     - ``burst``, with the issue path idle and busy. ``timeout``: a timeout
+       found under a stale flood into the chunk's bank
    * - R12
      - The limits left out the eight banks' 12 mW, and the grid frozen at A0
        carries 800/770 of the cell power at B0.
      - Serious
      - The specification's limits give each bank 1.5 mW, and the grid is
        sized for the B0 workload.
-     - sign-off IR drop at A0 and at B0 (R12 check)
+     - Sign-off IR drop (ir check) on the A0 layout with the ``workload``
+       run's activity, and B0 by its own configuration. Not yet run
    * - R13
      - With rails 0 and 1 enabled, rail 1's skid full and a timeout on
        rail 0, the waiting reissue stops all issue until rail 1 drains.
      - Minor
      - New picks go ahead while no rail other than the timed-out one is
-       eligible for the reissue.
-     - bench run +test=replay (R13 check)
+       eligible for the reissue, decided a cycle ahead.
+     - ``stall``: at least 100 new picks on rail 0 while the reissue has no
+       eligible rail
    * - R14
      - Done defined as no live bit reports a step before its INITs land,
        and a count of 0 or above the limit has no outcome.
      - Minor
      - The initialized bit of R2. A malformed descriptor takes its id and
        is reported with status 1.
-     - bench run +test=descriptors (R14 check)
+     - ``errors``: counts 0, the limit, the limit plus one and 15, size 0,
+       dependency count 9, a reserved bit
    * - R15
      - A receive that never comes keeps its step active for good, since the
        stall monitor watches issued chunks only.
@@ -140,28 +164,30 @@ column names the run that covers the row.
      - None in hardware, because the requirements give timeouts to issued
        chunks. The interface states it, and OLDEST_AGE shows the age of the
        oldest active step.
-     - bench run +test=monitor (R15 check)
+     - ``errors``: OLDEST_AGE within 2 ticks and ACTIVE at 1 during a
+       withheld receive
    * - R16
      - The ceiling of 100,000 cells lets synthesis grow far past the
        planned 50,000.
      - Minor
      - None. The ceiling is twice the planned size because synthesis
-       settings alone move the count by half. The README tracks the count
-       against 50,000.
-     - cell count of each synthesis run in runs/
+       settings alone move the count by half. The run records track the
+       count against 50,000.
+     - Cell count in runs/ (53,118 at the first synthesis). Size check of
+       the sign-off command against the 100,000 ceiling, not yet run
    * - R17
      - B0 keeps 39 ps of setup uncertainty, 1.5 ps more than 3% of 1.25 ns.
      - Minor
      - None. The limits give 3% of the A0 period, and the plan states it.
-     - B0 sign-off configuration (R17 check)
+     - The constraints set 39 ps of setup uncertainty at both periods. The
+       sdc check of the sign-off command has not yet run
    * - R18
      - The SLVT room left for B0 does not bind, because the 5% instance
        allowance is reached first.
      - Minor
      - A0 is closed with a setup margin derived from its slack histogram at
        1.25 ns, and keeps SLVT at or below 23%.
-     - A0 slack histogram at 1.25 ns and each ECO round's changed-instance
-       count in runs/
+     - A0 slack histogram at 1.25 ns in the closure plan. Not yet run
    * - C1
      - Receives counted by rail miss and double count. Two receives of one
        chunk on one rail set one bit and the chunk waits for ever, while a
@@ -170,7 +196,8 @@ column names the run that covers the row.
      - Serious
      - A receive names its dependency number, and the entry keeps a seen bit
        for each number. The rail mask stays as a record only.
-     - bench run +test=receives (C1 check), replay model
+     - ``errors``: dependency numbers twice on one rail and on two rails,
+       each counted once
    * - C2
      - A rail that stops taking issues holds a chunk in its output register
        for ever, and the step's report waits for that register.
@@ -178,7 +205,9 @@ column names the run that covers the row.
      - The engine must take every issue within 65,536 cycles, discarding
        those on stopped or disabled rails. Timed-out chunks still in the
        skid behind the output register are removed by the block.
-     - bench run +test=stall (C2 check)
+     - ``stall``: a stopped rail with the skid entry removed. The engine
+       rule is in the interface specification, and the testbench's engine
+       keeps it
    * - C3
      - A write slot reserved from the pick is wrong when the issue is
        delayed or is a reissue, and a reservation held while the issue
@@ -186,7 +215,8 @@ column names the run that covers the row.
      - Serious
      - The slot is reserved from the registered rail choice, for picks and
        reissues alike, and the ISSUE write lands at edge 10.
-     - bench run +test=monitor (C3 check), bank model
+     - ``rates`` and ``burst``: completions and issues in one bank. The
+       assertion in ``ccs_sb_bank`` that no ISSUE write meets a write-back
    * - C4
      - A two-bit lap wraps after 512 descriptors, about 5 us at full issue
        rate, so a late sent completion can release a chunk of a later step
@@ -194,7 +224,8 @@ column names the run that covers the row.
      - Serious
      - An 11-bit lap, which wraps after at least 327 us, and a maximum
        completion age of 250 us that the engine enforces.
-     - bench run +test=id_reuse (C4 check)
+     - The lap width argument in the interface specification. Replay
+       model
    * - C5
      - A receive presented before its step's descriptor has been taken is
        dropped as stale, and the chunk waits for ever.
@@ -202,15 +233,17 @@ column names the run that covers the row.
      - The engine presents a receive only after its step's descriptor
        handshake. The step is active from that handshake, also while the
        descriptor waits in the skid register.
-     - bench run +test=early_receive (C5 check)
+     - ``errors``: a receive in the cycle after the descriptor is taken.
+       The engine rule is in the interface specification
    * - C6
      - After a core reset alone, ids and laps start again from 0, so
        completions from before the reset match the new steps' chunks.
      - Serious
-     - A core reset clears CTRL.ENABLE, and ``desc_ready`` stays low until
-       software, having had the engine discard all earlier traffic, writes
-       ENABLE again.
-     - bench run +test=config_cross (C6 check)
+     - A core reset clears CTRL.ENABLE and sets CORE_RESTARTED, and ENABLE
+       cannot be written to 1 until software, having had the engine discard
+       all earlier traffic, clears CORE_RESTARTED. The banks clear every row
+       after the reset, so no entry from before it can act.
+     - ``reset_core`` and ``config``: ENABLE cleared, and refused until
+       CORE_RESTARTED is cleared. A sent completion from before the reset,
+       presented after it, changes nothing
 
-The test names are the intended ones and are fixed when the bench runs are
-written. No row has been checked by a run yet.

@@ -2,7 +2,9 @@ Viviers-CCS integration notes
 =============================
 
 Viviers-CCS is a flat ASAP7 block that sits under the transport engine on the
-NIC's north side. Its wide ports face the engine along the north edge, and
+NIC's north side. The default build has 512 chunk slots, with eight
+``fakeregfile_64x64`` scoreboard banks and two ``fakeram7_128x64`` step
+table macros. Its wide ports face the engine along the north edge, and
 its APB, scan, clock and reset pins are on the west edge. It has one supply
 and is fed from the bumps through its own M8 and M9 mesh. The ports and
 registers are specified in the interface specification.
@@ -24,8 +26,8 @@ Clocks and resets
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz
    * - ``rst_n``
-     - Active low, asserted asynchronously, at least 4 ``clk`` cycles and
-       3 ``pclk`` cycles long
+     - Active low, asserted asynchronously, at least 4 ``pclk`` cycles
+       (40 ns) and 4 ``clk`` cycles long
      - Passed straight to the flops with ``test_mode`` at 1
    * - ``presetn``
      - Active low, asserted asynchronously, at least 4 ``pclk`` cycles long
@@ -33,9 +35,12 @@ Clocks and resets
 
 Both clocks must run while either reset is asserted. You may release each
 reset at any phase of its clock, because each is synchronized inside the
-block. The block is timed with 39 ps of setup uncertainty on ``clk`` at both
-frequencies and 8 ps of hold uncertainty. Your clock at the ``clk`` pin
-must not need more.
+block. After ``rst_n`` rises, the core takes no descriptor or completion for
+two ``clk`` edges and then 64 more cycles (128 at 1024 slots) while the
+scoreboard banks clear their rows. After ``presetn`` rises, the first APB
+transfer completes at the fifth ``pclk`` edge at the earliest. The block is
+timed with 39 ps of setup uncertainty on ``clk`` at both frequencies and 8 ps
+of hold uncertainty. Your clock at the ``clk`` pin must not need more.
 
 Port timing
 -----------
@@ -56,8 +61,10 @@ APB (``pclk``)              40%      4.0 ns        4.0 ns
 ==========================  =======  ============  ============
 
 Every handshake output is gated by its domain's reset in the last gate before
-the pin. It can fall without a clock edge while the reset is asserted. Do
-not time those paths from the reset as synchronous.
+the pin. On ``clk`` these gates take their reset from a synchronizer of
+their own, apart from the core's register reset. A gated output can fall
+without a clock edge while the reset is asserted. Do not time those paths
+from the reset as synchronous.
 
 Pin order
 ---------
@@ -90,7 +97,8 @@ data bits in ascending order.
      - 66
 
 The 1,508 north pins are on M5, spread evenly over the core width, about
-0.155 um apart at the planned width of 233.55 um. The west edge holds 103
+0.151 um apart at the width of 227.50 um that the plan derives from the
+first placed run. The west edge holds 103
 pins on M4 at a 0.864 um pitch, centred, in this order from north to south:
 ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``,
 ``prdata[31:0]``, ``pready``, ``pslverr``, ``pclk``, ``presetn``, ``clk``,
@@ -120,32 +128,32 @@ as three feed points on the M9 strap under it, at the pad's centre and 6 um
 north and south of it. Coordinates below are measured from the core's
 south-west corner, which lies 2.16 um inside the die on both axes.
 
-========  =====================  ===============  ==========================
-Net       x (um)                 y (um)           Bumps at 233.55 x 93.42 um
-========  =====================  ===============  ==========================
-VDD       25 + 40i, i = 0 to 5   18 and 58        12
+========  =====================  ===============  ===========================
+Net       x (um)                 y (um)           Bumps at 227.50 x 90.99 um
+========  =====================  ===============  ===========================
+VDD       25 + 40i, i = 0 to 4   18 and 58        10
 VSS       15 + 40i, i = 0 to 5   38 and 78        12
-========  =====================  ===============  ==========================
+========  =====================  ===============  ===========================
 
 The M9 straps are 1.6 um wide, with VDD at 5 + 20k um and VSS at 15 + 20k um
-from the core's west edge. If the outline changes after the first synthesis,
-the grid keeps its pitch and its origin, and bumps whose pad would leave the
-core are dropped. At the assumed 55 mW over the core this is about 6.5 mA a
-VDD bump. That power figure is an assumption until the workload's power run
-at 800 MHz replaces it.
+from the core's west edge. When a layout run's outline differs from the
+derived one, the grid keeps its pitch and its origin, and bumps whose pad
+would leave the core are dropped. At the assumed 2.5 W/mm2, 64 mW over the
+derived core, this is about 7.7 mA a VDD bump. That power figure is an
+estimate until the workload's power run at 800 MHz replaces it.
 
 SRAM power
 ~~~~~~~~~~
 
 The IR analysis adds a fixed power to each macro, as the specification's
-limits state.
+limits give for every two-port and single-port macro.
 
 ======================  ==================  =========  =========
 Macro                   Kind                Count      Power
 ======================  ==================  =========  =========
-``fakeregfile_128x64``  Two-port bank       8          1.5 mW
 ``fakeregfile_64x64``   Two-port bank       8          1.5 mW
-                        (512 slots)
+``fakeregfile_128x64``  Two-port bank       8          1.5 mW
+                        (1024 slots)
 ``fakeram7_128x64``     Single-port table   2          1.0 mW
 ======================  ==================  =========  =========
 

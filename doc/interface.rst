@@ -6,7 +6,8 @@ receive and sent completions from those rails, and reports finished steps.
 Every data port is a valid/ready stream on ``clk``. The registers are on an
 APB3 port on ``pclk``. This page gives every port, field, register and rule
 that you need to drive the block or to check it. ``MAX_CHUNKS`` is
-``CHUNK_SLOTS / 128``, which is 8 in the planned build and 4 at 512 slots.
+``CHUNK_SLOTS / 128``, which is 4 in the default build of 512 slots and 8 in
+a build of 1024 slots.
 
 Ports
 -----
@@ -116,10 +117,18 @@ Chunk c of a step has the address base + c x size in 256-byte units, as a
 The n-th descriptor taken after a core reset, counting from 0, gets step id
 n mod 128 and lap (n / 128) mod 2048. A step is active from its descriptor
 handshake, including while the descriptor still waits in the intake's skid
-register, until its report has been taken. ``desc_ready`` is low while the
-core is in reset, until the configuration has arrived after a core reset,
-while CTRL.ENABLE is 0 as seen in the core, while the skid register is full,
-and while the next step id is still active.
+register, until its report has been taken.
+
+``desc_ready`` is low in each of these cases:
+
+* while the core is in reset, and until the scoreboard banks have cleared
+  their rows after it,
+* until a configuration bundle has arrived after a core reset,
+* while CTRL.ENABLE is 0 as seen in the core,
+* in the cycle after every descriptor transfer, so that at most one
+  descriptor is taken every two cycles,
+* while the skid register holds a descriptor that cannot move on,
+* while the next step id is still active.
 
 A descriptor is malformed when its size is 0, its count is 0 or above
 ``MAX_CHUNKS``, its dependency count is above 8, or a reserved bit is set. A
@@ -142,20 +151,60 @@ Bits           Field
 =============  ===============================================================
 
 Each rail has an output register at the pins and one skid entry behind it,
-so a rail holds at most two chunks. Each cycle the oldest ready chunk is
-issued, oldest by step and within a step by chunk index. It goes to the
-eligible rail with the lowest load, and the lower rail number breaks a tie.
-A rail is eligible when it is enabled in RAIL_EN, its skid has room, and its
-load plus the chunk size is at most 255. The load of a rail is the sum of
-the sizes of its chunks that are issued and not yet released or timed out.
+so a rail holds at most two chunks.
 
-A chunk that stays issued for its rail's timeout is timed out. The rail's
-load is released, and the chunk is reissued with the attempt plus one on the
-eligible rail with the lowest load other than the timed-out one, unless that
-rail is the only one enabled. A timed-out chunk that still waits in a rail's
-skid entry is removed and never presented. One in the output register stays
-there until the engine takes it. When attempt 7 times out, the chunk is given
-up, and its step's report carries status 2.
+In every cycle in which at least one enabled rail has room, the oldest ready
+chunk is picked, oldest by step from the oldest active step id onwards,
+circularly, and within a step by chunk index. Two cycles later the chunk goes
+to the eligible rail with the lowest load, and the lower rail number breaks a
+tie. A rail is eligible when it is enabled in RAIL_EN, it holds fewer than two
+chunks (counting one on its way to its registers), and its load plus the
+chunk size is at most 255. When no rail is eligible at that point, or the
+chunk's step record could not be read in time, the chunk goes back to the
+ready set a cycle later and is picked again. A younger chunk can then be
+issued ahead of it.
+
+The load of a rail is the sum of the sizes of the chunks chosen for it and
+not yet released by a sent completion or a TIMEOUT. A chunk's size is
+charged in the cycle of the choice and released three cycles after its bank
+accepts the sent completion or the TIMEOUT.
+
+Timeouts
+~~~~~~~~
+
+The stall monitor reads every row of each bank in turn. When a read finds an
+issued chunk for which at least TIMEOUT<r> ticks have passed since its rail r
+was chosen, a TIMEOUT operation for that attempt and lap follows a few cycles
+later. If the chunk is still issued with that attempt, the TIMEOUT takes
+effect at once and never waits for a reissue queue place. It releases the
+rail's load, counts in TIMEOUTS, and, below attempt 7, queues the chunk for
+a reissue with the attempt plus one while the 16-entry reissue queue holds
+fewer than 8 chunks.
+When the queue holds 8 or more, the chunk is parked instead, and a later
+read of its row queues it once the queue has room.
+
+A reissue goes to the eligible rail with the lowest load other than the
+timed-out one, unless that rail is the only one enabled. It goes ahead of new
+picks when, in the cycle before, a rail that it may use was eligible for it.
+Otherwise new picks go ahead and the reissue waits at the head of the queue.
+One reissue is in flight at a time, and one that finds no eligible rail at
+its rail choice is tried again from the head of the queue.
+
+When a TIMEOUT takes effect, a copy of that attempt still waiting in a rail's
+skid entry is removed and never presented, even in the cycle in which it
+would have moved to the output register. A copy in the output register stays
+there until the engine takes it. The TIMEOUT of attempt 7 gives the chunk up,
+and its step's report carries status 2.
+
+A bank's rows are read whenever its read port is free. Completions that a
+bank drops (stale, duplicate or malformed) are counted, and after 30 of them
+without a scan read (14 at 1024 slots) the bank takes no completion for one
+cycle. That cycle goes to a waiting TIMEOUT, or else to the scan. A sweep of
+a bank under a flood of dropped completions therefore takes under 2,048
+cycles. Because TIMEOUT<r> is at most 2,047 ticks, every issued chunk is seen
+before its 12-bit timestamp wraps, at every PRESCALE. Only a bank whose read
+port is taken by accepted completions in every cycle, beyond the rates below,
+can hold the scan off.
 
 Completions
 -----------
@@ -172,9 +221,9 @@ Bits           Field
 =============  ===============================================================
 
 Each port has a two-entry skid, and ``cmpl<r>_ready`` comes from a register.
-A completion is checked at the port, may wait there, and is then decided in
-its chunk's bank, in the order below. The first row that applies gives the
-outcome.
+A completion is checked when it is taken at the pins, may wait in the port
+register, and is then decided in its chunk's bank. The first row below that
+applies gives the outcome.
 
 .. list-table::
    :header-rows: 1
@@ -187,10 +236,14 @@ outcome.
      - Dropped at the port
      - MALFORMED
    * - Its step is active but not all its chunks are initialized
-     - Waits in the port register, ``cmpl<r>_ready`` low
+     - Waits in the port register until they are
      - None yet
-   * - The chunk has no live entry of this lap (step not active, chunk
-       released, or entry written before a core reset)
+   * - Its step was not active, or was malformed, when the completion was
+       taken at the pins
+     - Dropped at the bank
+     - STALE
+   * - Receive whose lap differs from the entry's, or whose row has not been
+       written since the core reset
      - Dropped at the bank
      - STALE
    * - Receive whose dependency number is the chunk's dependency count or
@@ -201,14 +254,14 @@ outcome.
        was already seen
      - Dropped at the bank
      - STALE
-   * - Receive for a pending chunk, dependency number not yet seen
+   * - Any other receive
      - Marks the number seen and bit r of the rail record. The chunk is
        ready when every dependency has been seen
      - COMPLETIONS
-   * - Sent, chunk issued with this attempt on this rail r
+   * - Sent, chunk issued with this lap and attempt on this rail r
      - Chunk released, its size released from rail r's load
      - COMPLETIONS
-   * - Sent, any other case
+   * - Any other sent completion
      - Dropped at the bank
      - STALE
 
@@ -232,52 +285,76 @@ Bits           Field
 
 A step's report is pending when its descriptor was malformed and its record
 is written, or when all its chunks are initialized and released (or given up)
-and no rail output register or skid entry holds one of its chunks. Among
-pending reports, the lowest id at or after the oldest active id, circularly,
-goes first. When the report is taken, the step stops being active and its id
-can be used again.
+and no rail output register or skid entry holds one of its chunks. Reports
+are chosen one at a time, the lowest pending id at or after the oldest active
+id, circularly, and wait in a queue for the port. While ``rpt_ready`` is low,
+the report on the port and up to two more already chosen wait there, so up
+to two reports can leave ahead of an older step that became pending after
+they were chosen. When a report is taken, its step stops being active and
+its id can be used again.
 
 Rates
 -----
 
-These rates are derived from the design and none of them has been measured
-yet.
+The figures below were measured by the testbench runs named in the table,
+in the default build of 512 slots. The runs ``test=workload``,
+``test=burst`` and ``test=rates`` were repeated at 1024 slots
+(``scripts/bench_sizes.sh``) and gave the same figures except where stated.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 36 38 26
 
    * - Flow
      - Rate
+     - Run
    * - Descriptors
-     - One a cycle while ``desc_ready`` is high
-   * - Issues, steps of three or more chunks, d up to 5
-     - One a cycle
-   * - Issues, d of 6, 7 or 8
-     - 8 / (3 + d) a cycle (889, 800 or 727 a thousand cycles)
-   * - Issues, one-chunk steps
-     - One every three cycles (333 a thousand) when the record has left the
-       cache, one every two cycles (500) when it has not
+     - At most one every two cycles (500 per 1,000 cycles), by design
+     - Not measured
+   * - Issues, sustained four-chunk steps
+     - 1,000 per 1,000 cycles (at 1024 slots with eight-chunk steps, also
+       1,000)
+     - ``test=workload``
+   * - Issues, four-chunk steps
+     - 1,000 per 1,000 cycles
+     - ``test=rates``
    * - Issues, two-chunk steps
-     - Two every three cycles (667 a thousand) at worst
+     - 750 per 1,000 cycles (796 at 1024 slots)
+     - ``test=rates``
+   * - Issues, one-chunk steps
+     - 398 per 1,000 cycles (393 at 1024 slots). The single-port step table
+       guarantees at least 333, one chunk every three cycles
+     - ``test=rates``
+   * - Issues, d of 6, 7 or 8 dependencies a chunk
+     - 8 / (3 + d) a cycle (889, 800 or 727 per 1,000 cycles), derived
+     - Not measured
    * - Completions into eight different banks, issue path idle
-     - Eight a cycle (8,000 a thousand)
+     - 8,000 per 1,000 cycles
+     - ``test=burst``
    * - Completions into eight different banks, issue at full rate
-     - Six a cycle (6,000 a thousand), counting the workload's own
+     - 6,000 per 1,000 cycles with issue at 1,000 per 1,000 cycles (4,640
+       at 1024 slots, see below)
+     - ``test=burst``
    * - Completions into one bank
-     - One a cycle, shared round-robin among the ports
-   * - Latency, receive completion to dependent issue
-     - At most 9 cycles without bank conflicts (8 planned)
-
-The step table is a single-port macro. A step uses it once for its write,
-once for its report and once for each record read that misses the four-entry
-cache and the intake's write buffer. That port, and not the scoreboard, limits
-steps of one and two chunks. Each chunk costs its bank 3 + d write-port
-cycles, which limits steps with more than five dependencies a chunk.
+     - One a cycle, shared round-robin among the ports, by design
+     - Not measured
+   * - Latency, receive completion to dependent issue, no bank conflict
+     - 8 cycles (the limit is 9)
+     - ``test=latency``
 
 Latency is counted from the edge at which the receive completion is taken
 (edge 1) to the first edge at which the dependent chunk's issue valid is
 sampled high.
+
+The step table is a single-port macro. A step uses it once for its record
+write, once for its report and once for each record read that misses the
+four-entry record cache, so that port limits steps of one and two chunks.
+Each chunk costs its bank 3 + d write-port cycles, which limits steps with
+more than five dependencies a chunk. With issue at full rate, INIT and ISSUE
+writes take part of every bank's write port, which leaves 6,000 completions
+per 1,000 cycles. At 1024 slots the busy figure reads 4,640 in the run's
+window, because the intake takes eight-chunk steps ahead of issue and each
+step's INITs hold all eight banks for one cycle.
 
 Where requests meet
 -------------------
@@ -302,24 +379,29 @@ Where requests meet
        dropped as stale. In one cycle the completion goes first. The rail's
        load is released once either way
    * - A reissue and a new pick
-     - The reissue goes first when a rail other than its timed-out rail is
-       eligible. Otherwise the new pick goes, and the reissue waits
-   * - An intake write and an issue read of the step table
-     - The issue read goes first. An intake write that has waited four
-       cycles goes first, and the issue waits one cycle. The issue path also
-       searches the write buffer, and a write removes any cached copy of its
-       row, so an issue always carries its own step's record and lap
-   * - A report read and other step table clients
-     - Issue read first, then the report read, then the intake write. A
-       client that has waited four cycles goes first
+     - As stated under Timeouts
+   * - Clients of the step table
+     - The issue read goes first, then the report read, then the intake
+       write. A report read or intake write that has waited four cycles
+       goes first, the intake ahead of the report. An intake write replaces
+       any cached copy of its record, and a step's INITs go out only after
+       its record is written, so an issue always carries its own step's
+       record and lap
    * - An APB write and a core reset
-     - The APB side clears CTRL.ENABLE in the cycle in which it sees the
-       core reset. A CTRL write in that cycle or later is kept. Every
-       configuration write made during the core reset is kept and reaches
-       the core after it
+     - When the APB side sees the core reset, it clears CTRL.ENABLE and sets
+       CORE_RESTARTED, which overrides a CTRL write or a write of 1 to
+       STATUS[2] in that cycle. While CORE_RESTARTED is set, a write of
+       ENABLE = 1 leaves ENABLE at 0. Writes to RAIL_EN, PRESCALE and
+       TIMEOUT during the core reset are kept and reach the core after it
    * - A core register read and a core reset
-     - The read ends with ``pslverr`` when the core is in reset or enters
-       reset before it answers
+     - A read that starts while STATUS[0] reads 1 ends with ``pslverr`` in
+       its first access cycle, and a read that is waiting when the APB side
+       sees a core reset ends with ``pslverr`` in that cycle. A read that
+       overlaps the start of a core reset ends either with ``pslverr`` or
+       with the value from before the reset, and which of the two is free.
+       It never returns a value changed by the reset
+   * - An APB access and an APB reset
+     - The access ends without completing
    * - A configuration write and chunks in flight
      - A rail disabled in RAIL_EN gets no new issue. Chunks already in its
        registers stay until the engine takes them. A new TIMEOUT value
@@ -330,9 +412,7 @@ Where requests meet
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit words. An unmapped address, an address
-with ``paddr[1:0]`` not zero, and a write to a read-only register end with
-``pslverr`` and change nothing. Reserved bits read as zero.
+Addresses are byte addresses of 32-bit words. Reserved bits read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +432,8 @@ with ``paddr[1:0]`` not zero, and a write to a read-only register end with
      - CTRL
      - RW
      - 0
-     - [0] ENABLE, descriptors taken only when 1. Cleared by hardware when
-       the APB side sees a core reset
+     - [0] ENABLE, descriptors taken only when 1. Cleared when the APB side
+       sees a core reset, and kept at 0 while CORE_RESTARTED is set
    * - 0x008
      - RAIL_EN
      - RW
@@ -372,10 +452,12 @@ with ``paddr[1:0]`` not zero, and a write to a read-only register end with
    * - 0x040
      - STATUS
      - RO, W1C
-     - 0
-     - [0] core in reset, as seen on ``pclk``. [1] configuration delivered
-       since the last core reset. [2] CORE_RESTARTED, set when the APB side
-       sees a core reset, cleared by writing 1
+     - See fields
+     - [0] 1 while the APB side sees the core in reset. [1] 1 when the core
+       holds the current configuration, that is, it has taken a bundle
+       since its last reset and no later write is still to be sent.
+       [2] CORE_RESTARTED, set when the APB side sees a core reset, cleared
+       by writing 1
    * - 0x100
      - ISSUED
      - RO, core
@@ -423,38 +505,46 @@ with ``paddr[1:0]`` not zero, and a write to a read-only register end with
      - 0
      - [7:0] number of active steps
 
-Writes, and reads of registers on ``pclk``, complete without wait states.
-Reads of core registers keep ``pready`` low until the core answers, and end
-with ``pslverr`` when the core is in reset or enters reset during the wait.
-Core registers hold their values through an APB reset and return to 0 at a
-core reset.
+The addresses 0x030 to 0x03C, 0x044 to 0x0FC, 0x11C and 0x144 and above are
+unmapped. An access to an unmapped address or to an address with
+``paddr[1:0]`` not zero, and a write to ID or to a core register, ends with
+``pslverr`` and changes nothing. A write to STATUS never ends with
+``pslverr``, and only its bit 2 has an effect. ``prdata`` is 0 for every
+write and every access that ends with ``pslverr``.
+
+Writes, and reads of registers on ``pclk``, complete in their first access
+cycle. Reads of core registers keep ``pready`` low for about six ``pclk``
+cycles until the core answers. Core registers hold their values through an
+APB reset and return to 0 at a core reset. Each counter includes an event at
+most eight core cycles after it, much less than one core register read
+takes. MALFORMED can see 16 events in one cycle. It adds at most 15 a cycle
+and carries the rest into the next cycle.
 
 CTRL.ENABLE, RAIL_EN, PRESCALE and TIMEOUT0 to TIMEOUT7 reach the core as one
-bundle after each write and once after an APB reset. After a core reset the
-core asks for the bundle again and holds ``desc_ready`` low until it arrives.
-The last value written always reaches the core, whatever the number of writes
-before a reset.
+bundle. The APB side keeps a send pending after every write to them, after
+its own reset and after it sees a core reset, and sends the registers as they
+read when the send starts. After a core reset the core holds ``desc_ready``
+low until a bundle has arrived. The last value written therefore always
+reaches the core, whatever the number of writes before a reset.
 
 OLDEST_AGE lets you find a step whose receives never come. The stall monitor
 times out issued chunks only, and such a step stays active. The register
-wraps every 4,096 ticks (262,144 cycles at the reset PRESCALE), and you must
+wraps every 4,096 ticks (262,144 cycles at the reset PRESCALE), so you must
 read it more often than that.
-
-Timeouts are checked by a scan of each bank, one row a read. Under a flood of
-completions to one bank the scan still reads one row every 65 cycles, so a
-scan takes at most 8,320 cycles (4,160 at 512 slots). The 12-bit timestamp
-wraps every 4,096 ticks. To have every timeout taken within one scan, keep
-TIMEOUT + 8,320 / (PRESCALE + 1) below 4,096 ticks, which needs a PRESCALE of
-at least 4 for a TIMEOUT of 2,047.
 
 Resets
 ------
 
 No port takes a transfer while the logic behind it is in reset. From the
 moment ``rst_n`` is low until the core has left reset, ``desc_ready``, every
-``cmpl<r>_ready``, every ``issue<r>_valid`` and ``rpt_valid`` are low. From
-the moment ``presetn`` is low until the APB side has left reset, ``pready``
-is low.
+``cmpl<r>_ready``, every ``issue<r>_valid`` and ``rpt_valid`` are low.
+``desc_ready`` and every ``cmpl<r>_ready`` then stay low while the banks
+clear their rows, one row a cycle, which takes 64 cycles (128 at 1024
+slots). From the moment ``presetn`` is low until two ``pclk`` cycles after
+the APB side has left reset, ``pready`` is low. The core leaves reset two
+``clk`` edges after ``rst_n`` rises, and the APB side two ``pclk`` edges after
+``presetn`` rises, so the earliest APB transfer completes at the fifth
+``pclk`` edge after ``presetn`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -464,46 +554,55 @@ is low.
      - Minimum length
      - Outcome of this reset alone
    * - ``rst_n``
-     - 4 ``clk`` cycles and 3 ``pclk`` cycles (30 ns with ``pclk`` at
-       100 MHz)
+     - 4 ``pclk`` cycles (40 ns with ``pclk`` at 100 MHz) and 4 ``clk``
+       cycles
      - Every step becomes inactive. Loads, counters, the tick and the
        sequence counter return to 0, and the next descriptor gets id 0 and
-       lap 0. Chunks in the rail registers and completions in the port
-       registers are lost. The scoreboard and step table macros are not
-       cleared, but no entry written before the reset acts after it. The
-       APB side sees the reset within 3 ``pclk`` cycles, sets
-       CORE_RESTARTED and clears CTRL.ENABLE. Other configuration registers
-       keep their values and are sent to the core again
+       lap 0. Chunks in the rail registers, completions in the port
+       registers and queued reports are lost. The core's configuration
+       returns to its reset values at the first ``clk`` edge after ``rst_n``
+       falls,
+       and no bundle loaded before the APB side saw the reset is taken.
+       Every scoreboard row is cleared after the reset. The step table is
+       not cleared, but no record from before the reset is used. The APB
+       side sees the reset within 3 ``pclk`` cycles, clears CTRL.ENABLE,
+       sets CORE_RESTARTED and withdraws any open transfer to the core.
+       After the core leaves reset, it sends the registers as they then
+       read, including writes made during the reset
    * - ``presetn``
-     - 4 ``pclk`` cycles and 3 ``clk`` cycles
-     - The APB registers return to their reset values, and the bundle is
-       sent once. The core then sees ENABLE at 0 and stops taking
-       descriptors. Steps in flight go on under the reset values of
-       RAIL_EN, PRESCALE and TIMEOUT. Core registers keep their values. A
-       core register read in progress is abandoned
+     - 4 ``pclk`` cycles
+     - The APB registers return to their reset values and CORE_RESTARTED to
+       0. The core keeps its configuration until the APB side, after the
+       reset, sends its reset values once. A bundle that the core was
+       taking when the reset came is taken whole or not at all. With the
+       reset values the core sees ENABLE at 0 and stops taking descriptors,
+       and steps in flight go on under the reset values of RAIL_EN,
+       PRESCALE and TIMEOUT. Core registers keep their values
    * - Both
      - The longer of the two
-     - The block starts empty with ENABLE at 0
+     - The block starts empty with ENABLE at 0. The core receives the APB
+       reset values together with any write made after ``presetn`` rose
 
 Both clocks must run during either reset, because each domain must see the
-other's reset. The core leaves reset two ``clk`` edges after ``rst_n``
-rises, and the APB side two ``pclk`` edges after ``presetn`` rises.
+other's reset.
 
 An access in the first cycle after a reset ends is handled as follows. A
-descriptor waits, because ``desc_ready`` stays low until the configuration
-has arrived and software has written ENABLE. A completion waits until
-``cmpl<r>_ready`` rises after the core leaves reset, and is then dropped as
-stale. An APB access waits with ``pready`` low until the APB side leaves
-reset and then completes normally. A core register read that starts within
-3 ``pclk`` cycles of ``rst_n`` rising may end with ``pslverr`` or with the
-value, since the APB side may still see the core in reset.
+descriptor waits, because ``desc_ready`` stays low until the banks are
+cleared, the configuration has arrived and software has written ENABLE. A
+completion waits until ``cmpl<r>_ready`` rises and is then dropped as stale.
+An APB access waits with ``pready`` low and then completes normally. STATUS[0]
+clears within 3 ``pclk`` cycles after the core leaves reset, and a core
+register read that starts before then ends with ``pslverr``.
 
 After a core reset alone, ids and laps start again from 0, so a completion
 from before the reset could match a new chunk. CTRL.ENABLE therefore stays 0
-until you write it. Before you do, have the engine discard every issue and
-completion from before the reset, clear CORE_RESTARTED, write ENABLE, and
-read STATUS. If CORE_RESTARTED is set again, another core reset came in
-between and you must repeat these steps.
+until you restart the block as follows:
+
+#. Have the engine discard every issue and completion from before the reset.
+#. Write 1 to STATUS[2] to clear CORE_RESTARTED.
+#. Write 1 to CTRL.ENABLE.
+#. Read CTRL. If ENABLE reads 0, another core reset came in between, and you
+   must repeat these steps.
 
 Transport engine obligations
 ----------------------------

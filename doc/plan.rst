@@ -2,34 +2,36 @@ Viviers-CCS collective chunk scheduler
 ======================================
 
 Viviers-CCS schedules the chunks of all-reduce steps onto the eight rails of
-the NIC. A step arrives as a 128-bit descriptor and is split into up to eight
-chunks. Each chunk waits in a scoreboard entry until the receive completions
-that it depends on have arrived. A ready chunk is picked oldest first, sent
-to the least-loaded enabled rail, and released when that rail reports it
-sent. A chunk that stays out past its rail's timeout is taken back and issued
-again on another rail. When every chunk of a step has been sent, the step
-leaves on the report port.
+the NIC. A step arrives as a 128-bit descriptor and is split into up to four
+chunks (eight in a build of 1024 slots). Each chunk waits in a scoreboard
+entry until the receive completions that it depends on have arrived. A ready
+chunk is picked oldest first, sent to the least-loaded enabled rail, and
+released when that rail reports it sent. A chunk that stays out past its
+rail's timeout is taken back and issued again on another rail. When every
+chunk of a step has been sent, the step leaves on the report port.
 
-The block is flat, in ASAP7, with about 50,000 cells and ten SRAMs. It runs on
-one core clock ``clk`` and one APB clock ``pclk``. A0 is signed off at
-770 MHz, and B0 reaches 800 MHz by timing ECO on the routed A0 database.
-Everything that you can see at the ports and registers is specified in the
-interface specification. This document explains how the block is built,
-sized, laid out, closed and verified.
+The block is flat, in ASAP7, with ten SRAMs and 53,118 standard cells after
+its first synthesis (runs/2026-12-25-first-synthesis.rst), against a planned
+size of about 50,000. It runs on one core clock ``clk`` and one APB clock
+``pclk``. A0 is signed off at 770 MHz, and B0 reaches 800 MHz by timing ECO
+on the routed A0 database. Everything that you can see at the ports and
+registers is specified in the interface specification. This document
+explains how the block is built, sized, laid out, closed and verified.
 
 Units and data flow
 -------------------
 
 A descriptor enters the intake, which gives it the next step id and lap,
-writes its record into the step table and sends one INIT operation per chunk
-to that chunk's scoreboard bank. Completions enter at eight rail ports, cross
-to the banks, and update the entries by read-modify-write. When a chunk's last
-dependency is seen, the bank sets its ready bit. The ready tracker picks the
-oldest ready chunk, the issue path reads its step record, the rail selector
-chooses a rail, and the chunk leaves through that rail's issue register. The
-stall monitor scans the banks for issued chunks that are too old and hands
-them back to the rail selector for a reissue. The report unit sends a step's
-report once every chunk has been released.
+writes its record into the step table and then sends all of the step's INIT
+operations at once, one to each of its chunks' banks. Completions enter at
+eight rail ports, cross to the banks, and update the entries by
+read-modify-write. When a chunk's last dependency is seen, the bank sets its
+ready bit. The ready tracker picks the oldest ready chunk, the issue path
+reads its step record, the rail selector chooses a rail, and the chunk
+leaves through that rail's issue register. The stall monitor scans the banks
+for issued chunks that are too old and hands them back to the rail selector
+for a reissue. The report unit sends a step's report once every chunk has
+been released.
 
 .. list-table::
    :header-rows: 1
@@ -39,36 +41,41 @@ report once every chunk has been released.
      - Contents
    * - ``ccs_intake``
      - Descriptor skid register, 18-bit sequence counter for id and lap,
-       descriptor checks, step table write buffer (two entries), one INIT a
-       cycle into the chunk's bank
+       descriptor checks, step table write buffer (two entries), the INITs
+       of one step at a time
    * - ``ccs_step_table``
      - Two ``fakeram7_128x64`` behind ``ccs_sram_sp``, one 128-bit record a
-       step id (descriptor bits 103 to 0 and the lap)
+       step id (descriptor bits 103 to 0 and the lap), and the arbiter of
+       its single port
    * - ``ccs_cmpl_port`` (x8)
      - Two-entry completion skid at the rail's pins, field decode, malformed
-       check, bank number, about 20 bits forwarded
+       and closed-step checks, bank number, about 20 bits forwarded
    * - ``ccs_xbar``
-     - For each bank, round-robin choice among the eight ports and the
-       internal operations
+     - For each bank, round-robin choice among the eight ports
    * - ``ccs_sb_bank`` (x8)
-     - One ``fakeregfile_128x64`` (``fakeregfile_64x64`` at 512 slots) behind
-       ``ccs_sram_2p``, read, modify and write stages with a bypass
+     - One ``fakeregfile_64x64`` (``fakeregfile_128x64`` at 1024 slots)
+       behind ``ccs_sram_2p``, row clear after reset, read, modify and write
+       stages with a bypass
    * - ``ccs_ready_tracker``
      - Ready and live vectors of ``CHUNK_SLOTS`` bits in flops, oldest-first
-       pick, step-done detection
+       pick, return of picks that found no rail, step-done detection
    * - ``ccs_rail_select``
-     - Eight 8-bit load counters in 256-byte units, rail choice, 16-entry
-       reissue queue
+     - Eight 8-bit load counters in 256-byte units with registered release
+       sums, rail occupancy, rail choice, reissue precedence
    * - ``ccs_issue``
-     - Four-entry record cache, address and tag, the eight rail output
-       registers with one skid entry each
+     - Four-entry record cache, ISSUE write reservation, address and tag,
+       the eight rail output registers with one skid entry each
+       (``ccs_issue_rail``)
    * - ``ccs_stall_monitor``
-     - 12-bit tick counter, scan of each bank, TIMEOUT operations (two queued
-       a bank)
+     - 12-bit tick counter, scan of each bank with its starvation count,
+       TIMEOUT queues (two a bank), merge of the banks' timed-out chunks,
+       16-entry reissue queue
    * - ``ccs_report``
-     - Pending-report vector, per-step accept tick, report port
-   * - ``ccs_apb``
-     - APB3 slave on ``pclk``, registers, configuration and counter crossings
+     - Step flags, pending-report vector, oldest active step and its age,
+       per-step accept tick, two-entry report queue
+   * - ``ccs_apb``, ``ccs_apb_core``
+     - APB3 slave on ``pclk``, registers, configuration and counter
+       crossings, the counters on ``clk``
    * - Wrappers
      - ``ccs_sram_sp``, ``ccs_sram_2p``, ``ccs_clock_gate``, ``ccs_sync``,
        ``ccs_reset_sync``
@@ -78,7 +85,7 @@ Scoreboard entry
 
 Every chunk in flight has one 64-bit entry. INIT writes the whole entry,
 ISSUE writes the state, rail, attempt and timestamp through the write mask,
-and completions and TIMEOUT operations read, modify and write it.
+and completions, TIMEOUT and requeue operations read, modify and write it.
 
 ========  =============================================================
 Bits      Field
@@ -93,7 +100,8 @@ Bits      Field
 [50:43]   Dependency seen mask, one bit a dependency number
 [58:51]   Received-rail mask, kept as a record only
 [62:59]   Dependency count
-[63]      Zero
+[63]      When timed out, the chunk holds a reissue queue place. When
+          idle, the row has not been written since reset
 ========  =============================================================
 
 The readiness of a chunk counts dependency numbers, never rails. A receive
@@ -108,86 +116,167 @@ Bank operations
 Each bank has one read port and one write port, and each cycle takes at most
 one new operation on each.
 
-==========  ==================  ========  ====================================
-Operation   Ports               Priority  Source
-==========  ==================  ========  ====================================
-ISSUE       Write               1         Rail choice, slot reserved ahead
-INIT        Write               2         Intake
-Completion  Read, then write    3         Crossbar, round-robin over the ports
-TIMEOUT     Read, then write    4         Stall monitor
-Scan        Read                5         Stall monitor
-==========  ==================  ========  ====================================
+=================  ================  ========  ==================================
+Operation          Ports             Priority  Source
+=================  ================  ========  ==================================
+Row clear          Write             0         After every core reset, one row a
+                                               cycle
+ISSUE              Write             1         Rail choice, slot reserved ahead
+INIT               Write             2         Intake
+Completion         Read, then write  3         Crossbar, round-robin over the
+                                               ports
+TIMEOUT, requeue   Read, then write  4         Stall monitor, two queued a bank
+Scan               Read              5         Stall monitor
+=================  ================  ========  ==================================
+
+The macros keep their contents through a reset. Each bank therefore writes
+every row to idle, with bit 63 set, in the first 64 cycles after the core
+leaves reset (128 at 1024 slots), and the intake and the completion ports
+take nothing until it is done. A completion for a row that no INIT has
+written since then is stale.
 
 A read-modify-write reads at one edge and writes at the next. The bypass
 gives every operation the effect of every earlier operation on its row,
 whatever the macro returns when a read and a write of one row meet at one
 edge. The scan takes every cycle in which the read port is free, including
-cycles with an ISSUE or INIT write. After 64 cycles without a scan read in a
-bank, the scan takes that bank's read port for one cycle, to avoid starving
-it under a flood of completions.
+cycles with an ISSUE or INIT write.
 
-The ISSUE write slot is reserved from the registered rail choice, for new
-picks and reissues alike. In the cycle after the choice the bank arbiter
-grants no read-modify-write whose write would land at edge 10 of the
-pipeline below, and the ISSUE write lands at edge 10. No reservation is held
-across cycles, and a delayed issue or a reissue cannot hold a bank.
+The scan's starvation bound counts the completions that the bank drops
+(stale, duplicate or malformed), not cycles. After 30 of them without a scan
+read (14 at 1024 slots) the bank's completion input is closed for one cycle,
+and that cycle goes to a waiting TIMEOUT, or else to the scan. The limit is
+2,048 / rows - 2, so a sweep under a flood of dropped completions takes under
+2,048 cycles and an issued entry is always read before its 12-bit timestamp
+wraps, at every PRESCALE. A count of cycles would take read slots from
+accepted completions, which lowers the idle-path rate below 8,000 per
+1,000 cycles. Only accepted operations above one a cycle in one bank,
+beyond the stated rates, can hold the scan off.
+
+The ISSUE write slot is reserved from the registered rail choice (edge 7
+below), for new picks and reissues alike. In the next cycle the chosen bank
+starts no INIT, completion or TIMEOUT, since any of them would write at
+edge 10, where the ISSUE write lands. The ISSUE write is masked and cannot be
+forwarded, so a completion, TIMEOUT or scan read of the row being issued is
+held back in the cycle in which its read would meet that write. No
+reservation is held across cycles, and a delayed issue or a reissue cannot
+hold a bank. An assertion in ``ccs_sb_bank`` checks that no ISSUE write meets
+a write-back.
 
 A chunk costs its bank one INIT, one ISSUE, one read-modify-write for each of
 its d dependencies and one for its sent completion. That is 3 + d uses of the
 write port, so the eight banks sustain one issue a cycle for d up to 5. The
-resulting rates are stated in the interface specification.
+measured rates are stated in the interface specification.
+
+Issue path
+~~~~~~~~~~
+
+The ready tracker picks only while some enabled rail has room. The rail
+choice never stalls the pipeline. A pick that finds no eligible rail, or
+whose step table read was refused, is returned, and its ready bit is set
+again a cycle later.
+
+The record cache has four entries, replaced round-robin, and is filled by
+issue-path reads and by intake writes. An intake write replaces any copy of
+its row. A pick for the step whose read is already in flight reuses that
+read. The intake's write buffer is not searched, because a step's INITs
+follow its record write, so none of its chunks can be picked before its
+record is in the table.
+
+The step table's port serves the issue read first. A report read or intake
+write that has waited four cycles goes first, the intake ahead of the
+report. The intake takes one descriptor every two cycles. The initialized
+bit of a step is set at the edge at which its last INIT lands, and that of a
+malformed step two cycles after its record write. The next record is written
+only after the previous step's INITs have all been taken.
+
+Rail loads are charged in the cycle of the choice and released three cycles
+late, through registered sums of the eight banks' releases. A rail's
+occupancy counts its output register, its skid entry and a payload on its
+way to them, at most two chunks.
+
+Timeouts and reissue
+~~~~~~~~~~~~~~~~~~~~
+
+A TIMEOUT always takes effect and releases its rail's load. It takes a
+reissue queue place only while the queue holds fewer than 8 of its 16
+places, so that every bank's result in flight still has one. Otherwise the
+entry is parked, timed out without a place, and the scan queues it later with
+a requeue operation. A TIMEOUT that waited for a place would keep its rail's
+load charged, and with many sent completions lost the loads stay near 255 and
+issue stops. Only one reissue is in flight at a time, and one that finds no
+eligible rail is retried from the head of the queue. A TIMEOUT carries the
+lap that the scan read, so it cannot act on a later step of the same id.
+
+The report unit keeps the report on the port and one behind it, plus one
+record read in flight, so up to two reports chosen earlier can leave ahead of
+an older step that became due later. Reports are not picked while a given-up
+chunk is on its way to its step's flags. The oldest active id lags by two
+cycles, which no pick or report can observe, because a new step has no ready
+chunk and no pending report for several cycles after it is taken.
 
 Sizes
 -----
 
-``CHUNK_SLOTS`` is 1024 in the planned build and 512 in the reduced one. Both
-keep 128 step ids and the same throughput. A slot number is the step id
-followed by the chunk index. Its row in a bank is ``slot[N-1:3]`` and its
-bank is ``(slot[2:0] + row[2:0]) mod 8``, which spreads the chunks of a step
-over distinct banks and starts consecutive steps on different banks.
+``CHUNK_SLOTS`` is 512 in the default build, and 1024 is allowed. The first
+synthesis of both sizes (runs/2026-12-25-first-synthesis.rst) gave 53,118
+cells at 512 slots and 60,771 at 1024 against a planned size of about
+50,000, so 512 was chosen. Both sizes keep 128 step ids and the same
+throughput targets. A slot number is the step id followed by the chunk
+index. Its row in a bank is ``slot[N-1:3]`` and its bank is
+``(slot[2:0] + row[2:0]) mod 8``, which spreads the chunks of a step over
+distinct banks and starts consecutive steps on different banks.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Quantity
-     - ``CHUNK_SLOTS = 1024``
      - ``CHUNK_SLOTS = 512``
+     - ``CHUNK_SLOTS = 1024``
    * - Step ids, step table rows
      - 128
      - 128
    * - Chunks a step
-     - 1 to 8
      - 1 to 4
+     - 1 to 8
    * - Slot number
-     - 10 bits, ``{id, index[2:0]}``
      - 9 bits, ``{id, index[1:0]}``
+     - 10 bits, ``{id, index[2:0]}``
    * - Bank row
-     - ``id``
      - ``id[6:1]``
+     - ``id``
    * - Bank
-     - ``(index + id[2:0]) mod 8``
      - ``({id[0], index} + id[3:1]) mod 8``
+     - ``(index + id[2:0]) mod 8``
    * - Rows a bank
-     - 128
      - 64
+     - 128
    * - Bank macro
-     - ``fakeregfile_128x64``, 8.36 x 33.6 um
      - ``fakeregfile_64x64``, 8.36 x 28.0 um
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um
    * - Ready and live vectors
-     - 1,024 bits each
      - 512 bits each
+     - 1,024 bits each
    * - Step table
      - Two ``fakeram7_128x64``, 16.72 x 21.6 um
      - The same
    * - Macro area
-     - 2,969.5 um2
      - 2,594.9 um2
+     - 2,969.5 um2
+   * - Cells, first synthesis
+     - 53,118 (10,955 registers), 7,193 um2 of cells
+     - 60,771 (11,728 registers), 11,010.5 um2
+   * - Scan starvation limit
+     - 30 dropped completions
+     - 14 dropped completions
+   * - Row clear after reset
+     - 64 cycles
+     - 128 cycles
 
 The step table row holds descriptor bits 103 to 0 in bits 103 to 0, the lap
 in bits 114 to 104 and zero above. Per-step state (active, initialized,
-error, pending report and the 12-bit accept tick) is kept in flops for all
-128 ids at both sizes.
+malformed, given up, reporting and the 12-bit accept tick) is kept in flops
+for all 128 ids at both sizes.
 
 Pipeline and latency
 --------------------
@@ -195,7 +284,7 @@ Pipeline and latency
 The latency limit is nine cycles from the edge at which a receive completion
 is taken at the pins to the first edge at which the engine samples the
 dependent chunk's issue valid high, with no bank conflict and an idle rail
-selector. The pipeline uses eight.
+selector. The pipeline uses eight, and ``test=latency`` measures 8.
 
 =====  =========================================================================
 Edge   Stage
@@ -232,17 +321,31 @@ is 3% of the A0 period and 1.5 ps more than 3% of the B0 period. Hold
 uncertainty is 8 ps. Derates are 5% early and late on cells and nets, and
 10% on the SRAMs, whose views are typical only.
 
-Each reset is asserted asynchronously and released through
+Each reset is asserted asynchronously and released through a
 ``ccs_reset_sync`` in its own domain. Every other flop resets synchronously,
 so that every one of them can become a scan flop. Because those flops change
 only at the next edge, each handshake output is gated by its domain's
-asynchronously asserted reset in the last gate before the pin. With
-``test_mode`` at 1 the synchronizers pass the raw resets.
+asynchronously asserted reset in the last gate before the pin. The core has
+two synchronizers on ``rst_n``. One drives the reset of the core's flops,
+about 12,000 loads, and the other (``u_core_pin_reset``) drives only the pin
+gates, because the large reset tree was the latest path to
+``issue<r>_valid``. With ``test_mode`` at 1 the synchronizers pass the raw
+resets.
+
+Wide data registers with rare loads are clock gated through 25
+``ccs_clock_gate`` instances: 16 on the rail output and skid registers, 4 on
+the record cache entries, 3 in the intake and 2 in the report queue. Each
+enable includes the reset, so that the gated flops still take their
+synchronous reset, and ``scan_en`` drives every test enable.
 
 Configuration crosses from ``pclk`` to ``clk`` as one held bundle with a
-toggle handshake, and counter reads cross back with a request and acknowledge
-on held data. The outcome of each reset alone and each reset's minimum length
-are in the interface specification.
+four-phase handshake, and counter reads cross back with a request and
+acknowledge on held data. The ``pclk`` side keeps a send pending after every
+configuration write, after its own reset and after it sees a core reset. It
+starts a send only when the core is running and the previous handshake has
+ended. The core's running flag, which rises at the first ``clk`` edge after
+it leaves reset, is its request for a new bundle. The outcome of each reset
+alone and each reset's minimum length are in the interface specification.
 
 Floorplan
 ---------
@@ -251,27 +354,31 @@ Outline
 ~~~~~~~
 
 The outline is 2.5 times as wide as it is tall at 48% utilization of cells
-and macros. The cell area below is the planning figure and is replaced by the
-first synthesis result, from which the floorplan script derives the outline
-again.
+and macros. The cell area below is that of the first synthesis at 512 slots
+(runs/2026-12-25-first-synthesis.rst), 30% above the 7,500 um2 first
+assumed. The floorplan script repeats this arithmetic on the netlist that it
+loads, rounding the height to whole rows and the width to whole sites, so
+each layout run's outline follows that run's own cell area and is given in
+its record.
 
 =================================  ==========================================
 Quantity                           Value
 =================================  ==========================================
 Step table macros                  2 x 16.72 x 21.6 = 722.3 um2
-Bank macros                        8 x 8.36 x 33.6 = 2,247.2 um2
-Macros                             2,969.5 um2
-Cells (planning figure)            7,500 um2
-Core area at 48%                   (7,500 + 2,969.5) / 0.48 = 21,811 um2
-Height                             sqrt(21,811 / 2.5) = 93.4 um
-Height in rows of 0.27 um          346 rows = 93.42 um
-Width                              2.5 x 93.42 = 233.55 um (4,325 sites)
-Core                               233.55 x 93.42 um, 48.0% utilization
-Die                                Core plus a 2.16 um margin on every side
+Bank macros                        8 x 8.36 x 28.0 = 1,872.6 um2
+Macros                             2,594.9 um2
+Cells (first placed run)           7,318.2 um2
+Core area at 48%                   (7,318.2 + 2,594.9) / 0.48 = 20,652 um2
+Height                             sqrt(20,652 / 2.5) = 90.89 um
+Height in rows of 0.27 um          337 rows = 90.99 um
+Width                              2.5 x 90.99 = 227.50 um
+Core                               227.50 x 90.99 um, 47.9% utilization
+Die                                Core plus a 2.16 um margin on every side,
+                                   231.82 x 95.31 um
 =================================  ==========================================
 
-At 512 slots the banks are 374.6 um2 smaller in all, and the outline follows
-from that build's own synthesis by the same arithmetic.
+At 1024 slots the same arithmetic on 8,041 um2 of cells (first synthesis)
+and 2,969.5 um2 of macros gives a core of about 239.5 x 95.8 um.
 
 Regions
 ~~~~~~~
@@ -317,16 +424,17 @@ Every macro is placed flush with the south core edge, because rows shorter
 than 14 um beside a macro would get no tap. The kit's macros have all their
 signal pins on the west edge on M4. The west macro of each pair is mirrored
 (MY) so that its pins face east, and the east macro stays in R0. Both pin
-edges then open into the shared channel. The five groups are spread with equal
-gaps, about 11.5 um at the planned width. A 1.08 um halo surrounds each
-macro, and a soft keep-out 3 um wide along each pin edge leaves room for hold
-buffers, since every SRAM input needs about 50 ps of hold.
+edges then open into the shared channel. The five groups take 164.3 um with
+their channels and are spread with six equal gaps, 14.9 um at the derived
+width. A 1.08 um halo surrounds each macro, and a soft keep-out 3 um wide
+along each pin edge leaves room for hold buffers, since every SRAM input
+needs about 50 ps of hold.
 
 Pins
 ~~~~
 
 The north edge carries 1,508 pins in the transport engine's order on M5,
-spread evenly over the core width. At the planned width they are 0.155 um
+spread evenly over the core width. At the derived width they are 0.168 um
 apart on average, three or four M5 tracks. The west edge carries 103 pins on
 M4 at 0.864 um, centred. The order is in the integration notes.
 
@@ -367,12 +475,13 @@ M8 to M9 via arrays use a wider cut pitch than the default (0.078 um and
 The static IR drop must stay within 2.5% of the supply on each net. The grid
 is frozen at A0 but must also hold at 800 MHz, so it is sized for the B0
 workload. Until the workload gives a power figure, the grid is sized for
-2.5 W/mm2 over the core, which is 55 mW. The macros take 14 mW of it (1.5 mW
-in each bank and 1.0 mW in each step table macro). The bumps that feed M9
-are on a 40 um grid for each net, 12 for VDD and 12 for VSS at the planned
-outline, and each VDD bump carries about 6.5 mA at 0.7 V. The bump positions
-and pad size are in the integration notes. The drop is measured by the sign-off
-IR analysis at A0 and at B0 power.
+2.5 W/mm2 over the core, which is 64 mW at the derived outline. The macros
+take 14 mW of it, 1.5 mW in each bank and 1.0 mW in each step table macro,
+as the specification's limits give. The bumps that feed M9 are on a 40 um
+grid for each net, 12 for VDD and 12 for VSS at the derived outline, and each
+VDD bump carries about 7.7 mA at 0.7 V. These power figures are estimates.
+The bump positions and pad size are in the integration notes. The drop is
+measured by the sign-off IR analysis at A0 and at B0 power.
 
 Timing closure and ECO plan
 ---------------------------
@@ -380,9 +489,9 @@ Timing closure and ECO plan
 A0 is closed at 770 MHz at SS, 0.63 V, 100 C with 5% OCV, and hold also at
 FF. SLVT may be at most 28% of cells. B0 then reaches 800 MHz by ECO rounds
 on the routed A0 database, changing at most 5% of the standard-cell
-instances in all, about 2,500 at the planned size. Every swap in B0 may be an
-SLVT one, so A0 keeps SLVT at or below 23% of cells, and the instance
-allowance then binds before the SLVT limit does.
+instances in all, about 2,650 at the first synthesis count. Every swap in B0
+may be an SLVT one, so A0 keeps SLVT at or below 23% of cells, and the
+instance allowance then binds before the SLVT limit does.
 
 Setup margin
 ~~~~~~~~~~~~
@@ -402,15 +511,16 @@ Issue ports                              55%               26.8 ps
 An endpoint whose A0 slack is below its loss fails at 1.25 ns, and each cell
 on its failing paths may have to change. A0 is therefore closed with a setup
 margin, applied as the repair target, large enough that those cells fit in
-the allowance. Of the 2,500 changes, 500 are kept for the hold and slew
-repairs that the setup changes cause, which leaves 2,000 for setup.
+the allowance. 500 changes of the allowance are kept for the hold and slew
+repairs that the setup changes cause, and the rest is for setup.
 
 The margin is derived from each routed A0 database. You time it at 1.25 ns
 with the same uncertainty and derates, take the histogram of endpoint slack,
-and count the distinct cells on the failing paths. If the count is above
-2,000, the A0 repair target is raised by 10 ps and A0 is closed again. The
-first A0 closure uses a target of 25 ps, half of the largest loss. The
-histogram, the count and the chosen margin go in runs/ with each A0 run.
+and count the distinct cells on the failing paths. If the count is above the
+setup share of the allowance, the A0 repair target is raised by 10 ps and A0
+is closed again. The first A0 closure uses a target of 25 ps, half of the
+largest loss. The histogram, the count and the chosen margin go in runs/
+with each A0 run.
 
 Critical loops
 ~~~~~~~~~~~~~~
@@ -423,9 +533,13 @@ rest on typical-only views with a 10% derate and are estimates.
   leaves about 0.92 ns at B0 for the modify logic and the bypass.
 * The rail selector compares eight loads plus the chunk size against 255,
   finds the lowest, charges it and registers the choice in one cycle, from
-  the step table's read data or a cache hit.
-* The ready tracker finds the first set bit of 1,024 from a circular start
-  and clears it in the same cycle.
+  the step table's read data or a cache hit. The first synthesis at 512
+  slots reports its longest path here, from the step table output into a
+  rail load counter, met at 1.2987 ns with 11 ps to spare (an estimate, on
+  the typical-only SRAM view).
+* The ready tracker finds the first ready step of 128 at or after the
+  oldest, and that step's first ready chunk, and clears it in the same
+  cycle.
 * The bank arbiter takes completions from ports spread over the full width.
   Because the reservation comes from a registered rail choice, this path
   does not pass through the pick.
@@ -454,64 +568,75 @@ report and id reuse at the smallest size at which requests collide, and a
 message that a state does not expect is an error. The bank model follows one
 bank's pipeline cycle by cycle with its arbitration, reservation and bypass.
 Both check ownership, data, order and deadlock, and every counterexample
-becomes a bench test. ``make model`` runs them outside CI, and the model
-files say what each leaves out. A Python reference model follows
-the interface specification.
+becomes a testbench test. ``make model`` runs them outside CI, and the model
+files say what each leaves out. A Python reference model follows the
+interface specification.
 
 Testbench
 ~~~~~~~~~
 
-The self-checking testbench is written from the interface specification by
-someone other than the RTL's author, and compares every port against the
-reference model. It has twelve runs at most. It cannot override parameters,
-so the 512-slot build has a sign-off configuration of its own.
+The self-checking testbench is written from the interface specification,
+independently of the RTL, and compares every port against its own model of
+the rules. It has twelve runs, each selected by ``+test=`` with a fixed
+seed. Every run also checks at each edge during a reset, and for two edges
+after it, that no handshake output of the domain in reset is high.
 
-=======================  ======================================================
-Run                      Purpose
-=======================  ======================================================
-``workload``             Sustained eight-chunk steps at full rate. Prints
-                         ``FIGURE issue_per_kcycle`` (at least 1000) and
-                         ``FIGURE latency_cycles`` (at most 9), and gives the
-                         activity for power
-``cmpl_burst``           Completions into eight banks with the issue path idle
-                         (``FIGURE completions_per_kcycle``, at least 8000),
-                         then at full issue rate under another figure name
-``short_steps``          One-, two-, four- and eight-chunk steps, bank spread
-                         and the step table limit
-``replay``               Timeouts, reissues, sent completion against TIMEOUT
-                         in both orders, duplicate sent completions, the last
-                         attempt
-``stall``                An issue port held not ready past the timeout and
-                         past the id's reuse, a stopped rail, skid removal
-``id_reuse``             Reissue just before an id's reuse, late completions
-                         of an earlier lap
-``early_receive``        Receives in the cycle after the descriptor handshake
-                         and while the step waits for its INITs
-``receives``             Duplicate and resent receives, dependency numbers at
-                         and above the count
-``descriptors``          Counts 0, the limit and the limit plus one, size 0,
-                         reserved bits
-``reset_phase``          Each reset alone and both together at the minimum
-                         length, at random phases in mid-traffic, from a
-                         random start, and an access in the first cycle after
-``config_cross``         Odd and even numbers of writes before each reset,
-                         writes during a core reset, ENABLE after a core reset
-``monitor``              Timeouts under bank saturation and a stale flood,
-                         the oldest-step age with a withheld receive, issues
-                         and completions in one bank
-=======================  ======================================================
+=================  ============================================================
+Run                Contents
+=================  ============================================================
+``workload``       Sustained full steps with receive delays of 0 to 24 cycles,
+                   exact rail choices and oldest-first order. Prints
+                   ``FIGURE issue_per_kcycle`` (at least 1000) and gives the
+                   activity for power
+``latency``        Conflict-free receive-to-issue latency
+                   (``FIGURE latency_cycles``, at most 9), the least-loaded
+                   rule and LOAD read back while chunks are held
+``burst``          Completions into eight banks with the issue path idle
+                   (``FIGURE completions_per_kcycle``, at least 8000), then at
+                   full issue rate (``completions_busy_per_kcycle`` and
+                   ``issue_busy_per_kcycle``)
+``timeout``        Reissues with loads read back as zero when idle, the last
+                   attempt, one enabled rail, sent completions swept across the
+                   timeout, duplicate sent completions, a reissue just before
+                   the id's reuse, a timeout under a stale flood
+``errors``         Malformed descriptors, stale, duplicate, early, malformed
+                   and unknown completions, repeated dependency numbers, the
+                   oldest step's age during a withheld receive
+``stall``          Random ready patterns, an issue port held past the timeout,
+                   the report port held, an older step finished behind held
+                   reports, rails disabled in traffic, a reissue with no
+                   eligible rail
+``reset_core``     Sent completions from before a core reset, core resets in
+                   mid-traffic at and above the minimum length, register
+                   accesses during and just after them
+``reset_apb``      APB resets in mid-traffic, a core register read cut by the
+                   reset, the first access after it
+``reset_cross``    Core and APB resets in each cycle of a configuration write
+                   and of a counter read, both resets at their minimum length
+                   from a random state
+``config``         Reset values and fields, unmapped addresses and read-only
+                   registers, each reset after odd and even numbers of writes,
+                   writes during a core reset, ENABLE cleared in traffic
+``rates``          Issue rates of four-, two- and one-chunk steps (and
+                   eight-chunk steps at 1024 slots), issues and completions in
+                   one bank
+``random``         Everything at random
+=================  ============================================================
 
-Only the conflict-free latency measurement prints ``latency_cycles``, because
-the limit is taken over every run that prints it. Both sizes must reach the
-same throughput figures.
+Only ``test=latency`` prints ``latency_cycles``, because the limit is taken
+over every run that prints it. The testbench cannot override the design's
+parameters, so ``scripts/bench_sizes.sh`` builds a copy of the top at each
+size and runs ``workload``, ``burst`` and ``rates`` at 512 and 1024 slots.
+Both sizes must reach the throughput bars.
 
 Other checks
 ~~~~~~~~~~~~
 
-The sign-off command checks the bench on RTL and netlists, coverage and
+The sign-off command checks the testbench on RTL and netlists, coverage and
 mutants, equivalence, clock-domain crossings, timing in both modes at the
 slow and fast corners, electrical rules, layout, the power grid, IR drop, DRC
 and LVS. The project's own scripts add a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown
-after reset, and each target that the command does not measure. No figure in
-these documents has been measured yet.
+after reset, and each target that the command does not measure. The only
+measured figures in these documents are those of the first synthesis in
+runs/ and of the testbench runs named in the interface specification.

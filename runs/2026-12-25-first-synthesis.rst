@@ -11,17 +11,17 @@ registers kept as written.
    * - ``CHUNK_SLOTS``
      - Standard cells
      - Registers
-     - Cell area (um2)
+     - Area with macros (um2)
      - Synthesis estimate at 1.2987 ns
    * - 1024
      - 60,771
      - 11,728
-     - 11,010.5
+     - 11,010.5 (8,041 of cells)
      - met, 3 ps to spare
    * - 512
      - 53,118
      - 10,955
-     - 9,787.7
+     - 9,787.7 (7,193 of cells)
      - met, 11 ps to spare
 
 The planned size is about 50,000 cells. At 512 slots the block lies 3,100
@@ -30,11 +30,12 @@ cells above it and at 1024 slots 10,800 above it, so ``CHUNK_SLOTS`` is set to
 most four chunks. The throughput targets are unchanged, and the testbench
 measures them at both sizes.
 
-The cell area is 30% above the 7,500 um2 that the plan first assumed, so the
-outline is derived from the synthesized area and not from the plan's figure.
-The difference lies mostly in registers: 11,000 flops against the 8,000 that
-the estimate allowed, because every completion port and issue rail keeps a
-two-entry skid and every bank keeps its pipeline registers.
+The area that synthesis reports includes the macros (2,969.5 um2 at 1024
+slots and 2,594.9 um2 at 512). The standard-cell area at 512 slots is about
+7,200 um2, close to the 7,500 um2 that the plan first assumed. The floorplan
+script derives the outline from the netlist that it loads, not from this
+figure. With the RTL of the first placed run (52,948 cells, 7,318.2 um2 of
+cells) it gives a core of 227.50 x 90.99 um at 47.9% utilization.
 
 The longest path that synthesis reports at 512 slots runs from the step table
 output (``u_step_table.u_low.u_macro/rd_out[49]``) into a rail load counter
