@@ -24,3 +24,12 @@ early-signoff: $(FLOW_DIR)/5_1_global.def
 model-test:
 	@echo "verify: reference model"
 	$(PYTEST) -q tests
+
+# Run the testbench in Verilator
+.PHONY: bench bench-sizes
+bench:
+	python3 scripts/run_bench.py
+
+# Measure the sustained rates at both sizes
+bench-sizes:
+	bash scripts/bench_sizes.sh
