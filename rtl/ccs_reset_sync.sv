@@ -21,7 +21,13 @@ module ccs_reset_sync (
     end
   end
 
-  // Scan drives the raw reset in test mode
-  assign rst_n_out = test_mode ? rst_n_async : stage2_q;
+  // Pass the raw reset in test mode
+  // The bypass is one kit cell, so that with test_mode at 0 the raw reset has no path into the logic. Synthesis had merged a plain mux into a cell that kept such a path.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_n_async),
+    .B(stage2_q),
+    .Y(rst_n_out)
+  );
 
 endmodule

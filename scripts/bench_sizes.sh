@@ -22,11 +22,13 @@ if [ -z "${FLOW_HOME:-}" ]; then
   echo "bench_sizes: FAIL: FLOW_HOME is not set"
   exit 1
 fi
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-if [ ! -f "$cells" ]; then
-  echo "bench_sizes: FAIL: $cells is missing"
-  exit 1
-fi
+cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
+for cell_file in $cells; do
+  if [ ! -f "$cell_file" ]; then
+    echo "bench_sizes: FAIL: $cell_file is missing"
+    exit 1
+  fi
+done
 
 for size in $sizes; do
   dir=$out/$size
@@ -48,7 +50,7 @@ for size in $sizes; do
     echo rtl/ccs_pkg.sv
     ls rtl/*.sv | grep -v -e '^rtl/ccs_pkg.sv$' -e '^rtl/viviers_ccs.sv$'
     echo "$dir/viviers_ccs.sv"
-    echo "$cells"
+    echo $cells | tr " " "\n"
     echo tb/ccs_tb_pkg.sv tb/ccs_tb_model.sv tb/ccs_tb_apb.sv tb/viviers_ccs_tb.sv | tr ' ' '\n'
   } > "$dir/files.f"
 

@@ -12,10 +12,11 @@ build = os.path.join(root, "build", "bench")
 design = json.load(open(os.path.join(root, "design.json")))
 
 # Collect the sources in compile order
-cell_model = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                          "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+cell_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+cell_models = [os.path.join(cell_dir, name) for name in
+               ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_AO_RVT_TT_201020.v")]
 sources = sorted(f"tb/macros/{name}" for name in os.listdir(os.path.join(root, "tb/macros")))
-sources += design["files"] + [cell_model] + design["bench"]["files"]
+sources += design["files"] + cell_models + design["bench"]["files"]
 for source in sources:
     path = source if os.path.isabs(source) else os.path.join(root, source)
     if not os.path.exists(path):
