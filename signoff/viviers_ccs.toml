@@ -3,10 +3,14 @@ include = "signoff/viviers_ccs.limits.toml"
 design = "design.json"
 patience = 3
 
+# Layout folder, which a run may point at a saved copy
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Functional mode
 [[mode]]
@@ -76,3 +80,17 @@ reason = "test_mode takes the raw reset to every synchronous clear, so that the 
 # The specification gives every two-port bank 1.5 mW, and the locked entry names only the 128-row macro.
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+
+# Upper APB write data
+[[allow]]
+what = "unread_input"
+names = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no writable register is wider than 16 bits, so the upper write data bits are never stored"
+
+# Scan chains, stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+

@@ -586,8 +586,9 @@ package ccs_tb_model_pkg;
             chunks[id][c].uncertain[chunks[id][c].attempt] = 0;
             chunks[id][c].released = 1;
           end
+          // Count every attempt of a given-up chunk, including those dropped from a skid unseen
           if (!chunks[id][c].released) begin
-            timeouts++;
+            timeouts += ATTEMPTS - (chunks[id][c].attempt < 0 ? 0 : chunks[id][c].attempt);
             given_up_chunks++;
             chunks[id][c].given_up = 1;
           end

@@ -17,6 +17,7 @@ package ccs_tb_pkg;
   localparam int INDEX_BITS = $clog2(MAX_CHUNKS);
   localparam int MAX_DEPS   = 8;
   localparam int MAX_LOAD   = 255;
+  localparam int ATTEMPTS   = 8;
 
   // Reset minima
   localparam real PCLK_PERIOD_NS = 10.0;

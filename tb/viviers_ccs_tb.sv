@@ -201,6 +201,7 @@ module viviers_ccs_tb;
   int  withhold_pct = 0;
   int  late_sent_delay = 0;
   int  give_up_steps = 0;
+  bit  give_up_odd_ids = 0;
   int  dup_sent_pct = 0;
   int  wrong_rail_pct = 0;
   int  wrong_attempt_pct = 0;
@@ -295,7 +296,8 @@ module viviers_ccs_tb;
       withhold_mask[id][0][0] = 1'b1;
     if (give_up_steps > 0) begin
       give_up_steps--;
-      withhold_mask[id][0] = 8'hFF;
+      if (!give_up_odd_ids || $countones(id) % 2 == 1)
+        withhold_mask[id][0] = 8'hFF;
     end
     for (int c = 0; c < desc.count; c++) begin
       if (chance(withhold_pct)) begin
@@ -448,6 +450,7 @@ module viviers_ccs_tb;
   bit               desc_taken_now = 0;
   bit [RAILS-1:0]   cmpl_taken_now = '0;
   longint           last_accept = -1;
+  int               next_receives = 0;
 
   function automatic void check_core_outputs_low(string where);
     if (desc_ready !== 1'b0 || cmpl_ready !== '0 || issue_valid !== '0 || rpt_valid !== 1'b0)
@@ -487,6 +490,8 @@ module viviers_ccs_tb;
     for (int r = 0; r < RAILS; r++)
       if (cmpl_valid[r] && cmpl_ready[r] === 1'b1) begin
         kind = model.take_completion(r, cmpl_data[r], cycle);
+        if (!cmpl_data[r][0] && kind == CLASS_ACCEPTED && model.steps[cmpl_data[r][7:1]].accept_time == cycle - 1)
+          next_receives++;
         if (model.trace)
           $display("[%0d] rail %0d completion %h taken as %s", cycle, r, cmpl_data[r], kind.name());
         class_count[kind]++;
@@ -1049,6 +1054,36 @@ module viviers_ccs_tb;
     if (worst > 9)
       error($sformatf("completion-to-issue latency %0d cycles, above 9", worst));
 
+    // A duplicate and a stale receive for a chunk's row, stepped across the cycle in which their bank read
+    // would meet the chunk's ISSUE write. The chunk's sent completion must still be accepted.
+    progress("duplicate and stale receives against the ISSUE write");
+    for (int offset = 4; offset <= 11; offset++) begin
+      int id;
+      int lap;
+      int rail;
+      int other;
+      int third;
+      longint start;
+      desc_queue.push_back(make_descriptor(1, 1, random_range(1, 16)));
+      wait_accepted(model.accepted_total + 1, 200);
+      id = int'((model.accepted_total - 1) % STEPS);
+      lap = model.steps[id].lap;
+      wait_cycles(40);
+      rail = random_range(0, RAILS - 1);
+      other = (rail + random_range(1, RAILS - 1)) % RAILS;
+      push_completion(rail, receive_word(id, lap, 0, 0), cycle + 1);
+      third = (other + 1) % RAILS == rail ? (other + 2) % RAILS : (other + 1) % RAILS;
+      push_completion(other, receive_word(id, lap, 0, 0), cycle + 1 + offset);
+      push_completion(third, receive_word(id, (lap + 1024) % 2048, 0, 0), cycle + 1 + offset);
+      start = cycle;
+      while (model.steps[id].active && cycle - start < 300)
+        @(posedge clk);
+      if (model.steps[id].active || !model.chunks[id][0].released)
+        error($sformatf("step %0d not released after a receive %0d cycles behind its last receive", id, offset));
+      wait_drained(600, "receive against the ISSUE write");
+    end
+    check_counters("receives against the ISSUE write");
+
     // Least-loaded rule with held sent completions, large chunks and rail subsets
     recv_auto = 1;
     sent_hold = 1;
@@ -1232,6 +1267,53 @@ module viviers_ccs_tb;
       error($sformatf("%0d chunks given up, expected 2", model.given_up_chunks));
     check_counters("retry limit");
 
+    // Give up the chunks of the ids with an odd number of ones, while every id is active. Any two ids
+    // that differ in one bit then differ in their report status.
+    progress("retry limit on every other id");
+    // Allow a scan under a flood, because the reissues of 64 chunks queue behind one another
+    timeout_bound = ROWS * 65 + 600;
+    give_up_steps = STEPS;
+    give_up_odd_ids = 1;
+    set_traffic(1, 1, 0, 0, 1, 2);
+    auto_steps = STEPS;
+    wait_drained(40000, "retry limit on every other id");
+    give_up_odd_ids = 0;
+    if (model.given_up_chunks != 2 + STEPS / 2)
+      error($sformatf("%0d chunks given up, expected %0d", model.given_up_chunks, 2 + STEPS / 2));
+    if (model.reports_by_status[STATUS_GIVEN_UP] != 2 + STEPS / 2)
+      error($sformatf("%0d reports with status 2, expected %0d", model.reports_by_status[STATUS_GIVEN_UP],
+                      2 + STEPS / 2));
+    timeout_bound = 600;
+    check_counters("retry limit on every other id");
+
+    // Hold every issue port while many chunks time out. The reissue queue then passes its spare places,
+    // and the later timeouts stay parked in the scoreboard until the scan queues them again.
+    progress("timeouts past the reissue queue's spare places");
+    model.stalls = 1;
+    timeout_bound = 0;
+    set_traffic(1, 1, 0, 0, 1, 1);
+    withhold_pct = 100;
+    begin
+      longint issued_before;
+      longint start;
+      issued_before = issue_total;
+      auto_steps = 64;
+      start = cycle;
+      while (issue_total < issued_before + 64 && cycle - start < 2000)
+        @(posedge clk);
+      if (issue_total < issued_before + 64)
+        error($sformatf("only %0d of 64 chunks issued before the ports were held", issue_total - issued_before));
+    end
+    withhold_pct = 0;
+    for (int r = 0; r < RAILS; r++)
+      ready_low[r] = 1;
+    wait_cycles(700);
+    all_ready();
+    wait_drained(8000, "parked timeouts");
+    model.stalls = 0;
+    timeout_bound = 600;
+    check_counters("parked timeouts");
+
     progress("reissue with one enabled rail");
     apb_write(ADDR_RAIL_EN, 8'h10);
     wait_cycles(CONFIG_WINDOW + 10);
@@ -1263,6 +1345,37 @@ module viviers_ccs_tb;
     end
     wait_drained(6000, "sent against TIMEOUT");
     check_counters("sent against TIMEOUT");
+
+    // Step the sent completion one cycle at a time across the scan's visit, so that it reaches the bank
+    // in the cycle before and in the cycle after the TIMEOUT
+    progress("sent completion against TIMEOUT, cycle by cycle");
+    begin
+      int reissues_before;
+      int reissued;
+      reissues_before = model.reissues;
+      for (int i = 0; i < 80; i++) begin
+        int id;
+        longint start;
+        desc_queue.push_back(make_descriptor(1, 0, 3));
+        wait_accepted(model.accepted_total + 1, 200);
+        id = int'((model.accepted_total - 1) % STEPS);
+        withhold_mask[id][0] = 8'h01;
+        start = cycle;
+        while (model.chunks[id][0].attempt < 0 && cycle - start < 200)
+          @(posedge clk);
+        if (model.chunks[id][0].attempt >= 0)
+          push_completion(model.chunks[id][0].rail, sent_word(id, model.steps[id].lap, 0, 0),
+                          model.chunks[id][0].present_time + model.timeout_cycles(model.chunks[id][0].rail, cycle) -
+                          4 + i);
+      end
+      wait_drained(6000, "sent against TIMEOUT by cycle");
+      reissued = model.reissues - reissues_before;
+      progress($sformatf("%0d of 80 chunks reissued, %0d released by their sent completion", reissued,
+                         80 - reissued));
+      if (reissued == 0 || reissued == 80)
+        error("the sent completions did not meet the TIMEOUT in both orders");
+    end
+    check_counters("sent against TIMEOUT by cycle");
 
     progress("duplicate sent completions");
     set_traffic(1, MAX_CHUNKS, 0, 1, 1, 8);
@@ -1324,6 +1437,144 @@ module viviers_ccs_tb;
     check_counters("stale flood");
   endtask
 
+  // Exact OLDEST_AGE at a tick of 256 cycles. The first step's age shows where the ticks fall, and
+  // only reads whose age no placement of the tick edges in that window can change are judged.
+  localparam int AGE_TICK = 256;
+
+  longint age_edge_low;
+  longint age_edge_high;
+  int     age_exact_checks;
+
+  function automatic longint edges_between(longint after, longint upto, longint boundary);
+    longint upper;
+    longint lower;
+    upper = upto - boundary;
+    lower = after - boundary;
+    upper = upper >= 0 ? upper / AGE_TICK : -((-upper + AGE_TICK - 1) / AGE_TICK);
+    lower = lower >= 0 ? lower / AGE_TICK : -((-lower + AGE_TICK - 1) / AGE_TICK);
+    return upper - lower;
+  endfunction
+
+  task automatic read_step_age(longint accepted, string where);
+    logic [31:0] value;
+    longint earlier;
+    longint fewest;
+    longint most;
+    earlier = cycle;
+    apb_read(ADDR_OLDEST_AGE, value);
+    fewest = 1 << 30;
+    most = -1;
+    for (longint boundary = age_edge_low - 2; boundary <= age_edge_high + 2; boundary++) begin
+      longint low;
+      longint high;
+      low = edges_between(accepted + 1, earlier, boundary);
+      high = edges_between(accepted - 2, cycle, boundary);
+      if (low < fewest)
+        fewest = low;
+      if (high > most)
+        most = high;
+    end
+    if (!value[31])
+      error($sformatf("OLDEST_AGE %h shows no active step (%s)", value, where));
+    else if (fewest == most) begin
+      age_exact_checks++;
+      if (value[11:0] != 12'(fewest))
+        error($sformatf("OLDEST_AGE reads %0d ticks, expected %0d (%s)", value[11:0], fewest, where));
+    end
+  endtask
+
+  task automatic step_age_exact();
+    longint first_tick;
+    longint last_tick;
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint previous_start;
+    longint accepted;
+    longint start;
+    int id;
+    progress("exact step age");
+    apb_write(ADDR_PRESCALE, AGE_TICK - 1);
+    wait_cycles(CONFIG_WINDOW + AGE_TICK + 50);
+    age_exact_checks = 0;
+
+    // Find the tick edges from the age of a step that waits for its receive
+    desc_queue.push_back(make_descriptor(1, 1, 1));
+    wait_accepted(model.accepted_total + 1, 200);
+    accepted = last_accept;
+    id = int'((model.accepted_total - 1) % STEPS);
+    previous_start = cycle;
+    apb_read(ADDR_OLDEST_AGE, previous);
+    start = cycle;
+    forever begin
+      longint read_start;
+      read_start = cycle;
+      apb_read(ADDR_OLDEST_AGE, value);
+      if (value != previous) begin
+        age_edge_low = previous_start;
+        age_edge_high = cycle;
+        break;
+      end
+      previous = value;
+      previous_start = read_start;
+      if (cycle - start > 3 * AGE_TICK) begin
+        error($sformatf("OLDEST_AGE stays %h for %0d cycles at a tick of %0d", value, cycle - start, AGE_TICK));
+        age_edge_low = 0;
+        age_edge_high = AGE_TICK;
+        break;
+      end
+    end
+    progress($sformatf("tick edge between cycles %0d and %0d", age_edge_low, age_edge_high));
+    wait_cycles(AGE_TICK / 2);
+    read_step_age(accepted, "first step");
+    if (age_edge_high - age_edge_low > AGE_TICK - 100)
+      error($sformatf("tick edge found only within %0d cycles", age_edge_high - age_edge_low));
+    push_completion(0, receive_word(id, model.steps[id].lap, 0, 0), cycle + 1);
+    wait_drained(1000, "first aged step");
+
+    // Take every id twice, each step just after a tick edge and one tick after the step before it. The
+    // second pass starts one tick late, so that every id is taken in an odd and in an even tick.
+    for (int pass = 0; pass < 2; pass++)
+      for (int s = 0; s < STEPS; s++) begin
+        longint target;
+        longint tick;
+        target = age_edge_high + 24;
+        while (target < cycle + 8)
+          target += AGE_TICK;
+        tick = (target - age_edge_high) / AGE_TICK;
+        if (s == 0 && pass == 0)
+          first_tick = tick;
+        if (s == 0 && pass == 1 && (tick - first_tick) % 2 == 0) begin
+          target += AGE_TICK;
+          tick++;
+        end
+        if (s > 0 && tick != last_tick + 1)
+          error($sformatf("step %0d of pass %0d taken %0d ticks after the step before it", s, pass, tick - last_tick));
+        last_tick = tick;
+        wait_cycles(int'(target - cycle));
+        desc_queue.push_back(make_descriptor(1, 1, 1));
+        wait_accepted(model.accepted_total + 1, 200);
+        accepted = last_accept;
+        id = int'((model.accepted_total - 1) % STEPS);
+        read_step_age(accepted, $sformatf("step %0d of pass %0d", s, pass));
+        if (s == STEPS - 1) begin
+          wait_cycles(AGE_TICK + AGE_TICK / 2);
+          read_step_age(accepted, $sformatf("step %0d of pass %0d after a tick and a half", s, pass));
+        end
+        push_completion(random_range(0, RAILS - 1), receive_word(id, model.steps[id].lap, 0, 0), cycle + 1);
+        start = cycle;
+        while (model.steps[id].active && cycle - start < 200)
+          @(posedge clk);
+        if (model.steps[id].active)
+          error($sformatf("step %0d not reported after its receive", id));
+      end
+    wait_drained(1000, "aged steps");
+    progress($sformatf("%0d exact step ages", age_exact_checks));
+    if (age_exact_checks < 2 * STEPS)
+      error($sformatf("only %0d step ages could be judged exactly", age_exact_checks));
+    apb_write(ADDR_PRESCALE, 15);
+    wait_cycles(CONFIG_WINDOW + 10);
+  endtask
+
   // Stale, duplicate, early, malformed and unknown completions, malformed descriptors, step age
   task automatic test_errors();
     logic [127:0] desc;
@@ -1332,6 +1583,7 @@ module viviers_ccs_tb;
     longint after;
     longint accepted;
     int id;
+    watchdog_cycles = 150000;
     start_up();
     configure(8'hFF, 15, 1024);
     apb_write(ADDR_CTRL, 1);
@@ -1400,6 +1652,32 @@ module viviers_ccs_tb;
     wait_drained(1000, "repeated dependencies");
     check_counters("repeated dependencies");
 
+    // A receive in the cycle after its step's handshake, on every rail, while the INITs are on their way
+    progress("receives in the cycle after acceptance");
+    recv_auto = 1;
+    recv_delay_min = 0;
+    recv_delay_max = 0;
+    next_receives = 0;
+    sent_hold = 1;
+    for (int r = 0; r < RAILS; r++) begin
+      recv_rail = r;
+      desc_queue.push_back(make_descriptor(MAX_CHUNKS, 1, 1));
+      wait_accepted(model.accepted_total + 1, 200);
+      wait_cycles(2);
+    end
+    wait_cycles(40);
+    release_held_sent(8);
+    sent_hold = 0;
+    recv_rail = -1;
+    recv_delay_max = 3;
+    wait_drained(1000, "receives after acceptance");
+    if (next_receives < RAILS)
+      error($sformatf("only %0d receives taken in the cycle after their step's handshake", next_receives));
+    check_counters("receives after acceptance");
+    recv_auto = 0;
+
+    step_age_exact();
+
     // Step age while a receive is withheld
     progress("step age during a withheld receive");
     desc_queue.push_back(make_descriptor(1, 1, 1));
@@ -1433,6 +1711,7 @@ module viviers_ccs_tb;
     longint first;
     int picked;
     int id;
+    int given_up_before;
     start_up();
     configure(8'hFF, 0, 2000);
     apb_write(ADDR_CTRL, 1);
@@ -1531,6 +1810,57 @@ module viviers_ccs_tb;
     auto_steps = 0;
     wait_drained(4000, "rail enables");
     check_counters("rail enables");
+
+    // Two chunks given up while a pair of stopped rails holds their first copies in the output registers
+    // and later attempts in the skids. Every skid copy has timed out by then, so only the two output
+    // registers may reach the pins when the rails start again.
+    timeout_bound = 0;
+    given_up_before = model.reports_by_status[STATUS_GIVEN_UP];
+    for (int first_rail = 0; first_rail < RAILS; first_rail += 2) begin
+      bit [7:0] pair;
+      logic [31:0] value;
+      longint timeouts_before;
+      longint earlier[RAILS];
+      longint start;
+      pair = 8'(3 << first_rail);
+      progress($sformatf("give-up with both copies held on rails %0d and %0d", first_rail, first_rail + 1));
+      apb_write(ADDR_RAIL_EN, pair);
+      apb_write(ADDR_TIMEOUT + 12'(4 * first_rail), 40);
+      apb_write(ADDR_TIMEOUT + 12'(4 * (first_rail + 1)), 40);
+      wait_cycles(CONFIG_WINDOW + 10);
+      apb_read(ADDR_TIMEOUTS, value);
+      timeouts_before = value;
+      ready_low[first_rail] = 1;
+      ready_low[first_rail + 1] = 1;
+      give_up_steps = 2;
+      desc_queue.push_back(make_descriptor(1, 0, 1));
+      desc_queue.push_back(make_descriptor(1, 0, 1));
+      start = cycle;
+      do begin
+        wait_cycles(100);
+        apb_read(ADDR_TIMEOUTS, value);
+      end while (value < timeouts_before + 2 * ATTEMPTS && cycle - start < 8000);
+      if (value != timeouts_before + 2 * ATTEMPTS)
+        error($sformatf("TIMEOUTS rose by %0d on the held rails, expected %0d", value - timeouts_before,
+                        2 * ATTEMPTS));
+      wait_cycles(100);
+      earlier = rail_presented;
+      ready_low[first_rail] = 0;
+      ready_low[first_rail + 1] = 0;
+      wait_drained(1000, "give-up on held rails");
+      for (int r = first_rail; r <= first_rail + 1; r++)
+        if (rail_presented[r] != earlier[r])
+          error($sformatf("rail %0d presented %0d timed-out copies from its skid", r, rail_presented[r] - earlier[r]));
+      apb_write(ADDR_TIMEOUT + 12'(4 * first_rail), 2000);
+      apb_write(ADDR_TIMEOUT + 12'(4 * (first_rail + 1)), 2000);
+    end
+    apb_write(ADDR_RAIL_EN, 8'hFF);
+    wait_cycles(CONFIG_WINDOW + 10);
+    timeout_bound = 3000;
+    if (model.reports_by_status[STATUS_GIVEN_UP] != given_up_before + RAILS)
+      error($sformatf("%0d reports with status 2 on the held rails, expected %0d",
+                      model.reports_by_status[STATUS_GIVEN_UP] - given_up_before, RAILS));
+    check_counters("give-up on held rails");
 
     // New picks go ahead while a reissue has no eligible rail
     progress("reissue with no eligible rail");
