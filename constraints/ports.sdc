@@ -1,7 +1,6 @@
-# Port drive, load and budgets
+# Port load and budgets
 
-# Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Load every port
 set_load 4.0 [all_outputs]
 set_load 4.0 [all_inputs]
 

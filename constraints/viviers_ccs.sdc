@@ -2,5 +2,6 @@
 
 set ccs_mode func
 source constraints/clocks.sdc
+source constraints/drivers.sdc
 source constraints/ports.sdc
 source constraints/crossings.sdc

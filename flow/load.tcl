@@ -6,8 +6,24 @@ source flow/settings.tcl
 if {[file extension $::env(STAGE_IN)] eq ".odb"} {
     read_db $::env(STAGE_IN)
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+
+# Read one corner, or the slow and fast corners where a stage repairs both
+# The SRAMs have a typical view only, so it serves in every corner.
+if {![info exists corners]} {
+    set corners slow
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set libs [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
+    foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $corner $lib
+        } else {
+            read_liberty $lib
+        }
+    }
 }
 if {[file extension $::env(STAGE_IN)] eq ".v"} {
     read_lef $::env(TECH_LEF)

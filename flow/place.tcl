@@ -10,6 +10,20 @@ foreach port {test_mode scan_en} {
     insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_port
 }
 
+# Keep the port buffers
+# Setup repair would take out a port buffer where the port then meets logic directly, which the electrical sign-off refuses.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+
 # Repair slew, load and fanout
 repair_design
 

@@ -67,3 +67,34 @@ set setup_margin 0.0
 set scan_chains 8
 set scan_core_chains 7
 set scan_band 2.7
+
+# Clock tree
+# The port window is the kit's 30 ps bound on port registers around their mean. The slew limit is the typical one, held here at the slow corner.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set clock_slew_limit 60.0
+set port_window 30.0
+
+# Repair after the tree (ps)
+set repair_setup_margin 15.0
+set hold_margin 10.0
+set slew_margin 20
+set cap_margin 10
+set test_controls {scan_en test_mode}
+
+# Routing
+# Detailed routing starts only from a global route that is this close to setup (ps).
+set route_layers M2-M7
+set route_adjustments {}
+set route_slack_floor -15.0
+set route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Pictures
+set layout_image_width 640
+
+# Final netlist
+set physical_cells {FILLER* TAPCELL*}

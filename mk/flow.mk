@@ -8,11 +8,12 @@ endif
 FLOW_DIR := build/flow
 SYNTH_SOURCES ?= $(RTL_SOURCES)
 
-export DESIGN LAYOUT_DONT_USE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC SHIFT_SDC FLOW_DIR
+export DESIGN LAYOUT_DONT_USE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC SHIFT_SDC FLOW_DIR RCX_RULES
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: synth floorplan pdn scan global-place place flow-image ci-flow equiv floorplan-check FORCE
+.PHONY: synth floorplan pdn scan global-place place cts repair global-route route final gds handoff layout images flow-image ci-flow equiv floorplan-check FORCE
 FORCE:
+.DELETE_ON_ERROR:
 
 # Record the content of a stage's inputs
 # The stamp is rewritten only when the hashes differ, so a stage reruns on new content and never on a new date alone.
@@ -27,10 +28,11 @@ endef
 define layout_stage
 	@echo "flow: $(notdir $(3)) from $(notdir $(2))"
 	STAGE_IN=$(2) STAGE_OUT=$(3) $(call run_layout,$(1)) > $(3).log 2>&1 || (tail -30 $(3).log; exit 1)
-	@grep -E "^(floorplan|macros|pins|pdn|scan|place|timing|checks):" $(3).log || true
+	@grep -E "^(floorplan|macros|pins|pdn|scan|place|clock|timing|route|final|handoff|checks):" $(3).log || true
 endef
 
 flow_common := flow/settings.tcl flow/settings.mk flow/load.tcl tools/tools.mk $(SDC_FILES)
+report_common := flow/timing_report.tcl flow/clock_checks.tcl
 
 # Synthesis
 synth_inputs := $(SYNTH_SOURCES) $(SDC_FILES) tools/synth.tcl flow/settings.mk tools/tools.mk
@@ -83,6 +85,90 @@ $(FLOW_DIR)/5_2_place.inputs: $(place_inputs) FORCE
 $(FLOW_DIR)/5_2_place.odb: $(FLOW_DIR)/5_2_place.inputs
 	$(call layout_stage,flow/place.tcl,$(FLOW_DIR)/5_1_global.odb,$(FLOW_DIR)/5_2_place)
 place: $(FLOW_DIR)/5_2_place.odb
+
+# Clock tree
+cts_inputs := flow/cts.tcl $(flow_common) $(report_common) $(FLOW_DIR)/5_2_place.odb
+$(FLOW_DIR)/6_1_cts.inputs: $(cts_inputs) FORCE
+	$(call content_stamp,$(cts_inputs))
+$(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/6_1_cts.inputs
+	$(call layout_stage,flow/cts.tcl,$(FLOW_DIR)/5_2_place.odb,$(FLOW_DIR)/6_1_cts)
+cts: $(FLOW_DIR)/6_1_cts.odb
+
+# Timing repair at both corners
+repair_inputs := flow/repair.tcl $(flow_common) $(report_common) $(FLOW_DIR)/6_1_cts.odb
+$(FLOW_DIR)/6_2_repair.inputs: $(repair_inputs) FORCE
+	$(call content_stamp,$(repair_inputs))
+$(FLOW_DIR)/6_2_repair.odb: $(FLOW_DIR)/6_2_repair.inputs
+	$(call layout_stage,flow/repair.tcl,$(FLOW_DIR)/6_1_cts.odb,$(FLOW_DIR)/6_2_repair)
+repair: $(FLOW_DIR)/6_2_repair.odb
+
+# Global routing
+groute_inputs := flow/global_route.tcl $(flow_common) $(report_common) $(FLOW_DIR)/6_2_repair.odb
+$(FLOW_DIR)/7_1_global_route.inputs: $(groute_inputs) FORCE
+	$(call content_stamp,$(groute_inputs))
+$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/7_1_global_route.inputs
+	$(call layout_stage,flow/global_route.tcl,$(FLOW_DIR)/6_2_repair.odb,$(FLOW_DIR)/7_1_global_route)
+global-route: $(FLOW_DIR)/7_1_global_route.odb
+
+# Detailed routing and fill
+route_inputs := flow/route.tcl $(flow_common) $(FLOW_DIR)/7_1_global_route.odb
+$(FLOW_DIR)/7_2_route.inputs: $(route_inputs) FORCE
+	$(call content_stamp,$(route_inputs))
+$(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/7_2_route.inputs
+	$(call layout_stage,flow/route.tcl,$(FLOW_DIR)/7_1_global_route.odb,$(FLOW_DIR)/7_2_route)
+route: $(FLOW_DIR)/7_2_route.odb
+
+# Final database, netlist and parasitics
+final_inputs := flow/final.tcl $(flow_common) $(report_common) $(FLOW_DIR)/7_2_route.odb
+$(FLOW_DIR)/final.inputs: $(final_inputs) FORCE
+	$(call content_stamp,$(final_inputs))
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
+	$(call layout_stage,flow/final.tcl,$(FLOW_DIR)/7_2_route.odb,$(FLOW_DIR)/final)
+final: $(FLOW_DIR)/final.odb
+
+# GDS merge
+gds_inputs := flow/merge_gds.py flow/settings.mk $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/final.gds.inputs: $(gds_inputs) FORCE
+	$(call content_stamp,$(gds_inputs))
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.gds.inputs
+	@echo "flow: GDS from final.def"
+	klayout -zz -r flow/merge_gds.py -rd tech=$(KLAYOUT_TECH) -rd def_file=$(FLOW_DIR)/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out=$@.new > $(FLOW_DIR)/final.gds.log 2>&1 || (tail -20 $(FLOW_DIR)/final.gds.log; exit 1)
+	mv $@.new $@
+	@grep '^gds: wrote' $(FLOW_DIR)/final.gds.log
+gds: $(FLOW_DIR)/final.gds
+
+# Everything to GDS
+layout: $(FLOW_DIR)/final.gds
+
+# Hand-off views
+# Each timing view is written in a session with its corner alone, because a second corner leaks its clock-to-output times into the first.
+HANDOFF_DIR := build/handoff
+VIEW_SDC := constraints/viviers_ccs_views.sdc
+handoff_inputs := flow/handoff.tcl $(flow_common) $(FLOW_DIR)/final.odb
+$(HANDOFF_DIR)/handoff.inputs: $(handoff_inputs) FORCE
+	$(call content_stamp,$(handoff_inputs))
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/handoff.inputs $(FLOW_DIR)/final.gds
+	@echo "flow: hand-off views from final.odb"
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(FLOW_DIR)/final.spef HANDOFF_DIR=$(HANDOFF_DIR) STAGE_IN=$(FLOW_DIR)/final.odb \
+	    $(call run_layout,flow/handoff.tcl) > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	  grep '^handoff:' $(HANDOFF_DIR)/handoff_$$corner.log; \
+	done
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	@ls $(HANDOFF_DIR)
+handoff: $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).lef
+
+# Layout and congestion pictures
+doc/images/layout.png doc/images/north_band_congestion.png &: $(FLOW_DIR)/final.odb flow/layout_images.tcl
+	@mkdir -p doc/images
+	STAGE_IN=$(FLOW_DIR)/final.def IMAGE_DIR=doc/images openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/layout_images.tcl > $(FLOW_DIR)/images.log 2>&1 || (tail -20 $(FLOW_DIR)/images.log; exit 1)
+	@grep '^image:' $(FLOW_DIR)/images.log
+	@python3 scripts/check_image.py doc/images/layout.png doc/images/north_band_congestion.png
+images: doc/images/layout.png doc/images/north_band_congestion.png
 
 # Picture and density of the placed design
 $(FLOW_DIR)/5_2_place.png: $(FLOW_DIR)/5_2_place.odb flow/image.tcl

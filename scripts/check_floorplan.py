@@ -229,7 +229,7 @@ def check_band_density(design, masters, core, settings, report):
     area = 0.0
     for component in design["components"].values():
         master = masters[component["master"]]
-        if master["class"].startswith("BLOCK") or component["y"] is None:
+        if master["class"].startswith("BLOCK") or "SPACER" in master["class"] or component["y"] is None:
             continue
         low = max(component["y"] / dbu, bottom)
         high = min(component["y"] / dbu + master["size"][1], top)
@@ -298,7 +298,7 @@ def check_scan(design, settings, report):
 
     def buffer_out(inst):
         master = design["components"][inst]["master"]
-        return master.startswith(("BUF", "INV", "HB")) and net_of.get((inst, "Y"))
+        return master.startswith(("BUF", "INV", "CKINV", "HB")) and net_of.get((inst, "Y"))
 
     def next_loads(net, seen):
         """Scan inputs and ports reached from a net through buffers."""

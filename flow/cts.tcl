@@ -1,0 +1,119 @@
+# Clock tree
+
+source flow/load.tcl
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off the core clock
+# The tree builder puts SRAMs on a macro tree of their own, clocked well ahead of the registers, so their pins wait off the net until the register tree stands.
+set sram_clock_pins {}
+foreach name [concat [macros_of $step_table_master] [macros_of $bank_master]] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+            lappend sram_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "clock: [llength $sram_clock_pins] SRAM clock pins held off the tree"
+
+# Note the registers on the ungated core clock
+set clock_net [$block findNet clk]
+set free_registers {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend free_registers $iterm
+    }
+}
+
+# Build the trees
+# The bound on skew holds the port registers inside their window around the mean, and clock gates are balanced against the free branches.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}$::env(CTS_ARGS)
+
+# Hang each SRAM on the register tree
+# An SRAM clock pin loads 25 fF, more than a whole leaf of registers, so each SRAM gets a leaf buffer of its own on the net that feeds the nearest register leaf. Only leaves of ungated registers are candidates, so the SRAMs see the free clock.
+set leaves {}
+foreach iterm $free_registers {
+    set net [$iterm getNet]
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            dict set leaves [$net getName] [list [$driver getInst] {*}[lrange [$driver getAvgXY] 1 2]]
+        }
+    }
+}
+if {[dict size $leaves] == 0} {
+    error "clock: no leaf of the register tree found"
+}
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_pins_by_inst {}
+set index 0
+foreach iterm $sram_clock_pins {
+    dict lappend sram_pins_by_inst [[$iterm getInst] getName] $iterm
+}
+dict for {name iterms} $sram_pins_by_inst {
+    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    dict for {leaf location} $leaves {
+        lassign $location driver x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set leaf_driver [lindex [dict get $leaves $best] 0]
+    set feed_net ""
+    foreach driver_pin [$leaf_driver getITerms] {
+        if {[$driver_pin isInputSignal] && [$driver_pin getNet] ne "NULL"} {
+            set feed_net [$driver_pin getNet]
+        }
+    }
+    if {$feed_net eq ""} {
+        error "clock: leaf driver [$leaf_driver getName] has no input net"
+    }
+
+    # Place the buffer at the pins and wire it
+    set buffer [odb::dbInst_create $block $sram_buffer_master "clock_sram_buffer_$index"]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block "clock_sram_$index"]
+    $sram_net setSigType CLOCK
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+            $buffer_pin connect $feed_net
+        } elseif {[$buffer_pin isOutputSignal]} {
+            $buffer_pin connect $sram_net
+        }
+    }
+    foreach iterm $iterms {
+        $iterm connect $sram_net
+    }
+    puts [format "clock: %s on its own buffer from %s, beside the leaf %s" $name [$feed_net getName] $best]
+    incr index
+}
+global_connect
+
+# Legalize the tree cells
+detailed_placement
+check_placement -verbose
+
+# Time with the tree
+# The port budgets follow the mean register arrival once the tree stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+source flow/clock_checks.tcl
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "timing: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after the tree"
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
