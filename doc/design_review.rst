@@ -165,7 +165,8 @@ that has not produced a result yet says so.
        chunks. The interface states it, and OLDEST_AGE shows the age of the
        oldest active step.
      - ``errors``: OLDEST_AGE within 2 ticks and ACTIVE at 1 during a
-       withheld receive
+       withheld receive, and the exact age of every id taken in an odd and
+       in an even tick
    * - R16
      - The ceiling of 100,000 cells lets synthesis grow far past the
        planned 50,000.
@@ -205,7 +206,8 @@ that has not produced a result yet says so.
      - The engine must take every issue within 65,536 cycles, discarding
        those on stopped or disabled rails. Timed-out chunks still in the
        skid behind the output register are removed by the block.
-     - ``stall``: a stopped rail with the skid entry removed. The engine
+     - ``stall``: a stopped rail with the skid entry removed, and on every
+       rail the skid copies of two given-up chunks never presented. The engine
        rule is in the interface specification, and the testbench's engine
        keeps it
    * - C3

@@ -589,23 +589,30 @@ Run                Contents
                    ``FIGURE issue_per_kcycle`` (at least 1000) and gives the
                    activity for power
 ``latency``        Conflict-free receive-to-issue latency
-                   (``FIGURE latency_cycles``, at most 9), the least-loaded
-                   rule and LOAD read back while chunks are held
+                   (``FIGURE latency_cycles``, at most 9), a duplicate and a
+                   stale receive stepped across the chunk's ISSUE write, the
+                   least-loaded rule and LOAD read back while chunks are held
 ``burst``          Completions into eight banks with the issue path idle
                    (``FIGURE completions_per_kcycle``, at least 8000), then at
                    full issue rate (``completions_busy_per_kcycle`` and
                    ``issue_busy_per_kcycle``)
 ``timeout``        Reissues with loads read back as zero when idle, the last
-                   attempt, one enabled rail, sent completions swept across the
-                   timeout, duplicate sent completions, a reissue just before
-                   the id's reuse, a timeout under a stale flood
+                   attempt, the last attempt on every id with an odd number of
+                   ones, timeouts parked while every issue port is held, one
+                   enabled rail, sent completions swept across the timeout in
+                   steps of nine cycles and of one cycle, duplicate sent
+                   completions, a reissue just before the id's reuse, a
+                   timeout under a stale flood
 ``errors``         Malformed descriptors, stale, duplicate, early, malformed
-                   and unknown completions, repeated dependency numbers, the
+                   and unknown completions, repeated dependency numbers,
+                   receives in the cycle after acceptance on every rail, the
+                   exact OLDEST_AGE of every id in odd and even ticks, the
                    oldest step's age during a withheld receive
 ``stall``          Random ready patterns, an issue port held past the timeout,
                    the report port held, an older step finished behind held
-                   reports, rails disabled in traffic, a reissue with no
-                   eligible rail
+                   reports, rails disabled in traffic, two chunks given up on
+                   each pair of stopped rails with copies in the output
+                   registers and the skids, a reissue with no eligible rail
 ``reset_core``     Sent completions from before a core reset, core resets in
                    mid-traffic at and above the minimum length, register
                    accesses during and just after them
