@@ -12,8 +12,8 @@ lock-check:
 
 # Run the bench, design rules and mutants through the sign-off command
 bench-signoff:
-	@echo "verify: design, bench and mutants"
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	@echo "verify: design, bench, coverage and mutants"
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Hold the placed design's constraints and taps to the limits
 early-signoff: $(FLOW_DIR)/5_1_global.def
