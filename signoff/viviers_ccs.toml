@@ -80,6 +80,33 @@ reason = "test_mode takes the raw reset to every synchronous clear, so that the 
 # The specification gives every two-port bank 1.5 mW, and the locked entry names only the 128-row macro.
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+# Bumps of the integration notes on a 40 um grid, three feed points on the M9 strap under each 16 um pad
+sources.VDD = [
+  ["M9", 27.16, 14.16], ["M9", 27.16, 20.16], ["M9", 27.16, 26.16],
+  ["M9", 27.16, 54.16], ["M9", 27.16, 60.16], ["M9", 27.16, 66.16],
+  ["M9", 67.16, 14.16], ["M9", 67.16, 20.16], ["M9", 67.16, 26.16],
+  ["M9", 67.16, 54.16], ["M9", 67.16, 60.16], ["M9", 67.16, 66.16],
+  ["M9", 107.16, 14.16], ["M9", 107.16, 20.16], ["M9", 107.16, 26.16],
+  ["M9", 107.16, 54.16], ["M9", 107.16, 60.16], ["M9", 107.16, 66.16],
+  ["M9", 147.16, 14.16], ["M9", 147.16, 20.16], ["M9", 147.16, 26.16],
+  ["M9", 147.16, 54.16], ["M9", 147.16, 60.16], ["M9", 147.16, 66.16],
+  ["M9", 187.16, 14.16], ["M9", 187.16, 20.16], ["M9", 187.16, 26.16],
+  ["M9", 187.16, 54.16], ["M9", 187.16, 60.16], ["M9", 187.16, 66.16],
+]
+sources.VSS = [
+  ["M9", 17.16, 34.16], ["M9", 17.16, 40.16], ["M9", 17.16, 46.16],
+  ["M9", 17.16, 74.16], ["M9", 17.16, 80.16], ["M9", 17.16, 86.16],
+  ["M9", 57.16, 34.16], ["M9", 57.16, 40.16], ["M9", 57.16, 46.16],
+  ["M9", 57.16, 74.16], ["M9", 57.16, 80.16], ["M9", 57.16, 86.16],
+  ["M9", 97.16, 34.16], ["M9", 97.16, 40.16], ["M9", 97.16, 46.16],
+  ["M9", 97.16, 74.16], ["M9", 97.16, 80.16], ["M9", 97.16, 86.16],
+  ["M9", 137.16, 34.16], ["M9", 137.16, 40.16], ["M9", 137.16, 46.16],
+  ["M9", 137.16, 74.16], ["M9", 137.16, 80.16], ["M9", 137.16, 86.16],
+  ["M9", 177.16, 34.16], ["M9", 177.16, 40.16], ["M9", 177.16, 46.16],
+  ["M9", 177.16, 74.16], ["M9", 177.16, 80.16], ["M9", 177.16, 86.16],
+  ["M9", 217.16, 34.16], ["M9", 217.16, 40.16], ["M9", 217.16, 46.16],
+  ["M9", 217.16, 74.16], ["M9", 217.16, 80.16], ["M9", 217.16, 86.16],
+]
 
 # Upper APB write data
 [[allow]]
