@@ -36,34 +36,35 @@ change to the flow between stages.
      - not reported
      - not reported
    * - Repair, slow and fast
-     - 47.5
+     - 53.5
      - 0
      - 9.8
      - not routed
      - not routed
-     - 11,628
-     - 62,262
+     - 11,631
+     - 62,251
    * - Global route
-     - 46.9
+     - 39.4
      - 0
-     - 11.7
+     - 10.4
      - 0
      - not routed
-     - 11,708
-     - 63,075
+     - 11,715
+     - 63,111
    * - Detailed route, extracted
-     - 67.1
+     - 50.3
      - 0
-     - 11.6
+     - 10.4
      - 0
      - 0
-     - 11,708
-     - 63,075
+     - 11,715
+     - 63,111
 
 Areas include the ten SRAMs (2,595 um2) and exclude taps and fill. The
-slowest path after extraction runs from ``u_issue.next_row_q[1]`` to
-``g_bank[1].u_bank.op_q[37]``, the ISSUE write into a bank's operation
-register. Every figure that touches an SRAM rests on its typical-only view
+slowest path after extraction runs from the step table's read data into
+``u_rail_select.load_q[7][7]``, the selector loop through the record's chunk
+size. Repair added 1,348 hold buffers over both stages, and SLVT cells are
+2.7% of the total. Every figure that touches an SRAM rests on its typical-only view
 and is an estimate.
 
 SRAM clock pins
@@ -107,9 +108,9 @@ placement, routing) passed everything but the electrical check::
 The slew misses lie on the ``scan_en`` tree. Both modes hold the test
 controls by case analysis, so repair left their nets out, while sign-off
 holds every net to the slew limit. The repair stages now lift the case
-analysis on ``scan_en`` and ``test_mode`` for ``repair_design`` alone and
-repair with a 10% slew and capacitance margin. The worst ``SE`` slew then
-fell to 268 ps. The two unbuffered ports had lost their port buffers to setup
+analysis on ``scan_en`` and ``test_mode`` for ``repair_design`` alone. With a
+10% slew margin the worst slew at sign-off was 0.311 ns, on an ``SE`` pin,
+so the margin was raised to 20%, which left 0.300 ns on a data net. The two unbuffered ports had lost their port buffers to setup
 repair in the placement stage, which now marks every port buffer as fixed.
 That cost the placement 35 ps of setup slack (81.9 to 47.3 ps), which the
 later stages recovered.
@@ -123,25 +124,82 @@ crossbar band. Both are mended in ``scripts/check_floorplan.py``.
 
    * - Sign-off item
      - First routed layout
-     - After the fixes
+     - Fixes, 10% slew margin
+     - Fixes, 20% slew margin
    * - Setup, slow corner (ns)
      - 0.066
      - 0.077
+     - 0.055
    * - Hold, fast corner (ns)
      - 0.0075
      - 0.0099
+     - 0.0096
    * - Port register skew to the mean, slow (ns), limit 0.065
      - 0.021
+     - 0.013
      - 0.013
    * - Clock pin slew, typical (ps), limit 60
      - 31.9
      - 31.8
+     - 31.8
    * - Worst slew, slow (ns), limit 0.32
      - 0.339 (14 pins over)
      - 0.311
+     - 0.300
    * - Ports without a buffer
      - 2
      - 0
+     - 0
+
+The last column is the committed flow. Its slowest sign-off path runs from
+``u_step_table.u_low.u_macro/rd_out[51]`` to ``u_rail_select.load_q[7][7]``,
+and its closest hold check is a scan shift path into
+``u_intake.sequence_q[14]`` at the fast corner.
+
+Rebuild from the RTL
+--------------------
+
+Once the RTL default became 512 slots, ``make layout handoff images`` was run
+again from ``rtl/``, which by then also held the new reset bypass and other
+RTL changes. Synthesis gave 52,760 cells and 11,416 flops, and the outline
+grew to 228.150 x 91.260 um at 48.1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Area (um2)
+     - Standard cells
+   * - Placement (ideal clocks)
+     - 67.3
+     - not timed
+     - 11,607
+     - before repair
+   * - Clock tree, slow corner only
+     - 41.0
+     - -12.3
+     - not reported
+     - not reported
+   * - Repair, slow and fast
+     - 48.3
+     - 9.7
+     - 11,772
+     - 62,649
+   * - Global route
+     - 35.5
+     - 10.2
+     - 11,835
+     - 63,328
+   * - Detailed route, extracted
+     - 55.3
+     - 10.9
+     - 11,835
+     - 63,328
+
+TNS was 0, global routing had no overflow and the router left no violation
+in every stage. SLVT cells are 2.0% of the total.
 
 Not checked
 -----------
