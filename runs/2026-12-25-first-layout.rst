@@ -151,7 +151,7 @@ crossbar band. Both are mended in ``scripts/check_floorplan.py``.
      - 0
      - 0
 
-The last column is the committed flow. Its slowest sign-off path runs from
+The last column is the committed flow on the 512-slot copy. Its slowest sign-off path runs from
 ``u_step_table.u_low.u_macro/rd_out[51]`` to ``u_rail_select.load_q[7][7]``,
 and its closest hold check is a scan shift path into
 ``u_intake.sequence_q[14]`` at the fast corner.
@@ -199,7 +199,31 @@ grew to 228.150 x 91.260 um at 48.1%.
      - 63,328
 
 TNS was 0, global routing had no overflow and the router left no violation
-in every stage. SLVT cells are 2.0% of the total.
+in every stage. SLVT cells are 2.0% of the total. The partial sign-off
+(slack, electrical, clocks, placement, routing) passed on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Rebuild from the RTL
+   * - Setup, slow corner (ns)
+     - 0.052
+   * - Hold, fast corner (ns)
+     - 0.0068
+   * - Port register skew to the mean, slow (ns), limit 0.065
+     - 0.012
+   * - Clock pin slew, typical (ps), limit 60
+     - 31.4
+   * - Worst slew, slow (ns), limit 0.32
+     - 0.278
+   * - Ports without a buffer
+     - 0
+
+The slowest path is still the step table's read data into
+``u_rail_select.load_q``. The closest hold check is the scan shift path from
+``u_issue.g_rail[5].u_rail.skid_q[93]`` to the ``SI`` pin of the same bit
+of rail 6, at the fast corner.
 
 Not checked
 -----------
