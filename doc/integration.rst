@@ -176,20 +176,24 @@ chain's clock.
 Hand-off views
 --------------
 
-The Makefile builds every view from the repository. None of them is kept in
-the repository.
+``make handoff`` builds every view from the repository into
+``build/handoff/``. None of them is kept in the repository.
 
 =================  ===========================================================
 View               Contents
 =================  ===========================================================
-GDS                Merged layout of the block with the macros' layouts
+GDS                Merged layout of the block. The SRAMs are empty cells of
+                   their LEF size, because the kit ships no SRAM layout, and
+                   must be replaced by the memory views at chip level.
 LEF                Abstract with pins, obstructions on M1 to M7 and the M8
                    and M9 mesh as supply pins
-Liberty            Timing models at the slow, typical and fast corners, each
-                   written in a session of its own
+Liberty            Timing models at the slow and the fast corner, each
+                   written in a session of its own from constraints without
+                   driving cells
 Netlist            Routed Verilog netlist with scan
-SPEF               Parasitics at each corner
-SDC                Constraints for functional mode and for scan shift
+SPEF               Parasitics of the routed block. The kit has one set of
+                   extraction rules, so one file serves both corners.
+SDC                Functional constraints without driving cells
 =================  ===========================================================
 
 A0 views are built at 770 MHz and B0 views at 800 MHz from the last ECO
