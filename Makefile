@@ -30,10 +30,10 @@ ci: bench-signoff model-test ci-flow equiv
 	@echo "ci: all stages passed"
 
 # Rebuild every stage, then run the sign-off command and the own checks
-# The own checks run even when the command fails, so that every miss of a run is seen at once.
+# The own checks run even when the command fails, so that every miss of a run is seen at once. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: layout
 	@echo "signoff: whole run of $(CONFIG)"
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/viviers_ccs; status=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/viviers_ccs; status=$$?; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 clean:

@@ -51,6 +51,14 @@ ISSUE write and one requeue condition of the stall monitor. Neither changes
 an outcome at the ports in any run, only when a timeout takes effect, so no
 test of the specification can see them.
 
+## RTL freeze
+
+The RTL is frozen at commit `72d21c2`, the last change to `rtl/`, which the
+crossing check called for. Every testbench run, the mutant and coverage
+checks, equivalence with the RTL and the own checks pass on it. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in `runs/`.
+
 ## Using the repository
 
 The test command is:
