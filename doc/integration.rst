@@ -121,25 +121,30 @@ Bump grid
 ~~~~~~~~~
 
 The IR analysis assumes that bumps feed the M9 straps directly. Each net has
-its bumps on a 40 um square grid, and the VSS grid is offset from the VDD
-grid by 10 um east and 20 um north, so that every bump lands on an M9 strap
-of its own net. Each bump has a 16 um square pad. The analysis models a bump
-as three feed points on the M9 strap under it, at the pad's centre and 6 um
-north and south of it. Coordinates below are measured from the core's
-south-west corner, which lies 2.16 um inside the die on both axes.
+its bumps on a grid of 30 um in x and 32 um in y. The VSS rows lie 16 um
+north of the VDD rows, and every bump lands on an M9 strap of its own net.
+The lowest row of each net lies over the SRAM row, which draws most of the
+block's current, and both nets have a bump near each end of that row. Each
+bump has a 10 um square pad, which leaves 6 um between the pads of
+neighbouring rows and 1.5 um between a pad and the nearest strap of the
+other net. The analysis models a bump as five feed points along the M9 strap
+under it, 2 um apart, so that the strap is fed over the whole length of the
+pad. Coordinates below are measured from the core's south-west corner, which
+lies 2.16 um inside the die on both axes.
 
-========  =====================  ===============  ===========================
-Net       x (um)                 y (um)           Bumps at 227.50 x 90.99 um
-========  =====================  ===============  ===========================
-VDD       25 + 40i, i = 0 to 4   18 and 58        10
-VSS       15 + 40i, i = 0 to 5   38 and 78        12
-========  =====================  ===============  ===========================
+========  =======================  ===============  ===========================
+Net       x (um)                   y (um)           Bumps at 227.50 x 90.99 um
+========  =======================  ===============  ===========================
+VDD       5 + 30i, i = 0 to 7      5, 37 and 69     24
+VSS       12.5 + 30i, i = 0 to 7   21, 53 and 85    24
+========  =======================  ===============  ===========================
 
-The M9 straps are 1.6 um wide, with VDD at 5 + 20k um and VSS at 15 + 20k um
+The M9 straps are 2.0 um wide, with VDD at 5 + 15k um and VSS at 12.5 + 15k um
 from the core's west edge. When a layout run's outline differs from the
 derived one, the grid keeps its pitch and its origin, and bumps whose pad
-would leave the core are dropped. At the assumed 2.5 W/mm2, 64 mW over the
-derived core, this is about 7.7 mA a VDD bump. That power figure is an
+would leave the core are dropped. The sign-off power run of the 512-slot
+layout gives 68 mW, of which the SRAM row takes 53 mW. That is about 4 mA a
+bump on average, and more over the SRAM row. That power figure is an
 estimate until the workload's power run at 800 MHz replaces it.
 
 SRAM power

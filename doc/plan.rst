@@ -460,26 +460,38 @@ M7 straps to the M1 and M2 rails.
 Layer   Direction   Width      Pitch of each net            Offset
 ======  ==========  =========  ===========================  ===============
 M1, M2  Horizontal  0.018 um   Follows the rows             Rails
-M5      Vertical    0.12 um    10.8 um                      1.0 um
+M5      Vertical    0.12 um    5.4 um                       1.0 um
 M6      Horizontal  0.288 um   10.8 um                      2.0 um
 M7      Vertical    0.544 um   21.6 um                      4.0 um
-M8      Horizontal  1.6 um     20 um                        5.0 um
-M9      Vertical    1.6 um     20 um, VSS 10 um from VDD    5.0 um
+M8      Horizontal  2.0 um     10 um                        5.0 um
+M9      Vertical    2.0 um     15 um, VSS 7.5 um from VDD   5.0 um
 ======  ==========  =========  ===========================  ===============
 
-The SRAM supplies are horizontal M4 bars. A macro grid of M5 straps (0.12 um
-every 2.4 um) crosses them and joins the core grid on M6. The M6 to M7 and
-M8 to M9 via arrays use a wider cut pitch than the default (0.078 um and
-0.114 um), which the via spacing rules need.
+The SRAM supplies are horizontal M4 bars. Each macro has a grid of its own
+over it, with M5 straps (0.12 um every 2.4 um) across the bars, M6 straps
+(0.288 um every 2.7 um) and M7 straps (0.544 um every 4.32 um), which join
+the M8 mesh directly. A bank draws about 8 mA in 8.4 by 28 um. Without M7
+over the macro, that current must run sideways along the 0.288 um core M6
+straps for up to 10 um from the nearest core M7 strap, which costs up to
+25 mV. M8 is at the kit's maximum width of 2.0 um, so it is made denser
+instead. The core M5 straps are 5.4 um apart for each net, so that the
+channels beside the SRAMs, which are about 10 um wide, hold straps of both
+nets. Otherwise a cell there can sit 8 um from its net's only strap, and the
+rails are too thin to carry its current that far. The M6 to M7 and M8 to M9
+via arrays use a wider cut pitch than the default (0.078 um and 0.114 um),
+which the via spacing rules need.
 
 The static IR drop must stay within 2.5% of the supply on each net. The grid
 is frozen at A0 but must also hold at 800 MHz, so it is sized for the B0
 workload. Until the workload gives a power figure, the grid is sized for
 2.5 W/mm2 over the core, which is 64 mW at the derived outline. The macros
 take 14 mW of it, 1.5 mW in each bank and 1.0 mW in each step table macro,
-as the specification's limits give. The bumps that feed M9 are on a 40 um
-grid for each net, 12 for VDD and 12 for VSS at the derived outline, and each
-VDD bump carries about 7.7 mA at 0.7 V. These power figures are estimates.
+as the specification's limits give. With the Liberty power of the SRAM
+models added, the macros take 53 mW of the 68 mW that the sign-off power run
+reports, all of it in the SRAM row along the south edge. The bumps that feed
+M9 are on a grid of 30 by 32 um for each net, 24 for VDD and 24 for VSS at
+the derived outline, and the lowest row of each net lies over the SRAM row.
+These power figures are estimates.
 The bump positions and pad size are in the integration notes. The drop is
 measured by the sign-off IR analysis at A0 and at B0 power.
 

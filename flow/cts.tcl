@@ -107,6 +107,44 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Upsize tree drivers over the slew limit
+# The tree builder can leave a branch whose loads are over the slew limit at the slow corner. Its driver is then swapped for the next larger clock buffer, and the tree cells are legalized again.
+set clock_sizes [list {*}$clock_buffers $sram_clock_buffer $clock_root_buffer]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set upsized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+            }
+        }
+        if {$driver eq "" || $worst <= $clock_slew_limit} {
+            continue
+        }
+        set size [lsearch -exact $clock_sizes [[$driver getMaster] getName]]
+        if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+            set larger [lindex $clock_sizes [expr {$size + 1}]]
+            replace_cell [get_cells [$driver getName]] $larger
+            puts [format "clock: %s to %s for %.1f ps on %s" [$driver getName] $larger $worst [$net getName]]
+            incr upsized
+        }
+    }
+    if {$upsized == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 report_clock_skew
 report_clock_latency
 source flow/clock_checks.tcl

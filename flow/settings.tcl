@@ -50,11 +50,14 @@ set tap_distance 20.0
 
 # Power grid
 set rail_width 0.018
-set m5_strap {0.120 10.80 1.00}
+set m5_strap {0.120 5.40 1.00}
 set m6_strap {0.288 10.80 2.00}
 set m7_strap {0.544 21.60 4.00}
-set mesh_strap {1.600 20.00 5.00}
-set macro_strap {0.120 2.40 0.60}
+set m8_strap {2.000 10.00 5.00}
+set m9_strap {2.000 15.00 5.00}
+set macro_m5_strap {0.120 2.40 0.60}
+set macro_m6_strap {0.288 2.70 0.80}
+set macro_m7_strap {0.544 4.32 1.00}
 set macro_grid_halo 0.54
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114

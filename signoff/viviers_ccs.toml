@@ -80,32 +80,58 @@ reason = "test_mode takes the raw reset to every synchronous clear, so that the 
 # The specification gives every two-port bank 1.5 mW, and the locked entry names only the 128-row macro.
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
-# Bumps of the integration notes on a 40 um grid, three feed points on the M9 strap under each 16 um pad
+# Bumps of the integration notes, five feed points along the M9 strap under each 10 um pad
 sources.VDD = [
-  ["M9", 27.16, 14.16], ["M9", 27.16, 20.16], ["M9", 27.16, 26.16],
-  ["M9", 27.16, 54.16], ["M9", 27.16, 60.16], ["M9", 27.16, 66.16],
-  ["M9", 67.16, 14.16], ["M9", 67.16, 20.16], ["M9", 67.16, 26.16],
-  ["M9", 67.16, 54.16], ["M9", 67.16, 60.16], ["M9", 67.16, 66.16],
-  ["M9", 107.16, 14.16], ["M9", 107.16, 20.16], ["M9", 107.16, 26.16],
-  ["M9", 107.16, 54.16], ["M9", 107.16, 60.16], ["M9", 107.16, 66.16],
-  ["M9", 147.16, 14.16], ["M9", 147.16, 20.16], ["M9", 147.16, 26.16],
-  ["M9", 147.16, 54.16], ["M9", 147.16, 60.16], ["M9", 147.16, 66.16],
-  ["M9", 187.16, 14.16], ["M9", 187.16, 20.16], ["M9", 187.16, 26.16],
-  ["M9", 187.16, 54.16], ["M9", 187.16, 60.16], ["M9", 187.16, 66.16],
+  ["M9", 7.16, 3.16], ["M9", 7.16, 5.16], ["M9", 7.16, 7.16], ["M9", 7.16, 9.16], ["M9", 7.16, 11.16],
+  ["M9", 7.16, 35.16], ["M9", 7.16, 37.16], ["M9", 7.16, 39.16], ["M9", 7.16, 41.16], ["M9", 7.16, 43.16],
+  ["M9", 7.16, 67.16], ["M9", 7.16, 69.16], ["M9", 7.16, 71.16], ["M9", 7.16, 73.16], ["M9", 7.16, 75.16],
+  ["M9", 37.16, 3.16], ["M9", 37.16, 5.16], ["M9", 37.16, 7.16], ["M9", 37.16, 9.16], ["M9", 37.16, 11.16],
+  ["M9", 37.16, 35.16], ["M9", 37.16, 37.16], ["M9", 37.16, 39.16], ["M9", 37.16, 41.16], ["M9", 37.16, 43.16],
+  ["M9", 37.16, 67.16], ["M9", 37.16, 69.16], ["M9", 37.16, 71.16], ["M9", 37.16, 73.16], ["M9", 37.16, 75.16],
+  ["M9", 67.16, 3.16], ["M9", 67.16, 5.16], ["M9", 67.16, 7.16], ["M9", 67.16, 9.16], ["M9", 67.16, 11.16],
+  ["M9", 67.16, 35.16], ["M9", 67.16, 37.16], ["M9", 67.16, 39.16], ["M9", 67.16, 41.16], ["M9", 67.16, 43.16],
+  ["M9", 67.16, 67.16], ["M9", 67.16, 69.16], ["M9", 67.16, 71.16], ["M9", 67.16, 73.16], ["M9", 67.16, 75.16],
+  ["M9", 97.16, 3.16], ["M9", 97.16, 5.16], ["M9", 97.16, 7.16], ["M9", 97.16, 9.16], ["M9", 97.16, 11.16],
+  ["M9", 97.16, 35.16], ["M9", 97.16, 37.16], ["M9", 97.16, 39.16], ["M9", 97.16, 41.16], ["M9", 97.16, 43.16],
+  ["M9", 97.16, 67.16], ["M9", 97.16, 69.16], ["M9", 97.16, 71.16], ["M9", 97.16, 73.16], ["M9", 97.16, 75.16],
+  ["M9", 127.16, 3.16], ["M9", 127.16, 5.16], ["M9", 127.16, 7.16], ["M9", 127.16, 9.16], ["M9", 127.16, 11.16],
+  ["M9", 127.16, 35.16], ["M9", 127.16, 37.16], ["M9", 127.16, 39.16], ["M9", 127.16, 41.16], ["M9", 127.16, 43.16],
+  ["M9", 127.16, 67.16], ["M9", 127.16, 69.16], ["M9", 127.16, 71.16], ["M9", 127.16, 73.16], ["M9", 127.16, 75.16],
+  ["M9", 157.16, 3.16], ["M9", 157.16, 5.16], ["M9", 157.16, 7.16], ["M9", 157.16, 9.16], ["M9", 157.16, 11.16],
+  ["M9", 157.16, 35.16], ["M9", 157.16, 37.16], ["M9", 157.16, 39.16], ["M9", 157.16, 41.16], ["M9", 157.16, 43.16],
+  ["M9", 157.16, 67.16], ["M9", 157.16, 69.16], ["M9", 157.16, 71.16], ["M9", 157.16, 73.16], ["M9", 157.16, 75.16],
+  ["M9", 187.16, 3.16], ["M9", 187.16, 5.16], ["M9", 187.16, 7.16], ["M9", 187.16, 9.16], ["M9", 187.16, 11.16],
+  ["M9", 187.16, 35.16], ["M9", 187.16, 37.16], ["M9", 187.16, 39.16], ["M9", 187.16, 41.16], ["M9", 187.16, 43.16],
+  ["M9", 187.16, 67.16], ["M9", 187.16, 69.16], ["M9", 187.16, 71.16], ["M9", 187.16, 73.16], ["M9", 187.16, 75.16],
+  ["M9", 217.16, 3.16], ["M9", 217.16, 5.16], ["M9", 217.16, 7.16], ["M9", 217.16, 9.16], ["M9", 217.16, 11.16],
+  ["M9", 217.16, 35.16], ["M9", 217.16, 37.16], ["M9", 217.16, 39.16], ["M9", 217.16, 41.16], ["M9", 217.16, 43.16],
+  ["M9", 217.16, 67.16], ["M9", 217.16, 69.16], ["M9", 217.16, 71.16], ["M9", 217.16, 73.16], ["M9", 217.16, 75.16],
 ]
 sources.VSS = [
-  ["M9", 17.16, 34.16], ["M9", 17.16, 40.16], ["M9", 17.16, 46.16],
-  ["M9", 17.16, 74.16], ["M9", 17.16, 80.16], ["M9", 17.16, 86.16],
-  ["M9", 57.16, 34.16], ["M9", 57.16, 40.16], ["M9", 57.16, 46.16],
-  ["M9", 57.16, 74.16], ["M9", 57.16, 80.16], ["M9", 57.16, 86.16],
-  ["M9", 97.16, 34.16], ["M9", 97.16, 40.16], ["M9", 97.16, 46.16],
-  ["M9", 97.16, 74.16], ["M9", 97.16, 80.16], ["M9", 97.16, 86.16],
-  ["M9", 137.16, 34.16], ["M9", 137.16, 40.16], ["M9", 137.16, 46.16],
-  ["M9", 137.16, 74.16], ["M9", 137.16, 80.16], ["M9", 137.16, 86.16],
-  ["M9", 177.16, 34.16], ["M9", 177.16, 40.16], ["M9", 177.16, 46.16],
-  ["M9", 177.16, 74.16], ["M9", 177.16, 80.16], ["M9", 177.16, 86.16],
-  ["M9", 217.16, 34.16], ["M9", 217.16, 40.16], ["M9", 217.16, 46.16],
-  ["M9", 217.16, 74.16], ["M9", 217.16, 80.16], ["M9", 217.16, 86.16],
+  ["M9", 14.66, 19.16], ["M9", 14.66, 21.16], ["M9", 14.66, 23.16], ["M9", 14.66, 25.16], ["M9", 14.66, 27.16],
+  ["M9", 14.66, 51.16], ["M9", 14.66, 53.16], ["M9", 14.66, 55.16], ["M9", 14.66, 57.16], ["M9", 14.66, 59.16],
+  ["M9", 14.66, 83.16], ["M9", 14.66, 85.16], ["M9", 14.66, 87.16], ["M9", 14.66, 89.16], ["M9", 14.66, 91.16],
+  ["M9", 44.66, 19.16], ["M9", 44.66, 21.16], ["M9", 44.66, 23.16], ["M9", 44.66, 25.16], ["M9", 44.66, 27.16],
+  ["M9", 44.66, 51.16], ["M9", 44.66, 53.16], ["M9", 44.66, 55.16], ["M9", 44.66, 57.16], ["M9", 44.66, 59.16],
+  ["M9", 44.66, 83.16], ["M9", 44.66, 85.16], ["M9", 44.66, 87.16], ["M9", 44.66, 89.16], ["M9", 44.66, 91.16],
+  ["M9", 74.66, 19.16], ["M9", 74.66, 21.16], ["M9", 74.66, 23.16], ["M9", 74.66, 25.16], ["M9", 74.66, 27.16],
+  ["M9", 74.66, 51.16], ["M9", 74.66, 53.16], ["M9", 74.66, 55.16], ["M9", 74.66, 57.16], ["M9", 74.66, 59.16],
+  ["M9", 74.66, 83.16], ["M9", 74.66, 85.16], ["M9", 74.66, 87.16], ["M9", 74.66, 89.16], ["M9", 74.66, 91.16],
+  ["M9", 104.66, 19.16], ["M9", 104.66, 21.16], ["M9", 104.66, 23.16], ["M9", 104.66, 25.16], ["M9", 104.66, 27.16],
+  ["M9", 104.66, 51.16], ["M9", 104.66, 53.16], ["M9", 104.66, 55.16], ["M9", 104.66, 57.16], ["M9", 104.66, 59.16],
+  ["M9", 104.66, 83.16], ["M9", 104.66, 85.16], ["M9", 104.66, 87.16], ["M9", 104.66, 89.16], ["M9", 104.66, 91.16],
+  ["M9", 134.66, 19.16], ["M9", 134.66, 21.16], ["M9", 134.66, 23.16], ["M9", 134.66, 25.16], ["M9", 134.66, 27.16],
+  ["M9", 134.66, 51.16], ["M9", 134.66, 53.16], ["M9", 134.66, 55.16], ["M9", 134.66, 57.16], ["M9", 134.66, 59.16],
+  ["M9", 134.66, 83.16], ["M9", 134.66, 85.16], ["M9", 134.66, 87.16], ["M9", 134.66, 89.16], ["M9", 134.66, 91.16],
+  ["M9", 164.66, 19.16], ["M9", 164.66, 21.16], ["M9", 164.66, 23.16], ["M9", 164.66, 25.16], ["M9", 164.66, 27.16],
+  ["M9", 164.66, 51.16], ["M9", 164.66, 53.16], ["M9", 164.66, 55.16], ["M9", 164.66, 57.16], ["M9", 164.66, 59.16],
+  ["M9", 164.66, 83.16], ["M9", 164.66, 85.16], ["M9", 164.66, 87.16], ["M9", 164.66, 89.16], ["M9", 164.66, 91.16],
+  ["M9", 194.66, 19.16], ["M9", 194.66, 21.16], ["M9", 194.66, 23.16], ["M9", 194.66, 25.16], ["M9", 194.66, 27.16],
+  ["M9", 194.66, 51.16], ["M9", 194.66, 53.16], ["M9", 194.66, 55.16], ["M9", 194.66, 57.16], ["M9", 194.66, 59.16],
+  ["M9", 194.66, 83.16], ["M9", 194.66, 85.16], ["M9", 194.66, 87.16], ["M9", 194.66, 89.16], ["M9", 194.66, 91.16],
+  ["M9", 224.66, 19.16], ["M9", 224.66, 21.16], ["M9", 224.66, 23.16], ["M9", 224.66, 25.16], ["M9", 224.66, 27.16],
+  ["M9", 224.66, 51.16], ["M9", 224.66, 53.16], ["M9", 224.66, 55.16], ["M9", 224.66, 57.16], ["M9", 224.66, 59.16],
+  ["M9", 224.66, 83.16], ["M9", 224.66, 85.16], ["M9", 224.66, 87.16], ["M9", 224.66, 89.16], ["M9", 224.66, 91.16],
 ]
 
 # Upper APB write data
