@@ -21,6 +21,12 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports $test_controls]
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $repair_setup_margin
+
+# Repair slew again behind the hold buffers
+# A hold buffer adds load to a net that repair_design has already sized, and one such net was 12 ps over the slew limit at sign-off.
+unset_case_analysis [get_ports $test_controls]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports $test_controls]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 check_placement -verbose
