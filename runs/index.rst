@@ -64,3 +64,21 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules
      - 9,122 of cells
      - 2026-12-25-signoff-first-pass.rst
+   * - Power grid rework, diagnostic IR
+     - GDS
+     - +107.7 (flow)
+     - 0
+     - +10.7 (flow)
+     - 0
+     - 0 router violations
+     - not measured
+     - 2026-12-25-power-grid.rst
+   * - Recorded sign-off, clean checkout of d2a3cca
+     - sign-off, 26 checks passed, power and IR open
+     - +106.1
+     - 0
+     - +8.4
+     - 0
+     - deck clean beyond stock rules
+     - 9,135 of cells
+     - 2026-12-25-signoff-recorded.rst

@@ -17,27 +17,29 @@ database.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of a clean checkout of commit
-`53ebcd9` (runs/2026-12-25-signoff-first-pass.rst) unless the row names
-another run. Figures that touch an SRAM rest on its typical-only view and are
+Figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of commit `d2a3cca`, which rebuilt every stage to GDS and ran the whole
+sign-off command (SIGNOFF OPEN: 26 checks passed, power and IR open) and the
+own checks (runs/2026-12-25-signoff-recorded.rst, runs/signoff.csv), unless
+the row names another run. Figures that touch an SRAM rest on its typical-only view and are
 estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock A0, SS 0.63 V 100 C, 5% OCV | 770 MHz | setup +52.3 ps, hold +6.8 ps, both modes and corners | sign-off `slack` |
+| Core clock A0, SS 0.63 V 100 C, 5% OCV | 770 MHz | setup +106.1 ps, hold +8.4 ps, both modes and corners | sign-off `slack` |
 | Core clock B0 | 800 MHz by ECO | not started | `signoff/pending` |
 | APB clock, scan shift | 100 MHz | met | sign-off `slack` |
 | Uncertainty | setup 3%, hold 8 ps | 39 ps, 8 ps | sign-off `sdc` |
 | Port budgets | 35 / 40 / 45 / 40%, APB 40% | as specified, from the mean clock arrival | sign-off `sdc`, `clocks` |
-| Outline | 2.5:1, 48% at start | 2.500, 47.9% | `scripts/check_floorplan.py` |
+| Outline | 2.5:1, 48% at start | core 228.15 x 91.26 um, 2.500, 48.1% | `scripts/check_floorplan.py` |
 | Pins | wide ports north in order, APB, scan, clocks west | met | `scripts/check_floorplan.py` |
 | Layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing` |
-| SLVT share | at most 28% | 1.9% | `scripts/check_targets.py` |
-| Static IR drop | at most 2.5% per rail | not measured by sign-off; diagnostic 8.0% VDD, 10.9% VSS (estimate) | `signoff/pending` |
+| SLVT share | at most 28% | 3.8% | `scripts/check_targets.py` |
+| Static IR drop | at most 2.5% per rail | stopped by a locked entry; diagnostic 1.10% VDD, 1.50% VSS at 68.1 mW (estimate, grid of `307d0cc`) | `signoff/pending`, runs/2026-12-25-power-grid.rst |
 | Latency, completion to issue | at most 9 cycles | 8 | testbench `test=latency` |
 | Sustained issue rate | 1,000 per 1,000 cycles | 1,000 at 512 and 1024 slots | `test=workload`, `make bench-sizes` |
 | Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 at 512 and 1024 slots | `test=burst`, `make bench-sizes` |
-| Cells | about 50,000 (ceiling 100,000) | 52,760 after synthesis, 63,000 placed with taps, buffers and tree | sign-off `size` |
+| Cells | about 50,000 (ceiling 100,000) | 52,760 after synthesis, about 63,000 routed with buffers and tree, taps aside | sign-off `size` |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 98.5% branches | sign-off `coverage` |
 
