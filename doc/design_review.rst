@@ -140,7 +140,10 @@ that has not produced a result yet says so.
      - The specification's limits give each bank 1.5 mW, and the grid is
        sized for the B0 workload.
      - Sign-off IR drop (ir check) on the A0 layout with the ``workload``
-       run's activity, and B0 by its own configuration. Not yet run
+       run's activity. The check stops on a locked power entry that names
+       only the 128-row bank. A diagnostic run read 1.10% on VDD and 1.50%
+       on VSS at 68.1 mW (estimate, runs/2026-12-25-power-grid.rst). B0 not
+       yet run
    * - R13
      - With rails 0 and 1 enabled, rail 1's skid full and a timeout on
        rail 0, the waiting reissue stops all issue until rail 1 drains.
@@ -174,14 +177,15 @@ that has not produced a result yet says so.
      - None. The ceiling is twice the planned size because synthesis
        settings alone move the count by half. The run records track the
        count against 50,000.
-     - Cell count in runs/ (53,118 at the first synthesis). Size check of
-       the sign-off command against the 100,000 ceiling, not yet run
+     - Cell count in runs/ (53,118 at the first synthesis, 52,760 in the
+       recorded run). Size check of the sign-off command passes
+       (runs/2026-12-25-signoff-recorded.rst)
    * - R17
      - B0 keeps 39 ps of setup uncertainty, 1.5 ps more than 3% of 1.25 ns.
      - Minor
      - None. The limits give 3% of the A0 period, and the plan states it.
      - The constraints set 39 ps of setup uncertainty at both periods. The
-       sdc check of the sign-off command has not yet run
+       sdc check of the sign-off command passes at A0; B0 not yet run
    * - R18
      - The SLVT room left for B0 does not bind, because the 5% instance
        allowance is reached first.
