@@ -61,7 +61,7 @@ equiv-b0: $(B0_DIR)/final.def
 
 # Compare the B0 design description with A0's
 b0-design:
-	python3 scripts/design_b0.py design.json designs/viviers_ccs_b0.json
+	python3 scripts/derive_design.py b0 design.json designs/viviers_ccs_b0.json
 
 # Setup endpoints at the slow corner on sign-off's parasitics
 # ENDPOINT_SPEF names the slow-corner SPEF of a sign-off run, which the sign-off command writes into its parasitics folder.

@@ -1,5 +1,5 @@
 # Viviers-CCS sign-off at 770 MHz
-include = ["signoff/viviers_ccs.limits.toml", "signoff/viviers_ccs_common.toml"]
+include = ["signoff/viviers_ccs.limits.toml", "signoff/viviers_ccs_common.toml", "signoff/viviers_ccs_512.toml"]
 design = "design.json"
 patience = 3
 

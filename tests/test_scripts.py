@@ -15,14 +15,14 @@ def run(*args):
 
 
 def test_bump_sources_match_the_plan():
-    result = run("scripts/bump_sources.py", "flow/bump_plan.json", "signoff/viviers_ccs_common.toml")
+    result = run("scripts/bump_sources.py", "flow/bump_plan.json", "signoff/viviers_ccs_512.toml")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "24 bumps, 120 feed points" in result.stdout
 
 
 def test_bump_sources_fail_on_a_moved_point(tmp_path):
     config = tmp_path / "common.toml"
-    text = (ROOT / "signoff/viviers_ccs_common.toml").read_text()
+    text = (ROOT / "signoff/viviers_ccs_512.toml").read_text()
     config.write_text(text.replace('["M9", 7.16, 3.16]', '["M9", 7.16, 3.20]', 1))
     result = run("scripts/bump_sources.py", "flow/bump_plan.json", config)
     assert result.returncode != 0
@@ -30,7 +30,7 @@ def test_bump_sources_fail_on_a_moved_point(tmp_path):
 
 
 def test_design_b0_matches_design():
-    result = run("scripts/design_b0.py", "design.json", "designs/viviers_ccs_b0.json")
+    result = run("scripts/derive_design.py", "b0", "design.json", "designs/viviers_ccs_b0.json")
     assert result.returncode == 0, result.stdout + result.stderr
 
 
@@ -39,7 +39,7 @@ def test_design_b0_fails_on_another_period(tmp_path):
     design["clocks"][0]["target_ns"] = 1.2987
     target = tmp_path / "b0.json"
     target.write_text(json.dumps(design, indent=2) + "\n")
-    result = run("scripts/design_b0.py", "design.json", target)
+    result = run("scripts/derive_design.py", "b0", "design.json", target)
     assert result.returncode != 0
 
 
