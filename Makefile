@@ -15,7 +15,7 @@ include mk/signoff.mk
 include mk/eco.mk
 
 
-.PHONY: help ci signoff release clean
+.PHONY: help ci ci-1024 signoff signoff-1024 layout-1024 own-checks-1024 release clean
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -26,23 +26,40 @@ help:
 	@echo "make handoff   LEF, Liberty, netlist, SPEF, SDC and GDS in build/handoff"
 	@echo "make images    layout and north band congestion pictures in doc/images"
 	@echo "make b0        the B0 ECO rounds on the routed A0 layout"
+	@echo "make layout-1024, signoff-1024   the 1,024-slot derivative in build/d1024"
 	@echo "make signoff   A0 and B0 from a clean checkout, then the sign-off command and the own checks"
 	@echo "make release   a recorded make signoff, then the release runs of A0 and B0"
 
 # Run the landing checks in order
-ci: bench-signoff model-test ci-flow equiv
+ci: bench-signoff model-test ci-flow equiv ci-1024
 	@echo "ci: all stages passed"
 
-# Rebuild every stage of A0 and the B0 rounds, run the sign-off command and the own checks on each, and write the hand-off views
-# The own checks run even when the command fails, so that every miss of a run is seen at once. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: layout b0
+# Synthesize and place the 1,024-slot derivative, with its early sign-off and equivalence
+ci-1024:
+	$(MAKE) SLOTS=1024 ci-flow equiv
+
+# 1,024-slot derivative
+D1024_CONFIG := signoff/viviers_ccs_1024.toml
+layout-1024:
+	$(MAKE) SLOTS=1024 layout
+own-checks-1024:
+	$(MAKE) SLOTS=1024 own-checks
+signoff-1024: layout-1024
+	@echo "signoff: whole run of $(D1024_CONFIG)"
+	signoff run $(D1024_CONFIG) $(SIGNOFF_FLAGS_1024) --out $(SIGNOFF_OUT)/viviers_ccs_1024; status=$$?; \
+	$(MAKE) own-checks-1024 || status=1; exit $$status
+
+# Rebuild every stage of A0, the B0 rounds and the 1,024-slot derivative, run the sign-off command and the own checks on each, and write the A0 and B0 hand-off views
+# The own checks run even when the command fails, so that every miss of a run is seen at once. SIGNOFF_FLAGS=--record renews the A0 and B0 rows of runs/signoff.csv, and SIGNOFF_FLAGS_1024=--record the derivative's.
+signoff: layout b0 layout-1024
 	@echo "signoff: whole run of $(CONFIG)"
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/viviers_ccs; status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	echo "signoff: whole run of $(B0_CONFIG)"; \
 	signoff run $(B0_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/viviers_ccs_b0 || status=1; \
 	$(MAKE) own-checks-b0 || status=1; \
-	$(MAKE) handoff || status=1; exit $$status
+	$(MAKE) handoff || status=1; \
+	$(MAKE) signoff-1024 || status=1; exit $$status
 
 # Release run: a recorded make signoff, then a release run of each configuration
 # The command compares a release with the record and writes no record in the same run, so the release runs come second.

@@ -111,7 +111,7 @@ estimate_parasitics -placement
 # Upsize tree drivers over the slew limit
 # The tree builder can leave a branch whose loads are over the slew limit at the slow corner. Its driver is then swapped for the next larger clock buffer, and the tree cells are legalized again.
 set clock_sizes [list {*}$clock_buffers $sram_clock_buffer $clock_root_buffer]
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < $clock_upsize_passes} {incr pass} {
     set upsized 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {

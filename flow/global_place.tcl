@@ -2,6 +2,11 @@
 
 source flow/load.tcl
 
+# Make the placement regions
+if {$port_regions} {
+    source flow/regions.tcl
+}
+
 # Place roughly to stitch the chains
 set_placement_padding -global -left $place_pad -right $place_pad
 global_placement -skip_nesterov_place
@@ -30,6 +35,17 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 3 -format end
 puts "timing: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps after global placement"
+
+# Drop the regions once their cells stand
+# Buffers that later stages add join no group, and the legalizer keeps such cells out of every region.
+if {$port_regions} {
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}
 
 source flow/checks.tcl
 

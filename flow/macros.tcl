@@ -22,7 +22,7 @@ foreach group $groups {
     lassign $group names width channel
     set used [expr {$used + 2 * $width + $channel}]
 }
-set gap [expr {($core_width - $used) / ([llength $groups] + 1)}]
+set gap [expr {($core_width - $macro_east_reserve - $used) / ([llength $groups] + 1)}]
 if {$gap < 2 * $macro_halo + $pin_edge_keepout} {
     error [format "macros: %.1f um of macros and channels leave %.1f um between groups" $used $gap]
 }
@@ -34,6 +34,15 @@ foreach group $groups {
     lassign $names west east
     set west_x [expr {round($x / $site_width) * $site_width}]
     set east_x [expr {round(($x + $width + $channel) / $site_width) * $site_width}]
+
+    # Put the pin edges on vertical tracks where the settings ask for it
+    # A pin edge between two M5 tracks gets its access vias so close to the macro's M4 blockage that the router cannot clear the spacing.
+    if {[llength $macro_pin_tracks] == 2} {
+        lassign $macro_pin_tracks track_offset track_pitch
+        set west_edge [expr {$track_offset + round(($west_x + $width - $track_offset) / $track_pitch) * $track_pitch}]
+        set west_x [expr {$west_edge - $width}]
+        set east_x [expr {$track_offset + round(($east_x - $track_offset) / $track_pitch) * $track_pitch}]
+    }
     place_macro -macro_name $west -location [list $west_x $core_margin] -orientation MY -exact
     place_macro -macro_name $east -location [list $east_x $core_margin] -orientation R0 -exact
 

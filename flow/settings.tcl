@@ -33,6 +33,8 @@ set step_channel 16.0
 set bank_channel 12.0
 set macro_halo 1.08
 set pin_edge_keepout 3.0
+set macro_east_reserve 0.0
+set macro_pin_tracks {}
 
 # Pins
 set north_pin_layer M5
@@ -70,6 +72,8 @@ set setup_margin 0.0
 set scan_chains 8
 set scan_core_chains 7
 set scan_band 2.7
+set port_regions 0
+set port_region_depth 8.1
 
 # Clock tree
 # The port window is the kit's 30 ps bound on port registers around their mean. The slew limit is the typical one, held here at the slow corner.
@@ -79,6 +83,7 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 set clock_slew_limit 60.0
+set clock_upsize_passes 3
 set port_window 30.0
 
 # Repair after the tree (ps)
@@ -101,3 +106,9 @@ set layout_image_width 640
 
 # Final netlist
 set physical_cells {FILLER* TAPCELL*}
+
+# Settings of another size
+# A build of the 1,024-slot derivative names its own file, which overrides values above.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -5,10 +5,22 @@ ifndef SYNTH_TOOL
 include tools/tools.mk
 endif
 
-FLOW_DIR := build/flow
+# Select the size
+# SLOTS=1024 builds the 1,024-slot derivative from its own settings into its own folder.
+SLOTS ?= 512
+ifeq ($(SLOTS),1024)
+include flow/settings_1024.mk
+else ifneq ($(SLOTS),512)
+$(error SLOTS must be 512 or 1024, not $(SLOTS))
+endif
+
+FLOW_DIR ?= build/flow
 SYNTH_SOURCES ?= $(RTL_SOURCES)
 
 export DESIGN LAYOUT_DONT_USE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC SHIFT_SDC FLOW_DIR RCX_RULES
+ifdef FLOW_SETTINGS
+export FLOW_SETTINGS
+endif
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: synth floorplan pdn scan global-place place cts repair global-route route final gds handoff layout images flow-image ci-flow equiv floorplan-check FORCE
@@ -31,11 +43,17 @@ define layout_stage
 	@grep -E "^(floorplan|macros|pins|pdn|scan|place|clock|timing|route|final|handoff|checks):" $(3).log || true
 endef
 
-flow_common := flow/settings.tcl flow/settings.mk flow/load.tcl tools/tools.mk $(SDC_FILES)
+flow_common := flow/settings.tcl flow/settings.mk flow/load.tcl tools/tools.mk $(SDC_FILES) $(SIZE_FILES)
 report_common := flow/timing_report.tcl flow/clock_checks.tcl
 
 # Synthesis
-synth_inputs := $(SYNTH_SOURCES) $(SDC_FILES) tools/synth.tcl flow/settings.mk tools/tools.mk
+synth_inputs := $(SYNTH_SOURCES) $(SDC_FILES) tools/synth.tcl flow/settings.mk tools/tools.mk $(SIZE_MAKE)
+ifdef SLOTS_TOP
+$(SLOTS_TOP): rtl/viviers_ccs.sv scripts/size_top.py
+	@mkdir -p $(@D)
+	python3 scripts/size_top.py rtl/viviers_ccs.sv $@ --slots $(SLOTS)
+xprop-rtl: $(SLOTS_TOP)
+endif
 $(FLOW_DIR)/synth.inputs: $(synth_inputs) FORCE
 	$(call content_stamp,$(synth_inputs))
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
@@ -71,7 +89,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.inputs
 scan: $(FLOW_DIR)/4_scan.odb
 
 # Global placement and chain stitching
-global_inputs := flow/global_place.tcl flow/scan_stitch.tcl $(flow_common) $(FLOW_DIR)/4_scan.odb
+global_inputs := flow/global_place.tcl flow/regions.tcl flow/scan_stitch.tcl $(flow_common) $(FLOW_DIR)/4_scan.odb
 $(FLOW_DIR)/5_1_global.inputs: $(global_inputs) FORCE
 	$(call content_stamp,$(global_inputs))
 $(FLOW_DIR)/5_1_global.odb: $(FLOW_DIR)/5_1_global.inputs
@@ -166,14 +184,14 @@ flow-image: $(FLOW_DIR)/5_2_place.png
 # Floorplan and scan targets
 CHECK_DEF ?= $(FLOW_DIR)/5_1_global.def
 floorplan-check: $(FLOW_DIR)/5_1_global.odb
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl $(FLOW_SETTINGS) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Checks on every landing
 SIGNOFF_CONFIG ?= signoff/viviers_ccs.toml
 ci-flow: $(FLOW_DIR)/5_1_global.odb
 	python3 scripts/check_stage.py $(FLOW_DIR)/5_1_global.log
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_1_global.def --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_1_global.def --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl $(FLOW_SETTINGS) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_1_global.def --out $(FLOW_DIR)/signoff-early
 

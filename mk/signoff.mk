@@ -1,6 +1,6 @@
 # Project checks on the final layout
 
-OWN_DIR := $(BUILD)/own
+OWN_DIR ?= $(BUILD)/own
 OWN_THREADS ?= 4
 FINAL_DEF ?= $(FLOW_DIR)/final.def
 FINAL_NETLIST ?= $(FLOW_DIR)/final.v
@@ -49,15 +49,17 @@ xprop-gates:
 check-targets:
 	@echo "own: targets of $(FINAL_DEF)"
 	python3 scripts/check_targets.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --floorplan $(FLOW_DIR)/2_floorplan.def \
-	  --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	  --settings flow/settings.tcl $(FLOW_SETTINGS) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 
 # Hold the final layout to the floorplan and scan targets
 floorplan-final:
 	@echo "own: floorplan and scan targets of $(FINAL_DEF)"
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl $(FLOW_SETTINGS) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Compare the IR-drop feed points with the bump plan
+BUMP_PLAN ?= flow/bump_plan.json
+BUMP_TARGET ?= signoff/viviers_ccs_512.toml
 bump-plan:
-	python3 scripts/bump_sources.py flow/bump_plan.json signoff/viviers_ccs_common.toml
+	python3 scripts/bump_sources.py $(BUMP_PLAN) $(BUMP_TARGET)

@@ -13,15 +13,17 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    with open(path) as text:
-        for line in text:
-            match = re.match(r"^set\s+(\w+)\s+(.*?)\s*$", line)
-            if not match or match.group(2).endswith("{") and not match.group(2).endswith("}"):
-                continue
-            value = match.group(2).strip("{}")
-            settings[match.group(1)] = value
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                match = re.match(r"^set\s+(\w+)\s+(.*?)\s*$", line)
+                if not match or match.group(2).endswith("{") and not match.group(2).endswith("}"):
+                    continue
+                value = match.group(2).strip("{}")
+                settings[match.group(1)] = value
+    path = " and ".join(paths)
     for name in ("core_utilization", "core_aspect", "core_margin", "macro_halo", "register_band",
                  "crossbar_band", "crossbar_density", "step_channel", "bank_channel",
                  "signal_layers", "step_table_master", "bank_master", "scan_chains",
@@ -365,7 +367,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed design")
     parser.add_argument("--floorplan", required=True, help="design at the floorplan, for the starting utilization")
-    parser.add_argument("--settings", required=True, help="flow settings")
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings, later files over earlier ones")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     args = parser.parse_args()
 
@@ -377,7 +379,7 @@ def main():
             failures.append(text)
 
     try:
-        print(f"check: reading {args.settings} and {len(args.lef)} LEF files", flush=True)
+        print(f"check: reading {' and '.join(args.settings)} and {len(args.lef)} LEF files", flush=True)
         settings = read_settings(args.settings)
         masters = read_lefs(args.lef)
         print(f"check: reading {args.floorplan}", flush=True)

@@ -31,7 +31,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="final layout")
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--floorplan", required=True, help="design at the floorplan")
-    parser.add_argument("--settings", required=True, help="flow settings")
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings, later files over earlier ones")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     args = parser.parse_args()
 
@@ -67,8 +67,7 @@ def main():
 
     # Outline ratio and starting utilization, with the other floorplan targets
     command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorplan.py"),
-               "--def", args.layout, "--floorplan", args.floorplan, "--settings", args.settings,
-               "--lef"] + args.lef
+               "--def", args.layout, "--floorplan", args.floorplan, "--settings"] + args.settings + ["--lef"] + args.lef
     print("targets: running the floorplan check", flush=True)
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     for line in result.stdout.splitlines():

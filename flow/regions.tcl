@@ -1,0 +1,152 @@
+# Placement regions for port registers and the report
+
+set core_box [$block getCoreArea]
+set core_left [expr {double([$core_box xMin]) / $dbu}]
+set core_right [expr {double([$core_box xMax]) / $dbu}]
+set core_bottom [expr {double([$core_box yMin]) / $dbu}]
+set core_top [expr {double([$core_box yMax]) / $dbu}]
+
+# Snap a coordinate to the site grid or the rows
+proc snap_x {x} {
+    global site_width
+    return [expr {round($x / $site_width) * $site_width}]
+}
+proc snap_y {y} {
+    global row_height core_bottom
+    return [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+}
+
+# List instances by name pattern
+# The patterns see names without the escapes that the database keeps before brackets.
+proc insts_matching {patterns} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Put instances into a new region of one or more boxes
+proc fill_region {name boxes insts} {
+    global block dbu
+    if {[llength $insts] == 0} {
+        error "regions: $name has no instances"
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    set box_area 0.0
+    foreach box $boxes {
+        lassign $box left bottom right top
+        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+        set box_area [expr {$box_area + ($right - $left) * ($top - $bottom)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    foreach inst $insts {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    puts [format "regions: %s in %d boxes, %d instances, %.0f of %.0f um2 (%.0f%%)" \
+        $name [llength $boxes] [llength $insts] $area $box_area [expr {100.0 * $area / $box_area}]]
+}
+
+# Hold each rail's port registers under its pins
+# A rail's issue and completion pins lie side by side on the north edge, so its completion-port entries and
+# its issue output and skid registers share one region below them.
+for {set rail 0} {$rail < 8} {incr rail} {
+    set left $core_right
+    set right $core_left
+    foreach bterm [$block getBTerms] {
+        if {![string match "issue${rail}_*" [$bterm getName]] && ![string match "cmpl${rail}_*" [$bterm getName]]} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set left [expr {min($left, double([$box xMin]) / $dbu)}]
+        set right [expr {max($right, double([$box xMax]) / $dbu)}]
+    }
+    if {$left >= $right} {
+        error "regions: no pins of rail $rail"
+    }
+    set box [list [snap_x [expr {max($left, $core_left)}]] [snap_y [expr {$core_top - $port_region_depth}]] \
+        [snap_x [expr {min($right, $core_right)}]] $core_top]
+    fill_region rail${rail}_ports [list $box] [insts_matching [list "g_port\\\[$rail\\\].u_port.*" "u_issue.g_rail\\\[$rail\\\].u_rail.*"]]
+}
+
+# Collect the report's registers and the cells that serve only them
+# A cell joins when every load of its outputs is already in the set, so logic that the report shares stays free.
+set report_set [dict create]
+set work [insts_matching {u_report.*}]
+foreach inst $work {
+    dict set report_set [$inst getName] $inst
+}
+while {[llength $work] > 0} {
+    set inst [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm isClocked]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set cell [$driver getInst]
+            set master [$cell getMaster]
+            if {[dict exists $report_set [$cell getName]] || [$master isBlock] || [$master isSequential]} {
+                continue
+            }
+            set only_report 1
+            foreach output [$cell getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                if {[llength [[$output getNet] getBTerms]] > 0} {
+                    set only_report 0
+                }
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal] && ![dict exists $report_set [[$load getInst] getName]]} {
+                        set only_report 0
+                        break
+                    }
+                }
+            }
+            if {$only_report} {
+                dict set report_set [$cell getName] $cell
+                lappend work $cell
+            }
+        }
+    }
+}
+
+# Keep the report east of the macros, below the crossbar band
+# The report pins end the north edge at its east corner. The region also takes the space above the east bank pair.
+set macros_by_x {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros_by_x [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+            [expr {double([$box yMax]) / $dbu}]]
+    }
+}
+set macros_by_x [lsort -real -index 0 $macros_by_x]
+lassign [lindex $macros_by_x end-1] pair_west
+lassign [lindex $macros_by_x end] - macro_east macro_top
+set report_left [snap_x [expr {$macro_east + $macro_halo}]]
+set report_top [snap_y [expr {$core_top - $register_band - $crossbar_band}]]
+set report_boxes [list \
+    [list $report_left $core_bottom $core_right $report_top] \
+    [list [snap_x [expr {$pair_west - $macro_halo}]] [snap_y [expr {$macro_top + $macro_halo}]] $report_left $report_top]]
+fill_region report $report_boxes [dict values $report_set]

@@ -1,0 +1,27 @@
+# 1,024-slot derivative
+
+FLOW_DIR := build/d1024
+SLOTS_TOP := $(FLOW_DIR)/rtl/viviers_ccs.sv
+SYNTH_SOURCES := $(filter-out rtl/viviers_ccs.sv,$(RTL_SOURCES)) $(SLOTS_TOP)
+
+# Clock at 800 MHz from the first synthesis
+FUNC_SDC := constraints/viviers_ccs_1024.sdc
+
+# Banks of 128 rows
+MACROS := fakeram7_128x64 fakeregfile_128x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# Layout settings over flow/settings.tcl
+FLOW_SETTINGS := flow/settings_1024.tcl
+SIZE_MAKE := flow/settings_1024.mk
+SIZE_FILES := $(SIZE_MAKE) $(FLOW_SETTINGS)
+
+# Sign-off configuration and bump plan
+SIGNOFF_CONFIG := signoff/viviers_ccs_1024.toml
+BUMP_PLAN := flow/bump_plan_1024.json
+BUMP_TARGET := signoff/viviers_ccs_1024.toml
+
+# Own checks
+OWN_DIR := $(FLOW_DIR)/own
+XPROP_RTL := $(SYNTH_SOURCES)
