@@ -695,6 +695,10 @@ def main():
         # Match the drawn cells with the netlist
         drawn = {name for name, cell, _, _, _ in layout_data["components"]
                  if not macros[cell]["class"].startswith(NOT_DRAWN)}
+
+        # Leave out the tap cells that a netlist written before the final stage still holds
+        instances = [instance for instance in instances
+                     if instance[1] not in macros or not macros[instance[1]]["class"].startswith(NOT_DRAWN)]
         in_netlist = {name for name, _, _ in instances}
         if drawn != in_netlist:
             only_def = sorted(drawn - in_netlist)[:3]

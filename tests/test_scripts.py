@@ -122,3 +122,100 @@ def test_endpoint_classes_fail_on_an_unparsed_row(tmp_path):
     table.write_text("slack_ps\tstartpoint\tendpoint\tclock\nfast\ta\tb\tclk\n")
     result = run("scripts/endpoint_classes.py", table)
     assert result.returncode != 0
+
+
+PORT_CASE = ["--def", CASES / "port_distance.def", "--netlist", CASES / "port_distance.v",
+             "--lef", CASES / "port_distance.lef", "--ports", "all"]
+
+
+def distance_rows(stdout):
+    rows = {}
+    for line in stdout.splitlines():
+        words = line.split()
+        if len(words) >= 4 and words[1].isdigit():
+            rows[words[0]] = words[1:]
+    return rows
+
+
+def test_port_distance_measures_each_group(tmp_path):
+    table = tmp_path / "distance.rst"
+    result = run("scripts/port_distance.py", *PORT_CASE, "--label", "case", "--rst", table)
+    assert result.returncode == 0, result.stdout + result.stderr
+    rows = distance_rows(result.stdout)
+    assert rows["desc"] == ["3", "26.00", "14.33", "report_q"]
+    assert rows["issue0"] == ["1", "23.00", "23.00", "accept_q"]
+    assert rows["cmpl3"] == ["1", "13.00", "13.00", "accept_q"]
+    assert rows["rpt"] == ["1", "6.00", "6.00", "report_q"]
+    assert rows["apb"] == ["1", "4.00", "4.00", "apb_q"]
+    assert rows["total"] == ["4", "13.00", "6.25", "accept_q"]
+    assert rows["issue1"] == ["0", "n/a", "n/a"]
+    text = table.read_text()
+    assert text.startswith(".. list-table:: Port register distance, case\n")
+    assert "   * - Total\n     - 4\n     - 13.00\n     - 6.25\n" in text
+
+
+def test_port_distance_walks_data_buses_alone():
+    result = run("scripts/port_distance.py", *PORT_CASE, "--ports", "data")
+    assert result.returncode == 0, result.stdout + result.stderr
+    rows = distance_rows(result.stdout)
+    assert rows["desc"][0] == "1"
+    assert rows["issue0"][0] == "0"
+    assert rows["total"][0] == "2"
+
+
+def test_port_distance_fails_on_a_flop_only_in_the_netlist(tmp_path):
+    layout = tmp_path / "case.def"
+    layout.write_text((CASES / "port_distance.def").read_text().replace("- accept_q ", "- accept_r "))
+    result = run("scripts/port_distance.py", *PORT_CASE, "--def", layout)
+    assert result.returncode == 1
+    assert "FAIL: DEF and netlist flops differ" in result.stdout
+
+
+def test_port_distance_fails_on_a_port_without_a_pin(tmp_path):
+    layout = tmp_path / "case.def"
+    text = (CASES / "port_distance.def").read_text()
+    start = text.index("    - psel ")
+    end = text.index(";", start) + 2
+    layout.write_text(text[:start].replace("PINS 16 ;", "PINS 15 ;") + text[end:])
+    result = run("scripts/port_distance.py", *PORT_CASE, "--def", layout)
+    assert result.returncode == 1
+    assert "FAIL: port psel has no location in the DEF" in result.stdout
+
+
+def test_port_distance_fails_without_port_registers(tmp_path):
+    layout = tmp_path / "case.def"
+    netlist = tmp_path / "case.v"
+    names = ["desc_", "cmpl3_", "issue0_", "rpt_", "psel", "prdata"]
+    for source, target in ((CASES / "port_distance.def", layout), (CASES / "port_distance.v", netlist)):
+        text = source.read_text()
+        for name in names:
+            text = text.replace(name, "scan_in_" + name)
+        target.write_text(text)
+    result = run("scripts/port_distance.py", *PORT_CASE, "--def", layout, "--netlist", netlist)
+    assert result.returncode == 1
+    assert "FAIL: no port registers found" in result.stdout
+
+
+def test_port_distance_fails_on_a_missing_lef(tmp_path):
+    result = run("scripts/port_distance.py", *PORT_CASE, "--lef", tmp_path / "cells.lef")
+    assert result.returncode == 1
+    assert "FAIL:" in result.stdout and "does not exist" in result.stdout
+
+
+def test_port_distance_fails_on_an_unparsed_component(tmp_path):
+    layout = tmp_path / "case.def"
+    layout.write_text((CASES / "port_distance.def").read_text().replace("( 16460 9865 )", "( 16460 )"))
+    result = run("scripts/port_distance.py", *PORT_CASE, "--def", layout)
+    assert result.returncode == 1
+    assert "FAIL: unparsed component" in result.stdout
+
+
+def test_port_distance_fails_on_an_unknown_clocked_cell(tmp_path):
+    paths = {}
+    for suffix in ("def", "v", "lef"):
+        paths[suffix] = tmp_path / f"case.{suffix}"
+        text = (CASES / f"port_distance.{suffix}").read_text()
+        paths[suffix].write_text(text.replace("DFFHQNx1_ASAP7_75t_R", "FLOPx1_ASAP7_75t_R"))
+    result = run("scripts/port_distance.py", "--def", paths["def"], "--netlist", paths["v"], "--lef", paths["lef"])
+    assert result.returncode == 1
+    assert "FAIL: cell FLOPx1_ASAP7_75t_R has a clock pin" in result.stdout
