@@ -12,6 +12,10 @@ MACROS := fakeram7_128x64 fakeregfile_128x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
+# Keep timing repair from INVx1 repeaters
+# Most pins over the slow-corner slew limit in the first sign-off runs sat behind INVx1 repeaters that timing repair had put on wires of 16 to 32 um.
+LAYOUT_DONT_USE += INVx1_ASAP7_75t_*
+
 # Layout settings over flow/settings.tcl
 FLOW_SETTINGS := flow/settings_1024.tcl
 SIZE_MAKE := flow/settings_1024.mk
@@ -21,6 +25,9 @@ SIZE_FILES := $(SIZE_MAKE) $(FLOW_SETTINGS)
 SIGNOFF_CONFIG := signoff/viviers_ccs_1024.toml
 BUMP_PLAN := flow/bump_plan_1024.json
 BUMP_TARGET := signoff/viviers_ccs_1024.toml
+
+# Unit picture
+UNIT_IMAGE := doc/images/layout_1024.png
 
 # Own checks
 OWN_DIR := $(FLOW_DIR)/own

@@ -7,7 +7,7 @@ B0_ROUNDS := round1
 B0_LAST := $(lastword $(B0_ROUNDS))
 ECO_LIMIT_PCT := 5
 
-.PHONY: b0 b0-count b0-frozen b0-design b0-endpoints a0-endpoints a0-endpoints-at-b0 equiv-b0
+.PHONY: b0 b0-count b0-frozen b0-design b0-endpoints a0-endpoints a0-endpoints-at-b0 final-endpoints equiv-b0
 
 eco_common := eco/steps.tcl $(flow_common) $(report_common) $(B0_SDC)
 
@@ -80,3 +80,5 @@ b0-endpoints:
 	$(call endpoint_report,$(B0_DIR)/final.odb,$(B0_SDC),$(BUILD)/endpoints/b0.tsv,$(ENDPOINT_SPEF))
 a0-endpoints-at-b0:
 	$(call endpoint_report,$(FLOW_DIR)/final.odb,$(B0_SDC),$(BUILD)/endpoints/a0_at_1250.tsv,$(ENDPOINT_SPEF))
+final-endpoints:
+	$(call endpoint_report,$(FLOW_DIR)/final.odb,$(FUNC_SDC),$(FLOW_DIR)/endpoints/final.tsv,$(ENDPOINT_SPEF))

@@ -23,7 +23,7 @@ export FLOW_SETTINGS
 endif
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: synth floorplan pdn scan global-place place cts repair global-route route final gds handoff layout images flow-image ci-flow equiv floorplan-check FORCE
+.PHONY: synth floorplan pdn scan global-place place cts repair global-route route final gds handoff layout images flow-image ci-flow equiv floorplan-check port-distance unit-image FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -162,24 +162,33 @@ layout: $(FLOW_DIR)/final.gds
 
 # Layout and congestion pictures
 # The unit picture needs a Python with the klayout module, which PYTHON_EXE names where python3 lacks it.
-doc/images/layout.png: $(FLOW_DIR)/final.odb scripts/unit_image.py scripts/check_image.py
+UNIT_IMAGE ?= doc/images/layout.png
+$(UNIT_IMAGE): $(FLOW_DIR)/final.odb scripts/unit_image.py scripts/check_image.py
 	@mkdir -p doc/images
 	$(or $(PYTHON_EXE),python3) scripts/unit_image.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@ > $(FLOW_DIR)/unit_image.log 2>&1 || (tail -20 $(FLOW_DIR)/unit_image.log; exit 1)
 	@grep '^image:' $(FLOW_DIR)/unit_image.log
 	@python3 scripts/check_image.py $@
+unit-image: $(UNIT_IMAGE)
 doc/images/north_band_congestion.png: $(FLOW_DIR)/final.odb flow/layout_images.tcl scripts/check_image.py
 	@mkdir -p doc/images
 	STAGE_IN=$(FLOW_DIR)/final.def IMAGE_DIR=doc/images openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/layout_images.tcl > $(FLOW_DIR)/images.log 2>&1 || (tail -20 $(FLOW_DIR)/images.log; exit 1)
 	@grep '^image:' $(FLOW_DIR)/images.log
 	@python3 scripts/check_image.py $@
-images: doc/images/layout.png doc/images/north_band_congestion.png
+images: $(UNIT_IMAGE) doc/images/north_band_congestion.png
 
 # Picture and density of the placed design
 $(FLOW_DIR)/5_2_place.png: $(FLOW_DIR)/5_2_place.odb flow/image.tcl
 	STAGE_IN=$(FLOW_DIR)/5_2_place.def STAGE_OUT=$(FLOW_DIR)/5_2_place openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/image.tcl > $(FLOW_DIR)/5_2_place.image.log 2>&1 || (tail -20 $(FLOW_DIR)/5_2_place.image.log; exit 1)
 	@grep -E '^(image|band):|^(M[1-9]|Total) +[0-9]' $(FLOW_DIR)/5_2_place.image.log
 flow-image: $(FLOW_DIR)/5_2_place.png
+
+# Port register distance at placement and on the final layout
+port-distance: $(FLOW_DIR)/final.odb
+	python3 scripts/port_distance.py --def $(FLOW_DIR)/5_2_place.def --netlist $(FLOW_DIR)/5_2_place.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --label "$(notdir $(FLOW_DIR)) placed" --rst $(FLOW_DIR)/port_distance_placed.rst
+	python3 scripts/port_distance.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --label "$(notdir $(FLOW_DIR)) final" --rst $(FLOW_DIR)/port_distance_final.rst
 
 # Floorplan and scan targets
 CHECK_DEF ?= $(FLOW_DIR)/5_1_global.def
