@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-PARAMETER = re.compile(r"^(\s*parameter int CHUNK_SLOTS = )(\d+)(\s*)$", re.M)
+PARAMETER = re.compile(r"^(\s*parameter int CHUNK_SLOTS = )(\d+)(\s*,?\s*)$", re.M)
 
 
 def main():

@@ -219,3 +219,36 @@ def test_port_distance_fails_on_an_unknown_clocked_cell(tmp_path):
     result = run("scripts/port_distance.py", "--def", paths["def"], "--netlist", paths["v"], "--lef", paths["lef"])
     assert result.returncode == 1
     assert "FAIL: cell FLOPx1_ASAP7_75t_R has a clock pin" in result.stdout
+
+
+def test_size_top_sets_the_slots(tmp_path):
+    target = tmp_path / "viviers_ccs.sv"
+    result = run("scripts/size_top.py", "rtl/viviers_ccs.sv", target, "--slots", "1024")
+    assert result.returncode == 0, result.stdout + result.stderr
+    text = target.read_text()
+    assert "parameter int CHUNK_SLOTS = 1024" in text
+    assert "parameter int CHUNK_SLOTS = 512" not in text
+
+
+def test_size_top_fails_on_two_defaults(tmp_path):
+    source = tmp_path / "top.sv"
+    text = (ROOT / "rtl/viviers_ccs.sv").read_text()
+    source.write_text(text.replace("  parameter int CHUNK_SLOTS = 512\n",
+                                   "  parameter int CHUNK_SLOTS = 512,\n  parameter int CHUNK_SLOTS = 256\n"))
+    result = run("scripts/size_top.py", source, tmp_path / "out.sv", "--slots", "1024")
+    assert result.returncode != 0
+    assert "2 CHUNK_SLOTS defaults" in result.stderr
+
+
+def test_design_1024_matches_design():
+    result = run("scripts/derive_design.py", "slots1024", "design.json", "designs/viviers_ccs_1024.json")
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_design_1024_fails_on_the_512_slot_banks(tmp_path):
+    design = json.loads((ROOT / "designs/viviers_ccs_1024.json").read_text())
+    design["macros"] = ["fakeram7_128x64", "fakeregfile_64x64"]
+    target = tmp_path / "d1024.json"
+    target.write_text(json.dumps(design, indent=2) + "\n")
+    result = run("scripts/derive_design.py", "slots1024", "design.json", target)
+    assert result.returncode != 0
