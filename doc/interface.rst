@@ -248,11 +248,14 @@ made up as follows.
      - 2
      - The chosen rail's output register is loaded
 
-The bound holds while a rail other than the timed-out one is eligible for
-the reissue and no more than 8 chunks wait to be issued again, queued or
-parked. Otherwise it counts from the cycle after which both hold again,
-because a parked chunk is queued only by a read of its row that finds room
-in the queue. Every event after the timeout has passed adds to the bound.
+The bound holds while a rail other than its timed-out one is eligible for
+every chunk in the reissue queue, because the queue issues in order, and
+while the engine takes every issue within the shortest timeout in cycles.
+Otherwise it counts from the cycle after which both hold again, because a
+chunk parked meanwhile is queued only by a read of its row that finds room
+in the queue. A chunk that waits in a skid entry while the engine holds the
+output register ahead of it keeps the bound when that hold began within the
+bound. Every event after the timeout has passed adds to the bound.
 
 .. list-table::
    :header-rows: 1
@@ -275,10 +278,49 @@ in the queue. Every event after the timeout has passed adds to the bound.
      - 4
    * - A chunk given up, for its merge cycle
      - 1
+   * - A descriptor or a report taken, because its step table access can
+       turn away the record read of a reissue, which is then tried again.
+       This applies only while another chunk is issued again after the
+       timeout has passed, or when more than three other steps have been
+       active since the chunk's own descriptor was taken, because the
+       chunk's record otherwise stays in the four-entry record cache
+     - 3
    * - A completion dropped in the chunk's bank, up to the number of dropped
        completions allowed between two scan reads for each read that the
        scan still has to make: the R rows, once for the TIMEOUT, and four
        times for each TIMEOUT of another chunk in the bank
+     - 1
+
+When more than 8 chunks wait to be issued again, queued or parked, a chunk
+can find 8 chunks in the reissue queue when its TIMEOUT takes effect or when
+a read of its row would queue it again. It then stays parked until the next
+sweep of its bank. The chunks that it found are issued again before it, one
+every 4 cycles, and a record read that is turned away costs 3 more. The scan
+comes back to the row at least R − 13 cycles later, so all 8 are gone by
+then unless 6 or more record reads were turned away. The chunk therefore
+loses at most F sweeps, where F is one for every 8 other chunks issued again
+after the timeout has passed and one for every 6 descriptors or reports
+taken. A read can also send a TIMEOUT for a row a second time in one sweep,
+without effect, when the scan goes back over the row. When more than 8
+chunks wait at any time after the timeout has passed, the bound changes as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Event under load
+     - Cycles added
+   * - A sweep lost, with the chunk's own TIMEOUT or requeue in it
+     - R + 7
+   * - Another chunk of the bank that waits or is given up after the timeout
+       has passed, for two TIMEOUTs in each of the F + 1 sweeps. This
+       replaces the count of TIMEOUTs of other chunks in the bank above
+     - 14 × (F + 1)
+   * - A completion dropped in the chunk's bank, up to the number allowed
+       between two scan reads for each read or TIMEOUT that the bank still
+       has to serve: (F + 1) × R rows, F + 1 TIMEOUTs of the chunk, and five
+       for each TIMEOUT of another chunk
      - 1
 
 The TIMEOUT of an attempt reaches its bank no earlier than seven cycles

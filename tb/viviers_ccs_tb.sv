@@ -230,9 +230,17 @@ module viviers_ccs_tb;
   localparam int TIMEOUT_CYCLES = 7;
   localparam int TIMEOUT_READS = 4;
   localparam int REISSUE_CYCLES = 4;
+  localparam int REFUSAL_CYCLES = 3;
+  localparam int REFUSALS_PER_SWEEP = 6;
+  localparam int CACHE_ENTRIES = 4;
+  localparam int TIMEOUT_REPEATS = 2;
+  localparam int HELD_ENTRIES = 4;
+  localparam int LONG_HOLD = 16;
+  localparam int LOAD_MARGIN = 16;
   localparam int EVENT_MARGIN = 40;
   localparam int LATE_MARGIN = 24;
   localparam int EVENT_HISTORY = 16384;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   typedef struct {
     longint busy;
@@ -241,9 +249,15 @@ module viviers_ccs_tb;
   } bank_events_t;
 
   bit           reissue_check = 0;
+  longint       check_since = 0;
+  int           reissue_seen = 0;
   int           reissue_judged = 0;
-  int           reissue_unjudged = 0;
+  int           reissue_under_load = 0;
+  int           reissue_after_hold = 0;
   longint       reissue_least_spare = 1 << 30;
+  longint       reissue_least_spare_loaded = 1 << 30;
+  bit           deadline_loaded;
+  bit           deadline_held;
   bank_events_t bank_events[BANKS] = '{default: '{0, 0, 0}};
   longint       give_up_total[BANKS] = '{default: 0};
   int           give_up_waiting[BANKS] = '{default: 0};
@@ -252,10 +266,21 @@ module viviers_ccs_tb;
   longint       give_up_log[EVENT_HISTORY][BANKS];
   int           give_up_waiting_log[EVENT_HISTORY][BANKS];
   longint       reissue_log[EVENT_HISTORY];
-  longint       room_since = 0;
-  longint       rails_held_last = -1;
-  longint       rails_full_last = -1;
+  longint       table_events = 0;
+  longint       table_log[EVENT_HISTORY];
+  longint       loaded_last = -1;
+  longint       held_last = -1;
+  longint       timing_changed = -1000;
+  longint       waiting_last[SLOTS] = '{default: -1};
+  longint       held_first[RAILS][HELD_ENTRIES] = '{default: '{default: -1}};
+  longint       held_until[RAILS][HELD_ENTRIES] = '{default: '{default: -1}};
+  int           held_last_entry[RAILS] = '{default: 0};
+  longint       hold_start[RAILS] = '{default: -1};
+  longint       fire_edge[RAILS] = '{default: -1};
+  longint       fire_hold_start[RAILS] = '{default: -1};
+  longint       heavy_last[RAILS] = '{default: -1};
   longint       init_time[STEPS] = '{default: -1};
+  int           active_before[STEPS] = '{default: 0};
   bit           give_up_seen[STEPS][MAX_CHUNKS] = '{default: '{default: 1'b0}};
   bit           late_reported[STEPS][MAX_CHUNKS] = '{default: '{default: 1'b0}};
   longint       taken_time[STEPS][MAX_CHUNKS] = '{default: '{default: -1}};
@@ -444,6 +469,8 @@ module viviers_ccs_tb;
   bit        restarted_pending = 0;
 
   function automatic void push_config();
+    if (shadow_prescale != model.prescale || shadow_timeout != model.timeout_ticks)
+      timing_changed = cycle;
     model.set_config(shadow_rail, shadow_prescale, shadow_timeout, cycle);
   endfunction
 
@@ -549,6 +576,7 @@ module viviers_ccs_tb;
     give_up_log[slot] = give_up_total;
     give_up_waiting_log[slot] = give_up_waiting;
     reissue_log[slot] = reissue_weight;
+    table_log[slot] = table_events;
   endfunction
 
   // A cycle older than the log counts from zero, which only widens a bound
@@ -556,18 +584,50 @@ module viviers_ccs_tb;
     return t >= 1 && t > cycle - EVENT_HISTORY && t < cycle;
   endfunction
 
-  // Cycles by which the work of other chunks can hold back the reissue of a chunk, from cycle first on
-  function automatic longint reissue_delay(int id, int index, longint first);
+  // Other rows of a bank whose chunk waited or was given up from cycle first on
+  function automatic int waiting_rows(int bank, int own_slot, longint first);
+    int count;
+    int slot;
+    count = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      slot = row * BANKS + (bank - row % BANKS + BANKS) % BANKS;
+      if (slot != own_slot && waiting_last[slot] >= first)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Rails other than the chunk's own whose output register may have a reissue chosen before it behind it
+  function automatic int rails_holding(int own_rail);
+    int count;
+    count = 0;
+    for (int r = 0; r < RAILS; r++)
+      count += r != own_rail && issue_valid[r] === 1'b1;
+    return count;
+  endfunction
+
+  // Cycles by which the work of other chunks can hold back the reissue of a chunk, from cycle base on, where
+  // the next attempt goes out on own_rail, or on any rail for -1
+  function automatic longint reissue_delay(int id, int index, longint base, int own_rail);
+    longint first;
     int bank;
     int slot;
     bank_events_t events;
     longint give_ups;
     longint reissues;
+    longint table_uses;
+    longint others;
+    longint sweeps;
+    longint rows;
     longint reads;
+    longint delay;
+    int holding;
+    first = base - EVENT_MARGIN;
     bank = bank_of(id, index);
     events = bank_events[bank];
     give_ups = give_up_total[bank];
     reissues = reissue_weight;
+    table_uses = table_events;
     if (logged(first - 1)) begin
       slot = int'((first - 1) % EVENT_HISTORY);
       events.busy -= bank_log[slot][bank].busy;
@@ -575,6 +635,7 @@ module viviers_ccs_tb;
       events.timeouts -= bank_log[slot][bank].timeouts;
       give_ups += give_up_waiting_log[slot][bank] - give_up_log[slot][bank];
       reissues -= reissue_log[slot];
+      table_uses -= table_log[slot];
     end
 
     // Leave out the chunk's own INIT and ISSUE
@@ -588,66 +649,189 @@ module viviers_ccs_tb;
         reissues -= REISSUE_CYCLES;
       end
     end
+    others = reissues / REISSUE_CYCLES;
+
+    // Count the reports that may be read but not yet presented
+    table_uses += REPORT_LOOKAHEAD + 1;
+
+    // A reissue still behind a held output register took its queue turn and a TIMEOUT
+    holding = rails_holding(own_rail);
+    events.busy += TIMEOUT_CYCLES * holding;
+    events.timeouts += holding;
+    reissues += REISSUE_CYCLES * holding;
 
     // A given-up chunk's TIMEOUT takes its bank and one merge cycle
     events.busy += TIMEOUT_CYCLES * give_ups;
     events.timeouts += give_ups;
     reissues += give_ups;
+    delay = reissues;
+
+    // A record read can be turned away only where a reissue reads the step table. With no more than three
+    // other steps active since its descriptor, the chunk's own record stays in the four-entry cache.
+    deadline_loaded = loaded_last >= first;
+    if (deadline_loaded || others + holding > 0 ||
+        active_before[id] + model.accepted_total - 1 - model.steps[id].seq >= CACHE_ENTRIES)
+      delay += REFUSAL_CYCLES * table_uses;
+
+    // Under load, lost sweeps and up to two TIMEOUTs a sweep from every other waiting row
+    if (deadline_loaded) begin
+      sweeps = (others + holding) / QUEUE_ROOM + table_uses / REFUSALS_PER_SWEEP;
+      rows = waiting_rows(bank, id * MAX_CHUNKS + index, first);
+      events.busy += TIMEOUT_CYCLES * (TIMEOUT_REPEATS * (sweeps + 1) * rows - events.timeouts);
+      events.timeouts = TIMEOUT_REPEATS * (sweeps + 1) * rows;
+      delay += sweeps * (ROWS + TIMEOUT_CYCLES);
+      reads = (sweeps + 1) * (ROWS + 1) + (TIMEOUT_READS + 1) * events.timeouts;
+    end else
+      reads = ROWS + 1 + TIMEOUT_READS * events.timeouts;
 
     // Dropped completions hold each scan read off for at most DROP_LIMIT cycles
-    reads = ROWS + 1 + TIMEOUT_READS * events.timeouts;
     if (events.drops > DROP_LIMIT * reads)
       events.drops = DROP_LIMIT * reads;
-    return events.busy + events.drops + reissues;
+    return delay + events.busy + events.drops;
   endfunction
 
-  // Latest edge for the next attempt of a chunk, or -1 where the rule does not apply because the
-  // configuration changed after the rail choice or more chunks wait than the queue takes
-  function automatic longint reissue_deadline(int id, int index);
-    longint choice;
+  // Latest edge for the next attempt of a chunk on own_rail, or on any rail for -1
+  function automatic longint reissue_deadline(int id, int index, int own_rail);
+    longint start;
+    longint timeout;
     longint base;
     int rail;
     int ticks;
     rail = model.chunks[id][index].rail;
-    choice = model.chunks[id][index].present_time - 2;
-    if (model.config_time + CONFIG_WINDOW >= choice || room_since < 0)
-      return -1;
-    ticks = model.timeout_ticks[rail] == 0 ? 1 : model.timeout_ticks[rail];
-    base = choice + longint'(ticks) * (model.prescale + 1);
+    base = check_since;
 
-    // Count from the end of a wait for queue room or for an eligible rail
-    if (room_since > base)
-      base = room_since;
-    if (rails_held_last >= base)
-      base = rails_held_last + 1;
-    if (rails_full_last + RELEASE_SLACK >= base)
-      base = rails_full_last + RELEASE_SLACK + 1;
-    return base + ROWS + REISSUE_LATENCY + reissue_delay(id, index, base - EVENT_MARGIN);
+    // Count the timeout from the choice, or from the time a new TIMEOUT or PRESCALE reached the core,
+    // plus one tick for the phase of the tick counter. A first attempt removed from a skid unseen
+    // leaves no choice to count from.
+    if (model.chunks[id][index].attempt >= 0) begin
+      start = model.chunks[id][index].present_time - 2;
+      ticks = model.timeout_ticks[rail] == 0 ? 1 : model.timeout_ticks[rail];
+      timeout = longint'(ticks) * (model.prescale + 1);
+      if (timing_changed + CONFIG_WINDOW >= start) begin
+        start = timing_changed + CONFIG_WINDOW;
+        timeout += model.prescale + 1;
+      end
+      if (start + timeout > base)
+        base = start + timeout;
+    end
+
+    // Count from the end of a wait for eligible rails
+    deadline_held = held_last >= base;
+    if (deadline_held)
+      base = held_last + 1;
+    return base + ROWS + REISSUE_LATENCY + reissue_delay(id, index, base, own_rail);
   endfunction
 
-  // Judge a reissue against the bound of the attempt before it
-  function automatic void check_reissue(logic [95:0] data);
+  // Judge a reissue against the bound of the attempt before it. A chunk that left the skid entry when a
+  // transfer ended a hold of its rail counts from the start of that hold.
+  function automatic void check_reissue(int rail, logic [95:0] data);
     issue_t word;
     longint deadline;
+    longint judged;
     word = data;
-    if (!reissue_check || word.attempt == 0 || word.index >= MAX_CHUNKS || !model.steps[word.id].active ||
-        model.steps[word.id].lap != int'(word.lap) || model.chunks[word.id][word.index].attempt != int'(word.attempt) - 1)
+    if (!reissue_check || word.attempt == 0)
       return;
-    deadline = reissue_deadline(word.id, word.index);
-    if (deadline < 0) begin
-      reissue_unjudged++;
+    reissue_seen++;
+
+    // Leave a chunk that the model reports as wrong unjudged
+    if (word.index >= MAX_CHUNKS || !model.steps[word.id].active || model.steps[word.id].lap != int'(word.lap) ||
+        model.chunks[word.id][word.index].attempt >= int'(word.attempt))
       return;
-    end
+    deadline = reissue_deadline(word.id, word.index, rail);
     reissue_judged++;
+    reissue_under_load += deadline_loaded;
+    reissue_after_hold += deadline_held;
+    judged = cycle;
+    if (fire_edge[rail] == cycle - 1 && fire_hold_start[rail] >= 0)
+      judged = fire_hold_start[rail];
     if (model.trace)
-      $display("[%0d] step %0d chunk %0d attempt %0d issued again %0d cycles inside its bound", cycle, word.id,
-               word.index, word.attempt, deadline - cycle);
-    if (deadline - cycle < reissue_least_spare)
-      reissue_least_spare = deadline - cycle;
-    if (cycle > deadline)
+      $display("[%0d] step %0d chunk %0d attempt %0d issued again %0d cycles inside its bound%s", cycle, word.id,
+               word.index, word.attempt, deadline - judged, deadline_loaded ? " under load" : "");
+    if (deadline - judged < reissue_least_spare)
+      reissue_least_spare = deadline - judged;
+    if (deadline_loaded && deadline - judged < reissue_least_spare_loaded)
+      reissue_least_spare_loaded = deadline - judged;
+    if (judged > deadline)
       error($sformatf("step %0d chunk %0d attempt %0d issued again %0d cycles after attempt %0d, %0d past its bound",
                       word.id, word.index, word.attempt, cycle - model.chunks[word.id][word.index].present_time,
-                      word.attempt - 1, cycle - deadline));
+                      word.attempt - 1, judged - deadline));
+  endfunction
+
+  function automatic void report_reissues();
+    progress($sformatf("%0d reissues, %0d judged against their bound, least %0d cycles to spare, %0d unjudged",
+                       reissue_seen, reissue_judged, reissue_least_spare, reissue_seen - reissue_judged));
+    if (reissue_under_load > 0)
+      progress($sformatf("%0d judged under load, least %0d cycles to spare", reissue_under_load,
+                         reissue_least_spare_loaded));
+    progress($sformatf("%0d counted from the end of a wait for rails", reissue_after_hold));
+  endfunction
+
+  // Track holds, transfers and the cycles in which each rail counts a chunk. Cycle c lies between edges c
+  // and c + 1. A chunk first sampled at edge n was chosen in cycle n - 3 and counts from cycle n - 2 until
+  // the cycle before the edge that takes it. A chunk that follows a transfer may have waited in the skid
+  // entry, so it counts from the cycle after the chunk ahead of it.
+  function automatic void note_rails(bit [RAILS-1:0] presented);
+    int last;
+    for (int r = 0; r < RAILS; r++) begin
+      last = held_last_entry[r];
+      if (presented[r]) begin
+        held_first[r][(last + 1) % HELD_ENTRIES] = fire_edge[r] == cycle - 1 ? held_first[r][last] + 1 : cycle - 2;
+        held_until[r][(last + 1) % HELD_ENTRIES] = NEVER;
+        last = (last + 1) % HELD_ENTRIES;
+        held_last_entry[r] = last;
+      end
+      if (issue_valid[r] === 1'b1 && issue_ready[r] !== 1'b1) begin
+        if (hold_start[r] < 0)
+          hold_start[r] = cycle;
+      end else begin
+        if (issue_valid[r] === 1'b1) begin
+          fire_edge[r] = cycle;
+          fire_hold_start[r] = hold_start[r];
+          held_until[r][last] = cycle - 1;
+        end
+        hold_start[r] = -1;
+      end
+    end
+  endfunction
+
+  // Whether a rail may hold two chunks in the given cycle, counting one in a skid entry behind an output
+  // register held since
+  function automatic bit rail_full(int r, longint past);
+    int count;
+    count = (hold_start[r] >= 0 && hold_start[r] <= past + 1) ||
+            (fire_edge[r] == cycle && fire_hold_start[r] >= 0 && fire_hold_start[r] <= past + 1);
+    for (int e = 0; e < HELD_ENTRIES; e++)
+      count += held_first[r][e] <= past && held_until[r][e] >= past;
+    return count >= 2;
+  endfunction
+
+  // Whether, two cycles ago, every waiting chunk had a rail other than its timed-out one with room and
+  // load to spare, and no rail had been held for a whole timeout
+  function automatic bit rails_eligible();
+    longint past;
+    longint hold_limit;
+    int enabled;
+    int free;
+    past = cycle - 2;
+    if (cycle - model.config_time <= CONFIG_WINDOW + 2)
+      return 0;
+
+    // A chunk in a skid entry held for a whole timeout can be removed unseen
+    hold_limit = LONG_HOLD;
+    for (int r = 0; r < RAILS; r++)
+      if (model.timeout_cycles(r, cycle) < hold_limit)
+        hold_limit = model.timeout_cycles(r, cycle);
+    for (int r = 0; r < RAILS; r++)
+      if (hold_start[r] >= 0 && cycle - hold_start[r] + 1 >= hold_limit)
+        return 0;
+
+    // Two free rails leave one for every chunk, and a single enabled rail takes its own reissues
+    enabled = $countones(model.rail_enable);
+    free = 0;
+    for (int r = 0; r < RAILS; r++)
+      if (model.rail_enable[r] && heavy_last[r] < past - RELEASE_SLACK && !rail_full(r, past))
+        free++;
+    return free >= (enabled == 1 ? 1 : 2);
   endfunction
 
   // Count the chunks that may wait for a reissue, report the overdue ones, and note the given-up chunks
@@ -655,8 +839,11 @@ module viviers_ccs_tb;
   function automatic void update_waiting();
     int waiting;
     int bank;
+    int size;
     longint deadline;
+    bit hidden;
     waiting = 0;
+    size = 0;
     foreach (give_up_waiting[b])
       give_up_waiting[b] = 0;
     foreach (model.steps[id]) begin
@@ -666,6 +853,7 @@ module viviers_ccs_tb;
         if (!model.timeout_possible(id, c, cycle))
           continue;
         bank = bank_of(id, c);
+        waiting_last[id * MAX_CHUNKS + c] = cycle;
         if (model.chunks[id][c].attempt == ATTEMPTS - 1) begin
           give_up_waiting[bank]++;
           if (!give_up_seen[id][c]) begin
@@ -675,31 +863,40 @@ module viviers_ccs_tb;
           continue;
         end
         waiting++;
+        if (model.steps[id].desc.size > size)
+          size = model.steps[id].desc.size;
         if (model.chunks[id][c].uncertain != 0 || late_reported[id][c])
           continue;
-        deadline = reissue_deadline(id, c);
-        if (deadline >= 0 && cycle > deadline + LATE_MARGIN) begin
-          late_reported[id][c] = 1;
-          error($sformatf("step %0d chunk %0d attempt %0d on rail %0d not issued again %0d cycles after its issue, bound %0d",
-                          id, c, model.chunks[id][c].attempt, model.chunks[id][c].rail,
-                          cycle - model.chunks[id][c].present_time, deadline - model.chunks[id][c].present_time));
-        end
+        deadline = reissue_deadline(id, c, -1);
+        if (cycle <= deadline + LATE_MARGIN)
+          continue;
+
+        // The next attempt may wait behind an output register held since before the bound
+        hidden = 0;
+        for (int r = 0; r < RAILS; r++)
+          if (hold_start[r] >= 0 && hold_start[r] <= deadline)
+            hidden = 1;
+        if (hidden)
+          continue;
+        late_reported[id][c] = 1;
+        error($sformatf("step %0d chunk %0d attempt %0d on rail %0d not issued again %0d cycles after its issue, bound %0d",
+                        id, c, model.chunks[id][c].attempt, model.chunks[id][c].rail,
+                        cycle - model.chunks[id][c].present_time, deadline - model.chunks[id][c].present_time));
       end
     end
     if (waiting > QUEUE_ROOM)
-      room_since = -1;
-    else if (room_since < 0)
-      room_since = cycle;
-    if ((issue_ready & model.rail_enable) != model.rail_enable)
-      rails_held_last = cycle;
+      loaded_last = cycle;
     for (int r = 0; r < RAILS; r++)
-      if (model.rail_enable[r] && model.load[r] > MAX_LOAD - 16)
-        rails_full_last = cycle;
+      if (model.rail_enable[r] && model.load[r] + size > MAX_LOAD - LOAD_MARGIN)
+        heavy_last[r] = cycle;
+    if (!rails_eligible())
+      held_last = cycle - 1;
   endfunction
 
   function automatic void edge_running();
     bit next_busy;
     int presented;
+    bit [RAILS-1:0] presented_rails;
     bit quiet;
     cmpl_class_t kind;
 
@@ -749,14 +946,16 @@ module viviers_ccs_tb;
       if (issue_valid[r] === 1'b1 && (!issue_seen[r] || issue_took[r]))
         presented++;
     quiet = presented == 1 && cycle - all_ready_since >= 4;
+    presented_rails = '0;
     for (int r = 0; r < RAILS; r++) begin
       if (issue_valid[r] === 1'b1) begin
         if (!issue_seen[r] || issue_took[r]) begin
           issue_choice[r] = issue_seen[r] ? issue_choice[r] + 1 : cycle - 1;
           if ($isunknown(issue_data[r]))
             error($sformatf("rail %0d issue data unknown: %h", r, issue_data[r]));
-          check_reissue(issue_data[r]);
+          check_reissue(r, issue_data[r]);
           note_presentation(issue_data[r]);
+          presented_rails[r] = 1'b1;
           model.present_issue(r, issue_data[r], cycle, issue_choice[r], quiet);
           rail_presented[r]++;
         end else if (issue_data[r] !== issue_last[r])
@@ -781,6 +980,7 @@ module viviers_ccs_tb;
     end
     if (issue_ready != '1)
       all_ready_since = cycle;
+    note_rails(presented_rails);
 
     // Report
     if (rpt_valid === 1'b1) begin
@@ -788,6 +988,7 @@ module viviers_ccs_tb;
         if ($isunknown(rpt_data))
           error($sformatf("report data unknown: %h", rpt_data));
         model.present_report(rpt_data, cycle);
+        table_events++;
       end else if (rpt_data !== rpt_last)
         error($sformatf("report data changed while valid and not ready: %h to %h", rpt_last, rpt_data));
       rpt_last = rpt_data;
@@ -813,6 +1014,8 @@ module viviers_ccs_tb;
       if (desc_valid) begin
         int id;
         id = model.accept(desc_data, cycle);
+        active_before[id] = model.active_steps() - 1;
+        table_events++;
         engine_accept(id);
         desc_taken_now = 1'b1;
         last_accept = cycle;
@@ -880,6 +1083,8 @@ module viviers_ccs_tb;
       if (rst_n !== 1'b1 && !core_reset_done) begin
         model.core_reset();
         engine_core_reset();
+        foreach (held_until[r])
+          held_until[r] = '{default: -1};
         core_reset_done = 1'b1;
         enable_cleared = 1'b1;
         restarted_pending = 1'b1;
@@ -895,6 +1100,8 @@ module viviers_ccs_tb;
       edge_running();
       if (reissue_check)
         update_waiting();
+      else
+        check_since = cycle + 1;
       if (timeout_bound > 0 && cycle % 64 == 0)
         check_timeout_bound();
     end
@@ -1397,8 +1604,7 @@ module viviers_ccs_tb;
       timeout_walk(bank);
     reissue_check = 0;
     check_counters("timeout walks");
-    progress($sformatf("%0d reissues judged against their bound, least %0d cycles to spare", reissue_judged,
-                       reissue_least_spare));
+    report_reissues();
     configure(8'hFF, 63, 1024);
     wait_cycles(CONFIG_WINDOW + 10);
     sent_delay_min = saved_min;
@@ -1409,7 +1615,8 @@ module viviers_ccs_tb;
   task automatic test_latency();
     int worst;
     worst = 0;
-    watchdog_cycles = 200000;
+    // The timeout walks visit every row of every bank, so the run grows with the rows
+    watchdog_cycles = 200000 * ROWS / 64;
     start_up();
     configure(8'hFF, 63, 1024);
     apb_write(ADDR_CTRL, 1);
@@ -1773,6 +1980,27 @@ module viviers_ccs_tb;
     timeout_bound = 600;
   endtask
 
+  // The eight chunks of one row, one in each bank, time out together, so the scans find them within a
+  // few cycles and the reissue queue fills faster than it drains. No more than eight wait, so the bound
+  // holds without the additions for load.
+  task automatic eight_in_one_row();
+    int id;
+    progress("eight timeouts in one row");
+    for (int round = 0; round < 4; round++) begin
+      if (model.accepted_total % (BANKS / MAX_CHUNKS) != 0)
+        desc_queue.push_back(make_descriptor(0, 0, 1));
+      for (int s = 0; s < BANKS / MAX_CHUNKS; s++) begin
+        desc_queue.push_back(make_descriptor(MAX_CHUNKS, 0, 1));
+        wait_accepted(model.accepted_total + 1, 200);
+        id = int'((model.accepted_total - 1) % STEPS);
+        for (int c = 0; c < MAX_CHUNKS; c++)
+          withhold_mask[id][c] = 8'h01;
+      end
+      wait_drained(2000, "eight in one row");
+    end
+    check_counters("eight in one row");
+  endtask
+
   // Timeouts, reissues, the retry limit and races of sent completions with timeouts
   task automatic test_timeout();
     longint first;
@@ -1789,6 +2017,8 @@ module viviers_ccs_tb;
     parked_under_flood();
     sent_before_timeout();
     configure(8'hFF, 1, 100);
+    wait_cycles(CONFIG_WINDOW + 10);
+    eight_in_one_row();
     for (int r = 0; r < RAILS; r++)
       apb_write(ADDR_TIMEOUT + 12'(4 * r), 80 + 10 * r);
     wait_cycles(CONFIG_WINDOW + 10);
@@ -1988,8 +2218,7 @@ module viviers_ccs_tb;
     timeout_bound = 0;
     check_counters("stale flood");
     reissue_check = 0;
-    progress($sformatf("%0d reissues judged against their bound, least %0d cycles to spare, %0d with more chunks waiting than the queue takes",
-                       reissue_judged, reissue_least_spare, reissue_unjudged));
+    report_reissues();
   endtask
 
   // Exact OLDEST_AGE at a tick of 256 cycles. The first step's age shows where the ticks fall, and
@@ -2925,6 +3154,7 @@ module viviers_ccs_tb;
     apb_write(ADDR_CTRL, 1);
     model.stalls = 1;
     timeout_bound = 3000;
+    reissue_check = 1;
     for (int r = 0; r < RAILS; r++)
       ready_pct[r] = random_range(60, 100);
     rpt_ready_pct = random_range(60, 100);
@@ -2947,7 +3177,9 @@ module viviers_ccs_tb;
     wait_cycles(1500);
     apb_write(ADDR_RAIL_EN, 8'hFF);
     wait_drained(20000, "random");
+    reissue_check = 0;
     check_counters("random");
+    report_reissues();
   endtask
 
   function automatic void finish_bench();
