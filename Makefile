@@ -27,7 +27,7 @@ help:
 	@echo "make images    layout and north band congestion pictures in doc/images"
 	@echo "make b0        the B0 ECO rounds on the routed A0 layout"
 	@echo "make layout-1024, signoff-1024   the 1,024-slot derivative in build/d1024"
-	@echo "make signoff   A0 and B0 from a clean checkout, then the sign-off command and the own checks"
+	@echo "make signoff   A0, B0 and the 1,024-slot derivative from a clean checkout, then the sign-off command and the own checks"
 	@echo "make release   a recorded make signoff, then the release runs of A0 and B0"
 
 # Run the landing checks in order

@@ -5,7 +5,8 @@ The plan was reviewed twice against the requirements. Each row below is a
 fault that a review showed with a concrete case. Rows R1 to R18 come from
 the first review, rows C1 to C6 from the second, and rows F1 to F4 from a
 review of the landed design. Row W1 is a weakness that the unit picture
-showed. Where a later fix
+showed. Rows L1 and L2 come from the review of release 1.0, and rows D1 to
+D7 from the review of the 1,024-slot derivative's plan. Where a later fix
 replaced an earlier one, the row gives the fix now in the design. The last
 column names the testbench runs (``+test=`` name) and checks that cover the
 row, in the default build of 512 slots unless another size is named. A check
@@ -306,6 +307,88 @@ that has not produced a result yet says so.
      - Minor
      - None in A0 or B0, whose floorplan is frozen. Timing is met, and at
        1.25 ns the completion inputs keep 87 ps and the issue outputs
-       123 ps. A later layout should hold these registers to the band.
-     - Port path slack in the endpoint lists of
-       runs/2026-12-25-b0-round1.rst
+       123 ps. The 1,024-slot derivative holds each rail's completion-port,
+       issue output and skid registers in a region under its pins during
+       global placement, and the report east of the banks.
+     - ``make port-distance`` on A0 and on the derivative, placed and
+       final (runs/2026-12-25-d1024-first-pass.rst)
+   * - L1
+     - The reissue bound of the interface specification is checked only
+       for reissues while at most 8 chunks wait. About 470 reissues under
+       load have only the older loose check.
+     - Moderate
+     - The specification states the bound under load, with the sweeps that
+       a parked chunk can lose, and the testbench judges every reissue of
+       ``timeout`` and ``random`` against it.
+     - ``timeout`` and ``random`` at 512 slots, and at 1,024 slots in the
+       derivative's sign-off bench: 682 and 645 reissues judged in
+       ``timeout``, 31 and 50 in ``random``, none left unjudged. A scratch
+       copy of the RTL with a half-speed scan or with parked chunks never
+       queued again fails ``timeout``. The loaded part of the bound is
+       loose: a copy that queues parked chunks only every fourth sweep, and
+       one that parks at 4 queued chunks, still pass
+   * - L2
+     - The plan gives 8,041 um2 of cells for the 1,024-slot first
+       synthesis in its outline paragraph and 11,010.5 um2 in its size
+       table.
+     - Minor
+     - 11,010.5 um2 included the macros. The size table now gives cells and
+       macros apart, and the derivative's outline is derived from its own
+       synthesis, 8,273.1 um2 of cells.
+     - runs/2026-12-25-d1024-first-pass.rst
+   * - D1
+     - The derivative's 6.22 um gaps between macro groups, and every
+       channel beside a macro in A0 too, hold row segments shorter than
+       14 um, which get no well tap.
+     - Moderate
+     - None in this pass. The final DEF of A0 and of the derivative has no
+       tap in any channel beside a macro, and the sign-off DRC, placement
+       and grid checks pass on both. A tap placed by script in each such
+       row segment is left to the derivative's closure.
+     - Not covered. Listed as a weakness in the README
+   * - D2
+     - The report region takes the space above banks 6 and 7, where those
+       banks' pipelines would spill from their 12 um channel.
+     - Minor
+     - None. The derivative meets 1.25 ns at sign-off. Its worst setup
+       endpoint is a stall monitor path into bank 6's operation register,
+       with +42.6 ps at the slow corner.
+     - Sign-off ``slack`` and ``make final-endpoints`` on the derivative
+   * - D3
+     - The step tables' pin edges, 16 um apart, cannot both lie on M5
+       tracks, and off-track pin edges gave the first route its faults.
+     - Minor
+     - The snap applies to every macro pair, the step tables included,
+       whose channel becomes 16.032 um. The floorplan check allows 0.06 um
+       on a channel.
+     - Detailed routing with no violation, ``make floorplan-final``
+   * - D4
+     - The selector loop had 11 ps at 1.2987 ns in synthesis, so at
+       1.25 ns it would miss by about 38 ps before wires.
+     - Moderate
+     - Measured instead of estimated. The derivative's synthesis met
+       1.25 ns by its estimate, placement gave +71 ps, and sign-off gives
+       +42.9 ps at the slow corner. No selector loop endpoint is among the
+       ten worst.
+     - Sign-off ``slack``, ``make final-endpoints``
+   * - D5
+     - The A0 bump grid on the wider die leaves the east 19 um of the core
+       without a bump, under the report.
+     - Minor
+     - None. The sign-off IR analysis of the derivative reads a worst drop
+       of 1.04% on VDD at 71.2 mW, against 1.50% for A0 (estimates).
+     - Sign-off ``ir`` on the derivative
+   * - D6
+     - The die is 2.436 times as wide as it is tall, because the ratio is
+       taken on the core inside a 2.16 um margin.
+     - Minor
+     - None. The outline is derived on the core, as for A0, whose locked
+       outline states the core at 2.5:1 inside the margin.
+     - ``scripts/check_floorplan.py`` (core ratio)
+   * - D7
+     - The plan's A0 figures for the macro gap (14.9 um), the pin pitch
+       (0.168 um) and the grid's power (64 mW) do not follow from the A0
+       outline.
+     - Minor
+     - Corrected to 10.64 um, 0.151 um and 52 mW.
+     - The A0 floorplan log

@@ -235,6 +235,11 @@ between a pad and the nearest strap of the other net. The M9 straps are
 west edge. The SRAM row draws most of the block's current, so its bumps carry
 the most.
 
+The 1,024-slot derivative keeps the same grid on its wider core
+(``flow/bump_plan_1024.json``, core 241.65 x 96.66 um). It still holds eight
+columns and three rows of each net, and the east 19 um of its core have no
+bump.
+
 The plan is kept in ``flow/bump_plan.json``. ``scripts/bump_sources.py``
 turns it into the feed points of the sign-off IR analysis, five points 2 um
 apart along the strap under each pad, so that the strap is fed over the

@@ -263,9 +263,13 @@ distinct banks and starts consecutive steps on different banks.
    * - Macro area
      - 2,594.9 um2
      - 2,969.5 um2
-   * - Cells, first synthesis
+   * - Cells, first synthesis of the early RTL
      - 53,118 (10,955 registers), 7,193 um2 of cells
-     - 60,771 (11,728 registers), 11,010.5 um2
+     - 60,771 (11,728 registers), 8,041 um2 of cells, 11,010.5 um2 with
+       the macros
+   * - Cells, synthesis of the frozen RTL
+     - 52,760 (11,416 registers), 7,426.2 um2 of cells
+     - 60,624 (12,449 registers), 8,273.1 um2 of cells
    * - Scan starvation limit
      - 30 dropped completions
      - 14 dropped completions
@@ -377,8 +381,8 @@ Die                                Core plus a 2.16 um margin on every side,
                                    231.82 x 95.31 um
 =================================  ==========================================
 
-At 1024 slots the same arithmetic on 8,041 um2 of cells (first synthesis)
-and 2,969.5 um2 of macros gives a core of about 239.5 x 95.8 um.
+The 1,024-slot derivative has an outline of its own, derived below from
+its own synthesis.
 
 Regions
 ~~~~~~~
@@ -425,7 +429,7 @@ than 14 um beside a macro would get no tap. The kit's macros have all their
 signal pins on the west edge on M4. The west macro of each pair is mirrored
 (MY) so that its pins face east, and the east macro stays in R0. Both pin
 edges then open into the shared channel. The five groups take 164.3 um with
-their channels and are spread with six equal gaps, 14.9 um at the derived
+their channels and are spread with six equal gaps, 10.64 um at the A0
 width. A 1.08 um halo surrounds each macro, and a soft keep-out 3 um wide
 along each pin edge leaves room for hold buffers, since every SRAM input
 needs about 50 ps of hold.
@@ -434,7 +438,7 @@ Pins
 ~~~~
 
 The north edge carries 1,508 pins in the transport engine's order on M5,
-spread evenly over the core width. At the derived width they are 0.168 um
+spread evenly over the core width. At the A0 width they are 0.151 um
 apart on average, three or four M5 tracks. The west edge carries 103 pins on
 M4 at 0.864 um, centred. The order is in the integration notes.
 
@@ -484,7 +488,7 @@ which the via spacing rules need.
 The static IR drop must stay within 2.5% of the supply on each net. The grid
 is frozen at A0 but must also hold at 800 MHz, so it is sized for the B0
 workload. Until the workload gives a power figure, the grid is sized for
-2.5 W/mm2 over the core, which is 64 mW at the derived outline. The macros
+2.5 W/mm2 over the core, which is 52 mW on the A0 core of 20,821 um2. The macros
 take 14 mW of it, 1.5 mW in each bank and 1.0 mW in each step table macro,
 as the specification's limits give. With the Liberty power of the SRAM
 models added, the macros take 53 mW of the 68 mW that the sign-off power run
@@ -494,6 +498,113 @@ the derived outline, and the lowest row of each net lies over the SRAM row.
 These power figures are estimates.
 The bump positions and pad size are in the integration notes. The drop is
 measured by the sign-off IR analysis at A0 and at B0 power.
+
+The 1,024-slot derivative
+-------------------------
+
+The derivative is the same design with ``CHUNK_SLOTS = 1024``, laid out fresh
+at 800 MHz. The RTL is not changed. ``scripts/size_top.py`` writes a copy of
+the top with the larger default into ``build/d1024/rtl``, and the design
+description ``designs/viviers_ccs_1024.json`` names that copy, the 128-row
+banks, the 1,250 ps constraints and the testbench define
+``CCS_TB_CHUNK_SLOTS=1024``. You build it with ``make SLOTS=1024`` followed by
+a flow target, or with ``make layout-1024`` and ``make signoff-1024``. The
+settings that differ from A0 stand in ``flow/settings_1024.mk`` and
+``flow/settings_1024.tcl``, and the build goes to ``build/d1024``. Every
+setting that the derivative added defaults to the A0 value, so A0 and B0
+rebuild the same databases.
+
+Outline
+~~~~~~~
+
+The outline follows the same arithmetic from the derivative's own first
+synthesis (runs/2026-12-25-d1024-first-pass.rst). The cell area is the sum
+of the LEF sizes of the synthesized standard cells. The synthesis tool's
+own area figure, 11,162.6 um2, includes the macros and uses Liberty areas.
+
+=================================  ==========================================
+Quantity                           Value
+=================================  ==========================================
+Step table macros                  2 x 16.72 x 21.6 = 722.3 um2
+Bank macros                        8 x 8.36 x 33.6 = 2,247.2 um2
+Macros                             2,969.5 um2
+Cells (first synthesis)            60,624 cells, 8,273.1 um2
+Core area at 48%                   (8,273.1 + 2,969.5) / 0.48 = 23,422 um2
+Height                             sqrt(23,422 / 2.5) = 96.79 um
+Height in rows of 0.27 um          358 rows = 96.66 um
+Width                              2.5 x 96.66 = 241.65 um
+Core                               241.65 x 96.66 um, 48.1% utilization
+Die                                245.97 x 100.98 um, 24,838 um2
+=================================  ==========================================
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+The macros keep the A0 arrangement on the south edge: bank pairs 0 and 1,
+2 and 3, the step tables, then 4 and 5, 6 and 7, pin edges facing across
+12 um channels (16 um between the step tables). The five groups take
+164.3 um. The east 40 um of the macro row are left to the report, so the
+six gaps between groups are 6.22 um. Each macro's pin edge is put on an M5
+track, 0.012 um plus a multiple of 0.048 um, which makes the step tables'
+channel 16.032 um. Placed on sites alone, the
+kit's pins of three banks sat so that the router's access vias came within
+the spacing of the macro's M4 blockage, and the first route ended with
+1,183 spacing faults there.
+
+The A0 layout leaves most port registers where the placer drew them, and
+the issue registers of rails 5 to 7 ended near the die centre (review row
+W1). In the derivative, placement regions hold them under their pins. The
+regions are found by query on the pins and the instance names, and they
+hold during global placement. They are dropped before the later stages,
+because the legalizer keeps cells that belong to no region out of every
+region, which would push the clock and repair buffers out of the report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Region
+     - Box
+     - Members
+   * - Rail 0 to rail 7 ports
+     - The span of the rail's issue and completion pins, from the north
+       core edge down 8.1 um
+     - ``g_port[r].u_port`` (completion head and skid entries) and
+       ``u_issue.g_rail[r].u_rail`` (issue output and skid registers), 273
+       registers a rail at 47% of the box
+   * - Report
+     - East of the last bank and its halo, from the south core edge up to
+       the bottom of the crossbar band, and the space above the east bank
+       pair
+     - The ``u_report`` registers and every cell whose loads all belong to
+       the report, 14,496 instances at 50% of the boxes
+
+The crossbar band, the centre and the west keep their A0 contents. The ready
+tracker's oldest-first pick over 1,024 bits and the rail selector stay in
+the centre, between the report and the banks.
+
+Bumps and IR budget
+~~~~~~~~~~~~~~~~~~~
+
+The bump grid of A0 is kept, 30 by 32 um for each net with 10 um pads, in
+``flow/bump_plan_1024.json``. On the wider core it still holds eight columns
+and three rows of each net, 24 bumps for VDD and 24 for VSS, and leaves the
+east 19 um of the core without a bump. The power grid settings are those of
+A0. The drop budget is the specification's 2.5% on each net, with 1.5 mW in
+each 128-row bank and 1.0 mW in each step table macro.
+
+Clock tree
+~~~~~~~~~~
+
+The tree settings are those of A0: leaves of up to 24 sinks within 30 um,
+the same buffers, and the SRAM clock pins hung on the register tree after
+the tree is built. The report packs its 3,014 registers into 4,434 um2.
+With the regions kept into
+the tree stage, its leaf buffers were legalized outside the report and
+drove the registers over long wires, up to 71 ps of slew against the 60 ps
+limit. With the regions dropped after global placement, the worst clock
+pin slew of the final layout is 48.6 ps at the slow corner in the flow's own
+check, and 33.0 ps at the typical corner in sign-off.
 
 Timing closure and ECO plan
 ---------------------------

@@ -118,6 +118,51 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules
      - 9,135 of cells
      - 2026-12-25-b0-round1.rst
+   * - Derivative, 1,024 slots, first placement with register-only report region
+     - global routing, stopped
+     - +80.2 (placement estimate)
+     - 0
+     - not timed
+     - 47,839 tracks at first, about 5,000 after 15 iterations
+     - not routed
+     - not measured
+     - 2026-12-25-d1024-first-pass.rst
+   * - Derivative, report logic in its region, regions kept into the tree
+     - clock tree, stopped on clock slew 70.9 ps
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - 2026-12-25-d1024-first-pass.rst
+   * - Derivative, regions dropped after global placement, macros on sites
+     - detailed routing, stopped
+     - +36.7 (global route)
+     - 0
+     - +10.2
+     - 0
+     - 1,183 router violations at three bank pin edges
+     - not measured
+     - 2026-12-25-d1024-first-pass.rst
+   * - Derivative, pin edges on M5 tracks, sign-off run A
+     - SIGNOFF FAIL (latency watchdog, 15 slew pins, no record)
+     - +42.9
+     - 0
+     - +10.1
+     - 0
+     - deck clean beyond stock rules
+     - 10,095.7 of cells
+     - 2026-12-25-d1024-first-pass.rst
+   * - Derivative, INVx1 kept out, sign-off run D with ``--record``
+     - SIGNOFF PASS
+     - +66.6
+     - 0
+     - +8.9
+     - 0
+     - deck clean beyond stock rules
+     - 10,085.3 of cells
+     - 2026-12-25-d1024-first-pass.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst).

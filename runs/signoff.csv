@@ -20,6 +20,28 @@ viviers_ccs,setup_slack_ns,0.106086
 viviers_ccs,synth_cells,52760
 viviers_ccs,timed_endpoints,49706
 viviers_ccs,wire_length_um,739028
+viviers_ccs_1024,bench_completions_busy_per_kcycle,4640
+viviers_ccs_1024,bench_completions_per_kcycle,8000
+viviers_ccs_1024,bench_issue_1chunk_per_kcycle,390
+viviers_ccs_1024,bench_issue_2chunk_per_kcycle,798
+viviers_ccs_1024,bench_issue_4chunk_per_kcycle,1000
+viviers_ccs_1024,bench_issue_8chunk_per_kcycle,1000
+viviers_ccs_1024,bench_issue_busy_per_kcycle,1000
+viviers_ccs_1024,bench_issue_per_kcycle,1000
+viviers_ccs_1024,bench_latency_cycles,8
+viviers_ccs_1024,cell_area_um2,10085.3
+viviers_ccs_1024,core_area_um2,23357.9
+viviers_ccs_1024,die_area_um2,24838.1
+viviers_ccs_1024,excepted_endpoints,644
+viviers_ccs_1024,exceptions,10
+viviers_ccs_1024,hold_slack_ns,0.008945
+viviers_ccs_1024,max_delays_ns,11.25
+viviers_ccs_1024,period_ns,1.25
+viviers_ccs_1024,power_mw,70.9172
+viviers_ccs_1024,setup_slack_ns,0.066562
+viviers_ccs_1024,synth_cells,60624
+viviers_ccs_1024,timed_endpoints,53874
+viviers_ccs_1024,wire_length_um,738854
 viviers_ccs_b0,bench_completions_busy_per_kcycle,6000
 viviers_ccs_b0,bench_completions_per_kcycle,8000
 viviers_ccs_b0,bench_issue_1chunk_per_kcycle,398

@@ -8,7 +8,8 @@ chunk that outlives its rail's timeout is taken back and issued on another
 rail, and a finished step leaves on the report port. The block is flat ASAP7
 with ten SRAMs, two clock domains (core and APB) and eight scan chains. A0
 is signed off at 770 MHz. B0 is the same routed database taken to 800 MHz by
-one timing ECO round.
+one timing ECO round. A third configuration, the 1,024-slot derivative, is
+the same RTL with twice the chunks in flight, laid out fresh at 800 MHz.
 
 ![Placed cells of A0 coloured by unit, with the SRAMs outlined](doc/images/layout.png)
 
@@ -21,28 +22,37 @@ runs/2026-12-25-b0-round1.rst, runs/signoff.csv). Nothing stands in
 `signoff/pending`. Figures that touch an SRAM rest on its typical-only view
 and are estimates.
 
+The 1,024-slot derivative (`signoff/viviers_ccs_1024.toml`, built with
+`make layout-1024`) has had its first full pass: synthesis, a floorplan of
+its own, placement, tree, routing, GDS and the whole sign-off command, run
+with `--record` on the layout of commit `4069d7c`
+(runs/2026-12-25-d1024-first-pass.rst, unit picture in
+doc/images/layout_1024.png). That run gave **SIGNOFF PASS for
+`viviers_ccs_1024`**, and its own checks passed. One mutant survives at 1,024
+slots (below). Its closure, hand-off views and release are not done yet.
+
 ## Targets and results
 
-| Target | Limit | A0, 770 MHz | B0, 800 MHz | Source |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns and 1.25 ns | setup +106.1 ps | setup +96.0 ps | sign-off `slack` |
-| Hold, FF and SS, both modes | 0 | +8.4 ps | +8.4 ps | sign-off `slack` |
-| APB clock, scan shift | 100 MHz | met | met | sign-off `slack` |
-| Uncertainty | setup 3% of A0, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | sign-off `sdc` |
-| Port budgets | 35 / 45 / 40 / 40%, APB 40% | from the mean clock arrival | the same shares of 1.25 ns | sign-off `sdc`, `clocks` |
-| Outline | 2.5:1, 48% at start, die at most 22,220 um2 | core 228.15 x 91.26 um, die 22,219 um2 | frozen, the same | sign-off `goals`, `scripts/check_floorplan.py` |
-| Pins | wide ports north in order, APB, scan, clocks west | met | frozen, the same | `scripts/check_floorplan.py`, sign-off `frozen` |
-| Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | sign-off `routing`, `frozen` |
-| SLVT share | at most 28% | 3.8% | 3.9% | `scripts/check_targets.py`, `scripts/count_eco.py` |
-| Static IR drop (estimate) | at most 2.5% a rail | 1.50% (VSS) at 68.1 mW | 1.54% (VSS) at 70.1 mW | sign-off `ir`, `power` |
-| ECO changes | at most 5% of A0's cells | | 60 of 63,306 (0.09%) | `scripts/count_eco.py` |
-| Equivalence with the frozen RTL | proved | equiv and rtl pass, placed netlist EQUIVALENT | equiv and rtl pass, final netlist EQUIVALENT | sign-off `equiv`, `rtl`, `make equiv`, `make equiv-b0` |
-| Latency, completion to issue | at most 9 cycles | 8 | 8 | testbench `test=latency` |
-| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | `test=workload`, `make bench-sizes` |
-| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | `test=burst`, `make bench-sizes` |
-| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 52,760 after synthesis, 63,306 placed, taps and fill aside | 63,306 | sign-off `size` |
-| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | the same bench | sign-off `mutants` |
-| Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | the same bench | sign-off `coverage` |
+| Target | Limit | A0, 770 MHz | B0, 800 MHz | 1,024-slot derivative, 800 MHz | Source |
+|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns and 1.25 ns | setup +106.1 ps | setup +96.0 ps | setup +66.6 ps | sign-off `slack` |
+| Hold, FF and SS, both modes | 0 | +8.4 ps | +8.4 ps | +8.9 ps | sign-off `slack` |
+| APB clock, scan shift | 100 MHz | met | met | met | sign-off `slack` |
+| Uncertainty | setup 3% of the period, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | sign-off `sdc` |
+| Port budgets | 35 / 45 / 40 / 40%, APB 40% | from the mean clock arrival | the same shares of 1.25 ns | the same shares of 1.25 ns | sign-off `sdc`, `clocks` |
+| Outline | 2.5:1, 48% at start; A0 and B0 die at most 22,220 um2 | core 228.15 x 91.26 um, die 22,219 um2 | frozen, the same | core 241.65 x 96.66 um (48.1%), die 24,838 um2, no limit locked yet | sign-off `goals`, `scripts/check_floorplan.py` |
+| Pins | wide ports north in order, APB, scan, clocks west | met | frozen, the same | met | `scripts/check_floorplan.py`, sign-off `frozen` |
+| Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | met | sign-off `routing`, `frozen` |
+| SLVT share | at most 28% | 3.8% | 3.9% | 4.1% | `scripts/check_targets.py`, `scripts/count_eco.py` |
+| Static IR drop (estimate) | at most 2.5% a rail | 1.50% (VSS) at 68.1 mW | 1.54% (VSS) at 70.1 mW | 1.09% at 70.9 mW | sign-off `ir`, `power` |
+| ECO changes | at most 5% of A0's cells | | 60 of 63,306 (0.09%) | | `scripts/count_eco.py` |
+| Equivalence with the frozen RTL | proved | equiv and rtl pass, placed netlist EQUIVALENT | equiv and rtl pass, final netlist EQUIVALENT | equiv and rtl pass, placed netlist EQUIVALENT | sign-off `equiv`, `rtl`, `make equiv`, `make equiv-b0` |
+| Latency, completion to issue | at most 9 cycles | 8 | 8 | 8 | testbench `test=latency` |
+| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | `test=workload`, `make bench-sizes` |
+| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | 8,000 | `test=burst`, `make bench-sizes` |
+| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 52,760 after synthesis, 63,306 placed, taps and fill aside | 63,306 | 60,624 after synthesis, 69,885 placed | sign-off `size` |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | the same bench | 29 of 30 (one survivor, below), 20 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | the same bench | 99.1% lines, 98.7% branches | sign-off `coverage` |
 
 The IR-drop figure holds under the bump plan of
 [doc/integration.rst](doc/integration.rst): 24 bumps for each net on a
@@ -87,8 +97,9 @@ The test command is:
 It runs the sign-off command's design, testbench, coverage and mutant
 checks, the reference model and script tests, synthesis through global
 placement with the early sign-off and the floorplan check, and the
-equivalence check of the placed netlist. `.ci/run` installs what it needs
-and calls it.
+equivalence check of the placed netlist, first for A0 and then, for
+synthesis through the equivalence check, for the 1,024-slot derivative.
+`.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
@@ -100,11 +111,14 @@ and calls it.
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF for each corner and SDC for each mode, for A0 and B0, in `build/handoff/` |
 | `make images` | the unit picture and the north band congestion picture |
 | `make a0-endpoints ENDPOINT_SPEF=...` | worst setup endpoints by unit and class on a sign-off run's parasitics |
-| `make signoff` | A0 and B0 from a clean checkout, the sign-off command and the own checks of each, then the hand-off views |
+| `make layout-1024`, `make signoff-1024` | the 1,024-slot derivative to GDS in `build/d1024`, and its sign-off and own checks; any flow target also runs with `SLOTS=1024` |
+| `make port-distance` | the distance of each port register from its pin, placed and final (`SLOTS=1024` for the derivative) |
+| `make signoff` | A0, B0 and the derivative from a clean checkout, the sign-off command and the own checks of each, then the A0 and B0 hand-off views |
 | `make release` | a recorded `make signoff`, then `signoff run --release` on both configurations |
 
 You need the installed sign-off command `signoff` (the configurations are
-`signoff/viviers_ccs.toml` and `signoff/viviers_ccs_b0.toml`), OpenROAD,
+`signoff/viviers_ccs.toml`, `signoff/viviers_ccs_b0.toml` and
+`signoff/viviers_ccs_1024.toml`), OpenROAD,
 Yosys, Verilator, KLayout, the ASAP7 platform in `$FLOW_HOME`, and the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
@@ -125,10 +139,22 @@ the checkout.
   250 us discarded, receives only after the descriptor handshake, old
   traffic discarded before ENABLE is set after a core reset). The bench's
   engine obeys them, and nothing in the block can check them.
-- The issue registers of rails 5 to 7 and most completion-port registers
-  are placed near the centre of the die rather than in the north band that
-  the plan draws (doc/design_review.rst, row W1). Timing is met, but a
-  later layout should hold them to the band.
+- In A0 and B0 the issue registers of rails 5 to 7 and most
+  completion-port registers are placed near the centre of the die rather
+  than in the north band that the plan draws (doc/design_review.rst, row
+  W1): completion-port registers lie 47 to 156 um from their pins on
+  average. The derivative holds them under their pins, 8 to 15 um on
+  average (`make port-distance`).
+- At 1,024 slots one mutant survives, a stuck return-slot compare in the
+  ready tracker (`rtl/ccs_ready_tracker.sv` line 63). The testbench does not
+  yet return chunks of every slot.
+- `test=latency` with seed 4 fails its own stimulus check at 512 slots
+  (rail 1's earliest sent completions reached 6 of 8 banks). The sign-off
+  runs use seed 2, which passes.
+- The reissue bound under load is loose: two scratch RTL copies that park
+  chunks too long still pass `timeout` and `random`.
+- No well tap stands in the row segments beside the macros, in any
+  configuration (doc/design_review.rst, row D1).
 - The hand-off Liberty views were not compared with flat timing at a chip
   level.
 
