@@ -213,6 +213,7 @@ module viviers_ccs_tb;
   int  bad_number_pct = 0;
   int  ready_pct[RAILS];
   bit  ready_low[RAILS];
+  int  ready_period[RAILS];
   int  rpt_ready_pct = 100;
   bit  rpt_low = 0;
   longint timeout_bound = 0;
@@ -285,6 +286,15 @@ module viviers_ccs_tb;
   bit           late_reported[STEPS][MAX_CHUNKS] = '{default: '{default: 1'b0}};
   longint       taken_time[STEPS][MAX_CHUNKS] = '{default: '{default: -1}};
   bit [RAILS-1:0][BANKS-1:0] earliest_pairs = '0;
+
+  // Chunks expected at the pulses of one rail
+  localparam int PULSE_PERIOD = 8;
+
+  int     pulse_rail = -1;
+  longint pulse_first_seq = 0;
+  int     pulse_total = 0;
+  int     pulse_taken = 0;
+  bit     pulse_failed = 0;
 
   // Statistics
   longint cmpl_taken_total = 0;
@@ -893,6 +903,34 @@ module viviers_ccs_tb;
       held_last = cycle - 1;
   endfunction
 
+  // Chunk n of the sequence must be the one taken at pulse n of its rail
+  function automatic void check_pulse();
+    issue_t word;
+    longint seq;
+    int id;
+    int index;
+    if (pulse_failed || pulse_taken >= pulse_total || issue_ready[pulse_rail] !== 1'b1)
+      return;
+    seq = pulse_first_seq + pulse_taken / MAX_CHUNKS;
+    id = int'(seq % STEPS);
+    index = pulse_taken % MAX_CHUNKS;
+    if (issue_valid[pulse_rail] !== 1'b1) begin
+      error($sformatf("rail %0d holds no chunk at pulse %0d, expected step %0d chunk %0d", pulse_rail, pulse_taken,
+                      id, index));
+      pulse_failed = 1;
+      return;
+    end
+    word = issue_data[pulse_rail];
+    if (word.id != 7'(id) || word.index != 3'(index) || word.lap != 11'(model.lap_of(seq)) || word.attempt != 0) begin
+      error($sformatf("rail %0d takes step %0d lap %0d chunk %0d attempt %0d at pulse %0d, expected step %0d lap %0d chunk %0d",
+                      pulse_rail, word.id, word.lap, word.index, word.attempt, pulse_taken, id, model.lap_of(seq),
+                      index));
+      pulse_failed = 1;
+      return;
+    end
+    pulse_taken++;
+  endfunction
+
   function automatic void edge_running();
     bit next_busy;
     int presented;
@@ -981,6 +1019,8 @@ module viviers_ccs_tb;
     if (issue_ready != '1)
       all_ready_since = cycle;
     note_rails(presented_rails);
+    if (pulse_rail >= 0)
+      check_pulse();
 
     // Report
     if (rpt_valid === 1'b1) begin
@@ -1052,7 +1092,10 @@ module viviers_ccs_tb;
 
     // Ready patterns
     for (int r = 0; r < RAILS; r++)
-      issue_ready[r] <= !ready_low[r] && chance(ready_pct[r]);
+      if (ready_period[r] > 0)
+        issue_ready[r] <= (cycle + 1) % ready_period[r] == 0;
+      else
+        issue_ready[r] <= !ready_low[r] && chance(ready_pct[r]);
     rpt_ready <= !rpt_low && chance(rpt_ready_pct);
   endfunction
 
@@ -1400,6 +1443,7 @@ module viviers_ccs_tb;
     for (int r = 0; r < RAILS; r++) begin
       ready_pct[r] = 100;
       ready_low[r] = 0;
+      ready_period[r] = 0;
     end
     rpt_ready_pct = 100;
     rpt_low = 0;
@@ -2489,6 +2533,50 @@ module viviers_ccs_tb;
     recv_auto = 1;
   endtask
 
+  // Chunks returned by the rail choice, at every slot. With one rail enabled and its engine taking a chunk at
+  // every eighth edge, each transfer makes room for one pick, and the picks behind it find the rail full and
+  // are back in the ready set before the next transfer. All but the two chunks that first fill the rail are
+  // returned, and the chunks must leave in order of age, one at each pulse. The last step takes the first id
+  // again, so that the slots of those two chunks are returned too.
+  task automatic returned_chunks();
+    int rail;
+    longint start;
+    longint limit;
+    rail = random_range(0, RAILS - 1);
+    pulse_first_seq = model.accepted_total;
+    pulse_total = (STEPS + 1) * MAX_CHUNKS;
+    pulse_taken = 0;
+    pulse_failed = 0;
+    progress($sformatf("returned chunks on rail %0d, first id %0d", rail, pulse_first_seq % STEPS));
+
+    // Fill the rail and take a step at every id
+    apb_write(ADDR_RAIL_EN, 8'(1 << rail));
+    wait_cycles(CONFIG_WINDOW + 10);
+    ready_low[rail] = 1;
+    for (int s = 0; s <= STEPS; s++)
+      desc_queue.push_back(make_descriptor(MAX_CHUNKS, 0, random_range(1, 8)));
+    wait_accepted(pulse_first_seq + STEPS, 1000);
+    wait_cycles(INIT_SLACK);
+
+    // Take one chunk at every pulse
+    pulse_rail = rail;
+    ready_period[rail] = PULSE_PERIOD;
+    ready_low[rail] = 0;
+    start = cycle;
+    limit = longint'(PULSE_PERIOD) * (pulse_total + 16);
+    while (pulse_taken < pulse_total && !pulse_failed && cycle - start < limit)
+      @(posedge clk);
+    if (pulse_taken < pulse_total && !pulse_failed)
+      error($sformatf("rail %0d took %0d of %0d chunks in %0d cycles", rail, pulse_taken, pulse_total, limit));
+    progress($sformatf("%0d of %0d chunks taken in order of age, one at each pulse", pulse_taken, pulse_total));
+    pulse_rail = -1;
+    ready_period[rail] = 0;
+    wait_drained(2000, "returned chunks");
+    apb_write(ADDR_RAIL_EN, 8'hFF);
+    wait_cycles(CONFIG_WINDOW + 10);
+    check_counters("returned chunks");
+  endtask
+
   // Issue and report ports held not-ready, rails disabled in traffic
   task automatic test_stall();
     longint start;
@@ -2684,6 +2772,8 @@ module viviers_ccs_tb;
     apb_write(ADDR_TIMEOUT + 4, 2000);
     check_counters("no eligible rail");
     timeout_bound = 0;
+
+    returned_chunks();
   endtask
 
 
@@ -3216,6 +3306,7 @@ module viviers_ccs_tb;
     for (int r = 0; r < RAILS; r++) begin
       ready_pct[r] = 100;
       ready_low[r] = 0;
+      ready_period[r] = 0;
     end
     $display("viviers_ccs_tb: test %s seed %0d clk %0.4f ns pclk offset %0.5f ns", test_name, seed, period_ns,
              pclk_offset_ns);
