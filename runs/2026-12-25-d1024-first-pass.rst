@@ -376,8 +376,12 @@ repeaters, the pick was third worst at +53.2 ps.
 What failed or went unchecked
 -----------------------------
 
-- One mutant survives at 1,024 slots (survivor 23 above). A better test is
-  the next step.
+- Survivor 23 of the recorded run was answered with a better test in
+  commit 9b5f1d9: the stall run returns a chunk of every slot and checks
+  that each leaves at its turn. ``signoff run --only
+  design,bench,coverage,mutants`` then caught 30 of 30 mutants at both
+  sizes (20 of 20 in control logic), with coverage unchanged. The whole
+  recorded run was not repeated for it.
 - ``test=latency`` with seed 4 at 512 slots fails its own stimulus check
   (rail 1 took sent completions at the earliest edge for 6 of 8 banks). The
   sign-off runs use seed 2, which passes. The stimulus has not been changed

@@ -28,8 +28,10 @@ its own, placement, tree, routing, GDS and the whole sign-off command, run
 with `--record` on the layout of commit `4069d7c`
 (runs/2026-12-25-d1024-first-pass.rst, unit picture in
 doc/images/layout_1024.png). That run gave **SIGNOFF PASS for
-`viviers_ccs_1024`**, and its own checks passed. One mutant survives at 1,024
-slots (below). Its closure, hand-off views and release are not done yet.
+`viviers_ccs_1024`**, and its own checks passed. Its one mutant survivor is
+caught by the stall run of commit `9b5f1d9` (30 of 30 in a later
+`--only design,bench,coverage,mutants` run of both sizes). Its closure,
+hand-off views and release are not done yet.
 
 ## Targets and results
 
@@ -51,7 +53,7 @@ slots (below). Its closure, hand-off views and release are not done yet.
 | Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | `test=workload`, `make bench-sizes` |
 | Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | 8,000 | `test=burst`, `make bench-sizes` |
 | Cells | about 50,000; limits plan 100,000 and allow 150,000 | 52,760 after synthesis, 63,306 placed, taps and fill aside | 63,306 | 60,624 after synthesis, 69,885 placed | sign-off `size` |
-| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | the same bench | 29 of 30 (one survivor, below), 20 of 20 | sign-off `mutants` |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | the same bench | 30 of 30, 20 of 20 (29 of 30 in the recorded run, before the stall section) | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | the same bench | 99.1% lines, 98.7% branches | sign-off `coverage` |
 
 The IR-drop figure holds under the bump plan of
@@ -145,9 +147,6 @@ the checkout.
   W1): completion-port registers lie 47 to 156 um from their pins on
   average. The derivative holds them under their pins, 8 to 15 um on
   average (`make port-distance`).
-- At 1,024 slots one mutant survives, a stuck return-slot compare in the
-  ready tracker (`rtl/ccs_ready_tracker.sv` line 63). The testbench does not
-  yet return chunks of every slot.
 - `test=latency` with seed 4 fails its own stimulus check at 512 slots
   (rail 1's earliest sent completions reached 6 of 8 banks). The sign-off
   runs use seed 2, which passes.
