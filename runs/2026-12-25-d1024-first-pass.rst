@@ -350,6 +350,30 @@ A0.
      - 94.72
      - 12.20
 
+Clean rebuild of all three configurations
+-----------------------------------------
+
+``make signoff`` on a clean clone of commit 9b79ddb, with ``build`` linked
+to an empty folder and 8 threads, took 4,746 s and ended with status 0. It
+rebuilt A0 from synthesis, the B0 round and the derivative, and ran the
+whole sign-off command without ``--record`` on each::
+
+    SIGNOFF PASS viviers_ccs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS viviers_ccs_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS viviers_ccs_1024: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check passed on each (23, 23 and 24 figures), and so did the own
+checks of each and the A0 and B0 hand-off views. The lock check has nothing
+to compare outside the working checkout. Every A0 stage DEF, the synthesized
+and final A0 netlists, the B0 final DEF and the derivative's final DEF have
+the same SHA-256 as the builds made before the derivative's settings were
+added (A0 and B0) and in the working checkout (derivative).
+
+``.ci/run`` on a clean clone of 46b5e6e with an empty ``HOME`` passed in
+506 s, while the rebuild above was still running. It now also synthesizes
+and places the derivative, runs its early sign-off and floorplan check, and
+proves its placed netlist equal to the RTL.
+
 Ten worst setup endpoints
 -------------------------
 

@@ -163,6 +163,17 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules
      - 10,085.3 of cells
      - 2026-12-25-d1024-first-pass.rst
+   * - ``make signoff``, clean clone of 9b79ddb, A0, B0 and the derivative
+     - SIGNOFF PASS for all three, record checks passed
+     - +106.1, +96.0 at 1.25 ns, +66.6
+     - 0
+     - +8.4, +8.4, +8.9
+     - 0
+     - deck clean beyond stock rules
+     - 9,135, 9,135 and 10,085 of cells
+     - 2026-12-25-d1024-first-pass.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
-400 s of wall time (runs/2026-12-25-a0-closure.rst).
+400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
+``46b5e6e``, which adds the derivative's synthesis, placement, early
+sign-off and equivalence, in 506 s (runs/2026-12-25-d1024-first-pass.rst).

@@ -13,8 +13,12 @@ the same RTL with twice the chunks in flight, laid out fresh at 800 MHz.
 
 ![Placed cells of A0 coloured by unit, with the SRAMs outlined](doc/images/layout.png)
 
-**A0 and B0 are signed off.** Figures come from `make release` on a clean
-clone of commit `e04032e`: every stage of A0 to GDS, the B0 round, the whole
+**A0 and B0 are signed off.** `make signoff` on a clean clone of commit
+`9b79ddb`, with no `--record`, gave SIGNOFF PASS for `viviers_ccs`,
+`viviers_ccs_b0` and `viviers_ccs_1024` with the record check passing, and
+every own check passed (4,746 s). It rebuilt the same A0 DEF at every stage
+and the same B0 and derivative final DEFs as before. The A0 and B0 figures
+come from `make release` on a clean clone of commit `e04032e`: every stage of A0 to GDS, the B0 round, the whole
 sign-off command with `--record` on both configurations (SIGNOFF PASS for
 `viviers_ccs` and `viviers_ccs_b0`), the own checks of each, the hand-off
 views, and `signoff run --release` on both (runs/2026-12-25-a0-closure.rst,
