@@ -95,3 +95,8 @@ max = 9
 [[goal]]
 figure = "bench_completions_per_kcycle"
 min = 8000
+
+# Outline fixed by the first full pass: core 2.5:1 at 48% starting utilization inside a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 24840
