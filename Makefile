@@ -49,7 +49,7 @@ signoff-1024: layout-1024
 	signoff run $(D1024_CONFIG) $(SIGNOFF_FLAGS_1024) --out $(SIGNOFF_OUT)/viviers_ccs_1024; status=$$?; \
 	$(MAKE) own-checks-1024 || status=1; exit $$status
 
-# Rebuild every stage of A0, the B0 rounds and the 1,024-slot derivative, run the sign-off command and the own checks on each, and write the A0 and B0 hand-off views
+# Rebuild every stage of A0, the B0 rounds and the 1,024-slot derivative, run the sign-off command and the own checks on each, and write the hand-off views of all three
 # The own checks run even when the command fails, so that every miss of a run is seen at once. SIGNOFF_FLAGS=--record renews the A0 and B0 rows of runs/signoff.csv, and SIGNOFF_FLAGS_1024=--record the derivative's.
 signoff: layout b0 layout-1024
 	@echo "signoff: whole run of $(CONFIG)"

@@ -8,7 +8,7 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 HANDOFF_SUFFIXES := .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)
 
-.PHONY: handoff handoff-a0 handoff-b0
+.PHONY: handoff handoff-a0 handoff-b0 handoff-d1024 handoff-1024
 
 # Sources and functional period (ps) of each release
 a0_database = $(A0_DIR)
@@ -22,6 +22,20 @@ b0_view_sdc := constraints/b0/viviers_ccs_b0_views.sdc
 b0_func_sdc := constraints/b0/viviers_ccs_b0.sdc
 b0_shift_sdc := $(SHIFT_SDC)
 b0_period := 1250.0
+
+d1024_database = $(FLOW_DIR)
+d1024_view_sdc := constraints/viviers_ccs_1024_views.sdc
+d1024_func_sdc := $(FUNC_SDC)
+d1024_shift_sdc := $(SHIFT_SDC)
+d1024_period := 1250.0
+
+# Releases of this size
+# The derivative's views need its own macros and settings, so they are built only in a SLOTS=1024 call.
+ifeq ($(SLOTS),1024)
+HANDOFF_RELEASES := d1024
+else
+HANDOFF_RELEASES := a0 b0
+endif
 
 # Run one hand-off session
 # $(1) script, $(2) release, $(3) log name, $(4) session variables
@@ -89,8 +103,12 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2).sdc: $(HANDOFF_DIR)/$(1)/logs/$(1)_$(2).input
 	$$(call handoff_session,flow/handoff_sdc.tcl,$(1),$(2),VIEW_MODE=$(2) MODE_SDC=$$($(1)_$(2)_sdc))
 endef
 
-$(foreach release,a0 b0,$(eval $(call handoff_release,$(release))))
-$(foreach release,a0 b0,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(release),$(corner)))))
-$(foreach release,a0 b0,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(release),$(mode)))))
+$(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_release,$(release))))
+$(foreach release,$(HANDOFF_RELEASES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(release),$(corner)))))
+$(foreach release,$(HANDOFF_RELEASES),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(release),$(mode)))))
 
-handoff: handoff-a0 handoff-b0
+# Views of the 1,024-slot derivative
+handoff-1024:
+	$(MAKE) SLOTS=1024 handoff-d1024
+
+handoff: handoff-a0 handoff-b0 handoff-1024

@@ -1,0 +1,4 @@
+# Viviers-CCS 1,024-slot derivative timing views at 800 MHz
+
+set clk_period 1250.0
+source constraints/viviers_ccs_views.sdc

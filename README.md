@@ -114,7 +114,7 @@ synthesis through the equivalence check, for the 1,024-slot derivative.
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make layout` | the A0 flow to GDS |
 | `make b0` | the B0 ECO rounds on the routed A0 database, to GDS |
-| `make handoff` | GDS, LEF, netlist, Liberty and SPEF for each corner and SDC for each mode, for A0 and B0, in `build/handoff/` |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF for each corner and SDC for each mode, for A0, B0 and the 1,024-slot derivative, in `build/handoff/a0`, `b0` and `d1024` |
 | `make images` | the unit picture and the north band congestion picture |
 | `make a0-endpoints ENDPOINT_SPEF=...` | worst setup endpoints by unit and class on a sign-off run's parasitics |
 | `make layout-1024`, `make signoff-1024` | the 1,024-slot derivative to GDS in `build/d1024`, and its sign-off and own checks; any flow target also runs with `SLOTS=1024` |
