@@ -78,57 +78,82 @@ for {set rail 0} {$rail < 8} {incr rail} {
     }
     set box [list [snap_x [expr {max($left, $core_left)}]] [snap_y [expr {$core_top - $port_region_depth}]] \
         [snap_x [expr {min($right, $core_right)}]] $core_top]
-    fill_region rail${rail}_ports [list $box] [insts_matching [list "g_port\\\[$rail\\\].u_port.*" "u_issue.g_rail\\\[$rail\\\].u_rail.*"]]
+    fill_region rail${rail}_ports [list $box] [insts_matching [list "g_port\\\[$rail\\\].u_port.*" \
+        "port_malformed_q\\\[$rail\\\]*" "u_issue.g_rail\\\[$rail\\\].u_rail.*"]]
 }
 
-# Collect the report's registers and the cells that serve only them
-# A cell joins when every load of its outputs is already in the set, so logic that the report shares stays free.
-set report_set [dict create]
-set work [insts_matching {u_report.*}]
-foreach inst $work {
-    dict set report_set [$inst getName] $inst
-}
-while {[llength $work] > 0} {
-    set inst [lindex $work end]
-    set work [lrange $work 0 end-1]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm isClocked]} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} {
+# Collect registers and the cells that serve only them
+# A cell joins when every load of its outputs is already in the set, so logic that other units share stays free.
+proc collect_cone {seeds} {
+    set members [dict create]
+    foreach inst $seeds {
+        dict set members [$inst getName] $inst
+    }
+    set work $seeds
+    while {[llength $work] > 0} {
+        set inst [lindex $work end]
+        set work [lrange $work 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm isClocked]} {
                 continue
             }
-            set cell [$driver getInst]
-            set master [$cell getMaster]
-            if {[dict exists $report_set [$cell getName]] || [$master isBlock] || [$master isSequential]} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
                 continue
             }
-            set only_report 1
-            foreach output [$cell getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
                     continue
                 }
-                if {[llength [[$output getNet] getBTerms]] > 0} {
-                    set only_report 0
+                set cell [$driver getInst]
+                set master [$cell getMaster]
+                if {[dict exists $members [$cell getName]] || [$master isBlock] || [$master isSequential]} {
+                    continue
                 }
-                foreach load [[$output getNet] getITerms] {
-                    if {[$load isInputSignal] && ![dict exists $report_set [[$load getInst] getName]]} {
-                        set only_report 0
-                        break
+                set only_members 1
+                foreach output [$cell getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                        continue
+                    }
+                    if {[llength [[$output getNet] getBTerms]] > 0} {
+                        set only_members 0
+                    }
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                            set only_members 0
+                            break
+                        }
                     }
                 }
-            }
-            if {$only_report} {
-                dict set report_set [$cell getName] $cell
-                lappend work $cell
+                if {$only_members} {
+                    dict set members [$cell getName] $cell
+                    lappend work $cell
+                }
             }
         }
     }
+    return $members
+}
+
+# Hold the report's output registers under its pins
+# Their multiplexers from the hold register and the step table come with them.
+set left $core_right
+foreach bterm [$block getBTerms] {
+    if {[string match "rpt_*" [$bterm getName]]} {
+        set left [expr {min($left, double([[$bterm getBBox] xMin]) / $dbu)}]
+    }
+}
+if {$left >= $core_right} {
+    error "regions: no report pins"
+}
+set output_set [collect_cone [insts_matching {u_report.out_data_q* u_report.out_valid_q*}]]
+set box [list [snap_x [expr {max($left, $core_left)}]] [snap_y [expr {$core_top - $port_region_depth}]] $core_right $core_top]
+fill_region report_ports [list $box] [dict values $output_set]
+
+# Collect the rest of the report
+set report_set [collect_cone [insts_matching {u_report.*}]]
+foreach name [dict keys $output_set] {
+    dict unset report_set $name
 }
 
 # Keep the report east of the macros, below the crossbar band

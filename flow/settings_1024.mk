@@ -32,3 +32,7 @@ UNIT_IMAGE := doc/images/layout_1024.png
 # Own checks
 OWN_DIR := $(FLOW_DIR)/own
 XPROP_RTL := $(SYNTH_SOURCES)
+
+# Repair slew on the extracted routes before the final stage
+# Nets between the channels that the router takes far around a bank missed the slew limit at sign-off while the global-route estimate met it.
+ROUTED_SLEW_REPAIR := 1

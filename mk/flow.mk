@@ -136,12 +136,40 @@ $(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/7_2_route.inputs
 	$(call layout_stage,flow/route.tcl,$(FLOW_DIR)/7_1_global_route.odb,$(FLOW_DIR)/7_2_route)
 route: $(FLOW_DIR)/7_2_route.odb
 
+# Slew repair on the extracted routes, where the size's settings ask for it
+# Each round reads the database and extraction of the round before and routes the nets it touched again. Only the last round fails on a violation that is left.
+ROUTED_DB := $(FLOW_DIR)/7_2_route.odb
+ifeq ($(ROUTED_SLEW_REPAIR),1)
+extract_inputs := flow/extract.tcl $(flow_common) $(FLOW_DIR)/7_2_route.odb
+$(FLOW_DIR)/7_2_route_rc.inputs: $(extract_inputs) FORCE
+	$(call content_stamp,$(extract_inputs))
+$(FLOW_DIR)/7_2_route_rc.spef: $(FLOW_DIR)/7_2_route_rc.inputs
+	$(call layout_stage,flow/extract.tcl,$(FLOW_DIR)/7_2_route.odb,$(FLOW_DIR)/7_2_route_rc)
+
+SLEW_ROUNDS := 1 2 3
+# $(1) round, $(2) database before, $(3) extraction before
+define slew_round
+slew$(1)_inputs := flow/slew_repair.tcl eco/steps.tcl $(flow_common) $(report_common) $(2) $(3)
+$(FLOW_DIR)/7_3_slew$(1).inputs: $$(slew$(1)_inputs) FORCE
+	$$(call content_stamp,$$(slew$(1)_inputs))
+$(FLOW_DIR)/7_3_slew$(1).spef: $(FLOW_DIR)/7_3_slew$(1).odb
+$(FLOW_DIR)/7_3_slew$(1).odb: export STAGE_SPEF := $(3)
+$(FLOW_DIR)/7_3_slew$(1).odb: export SLEW_LAST_ROUND := $(if $(filter $(1),$(lastword $(SLEW_ROUNDS))),1,0)
+$(FLOW_DIR)/7_3_slew$(1).odb: $(FLOW_DIR)/7_3_slew$(1).inputs
+	$$(call layout_stage,flow/slew_repair.tcl,$(2),$(FLOW_DIR)/7_3_slew$(1))
+endef
+$(eval $(call slew_round,1,$(FLOW_DIR)/7_2_route.odb,$(FLOW_DIR)/7_2_route_rc.spef))
+$(eval $(call slew_round,2,$(FLOW_DIR)/7_3_slew1.odb,$(FLOW_DIR)/7_3_slew1.spef))
+$(eval $(call slew_round,3,$(FLOW_DIR)/7_3_slew2.odb,$(FLOW_DIR)/7_3_slew2.spef))
+ROUTED_DB := $(FLOW_DIR)/7_3_slew3.odb
+endif
+
 # Final database, netlist and parasitics
-final_inputs := flow/final.tcl $(flow_common) $(report_common) $(FLOW_DIR)/7_2_route.odb
+final_inputs := flow/final.tcl $(flow_common) $(report_common) $(ROUTED_DB)
 $(FLOW_DIR)/final.inputs: $(final_inputs) FORCE
 	$(call content_stamp,$(final_inputs))
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
-	$(call layout_stage,flow/final.tcl,$(FLOW_DIR)/7_2_route.odb,$(FLOW_DIR)/final)
+	$(call layout_stage,flow/final.tcl,$(ROUTED_DB),$(FLOW_DIR)/final)
 final: $(FLOW_DIR)/final.odb
 
 # GDS merge

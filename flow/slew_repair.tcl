@@ -1,0 +1,70 @@
+# Slew repair round on the routed wires
+
+set corners {slow fast}
+set ::clock_tree_built 1
+source flow/load.tcl
+source eco/steps.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_layers -clock $clock_layers
+
+# Read the extraction of the routed wires
+# The detailed router takes some nets between the channels over a bank far around it, and their drivers then miss the slew limit that the global-route estimate met.
+# The extraction comes from a session of its own, because extracting here would drop the router's patches from the database.
+foreach corner $corners {
+    read_spef -corner $corner $::env(STAGE_SPEF)
+}
+report_check_types -max_slew -max_capacitance -violators
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+puts "route: $slew_before slew and $cap_before capacitance violations on the extracted wires"
+
+# Repair the drivers and route their nets again
+# Only the cells that the repair adds or resizes move, and only the nets on their pins are routed again.
+set masters [eco_masters]
+set changed {}
+if {$slew_before > 0 || $cap_before > 0} {
+    remove_fillers
+    global_route -start_incremental
+    unset_case_analysis [get_ports $test_controls]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 [get_ports $test_controls]
+    set changed [eco_changed $masters]
+    if {[llength $changed] > 0} {
+        eco_legalize $changed
+        set cleared [eco_clear_wires [eco_touched_nets $changed]]
+        puts "route: [llength $changed] cells changed, $cleared nets to route again"
+    }
+    global_route -end_incremental
+    lassign [split $route_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -droute_end_iter $route_iterations -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1 {*}$::env(ROUTE_ARGS)
+    set violations [eco_violations $::env(STAGE_OUT).drc.rpt]
+    set antenna_count [check_antennas -report_file $::env(STAGE_OUT).antenna.rpt]
+    puts "route: $violations routing violations, $antenna_count antenna violations after the slew repair"
+    if {$violations > 0 || $antenna_count > 0} {
+        write_db $::env(STAGE_OUT).failed.odb
+        error "route: $violations routing violations and $antenna_count antenna violations remain after the slew repair"
+    }
+
+    # Fill the rows again
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+}
+
+# Check the repaired wires
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(STAGE_OUT).spef
+foreach corner $corners {
+    read_spef -corner $corner $::env(STAGE_OUT).spef
+}
+report_check_types -max_slew -max_capacitance -violators
+set slew_after [sta::max_slew_violation_count]
+set cap_after [sta::max_capacitance_violation_count]
+source flow/timing_report.tcl
+puts "route: $slew_after slew and $cap_after capacitance violations after the repair of [llength $changed] cells"
+if {$::env(SLEW_LAST_ROUND) && ($slew_after > 0 || $cap_after > 0)} {
+    error "route: $slew_after slew and $cap_after capacitance violations remain on the extracted wires"
+}
