@@ -112,3 +112,70 @@ handoff-1024:
 	$(MAKE) SLOTS=1024 handoff-d1024
 
 handoff: handoff-a0 handoff-b0 handoff-1024
+
+# Port timing through the views against the flat block
+# Each corner and mode gets a flat session (hand-off netlist and parasitics) and a model session (the Liberty view
+# under a wrapper), and the comparison fails on any port group or port outside its tolerance. The targets read the
+# views as they stand and never rebuild them.
+COMPARE_CORNERS := slow fast
+# The views are written in the functional mode alone, so that mode is the one compared.
+COMPARE_MODES := func
+
+# Constraints of each mode
+# Both sessions read the views' constraints, which have no port drivers, as the models were written.
+compare_sdc_func = $($(1)_view_sdc)
+
+.PHONY: handoff-compare handoff-compare-1024 handoff-compare-bad $(addprefix handoff-compare-,$(HANDOFF_RELEASES))
+
+# Run one port timing session
+# $(1) release, $(2) flat or model, $(3) corner, $(4) mode, $(5) output folder, $(6) session variables
+define port_session
+echo "compare: $(2) timing of $(1) at $(3), $(4)"; \
+	$(6) PORT_VIEW=$(2) VIEW_CORNER=$(3) VIEW_MODE=$(4) VIEW_SDC=$(call compare_sdc_$(4),$(1)) \
+	  HANDOFF_DIR=$(HANDOFF_DIR)/$(1) COMPARE_DIR=$(5) $(call run_layout,flow/port_timing.tcl) \
+	  > $(5)/$(2)_$(3)_$(4).log 2>&1 || { tail -20 $(5)/$(2)_$(3)_$(4).log; exit 1; }
+endef
+
+# Port table of one session
+# $(1) release, $(2) flat or model, $(3) corner, $(4) mode
+define compare_table
+$(HANDOFF_DIR)/$(1)/compare/$(2)_$(3)_$(4).txt: $(call compare_sdc_$(4),$(1)) FORCE
+	@mkdir -p $$(@D)
+	@$$(call port_session,$(1),$(2),$(3),$(4),$$(@D),)
+endef
+
+# Compare the views of one release
+# $(1) release
+define handoff_compare
+$(foreach mode,$(COMPARE_MODES),$(foreach corner,$(COMPARE_CORNERS),$(foreach view,flat model,$(eval $(call compare_table,$(1),$(view),$(corner),$(mode))))))
+handoff-compare-$(1): $(foreach mode,$(COMPARE_MODES),$(foreach corner,$(COMPARE_CORNERS),$(foreach view,flat model,$(HANDOFF_DIR)/$(1)/compare/$(view)_$(corner)_$(mode).txt)))
+	python3 scripts/compare_port_timing.py $(1) --flat-dir $(HANDOFF_DIR)/$(1)/compare --model-dir $(HANDOFF_DIR)/$(1)/compare \
+	  --corners $(COMPARE_CORNERS) --modes $(COMPARE_MODES) 2>&1 | tee $(HANDOFF_DIR)/$(1)/compare/compare.log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
+$(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_compare,$(release))))
+
+handoff-compare-1024:
+	$(MAKE) SLOTS=1024 handoff-compare-d1024
+
+# Compare every release, and fail at the end if any of them failed
+handoff-compare:
+	@status=0; for target in handoff-compare-a0 handoff-compare-b0 handoff-compare-1024; do \
+	  $(MAKE) $$target || status=1; done; exit $$status
+
+# Fail the comparison on a changed arc
+# A copy of the A0 slow view gets 50 ps more setup on the rising desc_valid at zero transitions. The check must fail,
+# and on the descriptors group.
+BAD_DIR := $(HANDOFF_DIR)/a0/compare/bad
+handoff-compare-bad:
+	@rm -rf $(BAD_DIR)
+	@mkdir -p $(BAD_DIR)
+	perl -0pe 's/(pin\("desc_valid"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\(")([-\d.]+)/$$1 . ($$2 + 50)/se' \
+	  $(HANDOFF_DIR)/a0/$(DESIGN)_slow.lib > $(BAD_DIR)/$(DESIGN)_slow.lib
+	@! cmp -s $(HANDOFF_DIR)/a0/$(DESIGN)_slow.lib $(BAD_DIR)/$(DESIGN)_slow.lib || { echo "compare: no arc was changed"; exit 1; }
+	@$(call port_session,a0,flat,slow,func,$(BAD_DIR),)
+	@$(call port_session,a0,model,slow,func,$(BAD_DIR),MODEL_LIB=$(BAD_DIR)/$(DESIGN)_slow.lib)
+	@if python3 scripts/compare_port_timing.py a0-bad --flat-dir $(BAD_DIR) --model-dir $(BAD_DIR) --corners slow --modes func \
+	  > $(BAD_DIR)/compare.log 2>&1; then cat $(BAD_DIR)/compare.log; echo "compare: the changed arc passed"; exit 1; fi
+	@grep '^compare: FAIL: descriptors input' $(BAD_DIR)/compare.log || { cat $(BAD_DIR)/compare.log; echo "compare: the changed arc was not found"; exit 1; }
+	@echo "compare: the changed desc_valid setup arc fails the check"

@@ -252,3 +252,66 @@ def test_design_1024_fails_on_the_512_slot_banks(tmp_path):
     target.write_text(json.dumps(design, indent=2) + "\n")
     result = run("scripts/derive_design.py", "slots1024", "design.json", target)
     assert result.returncode != 0
+
+
+PORT_TIMING = CASES / "port_timing"
+
+
+def port_timing_case(tmp_path, flat=None, model=None):
+    """Copies of the port timing tables, each changed by a function of its text."""
+    for kind, change in (("flat", flat), ("model", model)):
+        text = (PORT_TIMING / f"{kind}_slow_func.txt").read_text()
+        (tmp_path / f"{kind}_slow_func.txt").write_text(change(text) if change else text)
+    return run("scripts/compare_port_timing.py", "case", "--flat-dir", tmp_path, "--model-dir", tmp_path,
+               "--corners", "slow", "--modes", "func")
+
+
+def test_compare_port_timing_passes_within_the_tolerance(tmp_path):
+    result = port_timing_case(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "scan data on pclk  output setup  slow   func    5384.23   5384.26" in result.stdout
+    assert "PASS" in result.stdout
+
+
+def test_compare_port_timing_fails_on_a_changed_port(tmp_path):
+    result = port_timing_case(tmp_path, model=lambda text: text.replace(
+        "port desc_data[0] input - clk 612.500000", "port desc_data[0] input - clk 609.500000"))
+    assert result.returncode == 1
+    assert "FAIL: descriptors input setup at slow, func: 1 of 2 ports outside 2 ps" in result.stdout
+    assert "FAIL: descriptors input setup at slow, func: worst slack" not in result.stdout
+
+
+def test_compare_port_timing_fails_on_a_check_timed_in_one_view(tmp_path):
+    result = port_timing_case(tmp_path, flat=lambda text: text.replace(
+        "port psel input - pclk 1210.162109 -43.370000", "port psel input - pclk 1210.162109 INF"))
+    assert result.returncode == 1
+    assert "(model/flat ps: psel -43.37/inf)" in result.stdout
+
+
+def test_compare_port_timing_leaves_out_the_resets(tmp_path):
+    result = port_timing_case(tmp_path, flat=lambda text: text.replace(
+        "port rst_n input - clk 1012.609985 -178.559998", "port rst_n input - clk 1012.609985 INF"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "resets at slow, func: not compared" in result.stdout
+
+
+def test_compare_port_timing_fails_on_an_unparsed_line(tmp_path):
+    result = port_timing_case(tmp_path, model=lambda text: text.replace("port psel input - pclk", "port psel input pclk"))
+    assert result.returncode == 1
+    assert "1 unparsed lines" in result.stdout
+
+
+def test_compare_port_timing_fails_on_a_missing_group(tmp_path):
+    def drop_reports(text):
+        return "".join(line for line in text.splitlines(keepends=True) if not line.startswith("port rpt_"))
+    result = port_timing_case(tmp_path, flat=drop_reports, model=drop_reports)
+    assert result.returncode == 1
+    assert "FAIL: slow func: no port of group reports" in result.stdout
+
+
+def test_compare_port_timing_fails_on_a_missing_table(tmp_path):
+    (tmp_path / "flat_slow_func.txt").write_text((PORT_TIMING / "flat_slow_func.txt").read_text())
+    result = run("scripts/compare_port_timing.py", "case", "--flat-dir", tmp_path, "--model-dir", tmp_path,
+                 "--corners", "slow", "--modes", "func")
+    assert result.returncode == 1
+    assert "model_slow_func.txt is missing or empty" in result.stdout

@@ -1,0 +1,97 @@
+# Port timing of a hand-off release
+
+set view $::env(HANDOFF_DIR)/$::env(DESIGN)
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set kind $::env(PORT_VIEW)
+file mkdir $::env(COMPARE_DIR)
+set table $::env(COMPARE_DIR)/${kind}_${corner}_${mode}.txt
+
+# Stop on a missing view
+proc need {path} {
+    if {![file isfile $path] || [file size $path] == 0} {
+        error "port timing: $path is missing or empty"
+    }
+    return $path
+}
+
+# Read the kit's cells and macros of the corner
+# The model session reads them too, as a chip would, so that the constraints find the driving cell and the SRAM cells in both sessions.
+foreach lib [concat $::env([dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]) $::env(MACRO_LIBS)] {
+    read_liberty [need $lib]
+}
+
+# Read the block flat, or its model under a wrapper
+if {$kind eq "flat"} {
+    read_verilog [need $view.v]
+    link_design $::env(DESIGN)
+    read_spef [need ${view}_$corner.spef]
+
+    # Leave out the full adder's arc from CON to SN
+    # The kit's SN arcs from A, B and CI already run through CON. The timer of the sign-off command skips the extra arc from CON, and the model writer keeps only part of it, so the flat session skips it too.
+    set adders [get_lib_cells -quiet */FA*]
+    if {[llength $adders]} {
+        set_disable_timing -from CON -to SN $adders
+    }
+} elseif {$kind eq "model"} {
+    set model [need [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "${view}_$corner.lib"}]]
+    read_liberty $model
+    set cell [get_lib_cells */$::env(DESIGN)]
+    if {[llength $cell] != 1} {
+        error "port timing: $model holds no single cell $::env(DESIGN)"
+    }
+
+    # Bring every pin of the model out to a port of the same name
+    set directions {}
+    set ranges {}
+    foreach pin [get_lib_pins -of_objects $cell] {
+        set base [get_name $pin]
+        if {[regexp {^(.*)\[(\d+)\]$} $base -> base bit]} {
+            set range [expr {[dict exists $ranges $base] ? [dict get $ranges $base] : [list $bit $bit]}]
+            dict set ranges $base [list [expr {max($bit, [lindex $range 0])}] [expr {min($bit, [lindex $range 1])}]]
+        }
+        dict set directions $base [get_property $pin direction]
+    }
+    set wrapper $::env(COMPARE_DIR)/wrapper_$corner.v
+    set out [open $wrapper w]
+    puts $out "module $::env(DESIGN)_wrapper ([join [dict keys $directions] {, }]);"
+    dict for {base direction} $directions {
+        set range [expr {[dict exists $ranges $base] ? "\[[join [dict get $ranges $base] :]\] " : ""}]
+        puts $out "  $direction $range$base;"
+    }
+    set connections [lmap base [dict keys $directions] { format ".%s(%s)" $base $base }]
+    puts $out "  $::env(DESIGN) u_block ([join $connections {, }]);"
+    puts $out "endmodule"
+    close $out
+    read_verilog $wrapper
+    link_design $::env(DESIGN)_wrapper
+} else {
+    error "port timing: PORT_VIEW must be flat or model, not $kind"
+}
+
+# Read the constraints without the tree flag
+# The budgets then count from the clock port edge in both sessions, because the wrapper has no register whose arrival could serve as their reference.
+# Both sessions keep the derates and the uncertainty. The model's output arcs carry no derate, so the router derates them as it does the flat cells, while its check arcs already hold the derated paths and take none, and no arc holds the uncertainty.
+# The reset exceptions name pins inside the block, so in the model session they match nothing.
+unset -nocomplain ::clock_tree_built
+read_sdc [need $::env(VIEW_SDC)]
+
+# Propagate the clocks in both sessions
+# With an ideal clock the router takes the model's clock tree latency out of every arc, which moves each model figure by that latency.
+set_propagated_clock [all_clocks]
+
+# Write each port's worst setup and hold slack
+set lines {}
+foreach port [get_ports *] {
+    set clocks [lmap clock [get_property $port clocks] { get_name $clock }]
+    set domains [lmap clock [get_property $port clock_domains] { get_name $clock }]
+    lappend lines [format "port %s %s %s %s %s %s" [get_full_name $port] [get_property $port direction] \
+        [expr {[llength $clocks] ? [join $clocks ,] : "-"}] [expr {[llength $domains] ? [join $domains ,] : "-"}] \
+        [get_property $port slack_max] [get_property $port slack_min]]
+}
+set out [open $table.new w]
+puts $out "# $kind timing of $::env(DESIGN) at $corner, $mode, constraints $::env(VIEW_SDC)"
+puts $out [join [lsort -dictionary $lines] "\n"]
+close $out
+file rename -force $table.new $table
+puts "port timing: $table written, [llength $lines] ports"
