@@ -165,7 +165,7 @@ handoff-compare:
 
 # Fail the comparison on a changed arc
 # A copy of the A0 slow view gets 50 ps more setup on the rising desc_valid at zero transitions. The check must fail,
-# and on the descriptors group.
+# and on the descriptors group's input setup.
 BAD_DIR := $(HANDOFF_DIR)/a0/compare/bad
 handoff-compare-bad:
 	@rm -rf $(BAD_DIR)
@@ -177,5 +177,5 @@ handoff-compare-bad:
 	@$(call port_session,a0,model,slow,func,$(BAD_DIR),MODEL_LIB=$(BAD_DIR)/$(DESIGN)_slow.lib)
 	@if python3 scripts/compare_port_timing.py a0-bad --flat-dir $(BAD_DIR) --model-dir $(BAD_DIR) --corners slow --modes func \
 	  > $(BAD_DIR)/compare.log 2>&1; then cat $(BAD_DIR)/compare.log; echo "compare: the changed arc passed"; exit 1; fi
-	@grep '^compare: FAIL: descriptors input' $(BAD_DIR)/compare.log || { cat $(BAD_DIR)/compare.log; echo "compare: the changed arc was not found"; exit 1; }
+	@grep '^compare: FAIL: descriptors input setup at slow' $(BAD_DIR)/compare.log || { cat $(BAD_DIR)/compare.log; echo "compare: the changed arc was not found"; exit 1; }
 	@echo "compare: the changed desc_valid setup arc fails the check"
