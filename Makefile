@@ -28,7 +28,7 @@ help:
 	@echo "make b0        the B0 ECO rounds on the routed A0 layout"
 	@echo "make layout-1024, signoff-1024   the 1,024-slot derivative in build/d1024"
 	@echo "make signoff   A0, B0 and the 1,024-slot derivative from a clean checkout, then the sign-off command and the own checks"
-	@echo "make release   a recorded make signoff, then the release runs of A0 and B0"
+	@echo "make release   a recorded make signoff, then the release runs of A0, B0 and the derivative"
 
 # Run the landing checks in order
 ci: bench-signoff model-test ci-flow equiv ci-1024
@@ -64,10 +64,11 @@ signoff: layout b0 layout-1024
 # Release run: a recorded make signoff, then a release run of each configuration
 # The command compares a release with the record and writes no record in the same run, so the release runs come second.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--record
+	$(MAKE) signoff SIGNOFF_FLAGS=--record SIGNOFF_FLAGS_1024=--record
 	signoff run $(CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs
 	signoff run $(B0_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_b0
-	@echo "release: A0 and B0 passed the release runs"
+	signoff run $(D1024_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_1024
+	@echo "release: A0, B0 and the 1,024-slot derivative passed the release runs"
 
 clean:
 	rm -rf $(BUILD)/*

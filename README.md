@@ -120,7 +120,7 @@ synthesis through the equivalence check, for the 1,024-slot derivative.
 | `make layout-1024`, `make signoff-1024` | the 1,024-slot derivative to GDS in `build/d1024`, and its sign-off and own checks; any flow target also runs with `SLOTS=1024` |
 | `make port-distance` | the distance of each port register from its pin, placed and final (`SLOTS=1024` for the derivative) |
 | `make signoff` | A0, B0 and the derivative from a clean checkout, the sign-off command and the own checks of each, then the A0 and B0 hand-off views |
-| `make release` | a recorded `make signoff`, then `signoff run --release` on both configurations |
+| `make release` | a recorded `make signoff`, then `signoff run --release` on A0, B0 and the 1,024-slot derivative |
 
 You need the installed sign-off command `signoff` (the configurations are
 `signoff/viviers_ccs.toml`, `signoff/viviers_ccs_b0.toml` and
