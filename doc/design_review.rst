@@ -341,11 +341,16 @@ that has not produced a result yet says so.
        channel beside a macro in A0 too, hold row segments shorter than
        14 um, which get no well tap.
      - Moderate
-     - None in this pass. The final DEF of A0 and of the derivative has no
-       tap in any channel beside a macro, and the sign-off DRC, placement
-       and grid checks pass on both. A tap placed by script in each such
-       row segment is left to the derivative's closure.
-     - Not covered. Listed as a weakness in the README
+     - None needed, because the case does not hold. The tap stage puts the
+       kit's tap cell at both ends of every row segment that the macro
+       halos cut, as an end cap, and these end caps were not counted when
+       the row was written. On the final DEFs every one of the derivative's
+       1,155 channel segments (4.0 to 13.8 um) and A0's 1,116 (8.4 to
+       13.8 um) holds two taps, and the farthest cell in a channel lies
+       6.86 um from a tap in its own row, against the 30 um that the
+       sign-off placement check allows along each well.
+     - Sign-off ``placement`` on A0, B0 and the derivative, and the segment
+       count in runs/2026-12-25-d1024-closure.rst
    * - D2
      - The report region takes the space above banks 6 and 7, where those
        banks' pipelines would spill from their 12 um channel.

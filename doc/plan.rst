@@ -424,8 +424,8 @@ the block rather than eight 64-bit ones.
 Macros
 ~~~~~~
 
-Every macro is placed flush with the south core edge, because rows shorter
-than 14 um beside a macro would get no tap. The kit's macros have all their
+Every macro is placed flush with the south core edge, so that no sliver of
+rows is left under it. The kit's macros have all their
 signal pins on the west edge on M4. The west macro of each pair is mirrored
 (MY) so that its pins face east, and the east macro stays in R0. Both pin
 edges then open into the shared channel. The five groups take 164.3 um with
@@ -433,6 +433,14 @@ their channels and are spread with six equal gaps, 10.64 um at the A0
 width. A 1.08 um halo surrounds each macro, and a soft keep-out 3 um wide
 along each pin edge leaves room for hold buffers, since every SRAM input
 needs about 50 ps of hold.
+
+The tap stage cuts every row at the macro halos and puts the kit's tap cell
+at both ends of each row segment as an end cap, and along the full rows
+every 20 um, offset between neighbouring rows. The row segments in the
+channels beside the macros are 8.4 to 13.8 um long in A0 (4.0 to 13.8 um in
+the derivative) and hold a tap at each end, so every cell in a channel lies
+within 7 um of a tap in its own row. The sign-off placement check allows
+30 um.
 
 Pins
 ~~~~
@@ -569,15 +577,29 @@ region, which would push the clock and repair buffers out of the report.
    * - Rail 0 to rail 7 ports
      - The span of the rail's issue and completion pins, from the north
        core edge down 8.1 um
-     - ``g_port[r].u_port`` (completion head and skid entries) and
-       ``u_issue.g_rail[r].u_rail`` (issue output and skid registers), 273
-       registers a rail at 47% of the box
+     - ``g_port[r].u_port`` (completion head and skid entries),
+       ``port_malformed_q[r]`` and ``u_issue.g_rail[r].u_rail`` (issue
+       output and skid registers), 274 instances a rail at 47% of the box
+   * - Report ports
+     - The span of the report pins to the east core edge, from the north
+       core edge down 8.1 um
+     - The report's output data and valid registers and the multiplexers
+       that serve only them, 189 instances at 40% of the box
    * - Report
      - East of the last bank and its halo, from the south core edge up to
        the bottom of the crossbar band, and the space above the east bank
        pair
-     - The ``u_report`` registers and every cell whose loads all belong to
-       the report, 14,496 instances at 50% of the boxes
+     - The other ``u_report`` registers and every cell whose loads all
+       belong to the report, 14,307 instances at 49% of the boxes
+
+A cell joins a region's cone only when every load of its outputs is
+already in it, so the report's output multiplexers go with the output
+registers under the pins and the rest of the report stays below the
+crossbar band. The one wire between them, from the hold register and the
+step table's read data to the multiplexers, crosses the crossbar band once.
+On the closed layout the report's output registers lie 7.1 um from their
+pins on average (12.4 um at worst), against 52.9 um (94.7 um) in the first
+pass, and no completion-port register lies more than 28.6 um from its pin.
 
 The crossbar band, the centre and the west keep their A0 contents. The ready
 tracker's oldest-first pick over 1,024 bits and the rail selector stay in
@@ -605,6 +627,18 @@ drove the registers over long wires, up to 71 ps of slew against the 60 ps
 limit. With the regions dropped after global placement, the worst clock
 pin slew of the final layout is 48.6 ps at the slow corner in the flow's own
 check, and 33.0 ps at the typical corner in sign-off.
+
+Routing
+~~~~~~~
+
+The detailed router takes a few nets between the channels far around a
+bank, and on the extracted wires their drivers miss the 320 ps slew limit
+that the global-route estimate met. The derivative's flow therefore adds up
+to three repair rounds on the extracted routes, after detailed routing.
+Each round reads the layout and extraction of the round before, repairs the
+slew and capacitance limits on the extracted wires, legalizes only the
+changed cells, and routes again only the nets on their pins. The last round
+fails on any violation that is left.
 
 Timing closure and ECO plan
 ---------------------------
