@@ -84,15 +84,15 @@ use, in either direction. The block uses the rest, counted from the mean
 clock arrival at its port registers. The block is signed off with every
 input driven by ``BUFx4_ASAP7_75t_R`` and every port loaded with 4 fF.
 
-==========================  =======  ============  ============
-Interface                   Budget   A0            B0
-==========================  =======  ============  ============
-Descriptors                 35%      0.455 ns      0.438 ns
-Issue                       45%      0.584 ns      0.563 ns
-Completions                 40%      0.519 ns      0.500 ns
-Reports                     40%      0.519 ns      0.500 ns
-APB (``pclk``)              40%      4.0 ns        4.0 ns
-==========================  =======  ============  ============
+==========================  =======  ============  ============  ============
+Interface                   Budget   A0            B0            Derivative
+==========================  =======  ============  ============  ============
+Descriptors                 35%      0.455 ns      0.438 ns      0.438 ns
+Issue                       45%      0.584 ns      0.563 ns      0.563 ns
+Completions                 40%      0.519 ns      0.500 ns      0.500 ns
+Reports                     40%      0.519 ns      0.500 ns      0.500 ns
+APB (``pclk``)              40%      4.0 ns        4.0 ns        4.0 ns
+==========================  =======  ============  ============  ============
 
 Every handshake output is gated by its domain's reset in the last gate before
 the pin. On ``clk`` these gates take their reset from a synchronizer of
@@ -154,6 +154,44 @@ synchronizers. The block's own constraints bound only the reset wire and
 have no removal check, but the model leaves out exceptions that end on a
 pin, so these arcs are stricter than the block needs. Because both resets
 are synchronized inside, you may treat them as false paths at chip level.
+
+Liberty views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` times the ports of each release twice at each
+corner in the functional mode, once through the Liberty view under a
+wrapper and once flat from the hand-off netlist and SPEF, and compares the
+worst setup and hold slack of every port group and every port. Both
+sessions read the views' constraints, which have no port drivers, with the
+budgets counted from the edge at the clock pin, so a negative figure in its
+table is no miss of the block. The tolerance is 2 ps. Without drivers every
+check arc is read at its first table point, so inputs agree to the
+tables' 0.01 ps, and the output arcs are read on the load axis about
+0.5 fF off the flat load, which is worth about 1.3 ps.
+
+Two matters are set apart. The reset ports are not compared, because the
+block bounds them by exceptions to pins inside it, which a model cannot
+hold. The kit's full adder has an arc from its CON output to its SN output
+beside the arcs from its inputs. The timer of the sign-off command skips
+that arc, so the flat session skips it too. The model holds it for hold
+paths only. With the arc followed flat, the model's ``issue*_ready`` setup
+is 19.4 ps optimistic in A0 and B0 and 28.9 ps in the derivative.
+
+==============  ==========================  ==========================  ===========================================
+Release         Worst group difference      Ports outside 2 ps          Cause
+==============  ==========================  ==========================  ===========================================
+A0              0.60 ps                     4 of 1,611, input hold,     The model keeps the adder's CON to SN arc
+                                            slow corner, up to 3.1 ps   for hold, so it asks up to 3.1 ps more hold
+                                                                        at ``desc_valid``, ``cmpl6_data[1]``,
+                                                                        ``cmpl3_data[20]`` and ``cmpl0_data[20]``
+B0              0.61 ps                     the same 4 ports            As A0
+Derivative      0.92 ps                     8 of 1,611, input hold,     As A0, at ``cmpl3``, ``cmpl5`` and ``cmpl7``
+                                            slow corner, up to 3.2 ps   data bits 20 and 21
+==============  ==========================  ==========================  ===========================================
+
+Every difference outside the tolerance asks for more hold than the flat
+timing, so the views are on the safe side there. The figures come from the
+views of the release run named in doc/release.rst.
 
 Pin order
 ---------
@@ -310,9 +348,11 @@ Hand-off views
 --------------
 
 ``make handoff-a0`` writes the A0 views into ``build/handoff/a0/`` from the
-routed database in ``build/flow/``, and ``make handoff-b0`` writes the B0
-views into ``build/handoff/b0/`` from the last ECO round in ``build/b0/``.
-``make handoff`` builds both. The views are written from the databases as
+routed database in ``build/flow/``, ``make handoff-b0`` writes the B0 views
+into ``build/handoff/b0/`` from the last ECO round in ``build/b0/``, and
+``make handoff-1024`` writes the 1,024-slot derivative's views into
+``build/handoff/d1024/`` from ``build/d1024/``. ``make handoff`` builds all
+three. The views are written from the databases as
 they stand, so you must run ``make layout`` or ``make b0`` first. To take
 a database from another folder, set ``A0_DIR`` or ``B0_DIR`` on make's
 command line. A view is written again only when the content of its inputs
