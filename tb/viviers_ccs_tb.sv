@@ -232,7 +232,7 @@ module viviers_ccs_tb;
   localparam int TIMEOUT_READS = 4;
   localparam int REISSUE_CYCLES = 4;
   localparam int REFUSAL_CYCLES = 3;
-  localparam int REFUSALS_PER_SWEEP = 6;
+  localparam int REFUSALS_PER_SWEEP = (ROWS - 45) / 3 + 1;
   localparam int CACHE_ENTRIES = 4;
   localparam int TIMEOUT_REPEATS = 2;
   localparam int HELD_ENTRIES = 4;
@@ -534,6 +534,7 @@ module viviers_ccs_tb;
   bit [RAILS-1:0]   cmpl_taken_now = '0;
   longint           last_accept = -1;
   int               next_receives = 0;
+  longint           banks_open = -1;
 
   function automatic void check_core_outputs_low(string where);
     if (desc_ready !== 1'b0 || cmpl_ready !== '0 || issue_valid !== '0 || rpt_valid !== 1'b0)
@@ -954,6 +955,12 @@ module viviers_ccs_tb;
                       cmpl_ready, desc_ready, core_high_edges, ROWS));
     end
 
+    // Note the first edge after a core reset at which the banks take completions. Every bank then reads
+    // row r of its scan in the cycle after edge banks_open + r - 1, modulo the rows, until a completion or
+    // a TIMEOUT takes one of its reads.
+    if (banks_open < 0 && cmpl_ready === '1)
+      banks_open = cycle;
+
     // Completions
     for (int r = 0; r < RAILS; r++)
       if (cmpl_valid[r] && cmpl_ready[r] !== 1'b1) begin
@@ -1129,6 +1136,7 @@ module viviers_ccs_tb;
         foreach (held_until[r])
           held_until[r] = '{default: -1};
         core_reset_done = 1'b1;
+        banks_open = -1;
         enable_cleared = 1'b1;
         restarted_pending = 1'b1;
         issue_seen = '0;
@@ -1500,24 +1508,41 @@ module viviers_ccs_tb;
 
   // Sent completions taken at the first edge after their issue transfer, on each rail alone, for chunks in
   // every bank. Each one must release its chunk and load at once.
+  localparam int EARLIEST_ROUNDS = 4;
+
   task automatic earliest_sent();
     int reissues_before;
+    int extra_rounds;
     progress("sent completions at the earliest turnaround");
     reissues_before = model.reissues;
     recv_auto = 1;
     sent_delay_min = 0;
     sent_delay_max = 0;
     earliest_pairs = '0;
+    extra_rounds = 0;
     for (int r = 0; r < RAILS; r++) begin
       apb_write(ADDR_RAIL_EN, 8'(1 << r));
       wait_cycles(CONFIG_WINDOW + 10);
-      if (model.accepted_total % (BANKS / MAX_CHUNKS) != 0)
-        desc_queue.push_back(make_descriptor(0, 0, 1));
-      for (int s = 0; s < 2 * BANKS / MAX_CHUNKS; s++)
-        desc_queue.push_back(make_descriptor(MAX_CHUNKS, random_range(0, 1), random_range(1, 16)));
-      wait_quiet(1000, $sformatf("earliest sent on rail %0d", r));
+
+      // Keep the receives off the enabled rail's port. A receive queued there, or one that fills the
+      // port's skid while its bank is busy, delays the sent completion behind it past the first edge.
+      recv_rail = (r + 1) % RAILS;
+
+      // Repeat the round while a bank lacks a sent completion at the first edge. A sent completion that
+      // meets an INIT or ISSUE write in its bank holds the port for a cycle, and the one behind it can
+      // then miss the first edge.
+      for (int round = 0; round < EARLIEST_ROUNDS && earliest_pairs[r] != '1; round++) begin
+        if (model.accepted_total % (BANKS / MAX_CHUNKS) != 0)
+          desc_queue.push_back(make_descriptor(0, 0, 1));
+        for (int s = 0; s < 2 * BANKS / MAX_CHUNKS; s++)
+          desc_queue.push_back(make_descriptor(MAX_CHUNKS, random_range(0, 1), random_range(1, 16)));
+        wait_quiet(1000, $sformatf("earliest sent on rail %0d", r));
+        extra_rounds += round > 0;
+      end
     end
+    recv_rail = -1;
     check_counters("earliest sent");
+    progress($sformatf("%0d rounds repeated for a missing bank", extra_rounds));
     for (int r = 0; r < RAILS; r++)
       if (earliest_pairs[r] != '1)
         error($sformatf("rail %0d took sent completions at the first edge after the issue only for banks %b", r,
@@ -2045,6 +2070,152 @@ module viviers_ccs_tb;
     check_counters("eight in one row");
   endtask
 
+  // Chunks that time out together in rows a few apart, so that the reissue queue fills faster than it
+  // drains. A core reset starts the scans of all banks at row 0 in one cycle, and with no completion or
+  // TIMEOUT in between they stay in step. The chunks of one row are then found together, and those of a
+  // row d further on d cycles later. A fill round times out six chunks of row 0 and two of row 6, which
+  // find four chunks queued, with eight waiting in all. A parking round times out all of row 0 and four
+  // chunks of row 2, and then two of row 14, which find the queue full and wait for the next sweep.
+  // Timeout in cycles at PRESCALE 0, cycles from the push of the descriptors to the first group's last
+  // choice, and the margin of every timeout to the scan of its row
+  localparam int ROUND_TIMEOUT = 400;
+  localparam int ROUND_LAG = 15;
+  localparam int ROUND_MARGIN = 4;
+
+  int round_rows[$];
+  int round_slots[$];
+
+  // Chunks of step id in the round, counted from chunk 0
+  function automatic int round_count(int id);
+    int first;
+    first = id * MAX_CHUNKS;
+    foreach (round_rows[g])
+      if (first / BANKS == round_rows[g] && first % BANKS < round_slots[g])
+        return round_slots[g] - first % BANKS < MAX_CHUNKS ? round_slots[g] - first % BANKS : MAX_CHUNKS;
+    return 0;
+  endfunction
+
+  task automatic queue_round(bit parking, int number);
+    string name;
+    int last_id;
+    int late_ids;
+    int early;
+    int aim;
+    longint visit;
+    longint push;
+    longint start;
+    bit done;
+    string times;
+    if (parking)
+      name = $sformatf("parking round %0d", number);
+    else
+      name = $sformatf("fill round %0d", number);
+
+    // Lay out the groups
+    round_rows.delete();
+    round_slots.delete();
+    if (parking) begin
+      round_rows = '{0, 2, 14};
+      round_slots = '{8, 4, 2};
+    end else begin
+      round_rows = '{0, 6};
+      round_slots = '{6, 2};
+    end
+    last_id = 0;
+    for (int id = 0; id < STEPS; id++)
+      if (round_count(id) > 0)
+        last_id = id;
+
+    // The first group takes rails 0 to 5, so a fill round's last group goes to rails 6 and 7. Their shorter
+    // timeout makes up for the two cycles of each descriptor between the groups, and puts the last row's
+    // scan 14 cycles before the end of its sweep.
+    aim = parking ? ROWS - 16 : 16;
+    late_ids = last_id - (BANKS / MAX_CHUNKS - 1);
+    early = parking ? 0 : 2 * late_ids + ROWS - 14 - aim - round_rows[round_rows.size() - 1];
+    apb_write(ADDR_PRESCALE, 0);
+    for (int r = 0; r < RAILS; r++)
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), r >= 6 ? ROUND_TIMEOUT - early : ROUND_TIMEOUT);
+
+    // Reset the core to line the scans up
+    pulse_core_reset(core_reset_min_ns);
+    restart_core(1'b1);
+    apb_write(ADDR_CTRL, 1);
+    while (banks_open < 0)
+      @(posedge clk);
+
+    // Push the descriptors so that row 0 is scanned aim cycles after its chunks time out. Each round
+    // starts one sweep later than the one before it, which meets the sweep count at every phase.
+    visit = banks_open - 1;
+    while (visit - aim - ROUND_TIMEOUT - ROUND_LAG <= cycle + CONFIG_WINDOW)
+      visit += ROWS;
+    visit += ROWS * number;
+    push = visit - aim - ROUND_TIMEOUT - ROUND_LAG;
+    while (cycle < push)
+      @(posedge clk);
+    withhold_pct = 100;
+    rpt_low = 1;
+    for (int id = 0; id <= last_id; id++)
+      desc_queue.push_back(make_descriptor(round_count(id), 0, 1));
+    wait_accepted(last_id + 1, 400);
+    withhold_pct = 0;
+
+    // Check that every group times out after the scan's previous visit of its row and before the aimed one
+    start = cycle;
+    do begin
+      @(posedge clk);
+      done = 1;
+      for (int id = 0; id <= last_id; id++)
+        for (int c = 0; c < round_count(id); c++)
+          done &= model.chunks[id][c].attempt >= 0;
+    end while (!done && cycle - start < 200);
+    for (int id = 0; id <= last_id; id++)
+      for (int c = 0; c < round_count(id); c++) begin
+        longint expiry;
+        longint scan;
+        expiry = model.chunks[id][c].present_time - 2 + model.timeout_cycles(model.chunks[id][c].rail, cycle);
+        scan = visit + (id * MAX_CHUNKS + c) / BANKS;
+        if (model.chunks[id][c].attempt < 0 || expiry > scan - ROUND_MARGIN || expiry <= scan - ROWS + ROUND_MARGIN)
+          error($sformatf("%s: step %0d chunk %0d times out at %0d, outside the sweep before the scan of its row at %0d",
+                          name, id, c, expiry, scan));
+      end
+
+    // Wait for every chunk to be issued again
+    start = cycle;
+    do begin
+      @(posedge clk);
+      done = 1;
+      for (int id = 0; id <= last_id; id++)
+        for (int c = 0; c < round_count(id); c++)
+          done &= model.chunks[id][c].attempt >= 1;
+    end while (!done && cycle - start < ROUND_TIMEOUT + 6 * ROWS);
+    if (!done)
+      error($sformatf("%s: not every chunk issued again", name));
+
+    // A parking round's last group must have found the queue full
+    times = "";
+    for (int id = 0; id <= last_id; id++)
+      for (int c = 0; c < round_count(id); c++)
+        times = {times, $sformatf(" %0d", model.chunks[id][c].present_time - visit)};
+    progress($sformatf("%s: row 0 scanned at %0d, chunks issued again%s cycles later", name, visit, times));
+    for (int c = 0; c < round_count(last_id); c++)
+      if (done && parking && model.chunks[last_id][c].present_time < visit + ROWS)
+        error($sformatf("%s: step %0d chunk %0d issued again %0d cycles after the scan of row 0, without waiting a sweep",
+                        name, last_id, c, model.chunks[last_id][c].present_time - visit));
+    rpt_low = 0;
+    wait_drained(4000, name);
+  endtask
+
+  task automatic queue_rounds();
+    progress("reissue queue filled by timeouts found together");
+    for (int i = 0; i < 4; i++)
+      queue_round(1'b0, i);
+    for (int i = 0; i < 8; i++)
+      queue_round(1'b1, i);
+    configure(8'hFF, 1, 100);
+    wait_cycles(CONFIG_WINDOW + 10);
+    check_counters("queue rounds");
+  endtask
+
   // Timeouts, reissues, the retry limit and races of sent completions with timeouts
   task automatic test_timeout();
     longint first;
@@ -2261,6 +2432,7 @@ module viviers_ccs_tb;
     wait_drained(4000, "stale flood");
     timeout_bound = 0;
     check_counters("stale flood");
+    queue_rounds();
     reissue_check = 0;
     report_reissues();
   endtask
