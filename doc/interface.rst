@@ -294,16 +294,39 @@ bound. Every event after the timeout has passed adds to the bound.
 When more than 8 chunks wait to be issued again, queued or parked, a chunk
 can find 8 chunks in the reissue queue when its TIMEOUT takes effect or when
 a read of its row would queue it again. It then stays parked until the next
-sweep of its bank. The chunks that it found are issued again before it, one
-every 4 cycles, and a record read that is turned away costs 3 more. The scan
-comes back to the row at least R − 13 cycles later, so all 8 are gone by
-then unless 6 or more record reads were turned away. The chunk therefore
-loses at most F sweeps, where F is one for every 8 other chunks issued again
-after the timeout has passed and one for every 6 descriptors or reports
-taken. A read can also send a TIMEOUT for a row a second time in one sweep,
-without effect, when the scan goes back over the row. When more than 8
-chunks wait at any time after the timeout has passed, the bound changes as
-follows.
+read of its row, in the next sweep of its bank, which queues it if the queue
+holds fewer than 8. That read comes at least R − 13 cycles later, and the 8
+chunks that it found have left the queue by then unless more than
+(R − 45) / 3 of their record reads were turned away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Part
+     - Cycles
+     - Reason
+   * - First chunk
+     - 4
+     - It leaves the queue at its rail choice at most 3 cycles after the
+       read, and the queue count drops a cycle later
+   * - Other 7 chunks
+     - 28
+     - The queue issues one every 4 cycles
+   * - Record reads
+     - 3 each
+     - A reissue whose record read is turned away is tried again from the
+       head of the queue
+
+A sweep is therefore lost either to 8 other chunks queued since the read
+before, or to 7 record reads turned away (28 at 1024 slots), and every
+descriptor or report taken can turn away at most one. The chunk loses at
+most F sweeps, where F is one for every 8 other chunks issued again after
+the timeout has passed and one for every 7 descriptors or reports taken (28
+at 1024 slots). A read can also send a TIMEOUT for a row a second time in
+one sweep, without effect, when the scan goes back over the row. When more
+than 8 chunks wait at any time after the timeout has passed, the bound
+changes as follows.
 
 .. list-table::
    :header-rows: 1
