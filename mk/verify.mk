@@ -33,3 +33,13 @@ bench:
 # Measure the sustained rates at both sizes
 bench-sizes:
 	bash scripts/bench_sizes.sh
+
+# Run test=latency over seeds 1 to 16 at both sizes
+.PHONY: bench-latency-seeds reissue-copies
+bench-latency-seeds:
+	python3 scripts/bench_variants.py --out $(BUILD)/latency_seeds seeds --test latency --count 16
+
+# Check that the runs which judge reissues fail on altered copies of the stall monitor, at both sizes
+REISSUE_COPIES := tests/cases/reissue_requeue_every_fourth_sweep.patch tests/cases/reissue_park_at_four.patch
+reissue-copies:
+	python3 scripts/bench_variants.py --out $(BUILD)/reissue_copies copies $(REISSUE_COPIES)
