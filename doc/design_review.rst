@@ -5,8 +5,9 @@ The plan was reviewed twice against the requirements. Each row below is a
 fault that a review showed with a concrete case. Rows R1 to R18 come from
 the first review, rows C1 to C6 from the second, and rows F1 to F4 from a
 review of the landed design. Row W1 is a weakness that the unit picture
-showed. Rows L1 and L2 come from the review of release 1.0, and rows D1 to
-D7 from the review of the 1,024-slot derivative's plan. Where a later fix
+showed. Rows L1 to L4 come from the review of release 1.0, rows D1 to D7
+from the review of the 1,024-slot derivative's plan, and rows D8 and D9 from
+its closure. Where a later fix
 replaced an earlier one, the row gives the fix now in the design. The last
 column names the testbench runs (``+test=`` name) and checks that cover the
 row, in the default build of 512 slots unless another size is named. A check
@@ -311,7 +312,8 @@ that has not produced a result yet says so.
        issue output and skid registers in a region under its pins during
        global placement, and the report east of the banks.
      - ``make port-distance`` on A0 and on the derivative, placed and
-       final (runs/2026-12-25-d1024-first-pass.rst)
+       final (runs/2026-12-25-d1024-first-pass.rst,
+       runs/2026-12-25-d1024-closure.rst)
    * - L1
      - The reissue bound of the interface specification is checked only
        for reissues while at most 8 chunks wait. About 470 reissues under
@@ -319,14 +321,19 @@ that has not produced a result yet says so.
      - Moderate
      - The specification states the bound under load, with the sweeps that
        a parked chunk can lose, and the testbench judges every reissue of
-       ``timeout`` and ``random`` against it.
-     - ``timeout`` and ``random`` at 512 slots, and at 1,024 slots in the
-       derivative's sign-off bench: 682 and 645 reissues judged in
-       ``timeout``, 31 and 50 in ``random``, none left unjudged. A scratch
-       copy of the RTL with a half-speed scan or with parked chunks never
-       queued again fails ``timeout``. The loaded part of the bound is
-       loose: a copy that queues parked chunks only every fourth sweep, and
-       one that parks at 4 queued chunks, still pass
+       ``timeout`` and ``random`` against it. The loaded part was then
+       found loose, because a copy of the RTL that queues parked chunks
+       only every fourth sweep, and one that parks at 4 queued chunks,
+       still passed. The bound now counts a lost sweep for every 8 other
+       chunks issued again and for every 7 refused record reads (28 at
+       1,024 slots), and ``timeout`` adds fill and parking rounds that put
+       chunks behind a full reissue queue.
+     - ``timeout`` and ``random`` at both sizes. ``make reissue-copies``
+       applies both copies (tests/cases/reissue_*.patch) and sees
+       ``timeout`` fail on each at 512 and 1,024 slots. At 512 slots the
+       every-fourth-sweep copy is caught in 2 of the 8 parking rounds
+       only, ``random`` catches neither copy, and 4 reissues of ``stall``,
+       where the engine holds its port past the timeout, are not judged
    * - L2
      - The plan gives 8,041 um2 of cells for the 1,024-slot first
        synthesis in its outline paragraph and 11,010.5 um2 in its size
@@ -336,6 +343,30 @@ that has not produced a result yet says so.
        macros apart, and the derivative's outline is derived from its own
        synthesis, 8,273.1 um2 of cells.
      - runs/2026-12-25-d1024-first-pass.rst
+   * - L3
+     - ``test=latency`` with seed 4 fails its own stimulus check at 512
+       slots: rail 1's earliest sent completions reach only 6 of 8 banks.
+     - Minor
+     - The stimulus broke its own condition. Receives of one-dependency
+       steps went to the enabled rail's completion port, filled its skid
+       and held the sent completions back by 2 or 3 edges. They now go to
+       the next rail's port. The design accepted every late completion
+       and reissued nothing.
+     - ``make bench-latency-seeds``: seeds 1 to 16 pass at both sizes,
+       worst latency 8 cycles at 512 and at 1,024 slots
+   * - L4
+     - The hand-off Liberty views are not compared with the block's flat
+       timing, so a model fault would reach the chip unseen.
+     - Moderate
+     - ``make handoff-compare`` times every port group through each
+       release's views and flat at both corners, with a 2 ps tolerance.
+       It finds the model asking up to 3.1 ps more hold than flat timing
+       at four ports of A0 and B0 (3.2 ps at eight of the derivative),
+       because the model keeps the full adder's CON to SN arc for hold
+       paths, which the sign-off timer skips. The reset ports are not
+       compared, because their exceptions end on pins inside the block.
+     - ``make handoff-compare`` (fails on those ports, listed in the
+       integration notes) and ``make handoff-compare-bad``
    * - D1
      - The derivative's 6.22 um gaps between macro groups, and every
        channel beside a macro in A0 too, hold row segments shorter than
@@ -397,3 +428,26 @@ that has not produced a result yet says so.
      - Minor
      - Corrected to 10.64 um, 0.151 um and 52 mW.
      - The A0 floorplan log
+   * - D8
+     - In the derivative's first pass the report's output registers lie
+       52.9 um from their pins on average (94.7 um at worst), and
+       ``port_malformed_q`` lies up to 67.9 um from its rail's pins,
+       outside the rail's region.
+     - Minor
+     - The report's output registers and the multiplexers that serve only
+       them have a region under the report pins, and each
+       ``port_malformed_q[r]`` joins rail r's region. The report
+       registers now lie 7.1 um from their pins on average (12.4 um at
+       worst), and no completion-port register lies more than 28.6 um
+       from its pin.
+     - ``make SLOTS=1024 port-distance`` (runs/2026-12-25-d1024-closure.rst)
+   * - D9
+     - On the derivative's extracted routes, 7 pins miss the 320 ps slew
+       limit (worst 435 ps), on nets that the detailed router takes far
+       around a bank, while the global-route estimate met the limit.
+     - Moderate
+     - Up to three repair rounds on the extracted routes, each routing
+       again only the nets on the changed cells, and the last failing on
+       any violation left (13, 10, 5, then 0).
+     - Sign-off ``electrical`` on the derivative, and the flow's last
+       slew repair round
