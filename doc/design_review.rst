@@ -386,9 +386,9 @@ that has not produced a result yet says so.
      - The report region takes the space above banks 6 and 7, where those
        banks' pipelines would spill from their 12 um channel.
      - Minor
-     - None. The derivative meets 1.25 ns at sign-off. Its worst setup
-       endpoint is a stall monitor path into bank 6's operation register,
-       with +42.6 ps at the slow corner.
+     - None. The closed derivative meets 1.25 ns with +67.9 ps at
+       sign-off. Its ten worst setup endpoints are completion-port, APB
+       reset and selector paths, none in banks 6 and 7.
      - Sign-off ``slack`` and ``make final-endpoints`` on the derivative
    * - D3
      - The step tables' pin edges, 16 um apart, cannot both lie on M5
@@ -404,15 +404,16 @@ that has not produced a result yet says so.
      - Moderate
      - Measured instead of estimated. The derivative's synthesis met
        1.25 ns by its estimate, placement gave +71 ps, and sign-off gives
-       +42.9 ps at the slow corner. No selector loop endpoint is among the
-       ten worst.
+       +67.9 ps at the slow corner on the closed layout. The selector loop's
+       worst endpoint has +76.2 ps, seventh of the ten worst.
      - Sign-off ``slack``, ``make final-endpoints``
    * - D5
      - The A0 bump grid on the wider die leaves the east 19 um of the core
        without a bump, under the report.
      - Minor
-     - None. The sign-off IR analysis of the derivative reads a worst drop
-       of 1.04% on VDD at 71.2 mW, against 1.50% for A0 (estimates).
+     - None. The sign-off IR analysis of the closed derivative reads a
+       worst drop of 1.22% on VSS (1.05% on VDD) at 71.2 mW, against 1.50%
+       for A0 (estimates), and its worst point is at the south-west corner.
      - Sign-off ``ir`` on the derivative
    * - D6
      - The die is 2.436 times as wide as it is tall, because the ratio is

@@ -625,8 +625,8 @@ With the regions kept into
 the tree stage, its leaf buffers were legalized outside the report and
 drove the registers over long wires, up to 71 ps of slew against the 60 ps
 limit. With the regions dropped after global placement, the worst clock
-pin slew of the final layout is 48.6 ps at the slow corner in the flow's own
-check, and 33.0 ps at the typical corner in sign-off.
+pin slew of the closed layout is 48.8 ps at the slow corner in the flow's
+own check, and 30.0 ps at the typical corner in sign-off.
 
 Routing
 ~~~~~~~
