@@ -172,6 +172,33 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules
      - 9,135, 9,135 and 10,085 of cells
      - 2026-12-25-d1024-first-pass.rst
+   * - Derivative closure, report port region, ``--only slack,electrical,clocks,placement,routing``
+     - SIGNOFF FAIL (electrical: 7 pins over the slew limit, worst 435 ps)
+     - +67.2
+     - 0
+     - +9.8
+     - 0
+     - not run
+     - 10,166 of cells
+     - 2026-12-25-d1024-closure.rst
+   * - Derivative closure, three slew repair rounds on the extracted routes, whole run without ``--record``
+     - SIGNOFF PASS
+     - +67.9
+     - 0
+     - +9.8
+     - 0
+     - deck clean beyond stock rules
+     - 10,167 of cells
+     - 2026-12-25-d1024-closure.rst
+   * - ``make release`` (release 1.1), clean clone of ``a633e64``, A0, B0 and the derivative
+     - SIGNOFF PASS for all three, recorded and release runs
+     - +106.1, +96.0 at 1.25 ns, +67.9
+     - 0
+     - +8.4, +8.4, +9.8
+     - 0
+     - deck clean beyond stock rules
+     - 9,135, 9,135 and 10,167 of cells
+     - 2026-12-25-d1024-closure.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of

@@ -29,19 +29,19 @@ viviers_ccs_1024,bench_issue_8chunk_per_kcycle,1000
 viviers_ccs_1024,bench_issue_busy_per_kcycle,1000
 viviers_ccs_1024,bench_issue_per_kcycle,1000
 viviers_ccs_1024,bench_latency_cycles,8
-viviers_ccs_1024,cell_area_um2,10085.3
+viviers_ccs_1024,cell_area_um2,10167
 viviers_ccs_1024,core_area_um2,23357.9
 viviers_ccs_1024,die_area_um2,24838.1
 viviers_ccs_1024,excepted_endpoints,644
 viviers_ccs_1024,exceptions,10
-viviers_ccs_1024,hold_slack_ns,0.008945
+viviers_ccs_1024,hold_slack_ns,0.00975
 viviers_ccs_1024,max_delays_ns,11.25
 viviers_ccs_1024,period_ns,1.25
-viviers_ccs_1024,power_mw,70.9172
-viviers_ccs_1024,setup_slack_ns,0.066562
+viviers_ccs_1024,power_mw,71.2323
+viviers_ccs_1024,setup_slack_ns,0.067877
 viviers_ccs_1024,synth_cells,60624
 viviers_ccs_1024,timed_endpoints,53874
-viviers_ccs_1024,wire_length_um,738854
+viviers_ccs_1024,wire_length_um,744711
 viviers_ccs_b0,bench_completions_busy_per_kcycle,6000
 viviers_ccs_b0,bench_completions_per_kcycle,8000
 viviers_ccs_b0,bench_issue_1chunk_per_kcycle,398

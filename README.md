@@ -13,51 +13,41 @@ the same RTL with twice the chunks in flight, laid out fresh at 800 MHz.
 
 ![Placed cells of A0 coloured by unit, with the SRAMs outlined](doc/images/layout.png)
 
-**A0 and B0 are signed off.** `make signoff` on a clean clone of commit
-`9b79ddb`, with no `--record`, gave SIGNOFF PASS for `viviers_ccs`,
-`viviers_ccs_b0` and `viviers_ccs_1024` with the record check passing, and
-every own check passed (4,746 s). It rebuilt the same A0 DEF at every stage
-and the same B0 and derivative final DEFs as before. The A0 and B0 figures
-come from `make release` on a clean clone of commit `e04032e`: every stage of A0 to GDS, the B0 round, the whole
-sign-off command with `--record` on both configurations (SIGNOFF PASS for
-`viviers_ccs` and `viviers_ccs_b0`), the own checks of each, the hand-off
-views, and `signoff run --release` on both (runs/2026-12-25-a0-closure.rst,
-runs/2026-12-25-b0-round1.rst, runs/signoff.csv). Nothing stands in
-`signoff/pending`. Figures that touch an SRAM rest on its typical-only view
-and are estimates.
-
-The 1,024-slot derivative (`signoff/viviers_ccs_1024.toml`, built with
-`make layout-1024`) has had its first full pass: synthesis, a floorplan of
-its own, placement, tree, routing, GDS and the whole sign-off command, run
-with `--record` on the layout of commit `4069d7c`
-(runs/2026-12-25-d1024-first-pass.rst, unit picture in
-doc/images/layout_1024.png). That run gave **SIGNOFF PASS for
-`viviers_ccs_1024`**, and its own checks passed. Its one mutant survivor is
-caught by the stall run of commit `9b5f1d9` (30 of 30 in a later
-`--only design,bench,coverage,mutants` run of both sizes). Its closure,
-hand-off views and release are not done yet.
+**A0, B0 and the 1,024-slot derivative are signed off (release 1.1).**
+`make release` on a clean clone of commit `a633e64`, with `build/` linked
+to an empty cache folder and 8 threads, rebuilt every stage of the three
+configurations, ran the whole sign-off command with `--record` on each
+(SIGNOFF PASS for `viviers_ccs`, `viviers_ccs_b0` and `viviers_ccs_1024`),
+their own checks and hand-off views, and `signoff run --release` on each
+(SIGNOFF PASS). `signoff lock` in this checkout gave LOCK PASS. The A0 and
+B0 final DEFs are byte for byte those of release 1.0
+(runs/2026-12-25-a0-closure.rst, runs/2026-12-25-b0-round1.rst), and the
+derivative's closure is recorded in runs/2026-12-25-d1024-closure.rst
+(unit picture in doc/images/layout_1024.png). The figures below come from
+that run and runs/signoff.csv. Nothing stands in `signoff/pending`. Figures
+that touch an SRAM rest on its typical-only view and are estimates.
 
 ## Targets and results
 
 | Target | Limit | A0, 770 MHz | B0, 800 MHz | 1,024-slot derivative, 800 MHz | Source |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns and 1.25 ns | setup +106.1 ps | setup +96.0 ps | setup +66.6 ps | sign-off `slack` |
-| Hold, FF and SS, both modes | 0 | +8.4 ps | +8.4 ps | +8.9 ps | sign-off `slack` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns and 1.25 ns | setup +106.1 ps | setup +96.0 ps | setup +67.9 ps | sign-off `slack` |
+| Hold, FF and SS, both modes | 0 | +8.4 ps | +8.4 ps | +9.8 ps | sign-off `slack` |
 | APB clock, scan shift | 100 MHz | met | met | met | sign-off `slack` |
 | Uncertainty | setup 3% of the period, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | sign-off `sdc` |
 | Port budgets | 35 / 45 / 40 / 40%, APB 40% | from the mean clock arrival | the same shares of 1.25 ns | the same shares of 1.25 ns | sign-off `sdc`, `clocks` |
-| Outline | 2.5:1, 48% at start; A0 and B0 die at most 22,220 um2 | core 228.15 x 91.26 um, die 22,219 um2 | frozen, the same | core 241.65 x 96.66 um (48.1%), die 24,838 um2, no limit locked yet | sign-off `goals`, `scripts/check_floorplan.py` |
+| Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0) and 24,840 um2 (derivative) | core 228.15 x 91.26 um, die 22,219 um2 | frozen, the same | core 241.65 x 96.66 um (48.1%), die 24,838 um2 | sign-off `goals`, `scripts/check_floorplan.py` |
 | Pins | wide ports north in order, APB, scan, clocks west | met | frozen, the same | met | `scripts/check_floorplan.py`, sign-off `frozen` |
 | Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | met | sign-off `routing`, `frozen` |
-| SLVT share | at most 28% | 3.8% | 3.9% | 4.1% | `scripts/check_targets.py`, `scripts/count_eco.py` |
-| Static IR drop (estimate) | at most 2.5% a rail | 1.50% (VSS) at 68.1 mW | 1.54% (VSS) at 70.1 mW | 1.09% at 70.9 mW | sign-off `ir`, `power` |
+| SLVT share | at most 28% | 3.8% | 3.9% | 4.7% | `scripts/check_targets.py`, `scripts/count_eco.py` |
+| Static IR drop (estimate) | at most 2.5% a rail | 1.50% (VSS) at 68.1 mW | 1.54% (VSS) at 70.1 mW | 1.22% at 71.2 mW | sign-off `ir`, `power` |
 | ECO changes | at most 5% of A0's cells | | 60 of 63,306 (0.09%) | | `scripts/count_eco.py` |
 | Equivalence with the frozen RTL | proved | equiv and rtl pass, placed netlist EQUIVALENT | equiv and rtl pass, final netlist EQUIVALENT | equiv and rtl pass, placed netlist EQUIVALENT | sign-off `equiv`, `rtl`, `make equiv`, `make equiv-b0` |
-| Latency, completion to issue | at most 9 cycles | 8 | 8 | 8 | testbench `test=latency` |
+| Latency, completion to issue | at most 9 cycles | 8, and 8 at worst over seeds 1 to 16 | 8 | 8, and 8 at worst over seeds 1 to 16 | testbench `test=latency`, `make bench-latency-seeds` |
 | Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | `test=workload`, `make bench-sizes` |
 | Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | 8,000 | `test=burst`, `make bench-sizes` |
-| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 52,760 after synthesis, 63,306 placed, taps and fill aside | 63,306 | 60,624 after synthesis, 69,885 placed | sign-off `size` |
-| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | the same bench | 30 of 30, 20 of 20 (29 of 30 in the recorded run, before the stall section) | sign-off `mutants` |
+| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 52,760 after synthesis, 63,306 placed, taps and fill aside | 63,306 | 60,624 after synthesis, 70,395 placed | sign-off `size` |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | the same bench | 30 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | the same bench | 99.1% lines, 98.7% branches | sign-off `coverage` |
 
 The IR-drop figure holds under the bump plan of
@@ -119,7 +109,10 @@ synthesis through the equivalence check, for the 1,024-slot derivative.
 | `make a0-endpoints ENDPOINT_SPEF=...` | worst setup endpoints by unit and class on a sign-off run's parasitics |
 | `make layout-1024`, `make signoff-1024` | the 1,024-slot derivative to GDS in `build/d1024`, and its sign-off and own checks; any flow target also runs with `SLOTS=1024` |
 | `make port-distance` | the distance of each port register from its pin, placed and final (`SLOTS=1024` for the derivative) |
-| `make signoff` | A0, B0 and the derivative from a clean checkout, the sign-off command and the own checks of each, then the A0 and B0 hand-off views |
+| `make handoff-compare` | each release's Liberty views against its flat timing, by port group at both corners; `make handoff-compare-bad` shows it failing on a changed arc |
+| `make bench-latency-seeds` | `test=latency` over seeds 1 to 16 at both sizes (about 7 minutes, outside CI) |
+| `make reissue-copies` | the testbench on two altered copies of the stall monitor, which it must fail (about 9 minutes, outside CI) |
+| `make signoff` | A0, B0 and the derivative from a clean checkout, the sign-off command and the own checks of each, and the hand-off views of all three |
 | `make release` | a recorded `make signoff`, then `signoff run --release` on A0, B0 and the 1,024-slot derivative |
 
 You need the installed sign-off command `signoff` (the configurations are
@@ -136,8 +129,8 @@ the checkout.
 - The SRAMs have typical-only timing views and a fixed power from the
   limits, so every figure that touches them is an estimate, and their GDS
   cells are empty outlines of their LEF size.
-- The DRC deck ran on 48 of the die's 240 windows, as the sign-off command
-  draws them.
+- The DRC deck ran on 48 of A0's 240 windows and 55 of the derivative's
+  275, as the sign-off command draws them.
 - The bump plan is the block's requirement on the package, not a checked
   bump technology.
 - Four review cases rest on the transport engine's obligations (issue
@@ -149,17 +142,19 @@ the checkout.
   completion-port registers are placed near the centre of the die rather
   than in the north band that the plan draws (doc/design_review.rst, row
   W1): completion-port registers lie 47 to 156 um from their pins on
-  average. The derivative holds them under their pins, 8 to 15 um on
-  average (`make port-distance`).
-- `test=latency` with seed 4 fails its own stimulus check at 512 slots
-  (rail 1's earliest sent completions reached 6 of 8 banks). The sign-off
-  runs use seed 2, which passes.
-- The reissue bound under load is loose: two scratch RTL copies that park
-  chunks too long still pass `timeout` and `random`.
-- No well tap stands in the row segments beside the macros, in any
-  configuration (doc/design_review.rst, row D1).
-- The hand-off Liberty views were not compared with flat timing at a chip
-  level.
+  average. The derivative holds them under their pins, 10 to 18 um on
+  average, and the report's output registers 7 um (`make port-distance`).
+- `make handoff-compare` fails on every release: the Liberty views ask up
+  to 3.1 ps (3.2 ps in the derivative) more input hold than flat timing at
+  four ports of A0 and B0 and eight of the derivative, because the model
+  keeps the full adder's CON to SN arc for hold paths, which the sign-off
+  timer skips. The reset ports are not compared, because the block bounds
+  them by exceptions to pins inside it (doc/integration.rst).
+- The loaded reissue bound catches both altered copies of the stall
+  monitor in `test=timeout` at both sizes, but the every-fourth-sweep copy
+  only in 2 of 8 parking rounds at 512 slots, `test=random` catches
+  neither, and 4 reissues of `test=stall`, where the engine holds its port
+  past the timeout, are not judged.
 
 ## Documents
 
@@ -167,5 +162,5 @@ the checkout.
 - [doc/interface.rst](doc/interface.rst): ports, fields, registers and every outcome that verification needs
 - [doc/integration.rst](doc/integration.rst): integration notes and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [doc/release.rst](doc/release.rst): what release 1.0 contains
+- [doc/release.rst](doc/release.rst): what releases 1.0 and 1.1 contain
 - [runs/](runs/index.rst): the table of runs and the record of each run that decided something
