@@ -17,7 +17,8 @@ Review row D1 held that the row segments in the channels beside the macros
 get no tap. The final DEFs show otherwise. The tap stage cuts every row at
 the macro halos and puts the tap cell at both ends of each segment as an
 end cap (instances ``PHY_EDGE_ROW_*``), beside the taps every 20 um along the
-full rows (``TAP_*``). The row was written from the second kind alone. The
+full rows (``TAP_*``). The channel segments hold end caps only (2,310 in
+the derivative), so a count of ``TAP_*`` instances finds none there. The
 segments were counted from the ROW and COMPONENTS sections of each final
 DEF with a one-off script, which is not kept, because the sign-off
 ``placement`` check already judges each cell's distance to a tap along both
