@@ -505,6 +505,10 @@ layout of the whole run above, so its endpoint list and figures hold for
 the release. ``make handoff-compare`` on the release's views gave the same
 tables as on the working build, and fails on the hold ports named above.
 
+``.ci/run`` passed on a clean clone of ``dc1d994``, which records this
+release, with an empty ``HOME`` in 467 s of wall time, within the 20-minute
+aim.
+
 What failed or went unchecked
 -----------------------------
 

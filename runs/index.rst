@@ -204,3 +204,5 @@ its typical-only view and are estimates.
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
 ``46b5e6e``, which adds the derivative's synthesis, placement, early
 sign-off and equivalence, in 506 s (runs/2026-12-25-d1024-first-pass.rst).
+On a clean clone of ``dc1d994``, the commit that records release 1.1, it
+passed in 467 s (runs/2026-12-25-d1024-closure.rst).
