@@ -1,20 +1,21 @@
 #!/usr/bin/env python3
-"""Design descriptions of B0 and the 1,024-slot derivative, from the A0 one."""
+"""Design descriptions of B0, C0 and the 1,024-slot derivative, from the A0 one."""
 
 import argparse
 import json
 import sys
 
 B0_PERIOD_NS = 1.25
+C0_PERIOD_NS = 1.1111
 SLOTS_TOP = "build/d1024/rtl/viviers_ccs.sv"
 
 
-def set_core_period(design, source):
+def set_core_period(design, source, period_ns):
     cores = [clock for clock in design["clocks"] if clock["port"] == "clk"]
     if len(cores) != 1:
         sys.exit(f"design: {source} must hold exactly one clock on port clk")
-    cores[0]["period_ns"] = B0_PERIOD_NS
-    cores[0]["target_ns"] = B0_PERIOD_NS
+    cores[0]["period_ns"] = period_ns
+    cores[0]["target_ns"] = period_ns
 
 
 def replace_one(items, old, new, what, source):
@@ -24,7 +25,10 @@ def replace_one(items, old, new, what, source):
 
 
 def derive(design, variant, source):
-    set_core_period(design, source)
+    if variant == "c0":
+        set_core_period(design, source, C0_PERIOD_NS)
+        return f"clk at {C0_PERIOD_NS} ns"
+    set_core_period(design, source, B0_PERIOD_NS)
     if variant == "b0":
         return f"clk at {B0_PERIOD_NS} ns"
 
@@ -38,7 +42,7 @@ def derive(design, variant, source):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("variant", choices=("b0", "slots1024"))
+    parser.add_argument("variant", choices=("b0", "c0", "slots1024"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--write", action="store_true", help="write the target instead of comparing")

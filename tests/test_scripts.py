@@ -43,6 +43,56 @@ def test_design_b0_fails_on_another_period(tmp_path):
     assert result.returncode != 0
 
 
+def test_design_c0_matches_design():
+    result = run("scripts/derive_design.py", "c0", "design.json", "designs/viviers_ccs_c0.json")
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_design_c0_fails_on_the_b0_period(tmp_path):
+    design = json.loads((ROOT / "designs/viviers_ccs_c0.json").read_text())
+    design["clocks"][0]["period_ns"] = 1.25
+    target = tmp_path / "c0.json"
+    target.write_text(json.dumps(design, indent=2) + "\n")
+    result = run("scripts/derive_design.py", "c0", "design.json", target)
+    assert result.returncode != 0
+
+
+def test_unmoved_passes_with_resized_and_added_cells(tmp_path):
+    final = tmp_path / "final.def"
+    text = (CASES / "eco_start.def").read_text()
+    text = text.replace("_000102_ INVx1_ASAP7_75t_L + PLACED ( 9500 2160 )", "_000102_ INVx1_ASAP7_75t_SL + PLACED ( 9608 2160 )")
+    text = text.replace("FILLER_0_1 FILLER_ASAP7_75t_R + PLACED ( 11000 2160 )", "FILLER_0_1 FILLER_ASAP7_75t_R + PLACED ( 11054 2160 )")
+    text = text.replace("COMPONENTS 6 ;", "COMPONENTS 7 ;")
+    text = text.replace("END COMPONENTS", "    - hold1 BUFx2_ASAP7_75t_R + PLACED ( 12000 2160 ) N ;\nEND COMPONENTS")
+    final.write_text(text)
+    result = run("scripts/check_unmoved.py", "--start", CASES / "eco_start.def", "--final", final)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "3 instances kept their master, 0 of them moved" in result.stdout
+
+
+def test_unmoved_fails_on_a_moved_cell(tmp_path):
+    final = tmp_path / "final.def"
+    final.write_text((CASES / "eco_start.def").read_text().replace("( 9000 2160 ) N", "( 9054 2160 ) N"))
+    result = run("scripts/check_unmoved.py", "--start", CASES / "eco_start.def", "--final", final)
+    assert result.returncode != 0
+    assert "_000101_" in result.stdout and "FAIL" in result.stdout
+
+
+def test_unmoved_fails_on_a_flipped_cell(tmp_path):
+    final = tmp_path / "final.def"
+    final.write_text((CASES / "eco_start.def").read_text().replace("( 10000 2160 ) N", "( 10000 2160 ) FS"))
+    result = run("scripts/check_unmoved.py", "--start", CASES / "eco_start.def", "--final", final)
+    assert result.returncode != 0
+
+
+def test_unmoved_fails_on_an_unparsed_component(tmp_path):
+    final = tmp_path / "final.def"
+    final.write_text((CASES / "eco_start.def").read_text().replace("+ PLACED ( 9000 2160 ) N", "+ SOURCE DIST"))
+    result = run("scripts/check_unmoved.py", "--start", CASES / "eco_start.def", "--final", final)
+    assert result.returncode != 0
+    assert "no placement" in result.stderr
+
+
 def test_count_eco_counts_each_kind(tmp_path):
     final = tmp_path / "final.def"
     text = (CASES / "eco_start.def").read_text()
