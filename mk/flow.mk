@@ -23,7 +23,7 @@ export FLOW_SETTINGS
 endif
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: synth floorplan pdn scan global-place place cts repair global-route route final gds handoff layout images flow-image ci-flow equiv floorplan-check port-distance unit-image FORCE
+.PHONY: equiv-final synth floorplan pdn scan global-place place cts repair global-route route final gds handoff layout images flow-image ci-flow equiv floorplan-check port-distance unit-image FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -243,3 +243,15 @@ equiv: $(FLOW_DIR)/5_1_global.odb
 	cp -r $(FLOW_DIR)/synth_stages $(EQ_DIR)/in/stages
 	python3 tools/eq_job.py $(DESIGN) $(SLOW_LIBS) $(MACRO_LIBS) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(call run_equivalence,job.yaml)
+
+# Equivalence of the final routed netlist with the RTL
+# The same check as above on the netlist that the final stage writes, so that the released netlist has a proof of its own beside the sign-off command's. Only exit 0 passes.
+EQ_FINAL_DIR = $(realpath $(FLOW_DIR))/eq-final
+equiv-final: $(FLOW_DIR)/final.odb
+	rm -rf $(EQ_FINAL_DIR)
+	mkdir -p $(EQ_FINAL_DIR)/in
+	$(call run_reference,$(SYNTH_SOURCES),$(EQ_FINAL_DIR)/in/ref.v) > $(EQ_FINAL_DIR)/reference.log 2>&1 || (tail -20 $(EQ_FINAL_DIR)/reference.log; exit 1)
+	python3 scripts/strip_scan.py $(FLOW_DIR)/final.v $(EQ_FINAL_DIR)/in/net.v
+	cp -r $(FLOW_DIR)/synth_stages $(EQ_FINAL_DIR)/in/stages
+	python3 tools/eq_job.py $(DESIGN) $(SLOW_LIBS) $(MACRO_LIBS) > $(EQ_FINAL_DIR)/job.yaml
+	cd $(EQ_FINAL_DIR) && $(call run_equivalence,job.yaml)

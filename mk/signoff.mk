@@ -13,7 +13,7 @@ SRAM_MODELS := $(wildcard tb/macros/*.sv)
 
 .PHONY: own-checks own-checks-b0 scan-shift xprop xprop-rtl xprop-gates check-targets floorplan-final bump-plan
 
-own-checks: scan-shift xprop check-targets floorplan-final bump-plan
+own-checks: scan-shift xprop check-targets floorplan-final bump-plan equiv-final
 	@echo "own: every project check passed"
 
 # Run the checks of the final layout on the B0 layout, with the ECO's own counts

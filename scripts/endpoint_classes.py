@@ -86,6 +86,23 @@ def main():
     for name, count in classes.most_common():
         print(f"{name:<36} {count:6d}  {failing[name]:7d}")
 
+    # Count the listed and failing endpoints by the unit of the endpoint
+    units = collections.Counter(unit_of(end) for _, _, end, _ in rows)
+    failing_units = collections.Counter(unit_of(end) for slack, _, end, _ in rows if slack < 0)
+    print(f"{'unit':<36} listed  failing")
+    for name, count in units.most_common():
+        print(f"{name:<36} {count:6d}  {failing_units[name]:7d}")
+
+    # Endpoints of paths that start or end at an SRAM
+    for kind, pick in (("launched", lambda start, end: is_macro(start)), ("captured", lambda start, end: is_macro(end))):
+        slacks = sorted(slack for slack, start, end, _ in rows if pick(start, end))
+        if not slacks:
+            print(f"SRAM-{kind} endpoints: none listed")
+            continue
+        print(f"SRAM-{kind} endpoints: {len(slacks)} listed, worst {slacks[0]:.1f} ps, "
+              f"{sum(1 for slack in slacks if slack < 0)} failing, {sum(1 for slack in slacks if slack < 55)} below 55 ps, "
+              f"{sum(1 for slack in slacks if slack < 66)} below 66 ps")
+
     # Count the listed endpoints by slack bin
     edges = [float(edge) for edge in args.bins.split(",")]
     print("slack bin ps        endpoints")
