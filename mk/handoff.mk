@@ -8,7 +8,7 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 HANDOFF_SUFFIXES := .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-d1024 handoff-1024
+.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1024 handoff-1024
 
 # Sources and functional period (ps) of each release
 a0_database = $(A0_DIR)
@@ -23,6 +23,12 @@ b0_func_sdc := constraints/b0/viviers_ccs_b0.sdc
 b0_shift_sdc := $(SHIFT_SDC)
 b0_period := 1250.0
 
+c0_database = $(C0_DIR)
+c0_view_sdc := constraints/c0/viviers_ccs_c0_views.sdc
+c0_func_sdc := constraints/c0/viviers_ccs_c0.sdc
+c0_shift_sdc := $(SHIFT_SDC)
+c0_period := 1111.1
+
 d1024_database = $(FLOW_DIR)
 d1024_view_sdc := constraints/viviers_ccs_1024_views.sdc
 d1024_func_sdc := $(FUNC_SDC)
@@ -34,7 +40,7 @@ d1024_period := 1250.0
 ifeq ($(SLOTS),1024)
 HANDOFF_RELEASES := d1024
 else
-HANDOFF_RELEASES := a0 b0
+HANDOFF_RELEASES := a0 b0 c0
 endif
 
 # Run one hand-off session
@@ -111,7 +117,7 @@ $(foreach release,$(HANDOFF_RELEASES),$(foreach mode,$(HANDOFF_MODES),$(eval $(c
 handoff-1024:
 	$(MAKE) SLOTS=1024 handoff-d1024
 
-handoff: handoff-a0 handoff-b0 handoff-1024
+handoff: handoff-a0 handoff-b0 handoff-c0 handoff-1024
 
 # Port timing through the views against the flat block
 # Each corner and mode gets a flat session (hand-off netlist and parasitics) and a model session (the Liberty view
@@ -160,7 +166,7 @@ handoff-compare-1024:
 
 # Compare every release, and fail at the end if any of them failed
 handoff-compare:
-	@status=0; for target in handoff-compare-a0 handoff-compare-b0 handoff-compare-1024; do \
+	@status=0; for target in handoff-compare-a0 handoff-compare-b0 handoff-compare-c0 handoff-compare-1024; do \
 	  $(MAKE) $$target || status=1; done; exit $$status
 
 # Fail the comparison on a changed arc
