@@ -6,8 +6,9 @@ fault that a review showed with a concrete case. Rows R1 to R18 come from
 the first review, rows C1 to C6 from the second, and rows F1 to F4 from a
 review of the landed design. Row W1 is a weakness that the unit picture
 showed. Rows L1 to L4 come from the review of release 1.0, rows D1 to D7
-from the review of the 1,024-slot derivative's plan, and rows D8 and D9 from
-its closure. Where a later fix
+from the review of the 1,024-slot derivative's plan, rows D8 and D9 from
+its closure, and rows S1 to S3 from the review of the C0 speed grade's
+plan. Where a later fix
 replaced an earlier one, the row gives the fix now in the design. The last
 column names the testbench runs (``+test=`` name) and checks that cover the
 row, in the default build of 512 slots unless another size is named. A check
@@ -452,3 +453,44 @@ that has not produced a result yet says so.
        any violation left (13, 10, 5, then 0).
      - Sign-off ``electrical`` on the derivative, and the flow's last
        slew repair round
+   * - S1
+     - At 1111.1 ps the ``presetn`` maximum delay to the synchronizer clears
+       fails: its input delay is 10% of ``pclk`` (1,000 ps) and its bound is
+       one ``clk`` period, so the wire gets 111 ps against a path of about
+       161 ps, most of it the port's driver and buffer, which no ECO move
+       reaches.
+     - Serious
+     - C0's constraints (``constraints/c0/resets.sdc``) bound the
+       ``presetn`` wire by what its clear must do in the ``pclk`` domain:
+       ``pready`` low at the first ``pclk`` edge after ``presetn`` falls,
+       with the APB output budget left, and 10% of ``pclk`` kept for the
+       clear to pass the synchronizer and the ``pready`` gate, so
+       10,000 - 4,000 - 1,000 = 5,000 ps from the ``pclk`` edge. The
+       derivation is in the plan's C0 section. A0 and B0 keep one ``clk``
+       period.
+     - Sign-off ``slack`` and ``sdc`` on C0 (the ``presetn`` recovery
+       endpoints keep about +3,860 ps), and each round's log, which prints
+       the path from the synchronizer's second stage to ``pready``
+       (530 ps)
+   * - S2
+     - Closing every endpoint to 0 ps gives away the margin kept for the
+       typical-only SRAM views: a 218 ps access slowed 1.35 to 1.40 times
+       at the slow corner would take 55 to 66 ps more than the derated view,
+       and a selector loop closed at 0 ps would then miss.
+     - Moderate
+     - Round 1 closes every endpoint. Rounds 2 to 4 then aim the paths that
+       start or end at an SRAM at the memory's slow-corner access (a 1.40
+       derate on the SRAM cells in the repair session only) and stop where
+       the changes stop paying; the margin reached is stated as a risk in
+       the README and the release notes.
+     - The SRAM-launched and SRAM-captured endpoint slacks of each round, in
+       each round's log and in runs/2026-12-26-c0-rounds.rst
+   * - S3
+     - The plan quoted the derivative's 29 ps for the difference between the
+       two timers on the issue ready paths; A0 and B0 read 19.4 ps.
+     - Minor
+     - The plan quotes 19.4 ps for B0, and the C0 starting figures show
+       that the issue ready paths keep +91.1 ps in the flow's timer at
+       1111.1 ps, so the difference does not bind there.
+     - The plan's C0 section, and ``make c0-flow-timing``, which fails if
+       the flow's timer reads negative setup slack on the last round

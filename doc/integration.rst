@@ -20,7 +20,8 @@ Clocks and resets
      - Functional mode
      - Scan shift
    * - ``clk``
-     - 770 MHz (1.2987 ns) for A0, 800 MHz (1.25 ns) for B0
+     - 770 MHz (1.2987 ns) for A0, 800 MHz (1.25 ns) for B0 and the
+       derivative, 900 MHz (1.1111 ns) for C0
      - 100 MHz
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk``
@@ -84,15 +85,22 @@ use, in either direction. The block uses the rest, counted from the mean
 clock arrival at its port registers. The block is signed off with every
 input driven by ``BUFx4_ASAP7_75t_R`` and every port loaded with 4 fF.
 
-==========================  =======  ============  ============  ============
-Interface                   Budget   A0            B0            Derivative
-==========================  =======  ============  ============  ============
-Descriptors                 35%      0.455 ns      0.438 ns      0.438 ns
-Issue                       45%      0.584 ns      0.563 ns      0.563 ns
-Completions                 40%      0.519 ns      0.500 ns      0.500 ns
-Reports                     40%      0.519 ns      0.500 ns      0.500 ns
-APB (``pclk``)              40%      4.0 ns        4.0 ns        4.0 ns
-==========================  =======  ============  ============  ============
+==========================  =======  ============  ============  ============  ============
+Interface                   Budget   A0            B0            C0            Derivative
+==========================  =======  ============  ============  ============  ============
+Descriptors                 35%      0.455 ns      0.438 ns      0.389 ns      0.438 ns
+Issue                       45%      0.584 ns      0.563 ns      0.500 ns      0.563 ns
+Completions                 40%      0.519 ns      0.500 ns      0.444 ns      0.500 ns
+Reports                     40%      0.519 ns      0.500 ns      0.444 ns      0.500 ns
+APB (``pclk``)              40%      4.0 ns        4.0 ns        4.0 ns        4.0 ns
+==========================  =======  ============  ============  ============  ============
+
+The resets keep 10% of their own clock as input delay in every release.
+A0, B0 and the derivative bound both reset wires to one ``clk`` period. C0
+bounds ``rst_n`` so too, and ``presetn`` to 5,000 ps from the ``pclk``
+edge, derived from what its clear must do in the ``pclk`` domain
+(doc/plan.rst, C0 speed grade), so C0's own ``presetn`` wire may take up to
+4,000 ps after the 1,000 ps of input delay that the chip still owes.
 
 Every handshake output is gated by its domain's reset in the last gate before
 the pin. On ``clk`` these gates take their reset from a synchronizer of

@@ -715,6 +715,132 @@ changed-instance count go in runs/. Where the A0 database already meets
 1.25 ns, the first round aims at the setup margin that A0 signed off with,
 because the worst paths start at the step table's typical-only view.
 
+C0 speed grade
+~~~~~~~~~~~~~~
+
+C0 is B0 taken from 800 MHz to 900 MHz (1111.1 ps) by further timing ECO
+rounds on the routed B0 database of release 1.1, under B0's rules. The
+netlist's logic, the clock tree, the pins and their order, the outline, the
+macros and the M8 and M9 mesh stay as A0 froze them, and the sign-off
+``frozen`` check compares C0 with the A0 database. The corners, 5% OCV, the
+derates, the APB clock, scan shift and the uncertainties (39 ps setup, 8 ps
+hold) stay; every port budget keeps its share of the new period. The moves
+are sizes, threshold swaps (SLVT at most 28%) and buffers on signal nets.
+Unchanged cells stay where they are (``make c0-unmoved``), changed ones are
+legalized, and only the nets on them are routed again. The allowance is 5% of
+A0's 63,306 standard-cell instances in all, 3,165, counted from A0 with B0's
+60 included, which leaves 3,105 for C0.
+
+Starting figures
+^^^^^^^^^^^^^^^^
+
+The B0 layout of release 1.1 (final DEF 9505e9b1...) was timed at 1111.1 ps
+before the first round in three ways:
+
+* Sign-off timer: ``signoff run signoff/viviers_ccs_c0.toml -D
+  layout=build/b0 --only slack``. Setup -42.9 ps at SS, 75 of 23,955
+  endpoints failing, TNS -1,218 ps; hold +8.4 ps at FF. The worst path runs
+  from bank 6's ``modify_q[23]`` into its SRAM's ``wen_in``.
+* Flow timer on that run's SS parasitics (``make c0-start-endpoints
+  ENDPOINT_SPEF=...``), over setup, recovery and maximum-delay endpoints:
+  -43.4 ps, 77 failing, TNS -1,292.9 ps. The table below comes from this run.
+* Flow timer on the flow's own extraction of B0: -47.6 ps, 123 failing, TNS
+  -1,821 ps. The flow's extraction reads about 4 to 8 ps below sign-off.
+
+The plan's estimate of about 150 failing endpoints was high: the port paths
+keep their shares of the period and none fails. The worst port paths are the
+completion data inputs at +4.2 ps and the issue data outputs at +46.9 ps, and
+the issue ready inputs keep +91.1 ps in the flow's timer, so the 19.4 ps by
+which the two timers differ there on B0 (the full adder's CON to SN arc,
+which the flow's timer follows and sign-off skips) does not bind. The reset
+wires keep about +390 ps (``rst_n``, maximum delay, after the rounds) and
++3,861 ps (``presetn``, with the bound below); ``presetn`` against one
+``clk`` period would read about -64 ps.
+
+=================  =========
+Slack bin (ps)     Endpoints
+=================  =========
+-50 to -25         17
+-25 to 0           60
+0 to 25            210
+25 to 50           447
+50 to 75           643
+75 to 100          799
+100 to 125         1,031
+125 to 150         1,269
+150 to 175         1,311
+175 to 200         983
+=================  =========
+
+===================================  ========
+Failing endpoints by class           Count
+===================================  ========
+Selector loop (step table to loads)  24
+Stall monitor internal               12
+Scoreboard bank to ready tracker     10
+Report internal                      10
+Completion ports internal            8
+Scoreboard read-modify-write         3
+SRAM path (step table to stall)      3
+Issue registers to crossbar          3
+Ready tracker to issue registers     2
+Issue registers to completion ports  1
+Ready tracker internal               1
+===================================  ========
+
+By the unit of the endpoint: rail selector 24, stall monitor 14, ready
+tracker 12, report 10, completion ports 9, scoreboard bank 3, crossbar 3,
+issue registers 2; APB, intake, top and ports none.
+
+Paths that start at an SRAM: 350 endpoints within 200 ps, 24 failing (23 from
+the step table's low half, 1 from bank 6), 77 below 55 ps and 101 below
+66 ps. Paths that end at an SRAM: 265 endpoints, 3 failing (the write enable
+and data of banks 4, 6 and 7), 8 below 55 ps and 13 below 66 ps. These
+figures rest on the typical-only SRAM views and are estimates.
+
+The APB reset bound (S1)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``presetn`` reaches only the clears of the ``pclk`` synchronizer
+``u_apb_reset``, and what that clear must do lies in the ``pclk`` domain:
+``pready`` is ``pready_int`` gated by the synchronizer's output, and the
+interface says that ``pready`` is low from the moment ``presetn`` is low, so
+it must be low at the first ``pclk`` edge after ``presetn`` falls, with the
+APB output budget (40% of ``pclk``, 4,000 ps) still left to the master. The
+bound counts from the ``pclk`` edge, like the input delay of 1,000 ps, and
+keeps 10% of ``pclk`` (1,000 ps) for the clear to pass the synchronizer's
+second stage and the ``pready`` gate, so the wire gets
+10,000 - 4,000 - 1,000 = 5,000 ps (``constraints/c0/resets.sdc``). Each
+round's log prints that part as the path from the second stage to
+``pready``: 530 ps from its clock pin, in every round. The release edge needs no bound, because two ``pclk``
+flops resample it. A0 and B0 keep one ``clk`` period.
+
+Rounds
+^^^^^^
+
+The flow's timer reads setup on its own extraction 4 to 8 ps above sign-off
+and hold 2 to 5 ps above it, so the rounds aim at 8.4 ps of setup (15 ps in
+round 1) and 6 ps of hold in the flow's timer.
+
+#. Round 1 closes every endpoint with sizes, threshold swaps and buffers.
+   The failing paths are register to register and none has a long net, so
+   sizes and swaps are expected to carry them: a share of up to 1,000
+   changes.
+#. Round 2 spends margin on the paths that start or end at an SRAM (review
+   row S2). For the repair alone, the SRAM cells' late delays and checks are
+   derated by 1.40 instead of 1.10, which asks each such path for the 55 to
+   66 ps that the memory's slow-corner access could add, and the repair
+   ends by itself where it prices a further change above its gain.
+#. Further rounds, while one pays, take the same aim with buffers and then
+   with all three moves at a lower price of area, within what the allowance
+   has left. Each is judged by a trial on global-route wires before it runs.
+   The rounds as run, five in all, are in the run record of the C0 rounds.
+
+Hold is repaired at the fast corner where it misses the aim, before routing
+and again on the routed and extracted round. Each round fails on a router,
+antenna, slew or capacitance violation or negative hold. The rounds' figures
+and causes are in the run record of the C0 rounds.
+
 Verification plan
 -----------------
 

@@ -199,6 +199,60 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules
      - 9,135, 9,135 and 10,167 of cells
      - 2026-12-25-d1024-closure.rst
+   * - C0 start: B0 layout timed at 1111.1 ps
+     - timing only
+     - -42.9 (75 endpoints)
+     - -1,218
+     - +8.4
+     - not routed again
+     - not run
+     - as B0
+     - 2026-12-26-c0-rounds.rst
+   * - C0 round 1: sizes and swaps, 243 cells
+     - ECO, routed
+     - +3.2
+     - 0
+     - +7.6
+     - 0 router faults
+     - not run
+     - as B0
+     - 2026-12-26-c0-rounds.rst
+   * - C0 round 2: SRAM margin by sizes and swaps, 104 cells
+     - ECO, routed
+     - +7.2
+     - 0
+     - +7.5
+     - 0 router faults
+     - not run
+     - as B0
+     - 2026-12-26-c0-rounds.rst
+   * - C0 round 3: SRAM margin by 721 buffers
+     - ECO, routed
+     - +12.8
+     - 0
+     - +7.7
+     - 0 router faults
+     - not run
+     - as B0
+     - 2026-12-26-c0-rounds.rst
+   * - C0 round 4: all three moves, 1,155 cells
+     - ECO, routed
+     - +15.4
+     - 0
+     - +6.3
+     - 0 router faults
+     - not run
+     - as B0
+     - 2026-12-26-c0-rounds.rst
+   * - C0 round 5: all three moves, 313 cells; whole sign-off run
+     - ECO, routed, SIGNOFF OPEN
+     - +26.4
+     - 0
+     - +6.3
+     - 0 router faults
+     - deck clean beyond stock rules
+     - 9,249 of cells
+     - 2026-12-26-c0-rounds.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of

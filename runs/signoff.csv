@@ -63,3 +63,24 @@ viviers_ccs_b0,setup_slack_ns,0.095967
 viviers_ccs_b0,synth_cells,52760
 viviers_ccs_b0,timed_endpoints,49706
 viviers_ccs_b0,wire_length_um,739035
+viviers_ccs_c0,bench_completions_busy_per_kcycle,6000
+viviers_ccs_c0,bench_completions_per_kcycle,8000
+viviers_ccs_c0,bench_issue_1chunk_per_kcycle,390
+viviers_ccs_c0,bench_issue_2chunk_per_kcycle,766
+viviers_ccs_c0,bench_issue_4chunk_per_kcycle,1000
+viviers_ccs_c0,bench_issue_busy_per_kcycle,1000
+viviers_ccs_c0,bench_issue_per_kcycle,1000
+viviers_ccs_c0,bench_latency_cycles,8
+viviers_ccs_c0,cell_area_um2,9248.69
+viviers_ccs_c0,core_area_um2,20821
+viviers_ccs_c0,die_area_um2,22219.5
+viviers_ccs_c0,excepted_endpoints,644
+viviers_ccs_c0,exceptions,17
+viviers_ccs_c0,hold_slack_ns,0.006255
+viviers_ccs_c0,max_delays_ns,16.1111
+viviers_ccs_c0,period_ns,1.1111
+viviers_ccs_c0,power_mw,76.9115
+viviers_ccs_c0,setup_slack_ns,0.026359
+viviers_ccs_c0,synth_cells,52760
+viviers_ccs_c0,timed_endpoints,49706
+viviers_ccs_c0,wire_length_um,743300

@@ -8,47 +8,57 @@ chunk that outlives its rail's timeout is taken back and issued on another
 rail, and a finished step leaves on the report port. The block is flat ASAP7
 with ten SRAMs, two clock domains (core and APB) and eight scan chains. A0
 is signed off at 770 MHz. B0 is the same routed database taken to 800 MHz by
-one timing ECO round. A third configuration, the 1,024-slot derivative, is
-the same RTL with twice the chunks in flight, laid out fresh at 800 MHz.
+one timing ECO round, and C0 is B0 taken to 900 MHz by five more. A further
+configuration, the 1,024-slot derivative, is the same RTL with twice the
+chunks in flight, laid out fresh at 800 MHz.
 
 ![Placed cells of A0 coloured by unit, with the SRAMs outlined](doc/images/layout.png)
 
-**A0, B0 and the 1,024-slot derivative are signed off (release 1.1).**
-`make release` on a clean clone of commit `a633e64`, with `build/` linked
-to an empty cache folder and 8 threads, rebuilt every stage of the three
-configurations, ran the whole sign-off command with `--record` on each
-(SIGNOFF PASS for `viviers_ccs`, `viviers_ccs_b0` and `viviers_ccs_1024`),
-their own checks and hand-off views, and `signoff run --release` on each
-(SIGNOFF PASS). `signoff lock` in this checkout gave LOCK PASS. The A0 and
-B0 final DEFs are byte for byte those of release 1.0
-(runs/2026-12-25-a0-closure.rst, runs/2026-12-25-b0-round1.rst), and the
-derivative's closure is recorded in runs/2026-12-25-d1024-closure.rst
-(unit picture in doc/images/layout_1024.png). The figures below come from
-that run and runs/signoff.csv. Nothing stands in `signoff/pending`. Figures
-that touch an SRAM rest on its typical-only view and are estimates.
+**A0, B0 and the 1,024-slot derivative are signed off (release 1.1). C0
+meets 900 MHz and every layout, timing, power and equivalence check, but is
+not signed off: the sign-off command reads it SIGNOFF OPEN, because the
+locked testbench fails one run at its period.** The whole sign-off run on
+C0's last round (runs/2026-12-26-c0-rounds.rst) passed 25 checks; bench,
+coverage, mutants and gatesim stand open in `signoff/pending`, all on
+`test=errors,seed=5`, whose exact step-age check counts core cycles where
+the APB reads take `pclk` time and fails at 1111.1 ps. `tb/` is locked for
+this speed grade. Release 1.2 is not yet built. The A0, B0 and derivative
+figures below come from release 1.1 (doc/release.rst, runs/signoff.csv), and
+their final DEFs were rebuilt byte for byte in this session. Figures that
+touch an SRAM rest on its typical-only view and are estimates.
+
+**Risk of C0: the SRAM-launched paths.** The worst C0 paths start at the step
+table's read data, whose timing view is typical only. The kit's cells slow by
+1.35 to 1.40 times from typical to the slow corner, so the memory's real
+access could take 55 to 66 ps more than the derated view. C0 keeps at least
+61.7 ps on every path that starts at an SRAM at sign-off (5 endpoints below
+66 ps), and at least 91.5 ps on the paths that end at one, against the 20 ps
+that a 40% longer setup time of the memory would take. A real slow access
+more than 61.7 ps longer than the derated view would fail C0's selector loop
+at 900 MHz; only a slow-corner view of the step table can close this risk.
 
 ## Targets and results
 
-| Target | Limit | A0, 770 MHz | B0, 800 MHz | 1,024-slot derivative, 800 MHz | Source |
-|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns and 1.25 ns | setup +106.1 ps | setup +96.0 ps | setup +67.9 ps | sign-off `slack` |
-| Hold, FF and SS, both modes | 0 | +8.4 ps | +8.4 ps | +9.8 ps | sign-off `slack` |
-| APB clock, scan shift | 100 MHz | met | met | met | sign-off `slack` |
-| Uncertainty | setup 3% of the period, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | sign-off `sdc` |
-| Port budgets | 35 / 45 / 40 / 40%, APB 40% | from the mean clock arrival | the same shares of 1.25 ns | the same shares of 1.25 ns | sign-off `sdc`, `clocks` |
-| Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0) and 24,840 um2 (derivative) | core 228.15 x 91.26 um, die 22,219 um2 | frozen, the same | core 241.65 x 96.66 um (48.1%), die 24,838 um2 | sign-off `goals`, `scripts/check_floorplan.py` |
-| Pins | wide ports north in order, APB, scan, clocks west | met | frozen, the same | met | `scripts/check_floorplan.py`, sign-off `frozen` |
-| Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | met | sign-off `routing`, `frozen` |
-| SLVT share | at most 28% | 3.8% | 3.9% | 4.7% | `scripts/check_targets.py`, `scripts/count_eco.py` |
-| Static IR drop (estimate) | at most 2.5% a rail | 1.50% (VSS) at 68.1 mW | 1.54% (VSS) at 70.1 mW | 1.22% at 71.2 mW | sign-off `ir`, `power` |
-| ECO changes | at most 5% of A0's cells | | 60 of 63,306 (0.09%) | | `scripts/count_eco.py` |
-| Equivalence with the frozen RTL | proved | equiv and rtl pass, placed netlist EQUIVALENT | equiv and rtl pass, final netlist EQUIVALENT | equiv and rtl pass, placed netlist EQUIVALENT | sign-off `equiv`, `rtl`, `make equiv`, `make equiv-b0` |
-| Latency, completion to issue | at most 9 cycles | 8, and 8 at worst over seeds 1 to 16 | 8 | 8, and 8 at worst over seeds 1 to 16 | testbench `test=latency`, `make bench-latency-seeds` |
-| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | `test=workload`, `make bench-sizes` |
-| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | 8,000 | `test=burst`, `make bench-sizes` |
-| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 52,760 after synthesis, 63,306 placed, taps and fill aside | 63,306 | 60,624 after synthesis, 70,395 placed | sign-off `size` |
-| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | the same bench | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | the same bench | 99.1% lines, 98.7% branches | sign-off `coverage` |
+| Target | Limit | A0, 770 MHz | B0, 800 MHz | C0, 900 MHz | 1,024-slot derivative, 800 MHz | Source |
+|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns, 1.25 ns and 1.1111 ns | setup +106.1 ps | setup +96.0 ps | setup +26.4 ps; the flow's timer +16.9 ps on sign-off's parasitics | setup +67.9 ps | sign-off `slack`, `make c0-flow-timing` |
+| Hold, FF and SS, both modes | 0 | +8.4 ps | +8.4 ps | +6.3 ps | +9.8 ps | sign-off `slack` |
+| APB clock, scan shift | 100 MHz | met | met | met | met | sign-off `slack` |
+| Uncertainty | setup 3% of the period, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | sign-off `sdc` |
+| Port budgets | 35 / 45 / 40 / 40%, APB 40% | from the mean clock arrival | the same shares of 1.25 ns | the same shares of 1.1111 ns; `presetn` wire bounded in the `pclk` domain | the same shares of 1.25 ns | sign-off `sdc`, `clocks` |
+| Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0, C0) and 24,840 um2 (derivative) | core 228.15 x 91.26 um, die 22,219 um2 | frozen, the same | frozen, the same | core 241.65 x 96.66 um (48.1%), die 24,838 um2 | sign-off `goals`, `scripts/check_floorplan.py` |
+| Pins | wide ports north in order, APB, scan, clocks west | met | frozen, the same | frozen, the same | met | `scripts/check_floorplan.py`, sign-off `frozen` |
+| Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | M8 and M9 frozen | met | sign-off `routing`, `frozen` |
+| SLVT share | at most 28% | 3.8% | 3.9% | 5.9% | 4.7% | `scripts/check_targets.py`, `scripts/count_eco.py` |
+| Static IR drop (estimate) | at most 2.5% a rail | 1.50% (VSS) at 68.1 mW | 1.54% (VSS) at 70.1 mW | 1.68% (VSS) at 76.9 mW | 1.22% at 71.2 mW | sign-off `ir`, `power` |
+| ECO changes | at most 5% of A0's cells | | 60 of 63,306 (0.09%) | 2,438 of 63,306 (3.85%), B0's 60 included | | `scripts/count_eco.py`, `scripts/check_unmoved.py` |
+| Equivalence with the frozen RTL | proved | equiv and rtl pass; placed and final netlists EQUIVALENT | equiv and rtl pass, final netlist EQUIVALENT | equiv and rtl pass, each round's netlist EQUIVALENT | equiv and rtl pass; placed and final netlists EQUIVALENT | sign-off `equiv`, `rtl`; `make equiv`, `equiv-final`, `equiv-b0`, `equiv-c0` |
+| Latency, completion to issue | at most 9 cycles | 8, and 8 at worst over seeds 1 to 16 | 8 | 8 | 8, and 8 at worst over seeds 1 to 16 | testbench `test=latency`, `make bench-latency-seeds` |
+| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | `test=workload`, `make bench-sizes` |
+| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 | `test=burst`, `make bench-sizes` |
+| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 52,760 after synthesis, 63,306 placed, taps and fill aside | 63,306 | 64,403 | 60,624 after synthesis, 70,395 placed | sign-off `size` |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | the same bench | not measured: the locked bench fails `test=errors` at 1111.1 ps (pending) | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | the same bench | not measured, as above (pending) | 99.1% lines, 98.7% branches | sign-off `coverage` |
 
 The IR-drop figure holds under the bump plan of
 [doc/integration.rst](doc/integration.rst): 24 bumps for each net on a
@@ -78,6 +88,36 @@ off with, because the worst paths start at the step table's typical-only
 view. Slack figures are the sign-off command's, at the slow corner for
 setup and the fast corner for hold.
 
+
+## C0 ECO rounds
+
+C0 starts from the routed B0 database and keeps B0's rules: the A0 netlist's
+logic, clock tree, pins, outline, macros and M8 and M9 mesh are compared
+with A0 by the sign-off `frozen` check and `scripts/check_frozen.py`, cells
+that a round leaves alone keep their place (`scripts/check_unmoved.py`), and
+the moves are sizes, threshold swaps and buffers on signal nets. Each round
+is a stage of `make c0` (eco/c0_round1.tcl to eco/c0_round5.tcl), and each
+round's netlist is proved equivalent to the frozen RTL (`make equiv-c0`).
+Setup is at SS and hold at FF, from the sign-off command's `--only slack`
+run on each round's DEF; changed instances are counted from A0 with B0's 60
+included.
+
+| Round | Moves and aim | Setup WNS at 1.1111 ns | Setup TNS | Hold WNS | Changed instances, from A0 | SLVT |
+|---|---|---|---|---|---|---|
+| B0 layout, no change | | -42.9 ps, 75 endpoints failing | -1,218 ps | +8.4 ps | 60 (0.09%) | 3.9% |
+| 1 | sizes and swaps on the 77 failing endpoints (243 cells) | +3.2 ps | 0 | +7.6 ps | 298 (0.47%) | 4.0% |
+| 2 | sizes and swaps toward the SRAMs' slow-corner margin (104 cells) | +7.2 ps | 0 | +7.5 ps | 385 (0.61%) | 4.1% |
+| 3 | buffers alone on the SRAM-launched paths (721 added) | +12.8 ps | 0 | +7.7 ps | 1,106 (1.75%) | 4.0% |
+| 4 | sizes, swaps and buffers on them (239 added, 916 resized) | +15.4 ps | 0 | +6.3 ps | 2,149 (3.39%) | 5.6% |
+| 5 | the same, until no move paid (137 added, 176 resized) | +26.4 ps | 0 | +6.3 ps | 2,438 (3.85%) | 5.9% |
+
+Rounds 2 to 5 aim the paths that start or end at an SRAM at the memory's
+slow-corner access, by derating the SRAM cells by 1.40 instead of 1.10 in the
+repair session alone. They stopped when the repair found no further move that
+paid, at any price of area, with 727 changes of the allowance left. The
+rounds, their causes and the trials that were not taken are in
+runs/2026-12-26-c0-rounds.rst.
+
 ## RTL freeze
 
 The RTL is frozen at commit `72d21c2`, the last change to `rtl/`, which the
@@ -104,7 +144,10 @@ synthesis through the equivalence check, for the 1,024-slot derivative.
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make layout` | the A0 flow to GDS |
 | `make b0` | the B0 ECO rounds on the routed A0 database, to GDS |
-| `make handoff` | GDS, LEF, netlist, Liberty and SPEF for each corner and SDC for each mode, for A0, B0 and the 1,024-slot derivative, in `build/handoff/a0`, `b0` and `d1024` |
+| `make c0` | the C0 ECO rounds at 900 MHz on the routed B0 database, to GDS in `build/c0` |
+| `make equiv-final`, `make equiv-b0`, `make equiv-c0` | the equivalence check of the final A0 netlist (`SLOTS=1024` for the derivative), of B0's, and of every C0 round's netlist against the RTL |
+| `make c0-start-endpoints ENDPOINT_SPEF=...`, `make c0-flow-timing` | the B0 layout's endpoints at 1111.1 ps, and a check that fails where the flow's timer reads negative setup slack on C0 with sign-off's parasitics |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF for each corner and SDC for each mode, for A0, B0, C0 and the 1,024-slot derivative, in `build/handoff/a0`, `b0`, `c0` and `d1024` |
 | `make images` | the unit picture and the north band congestion picture |
 | `make a0-endpoints ENDPOINT_SPEF=...` | worst setup endpoints by unit and class on a sign-off run's parasitics |
 | `make layout-1024`, `make signoff-1024` | the 1,024-slot derivative to GDS in `build/d1024`, and its sign-off and own checks; any flow target also runs with `SLOTS=1024` |
@@ -112,12 +155,12 @@ synthesis through the equivalence check, for the 1,024-slot derivative.
 | `make handoff-compare` | each release's Liberty views against its flat timing, by port group at both corners; `make handoff-compare-bad` shows it failing on a changed arc |
 | `make bench-latency-seeds` | `test=latency` over seeds 1 to 16 at both sizes (about 7 minutes, outside CI) |
 | `make reissue-copies` | the testbench on two altered copies of the stall monitor, which it must fail (about 9 minutes, outside CI) |
-| `make signoff` | A0, B0 and the derivative from a clean checkout, the sign-off command and the own checks of each, and the hand-off views of all three |
-| `make release` | a recorded `make signoff`, then `signoff run --release` on A0, B0 and the 1,024-slot derivative |
+| `make signoff` | A0, B0, C0 and the derivative from a clean checkout, the sign-off command and the own checks of each, and the hand-off views of all four |
+| `make release` | a recorded `make signoff`, then `signoff run --release` on A0, B0, the 1,024-slot derivative and C0 |
 
 You need the installed sign-off command `signoff` (the configurations are
-`signoff/viviers_ccs.toml`, `signoff/viviers_ccs_b0.toml` and
-`signoff/viviers_ccs_1024.toml`), OpenROAD,
+`signoff/viviers_ccs.toml`, `signoff/viviers_ccs_b0.toml`,
+`signoff/viviers_ccs_c0.toml` and `signoff/viviers_ccs_1024.toml`), OpenROAD,
 Yosys, Verilator, KLayout, the ASAP7 platform in `$FLOW_HOME`, and the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
@@ -156,11 +199,29 @@ the checkout.
   neither, and 4 reissues of `test=stall`, where the engine holds its port
   past the timeout, are not judged.
 
+- C0 is not signed off. The locked testbench fails `test=errors,seed=5` at
+  1111.1 ps: its exact step-age check must bracket a tick edge between two
+  APB reads within 156 core cycles, and two reads take 162 at this period.
+  The sign-off `bench`, `coverage`, `mutants` and `gatesim` checks fail on
+  that run alone and stand in `signoff/pending`; C0's coverage and mutant
+  scores at its period are not measured.
+- The sign-off `rtl` check (the RTL against the synthesized netlist) notes
+  that it is not a full proof: 9 of A0's 36,408 compare points
+  (`count_malformed_q[*]`) rest on 20,000 random cycles (run of
+  2026-12-26 on A0; the review of release 1.1 read 7 of 39,523 in the
+  derivative). The project's own equivalence check proves the final
+  netlists of A0, B0, every C0 round and the derivative equal to the RTL
+  (`make equiv-final`, `equiv-b0`, `equiv-c0`; EQUIVALENT, exit 0), with
+  `scan_en` held at 0, registers matched by function rather than by name,
+  and clock and reset glitches not looked for.
+- `make handoff-compare` fails on C0 at the same four ports as A0 and B0,
+  by up to 3.1 ps of input hold on the safe side.
+
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with sizes, pipeline, floorplan, clocking and the closure plan
 - [doc/interface.rst](doc/interface.rst): ports, fields, registers and every outcome that verification needs
 - [doc/integration.rst](doc/integration.rst): integration notes and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [doc/release.rst](doc/release.rst): what releases 1.0 and 1.1 contain
+- [doc/release.rst](doc/release.rst): what releases 1.0, 1.1 and 1.2 contain
 - [runs/](runs/index.rst): the table of runs and the record of each run that decided something
