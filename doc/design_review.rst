@@ -478,11 +478,13 @@ that has not produced a result yet says so.
        at the slow corner would take 55 to 66 ps more than the derated view,
        and a selector loop closed at 0 ps would then miss.
      - Moderate
-     - Round 1 closes every endpoint. Rounds 2 to 4 then aim the paths that
+     - Round 1 closes every endpoint. Rounds 2 to 5 then aim the paths that
        start or end at an SRAM at the memory's slow-corner access (a 1.40
        derate on the SRAM cells in the repair session only) and stop where
-       the changes stop paying; the margin reached is stated as a risk in
-       the README and the release notes.
+       the changes stop paying. The worst SRAM-launched endpoint reached
+       +61.7 ps at sign-off (5 below 66 ps) and the worst SRAM-captured one
+       +91.5 ps; the margin is stated as a risk in the README and the
+       release notes.
      - The SRAM-launched and SRAM-captured endpoint slacks of each round, in
        each round's log and in runs/2026-12-26-c0-rounds.rst
    * - S3

@@ -193,6 +193,8 @@ A0              0.60 ps                     4 of 1,611, input hold,     The mode
                                                                         at ``desc_valid``, ``cmpl6_data[1]``,
                                                                         ``cmpl3_data[20]`` and ``cmpl0_data[20]``
 B0              0.61 ps                     the same 4 ports            As A0
+C0              0.61 ps                     the same 4 ports, up to     As A0
+                                            3.2 ps
 Derivative      0.92 ps                     8 of 1,611, input hold,     As A0, at ``cmpl3``, ``cmpl5`` and ``cmpl7``
                                             slow corner, up to 3.2 ps   data bits 20 and 21
 ==============  ==========================  ==========================  ===========================================
@@ -357,13 +359,15 @@ Hand-off views
 
 ``make handoff-a0`` writes the A0 views into ``build/handoff/a0/`` from the
 routed database in ``build/flow/``, ``make handoff-b0`` writes the B0 views
-into ``build/handoff/b0/`` from the last ECO round in ``build/b0/``, and
+into ``build/handoff/b0/`` from the last ECO round in ``build/b0/``,
+``make handoff-c0`` writes the C0 views into ``build/handoff/c0/`` from the
+last C0 round in ``build/c0/`` with C0's constraints at 1111.1 ps, and
 ``make handoff-1024`` writes the 1,024-slot derivative's views into
 ``build/handoff/d1024/`` from ``build/d1024/``. ``make handoff`` builds all
-three. The views are written from the databases as
-they stand, so you must run ``make layout`` or ``make b0`` first. To take
-a database from another folder, set ``A0_DIR`` or ``B0_DIR`` on make's
-command line. A view is written again only when the content of its inputs
+four. The views are written from the databases as
+they stand, so you must run ``make layout``, ``make b0`` or ``make c0``
+first. To take a database from another folder, set ``A0_DIR``, ``B0_DIR``
+or ``C0_DIR`` on make's command line. A view is written again only when the content of its inputs
 changes. Each target ends with ``scripts/check_handoff.py``. It fails when
 a view is missing or empty, a Liberty view has no setup, hold or output
 arcs on a clock, the LEF has no pins, the views disagree on the pins, or

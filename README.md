@@ -215,7 +215,7 @@ the checkout.
   `scan_en` held at 0, registers matched by function rather than by name,
   and clock and reset glitches not looked for.
 - `make handoff-compare` fails on C0 at the same four ports as A0 and B0,
-  by up to 3.1 ps of input hold on the safe side.
+  by up to 3.2 ps of input hold on the safe side.
 
 ## Documents
 
