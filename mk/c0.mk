@@ -104,3 +104,13 @@ own-checks-c0: c0-count c0-frozen c0-unmoved c0-design equiv-c0 c0-flow-timing
 # Worst SRAM-launched and SRAM-captured paths of a layout, for reading (DIAG_STAGE stem, DIAG_SCRIPT script)
 diag-session:
 	ECO_SDC=$(C0_SDC) ECO_SPEF=$(DIAG_STAGE).spef STAGE_IN=$(DIAG_STAGE).odb $(call run_layout,$(DIAG_SCRIPT))
+
+# C0 picture: the cells that B0 and the C0 rounds changed, by unit, on the A0 layout greyed out
+C0_IMAGE := doc/images/layout_c0.png
+$(C0_IMAGE): $(C0_DIR)/final.def scripts/unit_image.py scripts/check_image.py
+	@echo "image: C0 changes against A0"
+	$(or $(PYTHON_EXE),python3) scripts/unit_image.py --def $(C0_DIR)/final.def --netlist $(C0_DIR)/final.v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --changed-from $(FLOW_DIR)/final.def --out $@ > $(C0_DIR)/unit_image.log 2>&1 || (tail -20 $(C0_DIR)/unit_image.log; exit 1)
+	@grep '^image:' $(C0_DIR)/unit_image.log
+	@python3 scripts/check_image.py $@
+c0-image: $(C0_IMAGE)

@@ -36,6 +36,7 @@ UNITS = [
 ]
 UNASSIGNED = ("unassigned", "Unassigned", 0xB4B4B4)
 UNIT_KEYS = [unit[0] for unit in UNITS]
+EXTRA_NOTES = []
 
 BACKGROUND = 0xFFFFFF
 INK = 0x202020
@@ -627,7 +628,7 @@ def draw(layout_data, instances, labels, macros, output, width_pixels, counts, t
         "The crossbar's payload selection has no registers of its own and feeds the bank operation registers, "
         "so it is drawn with the banks.",
         "The strips outside the die mark the pins in the colour of the unit that they serve.",
-    ]
+    ] + EXTRA_NOTES
     for number, note in enumerate(notes):
         place_text(ink, generator, note, left, bottom - 4.5 - (rows + number) * row_pitch - 0.6, legend_height, scale)
 
@@ -683,6 +684,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--changed-from", help="DEF of an earlier layout: cells with the same name and master there are drawn grey")
     parser.add_argument("--max-unassigned", type=float, default=1.0,
                         help="largest share of drawn cells, in percent, that may stay unassigned")
     arguments = parser.parse_args()
@@ -712,6 +714,30 @@ def main():
     except (InputError, OSError, UnicodeDecodeError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
+
+    # Grey out the cells that an ECO left as they were in the earlier layout
+    if arguments.changed_from:
+        try:
+            text = open(arguments.changed_from).read()
+        except OSError as error:
+            print(f"FAIL: {error}")
+            return 1
+        section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+        if not section:
+            print(f"FAIL: {arguments.changed_from} has no COMPONENTS section")
+            return 1
+        before = {name.replace("\\", ""): cell
+                  for name, cell in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)}
+        if len(before) != int(section.group(1)):
+            print(f"FAIL: {arguments.changed_from} declares {section.group(1)} components and lists {len(before)}")
+            return 1
+        earlier = os.path.basename(os.path.dirname(os.path.abspath(arguments.changed_from))) + "/" + os.path.basename(arguments.changed_from)
+        labels = [label if before.get(name) != cell else "unchanged"
+                  for (name, cell, _), label in zip(instances, labels)]
+        UNITS.insert(0, ("unchanged", f"Unchanged since {earlier}", 0xE2E2E2, ()))
+        UNIT_KEYS.insert(0, "unchanged")
+        EXTRA_NOTES.append(f"Cells with the same name and master in {earlier} are drawn grey; the others, new or "
+                           "resized, in the colour of their unit.")
 
     # Count the cells of each unit, macros aside
     counts = collections.Counter()
