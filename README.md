@@ -88,7 +88,6 @@ off with, because the worst paths start at the step table's typical-only
 view. Slack figures are the sign-off command's, at the slow corner for
 setup and the fast corner for hold.
 
-
 ## C0 ECO rounds
 
 C0 starts from the routed B0 database and keeps B0's rules: the A0 netlist's
@@ -110,6 +109,8 @@ included.
 | 3 | buffers alone on the SRAM-launched paths (721 added) | +12.8 ps | 0 | +7.7 ps | 1,106 (1.75%) | 4.0% |
 | 4 | sizes, swaps and buffers on them (239 added, 916 resized) | +15.4 ps | 0 | +6.3 ps | 2,149 (3.39%) | 5.6% |
 | 5 | the same, until no move paid (137 added, 176 resized) | +26.4 ps | 0 | +6.3 ps | 2,438 (3.85%) | 5.9% |
+
+![Cells that B0 and the C0 rounds changed, by unit, with the unchanged A0 cells grey](doc/images/layout_c0.png)
 
 Rounds 2 to 5 aim the paths that start or end at an SRAM at the memory's
 slow-corner access, by derating the SRAM cells by 1.40 instead of 1.10 in the
