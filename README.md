@@ -98,7 +98,7 @@ the moves are sizes, threshold swaps and buffers on signal nets. Each round
 is a stage of `make c0` (eco/c0_round1.tcl to eco/c0_round5.tcl), and each
 round's netlist is proved equivalent to the frozen RTL (`make equiv-c0`).
 Setup is at SS and hold at FF, from the sign-off command's `--only slack`
-run on each round's DEF; changed instances are counted from A0 with B0's 60
+run on each round's DEF (round 5: the whole run); changed instances are counted from A0 with B0's 60
 included.
 
 | Round | Moves and aim | Setup WNS at 1.1111 ns | Setup TNS | Hold WNS | Changed instances, from A0 | SLVT |
