@@ -1,6 +1,85 @@
 Viviers-CCS releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 adds C0, a 900 MHz speed grade of B0, to the three
+configurations of release 1.1. C0 is the routed B0 database after five
+timing ECO rounds at 1.1111 ns (``make c0``), with its own constraints
+(``constraints/c0/``) and sign-off configuration
+(``signoff/viviers_ccs_c0.toml``). A0, B0 and the derivative are unchanged:
+their final DEFs are byte for byte those of release 1.1. All four come from
+``make release`` on a clean clone of commit ``462e3c9``, with ``build/``
+linked to an empty cache folder and 8 threads, which took 10,314 s.
+A0, B0 and the derivative gave SIGNOFF PASS in the recorded runs and in the
+release runs. ``signoff lock`` in the working checkout gave LOCK PASS.
+
+**C0 is not signed off.** Its recorded run gave SIGNOFF OPEN: every check of
+layout, timing (setup and hold at both corners, clocks, electrical),
+power, IR drop, DRC, LVS, equivalence and the frozen A0 design passed at
+1.1111 ns, and bench, coverage, mutants and gatesim stand open in
+``signoff/pending``. All four fail on one run of the locked testbench,
+``test=errors,seed=5``, whose exact step-age check must bracket a tick edge
+between two APB reads within 156 core cycles; two reads take 162 core
+cycles at 1111.1 ps. No fault of the design was found, and ``tb/`` is
+locked for this speed grade, so the rows stand and C0's release run fails
+on them (runs/2026-12-26-c0-rounds.rst).
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make c0`` runs five ECO rounds on the routed B0 database: round 1
+  closes the 75 endpoints that fail at 1.1111 ns, and rounds 2 to 5 spend
+  the allowance on the paths that start or end at an SRAM until no move
+  pays. 2,438 of A0's 63,306 instances are changed in all, with B0's 60.
+- C0 bounds the ``presetn`` wire by what its clear must do in the ``pclk``
+  domain (5,000 ps from the ``pclk`` edge); A0, B0 and the derivative keep
+  one ``clk`` period.
+- ``make equiv-final`` proves the final netlists of A0 and the derivative
+  equal to the RTL, and ``make equiv-c0`` every C0 round's netlist; all
+  gave EQUIVALENT.
+- ``make handoff`` builds C0's views in ``build/handoff/c0``, and
+  ``make handoff-compare`` covers C0.
+
+Figures of C0
+~~~~~~~~~~~~~
+
+=============================  ==============================
+Figure                         C0, 900 MHz
+=============================  ==============================
+Setup slack, SS                +26.4 ps
+Hold slack, FF                 +6.3 ps
+Flow's timer, SS               +16.9 ps (sign-off parasitics)
+SRAM-launched paths            worst +61.7 ps, against 55 to 66 ps
+SRAM-captured paths            worst +91.5 ps, against 20 ps
+Static IR drop (estimate)      1.68% (VSS 1.68%, VDD 1.23%)
+Power (estimate)               76.9 mW
+Changed instances              2,438 of 63,306 (3.85%)
+SLVT share                     5.9%
+=============================  ==============================
+
+Risk of C0
+~~~~~~~~~~
+
+The SRAM views are typical only. The kit's cells slow by 1.35 to 1.40 times
+from typical to the slow corner, so the step table's real access could take
+55 to 66 ps more than the derated view. C0 keeps +61.7 ps on the paths
+that start at an SRAM; a real slow access longer than that would fail its
+selector loop at 900 MHz. A slow-corner view of the memory is needed before
+C0 is taken to silicon.
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+C0's bench, coverage, mutant and gate-level checks are open on the testbench
+fault above, so its coverage and mutant scores at 1.1111 ns are not
+measured. ``make handoff-compare`` fails on C0 at the same four ports as A0
+and B0, on the safe side. The sign-off ``rtl`` check notes that 7 to 9 of
+36,408 compare points (39,523 in the derivative) rest on 20,000 random
+cycles; the project's own equivalence check covers the final netlists in
+full. The limitations of release 1.1 still hold.
+
 Release 1.1
 -----------
 

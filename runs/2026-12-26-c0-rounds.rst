@@ -175,6 +175,19 @@ At 1111.1 ps the ``presetn`` wire keeps +3,861 ps against its bound of
 5,000 ps, and its clear reaches ``pready`` 530 ps after the synchronizer's
 clock pin, against the 1,000 ps kept for it.
 
+Release run
+-----------
+
+``make release`` on a clean clone of ``462e3c9`` (build/ linked to an empty
+cache folder, 8 threads) rebuilt A0, B0, the five C0 rounds and the
+derivative; A0, B0 and the derivative kept the final DEFs of release 1.1,
+and C0's final DEF (``2cb291ca...``) is the one this record describes. The
+recorded C0 run gave SIGNOFF OPEN with 24 checks passed (the clean clone has
+no locked limits beside it, so ``lock`` is N/A there) and the same figures
+as above; ``make own-checks-c0`` passed in it, with the flow's timer at
++16.9 ps on that run's parasitics and every round EQUIVALENT. The C0
+release run fails on the open rows, as ``make release`` states.
+
 What failed or was not taken
 ----------------------------
 

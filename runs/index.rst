@@ -253,6 +253,15 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules
      - 9,249 of cells
      - 2026-12-26-c0-rounds.rst
+   * - Release 1.2: ``make release`` on a clean clone of ``462e3c9``, four configurations
+     - SIGNOFF PASS for A0, B0 and the derivative, recorded and release runs; C0 SIGNOFF OPEN on the pending rows
+     - +106.1, +96.0 at 1.25 ns, +26.4 at 1.1111 ns, +67.9
+     - 0
+     - +8.4, +8.4, +6.3, +9.8
+     - 0
+     - deck clean beyond stock rules
+     - 9,135, 9,135, 9,249 and 10,167 of cells
+     - 2026-12-26-c0-rounds.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
@@ -260,3 +269,5 @@ its typical-only view and are estimates.
 sign-off and equivalence, in 506 s (runs/2026-12-25-d1024-first-pass.rst).
 On a clean clone of ``dc1d994``, the commit that records release 1.1, it
 passed in 467 s (runs/2026-12-25-d1024-closure.rst).
+On a clean clone of ``462e3c9``, the commit of release 1.2, ``.ci/run``
+passed in 540 s while the release ran beside it (runs/2026-12-26-c0-rounds.rst).

@@ -14,18 +14,24 @@ chunks in flight, laid out fresh at 800 MHz.
 
 ![Placed cells of A0 coloured by unit, with the SRAMs outlined](doc/images/layout.png)
 
-**A0, B0 and the 1,024-slot derivative are signed off (release 1.1). C0
+**A0, B0 and the 1,024-slot derivative are signed off (release 1.2). C0
 meets 900 MHz and every layout, timing, power and equivalence check, but is
 not signed off: the sign-off command reads it SIGNOFF OPEN, because the
-locked testbench fails one run at its period.** The whole sign-off run on
-C0's last round (runs/2026-12-26-c0-rounds.rst) passed 25 checks; bench,
-coverage, mutants and gatesim stand open in `signoff/pending`, all on
-`test=errors,seed=5`, whose exact step-age check counts core cycles where
-the APB reads take `pclk` time and fails at 1111.1 ps. `tb/` is locked for
-this speed grade. Release 1.2 is not yet built. The A0, B0 and derivative
-figures below come from release 1.1 (doc/release.rst, runs/signoff.csv), and
-their final DEFs were rebuilt byte for byte in this session. Figures that
-touch an SRAM rest on its typical-only view and are estimates.
+locked testbench fails one run at its period.** `make release` on a clean
+clone of commit `462e3c9`, with `build/` linked to an empty cache folder and
+8 threads, rebuilt every stage of the four configurations in 10,314 s,
+ran the whole sign-off command with `--record` on each, their own checks and
+hand-off views, then `signoff run --release` on each. A0, B0 and the
+derivative gave SIGNOFF PASS in both runs, with the final DEFs of release
+1.1 byte for byte. C0 gave SIGNOFF OPEN in the recorded run (24 checks
+passed) and its release run fails on the open rows: bench, coverage, mutants
+and gatesim stand in `signoff/pending`, all on `test=errors,seed=5`, whose
+exact step-age check counts core cycles where the APB reads take `pclk`
+time and fails at 1111.1 ps. `tb/` is locked for this speed grade
+(runs/2026-12-26-c0-rounds.rst). `signoff lock` in this checkout gave LOCK
+PASS. The figures below come from that run and runs/signoff.csv; the C0
+round figures from the runs named in the C0 section. Figures that touch an
+SRAM rest on its typical-only view and are estimates.
 
 **Risk of C0: the SRAM-launched paths.** The worst C0 paths start at the step
 table's read data, whose timing view is typical only. The kit's cells slow by
@@ -207,10 +213,10 @@ the checkout.
   that run alone and stand in `signoff/pending`; C0's coverage and mutant
   scores at its period are not measured.
 - The sign-off `rtl` check (the RTL against the synthesized netlist) notes
-  that it is not a full proof: 9 of A0's 36,408 compare points
-  (`count_malformed_q[*]`) rest on 20,000 random cycles (run of
-  2026-12-26 on A0; the review of release 1.1 read 7 of 39,523 in the
-  derivative). The project's own equivalence check proves the final
+  that it is not a full proof: 7 to 9 of the 36,408 compare points of A0,
+  B0 and C0, and 7 of the derivative's 39,523, all `count_malformed_q[*]`,
+  rest on 20,000 random cycles (`--only rtl` runs on A0 and the derivative
+  and the whole C0 run of 2026-12-26). The project's own equivalence check proves the final
   netlists of A0, B0, every C0 round and the derivative equal to the RTL
   (`make equiv-final`, `equiv-b0`, `equiv-c0`; EQUIVALENT, exit 0), with
   `scan_en` held at 0, registers matched by function rather than by name,
