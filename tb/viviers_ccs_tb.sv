@@ -2437,10 +2437,26 @@ module viviers_ccs_tb;
     report_reissues();
   endtask
 
-  // Exact OLDEST_AGE at a tick of 256 cycles. The first step's age shows where the ticks fall, and
-  // only reads whose age no placement of the tick edges in that window can change are judged.
-  localparam int AGE_TICK = 256;
+  // Exact OLDEST_AGE. The check measures how many core cycles a core-register read takes, and sets the tick from
+  // that length. The first step's age shows where the ticks fall, reads started at stepped offsets in later ticks
+  // narrow that window, and only reads whose age no placement of the tick edges in the window can change are judged.
+  // Shortest tick, the one the check keeps while the reads fit it
+  localparam int AGE_TICK_MIN = 256;
+  // Cycles from the latest possible tick edge to the taking of each step
+  localparam int AGE_STEP_OFFSET = 24;
+  // Cycles allowed from the taking of a step to the start of its read: push, acceptance and the report of it
+  localparam int AGE_ACCEPT_SLACK = 16;
+  // Cycles by which read_step_age widens the edge window on each side
+  localparam int AGE_EDGE_SLACK = 2;
+  // Reads timed to find the read length, and the most narrowing reads
+  localparam int AGE_TIMED_READS = 8;
+  localparam int AGE_NARROW_MAX = 8;
+  // Narrowing stops once the window is this many cycles wider than one read, since a read cannot place an edge closer
+  localparam int AGE_NARROW_LEFT = 8;
 
+  int     age_tick;
+  int     age_read;
+  int     age_bracket_bound;
   longint age_edge_low;
   longint age_edge_high;
   int     age_exact_checks;
@@ -2450,8 +2466,8 @@ module viviers_ccs_tb;
     longint lower;
     upper = upto - boundary;
     lower = after - boundary;
-    upper = upper >= 0 ? upper / AGE_TICK : -((-upper + AGE_TICK - 1) / AGE_TICK);
-    lower = lower >= 0 ? lower / AGE_TICK : -((-lower + AGE_TICK - 1) / AGE_TICK);
+    upper = upper >= 0 ? upper / age_tick : -((-upper + age_tick - 1) / age_tick);
+    lower = lower >= 0 ? lower / age_tick : -((-lower + age_tick - 1) / age_tick);
     return upper - lower;
   endfunction
 
@@ -2492,9 +2508,30 @@ module viviers_ccs_tb;
     longint accepted;
     longint start;
     int id;
+    int narrowings;
+    longint aligned;
     progress("exact step age");
-    apb_write(ADDR_PRESCALE, AGE_TICK - 1);
-    wait_cycles(CONFIG_WINDOW + AGE_TICK + 50);
+
+    // Time core-register reads, and take a tick that holds the edge window, the step's offset and acceptance, and
+    // one judged read: the window narrows to about one read, so that needs two reads and the fixed slack
+    age_read = 0;
+    for (int r = 0; r < AGE_TIMED_READS; r++) begin
+      start = cycle;
+      apb_read(ADDR_OLDEST_AGE, value);
+      if (cycle - start > age_read)
+        age_read = int'(cycle - start);
+    end
+    age_tick = 2 * age_read + AGE_NARROW_LEFT + AGE_STEP_OFFSET + AGE_ACCEPT_SLACK + 2 * AGE_EDGE_SLACK;
+    age_tick = age_tick < AGE_TICK_MIN ? AGE_TICK_MIN : (age_tick + 31) / 32 * 32;
+    if (age_tick > 65536)
+      error($sformatf("a read of %0d cycles needs a tick of %0d cycles, beyond PRESCALE", age_read, age_tick));
+    // A judged read must end before the earliest edge of the next tick: what is left of the tick after the step's
+    // offset, its acceptance, the window's slack and the read itself bounds the window
+    age_bracket_bound = age_tick - age_read - AGE_STEP_OFFSET - AGE_ACCEPT_SLACK - 2 * AGE_EDGE_SLACK;
+    progress($sformatf("age read of %0d cycles, tick of %0d cycles, edge window of at most %0d cycles", age_read,
+                       age_tick, age_bracket_bound));
+    apb_write(ADDR_PRESCALE, 32'(age_tick - 1));
+    wait_cycles(CONFIG_WINDOW + age_tick + 50);
     age_exact_checks = 0;
 
     // Find the tick edges from the age of a step that waits for its receive
@@ -2516,17 +2553,47 @@ module viviers_ccs_tb;
       end
       previous = value;
       previous_start = read_start;
-      if (cycle - start > 3 * AGE_TICK) begin
-        error($sformatf("OLDEST_AGE stays %h for %0d cycles at a tick of %0d", value, cycle - start, AGE_TICK));
+      if (cycle - start > 3 * age_tick) begin
+        error($sformatf("OLDEST_AGE stays %h for %0d cycles at a tick of %0d", value, cycle - start, age_tick));
         age_edge_low = 0;
-        age_edge_high = AGE_TICK;
+        age_edge_high = age_tick;
         break;
       end
     end
     progress($sformatf("tick edge between cycles %0d and %0d", age_edge_low, age_edge_high));
-    wait_cycles(AGE_TICK / 2);
+
+    // Narrow the window by reads started inside it, ticks later: a read that shows the age before the edge started
+    // before the edge, and one that shows the age after it ended after the edge
+    narrowings = 0;
+    while (age_edge_high - age_edge_low > age_read + AGE_NARROW_LEFT && narrowings < AGE_NARROW_MAX) begin
+      longint offset;
+      longint ticks;
+      longint read_start;
+      offset = age_edge_low + (age_edge_high - age_edge_low - age_read) / 2;
+      ticks = (cycle + 1 - offset + age_tick - 1) / age_tick;
+      wait_cycles(int'(offset + ticks * age_tick - cycle));
+      read_start = cycle;
+      apb_read(ADDR_OLDEST_AGE, value);
+      narrowings++;
+      if (value[11:0] == 12'(previous[11:0] + ticks))
+        age_edge_low = read_start - ticks * age_tick;
+      else if (value[11:0] == 12'(previous[11:0] + ticks + 1) && cycle - ticks * age_tick < age_edge_high)
+        age_edge_high = cycle - ticks * age_tick;
+      else if (value[11:0] != 12'(previous[11:0] + ticks + 1)) begin
+        error($sformatf("OLDEST_AGE reads %0d ticks %0d ticks after the edge, expected %0d or %0d", value[11:0],
+                        ticks, 12'(previous[11:0] + ticks), 12'(previous[11:0] + ticks + 1)));
+        break;
+      end
+    end
+    progress($sformatf("tick edge between cycles %0d and %0d after %0d narrowing reads", age_edge_low, age_edge_high,
+                       narrowings));
+    // Read the first step's age at the offset the steps are taken at, where a read can be judged exactly
+    aligned = age_edge_high + AGE_STEP_OFFSET;
+    while (aligned < cycle + 8)
+      aligned += age_tick;
+    wait_cycles(int'(aligned - cycle));
     read_step_age(accepted, "first step");
-    if (age_edge_high - age_edge_low > AGE_TICK - 100)
+    if (age_edge_high - age_edge_low > age_bracket_bound)
       error($sformatf("tick edge found only within %0d cycles", age_edge_high - age_edge_low));
     push_completion(0, receive_word(id, model.steps[id].lap, 0, 0), cycle + 1);
     wait_drained(1000, "first aged step");
@@ -2537,14 +2604,14 @@ module viviers_ccs_tb;
       for (int s = 0; s < STEPS; s++) begin
         longint target;
         longint tick;
-        target = age_edge_high + 24;
+        target = age_edge_high + AGE_STEP_OFFSET;
         while (target < cycle + 8)
-          target += AGE_TICK;
-        tick = (target - age_edge_high) / AGE_TICK;
+          target += age_tick;
+        tick = (target - age_edge_high) / age_tick;
         if (s == 0 && pass == 0)
           first_tick = tick;
         if (s == 0 && pass == 1 && (tick - first_tick) % 2 == 0) begin
-          target += AGE_TICK;
+          target += age_tick;
           tick++;
         end
         if (s > 0 && tick != last_tick + 1)
@@ -2557,8 +2624,8 @@ module viviers_ccs_tb;
         id = int'((model.accepted_total - 1) % STEPS);
         read_step_age(accepted, $sformatf("step %0d of pass %0d", s, pass));
         if (s == STEPS - 1) begin
-          wait_cycles(AGE_TICK + AGE_TICK / 2);
-          read_step_age(accepted, $sformatf("step %0d of pass %0d after a tick and a half", s, pass));
+          wait_cycles(int'(target + 2 * age_tick - cycle));
+          read_step_age(accepted, $sformatf("step %0d of pass %0d two ticks after it was taken", s, pass));
         end
         push_completion(random_range(0, RAILS - 1), receive_word(id, model.steps[id].lap, 0, 0), cycle + 1);
         start = cycle;
