@@ -97,7 +97,7 @@ c0-flow-timing:
 	@echo "eco: the flow timer reads no negative setup slack on C0"
 
 # Run the checks of the final layout on the C0 layout, with the ECO's own counts
-own-checks-c0: c0-count c0-frozen c0-unmoved c0-design equiv-c0 c0-flow-timing
+own-checks-c0: c0-count c0-frozen c0-unmoved c0-design equiv-c0 c0-flow-timing bench-age-periods bench-age-copies
 	$(MAKE) scan-shift xprop-gates check-targets floorplan-final FINAL_DEF=$(C0_DIR)/final.def FINAL_NETLIST=$(C0_DIR)/final.v OWN_DIR=$(BUILD)/own-c0
 	@echo "own: every project check of C0 passed"
 

@@ -43,3 +43,17 @@ bench-latency-seeds:
 REISSUE_COPIES := tests/cases/reissue_requeue_every_fourth_sweep.patch tests/cases/reissue_park_at_four.patch
 reissue-copies:
 	python3 scripts/bench_variants.py --out $(BUILD)/reissue_copies copies $(REISSUE_COPIES)
+
+# The errors test at each clk period and size, with the exact step-age check's read length, tick, edge window and
+# count of exact ages. 1.0 and 0.8 ns are no targets: they show that the check has room beyond C0's period, and 0.8 ns
+# that it lengthens the tick when a read no longer fits 256 cycles.
+.PHONY: bench-age-periods bench-age-copies
+AGE_PERIODS := 1.2987,1.25,1.1111,1.0,0.8
+bench-age-periods:
+	python3 scripts/bench_variants.py --out $(BUILD)/age_periods periods --periods $(AGE_PERIODS)
+
+# Check that the exact step-age check fails, at C0's period, on copies of rtl/ whose step age is one tick off
+AGE_COPIES := tests/cases/age_one_tick_high.patch tests/cases/age_one_tick_low.patch
+bench-age-copies:
+	python3 scripts/bench_variants.py --out $(BUILD)/age_copies --sizes 512 --period 1.1111 copies --tests errors \
+	  --expect 'OLDEST_AGE reads' $(AGE_COPIES)

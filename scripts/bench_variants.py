@@ -71,10 +71,10 @@ def build(source_root, rtl_dir, slots, out, threads):
     return binary
 
 
-def run(binary, plusargs, log):
+def run(binary, plusargs, log, period=None):
     """Run one entry and return its verdict line and figures, with None for a run that gave no verdict"""
     try:
-        result = subprocess.run([binary] + plusargs.split() + [f"+period_ns={period_ns}"], cwd=root,
+        result = subprocess.run([binary] + plusargs.split() + [f"+period_ns={period or period_ns}"], cwd=root,
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=300)
         output = result.stdout
         code = result.returncode
@@ -124,7 +124,7 @@ def seeds(args):
         for seed in range(1, args.count + 1):
             plusargs = f"+test={args.test} +seed={seed}"
             log = os.path.join(args.out, str(slots), f"{args.test}_{seed}.log")
-            verdict, figures = run(binary, plusargs, log)
+            verdict, figures = run(binary, plusargs, log, args.period)
             latency = figures.get("latency_cycles")
             shown = f"latency {latency if latency is not None else '-'}, " if args.test == "latency" else ""
             print(f"bench_variants: {slots} slots, seed {seed:3d}: {shown}{verdict or 'no verdict'}", flush=True)
@@ -164,11 +164,13 @@ def copies(args):
             caught = []
             for plusargs in runs:
                 log = os.path.join(out, str(slots), plusargs.replace("+", "").replace(" ", "_") + ".log")
-                verdict, _ = run(binary, plusargs, log)
+                verdict, _ = run(binary, plusargs, log, args.period)
                 if verdict is None:
                     fail(f"{name} at {slots} slots: {plusargs} crashed or gave no verdict, see {log}")
                 print(f"bench_variants: {name}, {slots} slots, {plusargs}: {verdict[:160]}", flush=True)
-                if verdict.startswith("BENCH FAIL"):
+                if verdict.startswith("BENCH FAIL") and args.expect and args.expect not in open(log).read():
+                    print(f"bench_variants: {name} fails {plusargs}, but its log has no '{args.expect}'")
+                elif verdict.startswith("BENCH FAIL"):
                     caught.append(plusargs)
             if not caught:
                 missed.append(f"{name} at {slots} slots")
@@ -179,9 +181,56 @@ def copies(args):
     print("bench_variants: PASS, every copy fails the bench")
 
 
+def step_age_figures(log):
+    """The exact step-age check's read length, tick, edge bracket and count of exact ages from a run's log"""
+    figures = {"read": None, "tick": None, "bracket": None, "narrowed": None, "exact": None}
+    for line in open(log).read().splitlines():
+        text = line.split(": ", 1)[-1]
+        words = text.split()
+        if text.startswith("age read of ") and len(words) >= 8:
+            figures["read"] = int(words[3])
+            figures["tick"] = int(words[7])
+        elif text.startswith("tick edge between cycles ") and len(words) >= 7:
+            key = "narrowed" if "narrowing" in words else "bracket"
+            figures[key] = int(words[6]) - int(words[4])
+        elif text.endswith(" exact step ages") and len(words) == 4:
+            figures["exact"] = int(words[0])
+    return figures
+
+
+def periods(args):
+    """The errors test at each size and period, with the exact step-age check's figures"""
+    source_root = os.path.abspath(args.root)
+    rows = []
+    failed = []
+    for slots in args.sizes:
+        binary = build(source_root, os.path.join(source_root, "rtl"), slots, os.path.join(args.out, str(slots)),
+                       args.threads)
+        for period in args.periods:
+            plusargs = f"+test=errors +seed={args.seed}"
+            log = os.path.join(args.out, str(slots), f"errors_{args.seed}_{period}.log")
+            verdict, _ = run(binary, plusargs, log, period)
+            figures = step_age_figures(log)
+            rows.append((slots, period, figures, verdict or "no verdict"))
+            print(f"bench_variants: {slots} slots at {period} ns: {(verdict or 'no verdict')[:120]}", flush=True)
+            if verdict is None or not verdict.startswith("BENCH PASS"):
+                failed.append(f"{slots} slots at {period} ns")
+    keys = ("read", "tick", "bracket", "narrowed", "exact")
+    print(f"{'slots':>6} {'period ns':>9} " + " ".join(f"{key:>8}" for key in keys) + "  verdict")
+    for slots, period, figures, verdict in rows:
+        shown = [str(figures[key]) if figures[key] is not None else "-" for key in keys]
+        print(f"{slots:>6} {period:>9} " + " ".join(f"{value:>8}" for value in shown) + f"  {verdict[:60]}")
+    for text in failed:
+        print(f"bench_variants: failing run: {text}")
+    if failed:
+        fail(f"{len(failed)} failing runs")
+    print("bench_variants: PASS")
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--out", required=True, help="build folder")
 parser.add_argument("--sizes", type=lambda text: [int(size) for size in text.split(",")], default=[512, 1024])
+parser.add_argument("--period", type=float, default=period_ns, help="clk period in ns of the seeds and copies runs")
 parser.add_argument("--threads", type=int, default=int(os.environ.get("BENCH_THREADS", "4")))
 modes = parser.add_subparsers(dest="mode", required=True)
 seed_mode = modes.add_parser("seeds", help="one test over seeds 1 to COUNT at each size")
@@ -190,12 +239,20 @@ seed_mode.add_argument("--count", type=int, default=16)
 seed_mode.add_argument("--root", default=root, help="checkout whose rtl/ and tb/ are built")
 copy_mode = modes.add_parser("copies", help="altered copies of rtl/ that the bench must fail")
 copy_mode.add_argument("--tests", default="timeout,random,latency", type=lambda text: text.split(","))
+copy_mode.add_argument("--expect", default="", help="text that the log of a failing run must hold")
 copy_mode.add_argument("patches", nargs="+")
+period_mode = modes.add_parser("periods", help="test=errors at each size and clk period, with the step-age figures")
+period_mode.add_argument("--periods", type=lambda text: [float(value) for value in text.split(",")],
+                         default=[1.2987, 1.25, 1.1111, 1.0])
+period_mode.add_argument("--seed", type=int, default=5)
+period_mode.add_argument("--root", default=root, help="checkout whose rtl/ and tb/ are built")
 args = parser.parse_args()
 args.out = os.path.abspath(args.out)
 if shutil.which("verilator") is None:
     fail("verilator is not on the PATH")
 if args.mode == "seeds":
     seeds(args)
+elif args.mode == "periods":
+    periods(args)
 else:
     copies(args)
