@@ -72,15 +72,9 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record SIGNOFF_FLAGS_1024=--record
 	signoff run $(CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs
 	signoff run $(B0_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_b0
+	signoff run $(C0_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_c0
 	signoff run $(D1024_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_1024
-	@echo "release: A0, B0 and the 1,024-slot derivative passed the release runs"
-	@# make signoff above fails unless C0 gave SIGNOFF PASS or SIGNOFF OPEN, with every failure on a row of signoff/pending.
-	@# The release bars fail on any open row, so C0's release run is run and its verdict stated, and the release goes on without it.
-	@if signoff run $(C0_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_c0; then \
-	  echo "release: C0 passed its release run"; \
-	else \
-	  echo "release: C0 is NOT signed off: its release run fails on the open rows of signoff/pending"; \
-	fi
+	@echo "release: A0, B0, C0 and the 1,024-slot derivative passed the release runs"
 
 clean:
 	rm -rf $(BUILD)/*
