@@ -7,8 +7,8 @@ the first review, rows C1 to C6 from the second, and rows F1 to F4 from a
 review of the landed design. Row W1 is a weakness that the unit picture
 showed. Rows L1 to L4 come from the review of release 1.0, rows D1 to D7
 from the review of the 1,024-slot derivative's plan, rows D8 and D9 from
-its closure, and rows S1 to S3 from the review of the C0 speed grade's
-plan. Where a later fix
+its closure, rows S1 to S3 from the review of the C0 speed grade's
+plan, and row S4 from C0's first release run. Where a later fix
 replaced an earlier one, the row gives the fix now in the design. The last
 column names the testbench runs (``+test=`` name) and checks that cover the
 row, in the default build of 512 slots unless another size is named. A check
@@ -496,3 +496,21 @@ that has not produced a result yet says so.
        1111.1 ps, so the difference does not bind there.
      - The plan's C0 section, and ``make c0-flow-timing``, which fails if
        the flow's timer reads negative setup slack on the last round
+   * - S4
+     - At 1111.1 ps the testbench's exact step-age check judges no age: a
+       core-register read takes 81 core cycles, two back-to-back reads
+       bracket the tick edge in 162 cycles against the 156 allowed, and with
+       a 256-cycle tick no judged read fits after such a window.
+       ``test=errors`` fails, and the sign-off ``bench``, ``coverage``,
+       ``mutants`` and ``gatesim`` checks of C0 fail with it.
+     - Serious
+     - The check times its reads and takes the tick from the longest (256
+       cycles while it fits), narrows the edge window by reads started at
+       stepped offsets in later ticks, and bounds the window by what a
+       judged read needs. It also judges three ages above zero a run. Only
+       ``step_age_exact``, ``edges_between`` and their constants changed.
+     - ``errors`` at each configuration's period in the sign-off bench;
+       ``make bench-age-periods``: 259 exact ages at 1298.7, 1250 and
+       1111.1 ps and at the 1000 and 800 ps probes, at 512 and 1,024 slots;
+       ``make bench-age-copies``: two copies whose age is one tick off fail
+       at 1111.1 ps; runs/2026-12-26-step-age-check.rst

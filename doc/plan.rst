@@ -895,7 +895,8 @@ Run                Contents
 ``errors``         Malformed descriptors, stale, duplicate, early, malformed
                    and unknown completions, repeated dependency numbers,
                    receives in the cycle after acceptance on every rail, the
-                   exact OLDEST_AGE of every id in odd and even ticks, the
+                   exact OLDEST_AGE of every id in odd and even ticks, at
+                   a tick set from the timed length of a register read, the
                    oldest step's age during a withheld receive
 ``stall``          Random ready patterns, an issue port held past the timeout,
                    the report port held, an older step finished behind held

@@ -217,14 +217,15 @@ What failed or was not taken
   at this period (144 at 1250 ps). The design's answer was not found at
   fault. The sign-off ``bench``, ``coverage``, ``mutants`` and ``gatesim``
   checks fail on that run alone, and stand open in ``signoff/pending``,
-  since the testbench is locked for C0.
+  since the testbench is locked for C0. Release 1.3 corrects the check
+  (runs/2026-12-26-step-age-check.rst).
 
 What was not checked
 --------------------
 
-* C0's coverage and mutant scores at 1111.1 ps are not measured, because
-  both checks stop on the testbench fault above. The RTL and testbench are
-  those of A0 and B0.
+* C0's coverage and mutant scores at 1111.1 ps were not measured in
+  release 1.2, because both checks stop on the testbench fault above. The
+  corrected bench measures them (runs/2026-12-26-step-age-check.rst).
 * The SRAM margins rest on the typical-only SRAM views and a 1.40 slowdown
   taken from the kit's cells; no slow-corner SRAM view exists to check them.
 * The trials were judged on global-route wires in one session each, not

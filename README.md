@@ -162,6 +162,8 @@ synthesis through the equivalence check, for the 1,024-slot derivative.
 | `make handoff-compare` | each release's Liberty views against its flat timing, by port group at both corners; `make handoff-compare-bad` shows it failing on a changed arc |
 | `make bench-latency-seeds` | `test=latency` over seeds 1 to 16 at both sizes (about 7 minutes, outside CI) |
 | `make reissue-copies` | the testbench on two altered copies of the stall monitor, which it must fail (about 9 minutes, outside CI) |
+| `make bench-age-periods` | `test=errors,seed=5` at 1298.7, 1250 and 1111.1 ps and at 1000 and 800 ps probes, at both sizes, with the exact step-age check's read length, tick, edge window and count of exact ages (about 10 minutes, part of C0's own checks) |
+| `make bench-age-copies` | `test=errors,seed=5` at 1111.1 ps on two copies of the RTL whose step age is one tick off, which must fail on an OLDEST_AGE misread (about 6 minutes, part of C0's own checks) |
 | `make signoff` | A0, B0, C0 and the derivative from a clean checkout, the sign-off command and the own checks of each, and the hand-off views of all four |
 | `make release` | a recorded `make signoff`, then `signoff run --release` on A0, B0, the 1,024-slot derivative and C0 |
 
@@ -206,12 +208,11 @@ the checkout.
   neither, and 4 reissues of `test=stall`, where the engine holds its port
   past the timeout, are not judged.
 
-- C0 is not signed off. The locked testbench fails `test=errors,seed=5` at
-  1111.1 ps: its exact step-age check must bracket a tick edge between two
-  APB reads within 156 core cycles, and two reads take 162 at this period.
-  The sign-off `bench`, `coverage`, `mutants` and `gatesim` checks fail on
-  that run alone and stand in `signoff/pending`; C0's coverage and mutant
-  scores at its period are not measured.
+- The testbench's exact step-age check judges 259 ages a run, but 256 of
+  them are age 0, read in the tick in which the step was taken; three reads
+  judge ages of 2 and above. A step age wrong only at larger values or for
+  some ids would rest on those three reads and on the withheld-receive check
+  within 2 ticks (runs/2026-12-26-step-age-check.rst).
 - The sign-off `rtl` check (the RTL against the synthesized netlist) notes
   that it is not a full proof: 7 to 9 of the 36,408 compare points of A0,
   B0 and C0, and 7 of the derivative's 39,523, all `count_malformed_q[*]`,
@@ -230,5 +231,5 @@ the checkout.
 - [doc/interface.rst](doc/interface.rst): ports, fields, registers and every outcome that verification needs
 - [doc/integration.rst](doc/integration.rst): integration notes and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [doc/release.rst](doc/release.rst): what releases 1.0, 1.1 and 1.2 contain
+- [doc/release.rst](doc/release.rst): what releases 1.0 to 1.3 contain
 - [runs/](runs/index.rst): the table of runs and the record of each run that decided something
