@@ -1,6 +1,81 @@
 Viviers-CCS releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 signs off C0, the 900 MHz speed grade that release 1.2 left
+open, and releases all four configurations again. Nothing under ``rtl/``,
+``constraints/``, ``flow/`` or ``eco/`` changed, and the four final DEFs are
+those of release 1.2 byte for byte: A0 ``af154485...``, B0
+``9505e9b1...``, C0 ``2cb291ca...`` and the derivative ``59d89133...``. All
+four come from ``make release`` on a clean clone of commit ``bab8d9f``, with
+``build/`` linked to an empty cache folder and 8 threads, which took
+11,116 s. A0, B0, C0 and the derivative gave SIGNOFF PASS in the
+recorded runs and in the release runs, and their own checks and hand-off
+checks passed. ``signoff lock`` in the working checkout gave LOCK PASS, and
+``signoff/pending`` is empty.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The testbench's exact step-age check (``step_age_exact`` in
+  ``tb/viviers_ccs_tb.sv``) times its register reads, takes the tick from
+  the read length, narrows the tick edge's window by reads at stepped
+  offsets, and bounds the window by what a judged read needs. It judged no
+  age at 1111.1 ps before, and judges 259 at every period from 1298.7 to
+  800 ps now. No other line of ``tb/`` changed
+  (runs/2026-12-26-step-age-check.rst, review row S4).
+- ``make bench-age-periods`` tabulates the check at five periods and both
+  sizes, and ``make bench-age-copies`` shows it failing on two copies of
+  the RTL whose step age is one tick off. Both are part of C0's own checks.
+- C0's bench, coverage, mutant and gate-level checks are measured at
+  1.1111 ns, and ``make release`` now fails if C0's release run fails.
+
+Figures of C0
+~~~~~~~~~~~~~
+
+=============================  ==============================
+Figure                         C0, 900 MHz
+=============================  ==============================
+Setup slack, SS                +26.4 ps
+Hold slack, FF                 +6.3 ps
+Flow's timer, SS               +16.9 ps (sign-off parasitics)
+SRAM-launched paths            worst +61.7 ps, against 55 to 66 ps
+SRAM-captured paths            worst +91.5 ps, against 20 ps
+Static IR drop (estimate)      1.68% (VSS 1.68%, VDD 1.23%)
+Power (estimate)               76.9 mW
+Changed instances              2,438 of 63,306 (3.85%)
+SLVT share                     5.9%
+Mutants                        30 of 30, 20 of 20 in control
+Coverage                       99.49% lines, 98.75% branches
+=============================  ==============================
+
+The SRAM path figures are those of the C0 rounds on the same DEF
+(runs/2026-12-26-c0-rounds.rst); the others are the release run's.
+
+Risk of C0
+~~~~~~~~~~
+
+The risk of release 1.2 stands: the SRAM views are typical only, and the
+step table's real slow-corner access could take 55 to 66 ps more than the
+derated view, against the +61.7 ps that C0 keeps on the paths that start at
+an SRAM. A slow-corner view of the memory is needed before C0 is taken to
+silicon.
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The exact step-age check judges 256 of its 259 ages at age 0, in the tick
+of the step's acceptance; three reads a run judge ages of 2 and above.
+``make handoff-compare`` failed on every release at a few ports, by up to
+3.2 ps of input hold on the safe side, when it ran on release 1.2's views;
+it was not run again on 1.3's, which come from the same databases. The sign-off ``rtl`` check notes
+that 7 to 9 of 36,408 compare points (39,523 in the derivative) rest on
+20,000 random cycles; the project's own equivalence check covers the final
+netlists in full. The limitations of the earlier releases below still
+hold.
+
 Release 1.2
 -----------
 

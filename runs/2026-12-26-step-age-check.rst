@@ -70,7 +70,8 @@ period. The "before" rows ran the same mode on a copy of release 1.2's
 checkout (commit ``4f24b4c``); that bench prints no read length, so the
 read column gives the length that the corrected check timed at the same
 period. The "after" rows are from ``make bench-age-periods`` at commit
-``bab8d9f`` in the working checkout. 1000 ps and 800 ps are no targets:
+``bab8d9f`` in the working checkout; the release 1.3 run below gave the
+same table. 1000 ps and 800 ps are no targets:
 they show that the check has room beyond C0, and 800 ps that the tick
 lengthens when two reads no longer fit 256 cycles.
 
@@ -101,7 +102,10 @@ Period ps   Slots   Read   Tick   Window        Bound     Exact   Verdict
 800         1,024   113    288    224 to 119    131       259     PASS
 ==========  ======  =====  =====  ============  ========  ======  ==========
 
-Read and window are in core cycles; the window is the one found by back-to-
+The simulator steps in 1 ps, so each half period is rounded: the runs
+named 1111.1 ps apply 1112 ps and those named 1298.7 ps 1298 ps, as the
+sign-off ``bench`` check reports for its own runs ("the runs applied
+1.112 ns"). Read and window are in core cycles; the window is the one found by back-to-
 back reads and, after the fix, the one left by 3 to 5 narrowing reads. The
 floor is ``2 * STEPS`` = 256 exact ages. The timed reads and narrowing
 reads add about 1,100 cycles to the run (77,170 cycles at
@@ -149,6 +153,47 @@ Derivative     16 of 16    99.1% / 98.7%        30 of 30, 20 of 20      not run
 Coverage is lines / branches. The release 1.3 run in doc/release.rst gives
 the whole runs of all four configurations.
 
+Release 1.3
+-----------
+
+``make release`` ran on a clean clone of ``bab8d9f`` with ``build/`` linked
+to an empty cache folder and ``FLOW_THREADS=8``, and exited 0 after
+11,116 s. It rebuilt A0, the B0 round, the five C0 rounds and the
+derivative from synthesis; the final DEFs have release 1.2's SHA-256 sums
+(``af154485...``, ``9505e9b1...``, ``2cb291ca...``, ``59d89133...``). The
+verdict lines, recorded runs first:
+
+.. code-block:: text
+
+   SIGNOFF PASS viviers_ccs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_1024: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_c0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_1024: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+C0's recorded run, from its report:
+
+.. code-block:: text
+
+   bench clock/clk     period_ns is 1.1111; the runs applied 1.112 ns
+   bench               run/test=errors,seed=5: BENCH PASS (16 of 16 items passed)
+   coverage lines      99.492 % (at least 90), 1175 of 1181 covered
+   coverage branches   98.747 % (at least 90), 394 of 399 covered
+   mutants all         100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   mutants control     100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   gatesim             24 of 24 items passed
+   setup_slack_ns 0.026359, hold_slack_ns 0.006255, power_mw 76.91, ir_drop_pct 1.68
+
+C0's own checks in the same run passed, ``make bench-age-periods`` and
+``make bench-age-copies`` among them, with the figures of the tables above.
+The recorded runs wrote ``runs/signoff.csv`` again with the content it
+already had, so that file is unchanged. ``signoff lock`` in the working
+checkout gave LOCK PASS after the run. ``.ci/run`` passed with an empty
+``HOME`` on a clean clone of ``b9b017e`` in 446 s, beside the release run.
+
 What was not checked
 --------------------
 
@@ -165,3 +210,4 @@ What was not checked
   800 ps. The probes ran ``test=errors,seed=5`` alone and are no target.
 * The old check was not run on the two bad copies, so whether it would have
   caught them is not known.
+* ``make handoff-compare`` was not run on release 1.3's views.

@@ -262,6 +262,24 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules
      - 9,135, 9,135, 9,249 and 10,167 of cells
      - 2026-12-26-c0-rounds.rst
+   * - Exact step-age check, ``test=errors,seed=5`` at 1298.7, 1250, 1111.1 ps and the 1000 and 800 ps probes, 512 and 1,024 slots, release 1.2's bench and the corrected one (``make bench-age-periods``, ``make bench-age-copies``)
+     - testbench; release 1.2's bench judges 0 ages at 1111.1 ps and below, the corrected one 259 at every period, and fails both copies whose age is one tick off
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout
+     - 2026-12-26-step-age-check.rst
+   * - Release 1.3: ``make release`` on a clean clone of ``bab8d9f``, four configurations, corrected step-age check
+     - SIGNOFF PASS for A0, B0, C0 and the derivative, recorded and release runs
+     - +106.1, +96.0 at 1.25 ns, +26.4 at 1.1111 ns, +67.9
+     - 0
+     - +8.4, +8.4, +6.3, +9.8
+     - 0
+     - deck clean beyond stock rules
+     - 9,135, 9,135, 9,249 and 10,167 of cells
+     - 2026-12-26-step-age-check.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
@@ -271,3 +289,6 @@ On a clean clone of ``dc1d994``, the commit that records release 1.1, it
 passed in 467 s (runs/2026-12-25-d1024-closure.rst).
 On a clean clone of ``462e3c9``, the commit of release 1.2, ``.ci/run``
 passed in 540 s while the release ran beside it (runs/2026-12-26-c0-rounds.rst).
+On a clean clone of ``b9b017e``, which holds the corrected step-age check,
+``.ci/run`` passed in 446 s while the release 1.3 run went on beside it
+(runs/2026-12-26-step-age-check.rst).

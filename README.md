@@ -14,24 +14,20 @@ chunks in flight, laid out fresh at 800 MHz.
 
 ![Placed cells of A0 coloured by unit, with the SRAMs outlined](doc/images/layout.png)
 
-**A0, B0 and the 1,024-slot derivative are signed off (release 1.2). C0
-meets 900 MHz and every layout, timing, power and equivalence check, but is
-not signed off: the sign-off command reads it SIGNOFF OPEN, because the
-locked testbench fails one run at its period.** `make release` on a clean
-clone of commit `462e3c9`, with `build/` linked to an empty cache folder and
-8 threads, rebuilt every stage of the four configurations in 10,314 s,
-ran the whole sign-off command with `--record` on each, their own checks and
-hand-off views, then `signoff run --release` on each. A0, B0 and the
-derivative gave SIGNOFF PASS in both runs, with the final DEFs of release
-1.1 byte for byte. C0 gave SIGNOFF OPEN in the recorded run (24 checks
-passed) and its release run fails on the open rows: bench, coverage, mutants
-and gatesim stand in `signoff/pending`, all on `test=errors,seed=5`, whose
-exact step-age check counts core cycles where the APB reads take `pclk`
-time and fails at 1111.1 ps. `tb/` is locked for this speed grade
-(runs/2026-12-26-c0-rounds.rst). `signoff lock` in this checkout gave LOCK
-PASS. The figures below come from that run and runs/signoff.csv; the C0
-round figures from the runs named in the C0 section. Figures that touch an
-SRAM rest on its typical-only view and are estimates.
+**A0, B0, C0 and the 1,024-slot derivative are signed off (release 1.3).**
+`make release` on a clean clone of commit `bab8d9f`, with `build/` linked to
+an empty cache folder and 8 threads, rebuilt every stage of the four
+configurations in 11,116 s, ran the whole sign-off command with
+`--record` on each, their own checks and hand-off views, then `signoff run
+--release` on each. All four gave SIGNOFF PASS in both runs, and their final
+DEFs are those of release 1.2 byte for byte. Release 1.3 corrects the
+testbench's exact step-age check, which judged no age at C0's period and
+left C0 open in release 1.2 (runs/2026-12-26-step-age-check.rst); `tb/`
+differs from release 1.2 in that check alone, and `signoff/pending` is
+empty. `signoff lock` in this checkout gave LOCK PASS. The figures below
+come from that run and runs/signoff.csv; the C0 round figures from the runs
+named in the C0 section. Figures that touch an SRAM rest on its
+typical-only view and are estimates.
 
 **Risk of C0: the SRAM-launched paths.** The worst C0 paths start at the step
 table's read data, whose timing view is typical only. The kit's cells slow by
@@ -63,8 +59,8 @@ at 900 MHz; only a slow-corner view of the step table can close this risk.
 | Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | `test=workload`, `make bench-sizes` |
 | Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 | `test=burst`, `make bench-sizes` |
 | Cells | about 50,000; limits plan 100,000 and allow 150,000 | 52,760 after synthesis, 63,306 placed, taps and fill aside | 63,306 | 64,403 | 60,624 after synthesis, 70,395 placed | sign-off `size` |
-| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | the same bench | not measured: the locked bench fails `test=errors` at 1111.1 ps (pending) | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | the same bench | not measured, as above (pending) | 99.1% lines, 98.7% branches | sign-off `coverage` |
+| Mutants, at each configuration's period | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage, at each configuration's period | 90% lines and branches | 99.1% lines, 98.7% branches | 99.1% lines, 98.7% branches | 99.5% lines, 98.7% branches | 99.1% lines, 98.7% branches | sign-off `coverage` |
 
 The IR-drop figure holds under the bump plan of
 [doc/integration.rst](doc/integration.rst): 24 bumps for each net on a
