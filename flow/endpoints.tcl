@@ -1,12 +1,29 @@
 # Setup endpoints and slack histogram
 
+# A placed layout has no clock tree yet, so its clocks stay ideal as in the placement stage
 set corners slow
-set ::clock_tree_built 1
+set placed [expr {$::env(ENDPOINT_SPEF) eq "placement"}]
+set ::clock_tree_built [expr {!$placed}]
 set skip_constraints 1
 source flow/load.tcl
 source $::env(ENDPOINT_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(ENDPOINT_SPEF)
+if {!$placed} {
+    set_propagated_clock [all_clocks]
+}
+
+# Read sign-off's parasitics, or estimate them as the placement or global-route stage does
+if {$::env(ENDPOINT_SPEF) eq "placement"} {
+    estimate_parasitics -placement
+} elseif {$::env(ENDPOINT_SPEF) eq "global_route"} {
+    set_routing_layers -signal $route_layers -clock $clock_layers
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route
+    estimate_parasitics -global_routing
+} else {
+    read_spef $::env(ENDPOINT_SPEF)
+}
 
 # List the worst path to every endpoint below the window
 # Endpoints with more slack than the window are counted only in the summary.

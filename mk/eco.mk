@@ -7,7 +7,7 @@ B0_ROUNDS := round1
 B0_LAST := $(lastword $(B0_ROUNDS))
 ECO_LIMIT_PCT := 5
 
-.PHONY: b0 b0-count b0-frozen b0-design b0-endpoints a0-endpoints a0-endpoints-at-b0 final-endpoints equiv-b0
+.PHONY: stage-endpoints b0 b0-count b0-frozen b0-design b0-endpoints a0-endpoints a0-endpoints-at-b0 final-endpoints equiv-b0
 
 eco_common := eco/steps.tcl $(flow_common) $(report_common) $(B0_SDC)
 
@@ -67,13 +67,17 @@ b0-design:
 # ENDPOINT_SPEF names the slow-corner SPEF of a sign-off run, which the sign-off command writes into its parasitics folder.
 ENDPOINT_WINDOW_PS ?= 200
 define endpoint_report
-	@test -f "$(4)" || { echo "endpoints: no SPEF at '$(4)'; give ENDPOINT_SPEF"; exit 1; }
+	@test -f "$(4)" -o "$(4)" = placement -o "$(4)" = global_route || { echo "endpoints: no SPEF at '$(4)'; give ENDPOINT_SPEF"; exit 1; }
 	@mkdir -p $(dir $(3))
 	ENDPOINT_SDC=$(2) ENDPOINT_SPEF=$(4) ENDPOINT_OUT=$(3) ENDPOINT_WINDOW_PS=$(ENDPOINT_WINDOW_PS) STAGE_IN=$(1) \
 	  $(call run_layout,flow/endpoints.tcl) > $(3).log 2>&1 || (tail -20 $(3).log; exit 1)
 	@grep '^endpoints:' $(3).log
 	python3 scripts/endpoint_classes.py $(3)
 endef
+# Endpoints of one layout stage, with its own parasitic estimate: ENDPOINT_STAGE=5_2_place ENDPOINT_SPEF=placement, or 6_2_repair with global_route
+ENDPOINT_STAGE ?= 5_2_place
+stage-endpoints:
+	$(call endpoint_report,$(FLOW_DIR)/$(ENDPOINT_STAGE).odb,$(FUNC_SDC),$(FLOW_DIR)/endpoints/$(ENDPOINT_STAGE).tsv,$(ENDPOINT_SPEF))
 a0-endpoints:
 	$(call endpoint_report,$(FLOW_DIR)/final.odb,$(FUNC_SDC),$(BUILD)/endpoints/a0.tsv,$(ENDPOINT_SPEF))
 b0-endpoints:

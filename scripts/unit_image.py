@@ -742,17 +742,22 @@ def main():
     # Count the cells of each unit, macros aside
     counts = collections.Counter()
     counts_named = collections.Counter()
+    areas = collections.Counter()
     cells = 0
     for (name, cell, _), label, name_label in zip(instances, labels, named):
         if macros[cell]["class"].startswith("BLOCK"):
             continue
         cells += 1
         counts[label or UNASSIGNED[0]] += 1
+        areas[label or UNASSIGNED[0]] += macros[cell]["size"][0] * macros[cell]["size"][1]
         if name_label:
             counts_named[label] += 1
     for key, text, _, _ in UNITS:
         print(f"image: {key:10s} {counts[key]:6d} cells, {counts_named[key]:5d} by name, "
               f"{counts[key] - counts_named[key]:5d} by connectivity  {text}")
+    # Placed area of each unit, for the plan's table of units against regions
+    for key in UNIT_KEYS + [UNASSIGNED[0]]:
+        print(f"image: area {key:10s} {areas[key]:9.1f} um2")
     print(f"image: {methods['split']} cells took their unit with less than half of the forward votes")
     for (forward, backward), number in methods["differ"].most_common(4):
         print(f"image: {number} cells drawn as {forward} have {backward} on their input side")
