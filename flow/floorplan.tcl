@@ -30,6 +30,12 @@ puts [format "floorplan: core %.3f x %.3f um, %d rows, utilization %.1f%%" \
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+
+# Stop on a die over the limit rather than shrink it silently
+if {$die_area_limit > 0 && $die_width * $die_height > $die_area_limit} {
+    error [format "floorplan: die %.3f x %.3f um is %.1f um2, over the limit of %.1f um2" \
+        $die_width $die_height [expr {$die_width * $die_height}] $die_area_limit]
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -22,7 +22,11 @@ set band_bottom [expr {$band_top - $crossbar_band}]
 set band_blockage [create_blockage -region [list $core_left $band_bottom $core_right $band_top] -max_density $crossbar_density]
 
 # Place by timing
-global_placement -timing_driven -density $place_density
+if {$place_routability} {
+    global_placement -timing_driven -routability_driven -density $place_density
+} else {
+    global_placement -timing_driven -density $place_density
+}
 odb::dbBlockage_destroy $band_blockage
 
 # Legalize

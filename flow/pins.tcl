@@ -54,7 +54,11 @@ foreach name $north_pins {
 # Centre the west pins on the west edge
 set track_y0 0.012
 set track_y 0.048
-set west_step [expr {min($west_pin_pitch, $core_height / [llength $west_pins])}]
+# Stop where the pitch does not fit the core, rather than fall back to another pitch
+if {$west_pin_pitch * ([llength $west_pins] - 1) > $core_height} {
+    error [format "pins: %d west pins at %.3f um do not fit the %.2f um core" [llength $west_pins] $west_pin_pitch $core_height]
+}
+set west_step $west_pin_pitch
 set west_top [expr {$core_margin + ($core_height + ([llength $west_pins] - 1) * $west_step) / 2}]
 set index 0
 foreach name $west_pins {

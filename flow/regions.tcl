@@ -158,6 +158,42 @@ foreach name [dict keys $output_set] {
 
 # Keep the report east of the macros, below the crossbar band
 # The report pins end the north edge at its east corner. The region also takes the space above the east bank pair.
+# Where the settings ask for the centre instead, the report gets a box at the east end of the centre strip, between
+# the macro row and the crossbar band, as wide as its cells need at report_density.
+# A report_region of column takes the crossbar band above that box as well, for a narrower and taller box.
+if {$report_region in {centre column}} {
+    set macro_top 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set macro_top [expr {max($macro_top, double([[$inst getBBox] yMax]) / $dbu)}]
+        }
+    }
+    set report_area 0.0
+    foreach inst [dict values $report_set] {
+        set master [$inst getMaster]
+        set report_area [expr {$report_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set report_bottom [snap_y [expr {$macro_top + $macro_halo + $report_gap}]]
+    set report_top [snap_y [expr {$core_top - $register_band - ($report_region eq "column" ? 0.0 : $crossbar_band)}]]
+    set report_width [expr {$report_area / $report_density / ($report_top - $report_bottom)}]
+    if {$report_width >= $core_right - $core_left} {
+        error "regions: the report needs more than the centre strip"
+    }
+    if {$report_side eq "west"} {
+        set report_box [list $core_left $report_bottom [snap_x [expr {$core_left + $report_width}]] $report_top]
+    } elseif {$report_side eq "middle"} {
+        set middle [expr {($core_left + $core_right) / 2}]
+        set report_box [list [snap_x [expr {$middle - $report_width / 2}]] $report_bottom \
+            [snap_x [expr {$middle + $report_width / 2}]] $report_top]
+    } else {
+        set report_box [list [snap_x [expr {$core_right - $report_width}]] $report_bottom $core_right $report_top]
+    }
+    fill_region report [list $report_box] [dict values $report_set]
+    puts [format "regions: report box %.3f %.3f %.3f %.3f" {*}$report_box]
+    return
+} elseif {$report_region ne "east"} {
+    error "regions: report_region must be east, centre or column, not $report_region"
+}
 set macros_by_x {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

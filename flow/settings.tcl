@@ -25,6 +25,8 @@ set clock_wire_layer M5
 set core_utilization 0.48
 set core_aspect 2.5
 set core_margin 2.16
+# Largest die allowed in um2, or 0 for none
+set die_area_limit 0
 
 # Macros
 set step_table_master fakeram7_*
@@ -67,6 +69,8 @@ set m8_m9_cut_pitch 0.114
 # Placement
 set place_density 0.65
 set place_pad 1
+# Swell cells in congested areas during timing-driven placement, as far as the routes ask
+set place_routability 0
 set port_buffer BUFx4_ASAP7_75t_R
 set setup_margin 0.0
 set scan_chains 8
@@ -74,6 +78,11 @@ set scan_core_chains 7
 set scan_band 2.7
 set port_regions 0
 set port_region_depth 8.1
+# Where the rest of the report goes: east of the macros, or a box at the east end of the centre strip filled to report_density
+set report_region east
+set report_density 0.0
+set report_side east
+set report_gap 0.0
 
 # Clock tree
 # The port window is the kit's 30 ps bound on port registers around their mean. The slew limit is the typical one, held here at the slow corner.

@@ -27,7 +27,7 @@ def read_settings(paths):
     for name in ("core_utilization", "core_aspect", "core_margin", "macro_halo", "register_band",
                  "crossbar_band", "crossbar_density", "step_channel", "bank_channel",
                  "signal_layers", "step_table_master", "bank_master", "scan_chains",
-                 "scan_core_chains"):
+                 "scan_core_chains", "north_pin_layer", "west_pin_layer", "west_pin_pitch"):
         if name not in settings:
             raise CheckError(f"settings: {name} is missing from {path}")
     return settings
@@ -144,6 +144,10 @@ def check_outline(design, settings, report):
     ratio = width / height
     aspect = float(settings["core_aspect"])
     report(abs(ratio - aspect) <= 0.01 * aspect, f"outline {width:.2f} x {height:.2f} um, ratio {ratio:.3f} for {aspect}")
+    limit = float(settings.get("die_area_limit", 0))
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+    if limit > 0:
+        report(die_area <= limit, f"die {die_area:.1f} um2, limit {limit:.0f} um2")
     return (margin, margin, margin + width, margin + height)
 
 
@@ -249,6 +253,41 @@ def north_order():
         order += [f"cmpl{rail}_valid", f"cmpl{rail}_ready"] + [f"cmpl{rail}_data[{bit}]" for bit in range(64)]
     order += ["rpt_valid", "rpt_ready"] + [f"rpt_data[{bit}]" for bit in range(64)]
     return order
+
+
+def west_order():
+    bits = lambda name, width: [f"{name}[{bit}]" for bit in range(width)]
+    return (["psel", "penable", "pwrite"] + bits("paddr", 12) + bits("pwdata", 32) + bits("prdata", 32)
+            + ["pready", "pslverr", "pclk", "presetn", "clk", "rst_n", "scan_en", "test_mode"]
+            + bits("scan_in", 8) + bits("scan_out", 8))
+
+
+def check_pin_pitch(design, core, settings, report):
+    dbu = design["dbu"]
+    pins = design["pins"]
+    order = north_order()
+    west = west_order()
+    if any(name not in pins or pins[name]["x"] is None for name in order + west):
+        report(False, "pins: pitch not judged, a port is missing or unplaced")
+        return
+
+    # North pins spread over the core width on their layer
+    layer = settings["north_pin_layer"]
+    off_layer = [name for name in order if pins[name]["layer"] != layer]
+    report(not off_layer, f"pins: {len(order) - len(off_layer)} of {len(order)} north ports on {layer}")
+    span = (pins[order[-1]]["x"] - pins[order[0]]["x"]) / dbu
+    average = span / (len(order) - 1)
+    planned = (core[2] - core[0]) / len(order)
+    report(abs(average - planned) <= 0.002, f"pins: north ports {average:.4f} um apart on average, {planned:.4f} um planned")
+
+    # West pins at the stated pitch, north to south
+    layer = settings["west_pin_layer"]
+    pitch = float(settings["west_pin_pitch"])
+    off_layer = [name for name in west if pins[name]["layer"] != layer]
+    report(not off_layer, f"pins: {len(west) - len(off_layer)} of {len(west)} west ports on {layer}")
+    steps = [(pins[upper]["y"] - pins[lower]["y"]) / dbu for upper, lower in zip(west, west[1:])]
+    wrong = [step for step in steps if abs(step - pitch) > 0.001]
+    report(not wrong, f"pins: west ports {min(steps):.3f} to {max(steps):.3f} um apart, {pitch} um stated ({len(wrong)} steps off)")
 
 
 def check_pins(design, report):
@@ -393,6 +432,7 @@ def main():
         check_keepouts(design, masters, boxes, settings, report)
         check_band_density(design, masters, core, settings, report)
         check_pins(design, report)
+        check_pin_pitch(design, core, settings, report)
         check_layers(design, settings, report)
         check_scan(design, settings, report)
     except (OSError, CheckError, ValueError, KeyError, IndexError) as error:
