@@ -14,6 +14,18 @@ else ifneq ($(SLOTS),512)
 $(error SLOTS must be 512 or 1024, not $(SLOTS))
 endif
 
+# Select the compact derivative
+# VARIANT=compact lays out the 512-slot design in its own smaller die, from its own settings into its own folder.
+VARIANT ?=
+ifeq ($(VARIANT),compact)
+ifneq ($(SLOTS),512)
+$(error VARIANT=compact is a 512-slot layout)
+endif
+include flow/settings_compact.mk
+else ifneq ($(VARIANT),)
+$(error VARIANT must be empty or compact, not $(VARIANT))
+endif
+
 FLOW_DIR ?= build/flow
 SYNTH_SOURCES ?= $(RTL_SOURCES)
 
@@ -23,7 +35,7 @@ export FLOW_SETTINGS
 endif
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: equiv-final synth floorplan pdn scan global-place place cts repair global-route route final gds handoff layout images flow-image ci-flow equiv floorplan-check port-distance unit-image FORCE
+.PHONY: trial-route route-usage equiv-final synth floorplan pdn scan global-place place cts repair global-route route final gds handoff layout images flow-image ci-flow equiv floorplan-check port-distance unit-image FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -204,6 +216,21 @@ doc/images/north_band_congestion.png: $(FLOW_DIR)/final.odb flow/layout_images.t
 	@grep '^image:' $(FLOW_DIR)/images.log
 	@python3 scripts/check_image.py $@
 images: $(UNIT_IMAGE) doc/images/north_band_congestion.png
+
+# Trial global route of the placed design, which must show no overflow before the tree and the full route
+trial-route: $(FLOW_DIR)/5_2_place.odb
+	@echo "flow: trial global route of 5_2_place"
+	STAGE_IN=$(FLOW_DIR)/5_2_place.odb STAGE_OUT=$(FLOW_DIR)/5_2_trial $(call run_layout,flow/trial_route.tcl) > $(FLOW_DIR)/5_2_trial.log 2>&1 || (tail -30 $(FLOW_DIR)/5_2_trial.log; exit 1)
+	python3 scripts/route_overflow.py $(FLOW_DIR)/5_2_trial.log
+
+# Routing usage by layer in the pin field, the crossbar band and the centre, from a global route of the repaired placement
+# The congestion map comes from OpenROAD's own router, since the layout tool draws no maps.
+route-usage: $(FLOW_DIR)/6_2_repair.odb
+	@mkdir -p $(FLOW_DIR)/usage
+	STAGE_IN=$(FLOW_DIR)/6_2_repair.def STAGE_OUT=$(FLOW_DIR)/usage/map openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	  flow/route_usage.tcl > $(FLOW_DIR)/usage/usage.log 2>&1 || (tail -20 $(FLOW_DIR)/usage/usage.log; exit 1)
+	python3 scripts/route_usage.py --log $(FLOW_DIR)/usage/usage.log --stem $(FLOW_DIR)/usage/map --label $(notdir $(FLOW_DIR)) \
+	  --rst $(FLOW_DIR)/usage/usage.rst
 
 # Picture and density of the placed design
 $(FLOW_DIR)/5_2_place.png: $(FLOW_DIR)/5_2_place.odb flow/image.tcl
