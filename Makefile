@@ -14,6 +14,7 @@ include mk/verify.mk
 include mk/signoff.mk
 include mk/eco.mk
 include mk/c0.mk
+include mk/compact.mk
 
 
 .PHONY: help ci ci-1024 signoff signoff-1024 layout-1024 own-checks-1024 release clean
@@ -29,11 +30,12 @@ help:
 	@echo "make b0        the B0 ECO rounds on the routed A0 layout"
 	@echo "make c0        the C0 ECO rounds at 900 MHz on the routed B0 layout"
 	@echo "make layout-1024, signoff-1024   the 1,024-slot derivative in build/d1024"
-	@echo "make signoff   A0, B0, C0 and the 1,024-slot derivative from a clean checkout, then the sign-off command and the own checks"
-	@echo "make release   a recorded make signoff, then the release runs of A0, B0, C0 and the derivative"
+	@echo "make layout-compact, signoff-compact   the compact derivative in build/compact"
+	@echo "make signoff   A0, B0, C0 and both derivatives from a clean checkout, then the sign-off command and the own checks"
+	@echo "make release   a recorded make signoff, then the release runs of all five configurations"
 
 # Run the landing checks in order
-ci: bench-signoff model-test ci-flow equiv ci-1024
+ci: bench-signoff model-test ci-flow equiv ci-1024 ci-compact
 	@echo "ci: all stages passed"
 
 # Synthesize and place the 1,024-slot derivative, with its early sign-off and equivalence
@@ -48,33 +50,53 @@ own-checks-1024:
 	$(MAKE) SLOTS=1024 own-checks
 signoff-1024: layout-1024
 	@echo "signoff: whole run of $(D1024_CONFIG)"
-	signoff run $(D1024_CONFIG) $(SIGNOFF_FLAGS_1024) --out $(SIGNOFF_OUT)/viviers_ccs_1024; status=$$?; \
+	$(locked_signoff) $(D1024_CONFIG) $(SIGNOFF_FLAGS_1024) --out $(SIGNOFF_OUT)/viviers_ccs_1024; status=$$?; \
 	$(MAKE) own-checks-1024 || status=1; exit $$status
 
-# Rebuild every stage of A0, the B0 and C0 rounds and the 1,024-slot derivative, run the sign-off command and the own checks on each, and write the hand-off views of all four
-# The own checks run even when the command fails, so that every miss of a run is seen at once. SIGNOFF_FLAGS=--record renews the A0, B0 and C0 rows of runs/signoff.csv, and SIGNOFF_FLAGS_1024=--record the derivative's.
-signoff: layout b0 c0 layout-1024
+# Sign-off runs one at a time
+# A whole run takes most of the machine's memory, so the configurations' runs queue on one lock while their layouts
+# and own checks go on side by side.
+SIGNOFF_LOCK = $(abspath $(BUILD))/signoff.lock
+locked_signoff = mkdir -p $(BUILD) && flock $(SIGNOFF_LOCK) signoff run
+
+# One configuration each: layout or rounds, the sign-off command, then the own checks
+# The own checks run even when the command fails, so that every miss of a run is seen at once.
+.PHONY: signoff-a0 signoff-b0 signoff-c0 signoff-release-runs
+signoff-a0: layout
 	@echo "signoff: whole run of $(CONFIG)"
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/viviers_ccs; status=$$?; \
-	$(MAKE) own-checks || status=1; \
-	echo "signoff: whole run of $(B0_CONFIG)"; \
-	signoff run $(B0_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/viviers_ccs_b0 || status=1; \
-	$(MAKE) own-checks-b0 || status=1; \
-	echo "signoff: whole run of $(C0_CONFIG)"; \
-	signoff run $(C0_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/viviers_ccs_c0 || status=1; \
-	$(MAKE) own-checks-c0 || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) signoff-1024 || status=1; exit $$status
+	$(locked_signoff) $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/viviers_ccs; status=$$?; \
+	$(MAKE) own-checks || status=1; exit $$status
+signoff-b0: b0
+	@echo "signoff: whole run of $(B0_CONFIG)"
+	$(locked_signoff) $(B0_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/viviers_ccs_b0; status=$$?; \
+	$(MAKE) own-checks-b0 || status=1; exit $$status
+signoff-c0: c0
+	@echo "signoff: whole run of $(C0_CONFIG)"
+	$(locked_signoff) $(C0_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/viviers_ccs_c0; status=$$?; \
+	$(MAKE) own-checks-c0 || status=1; exit $$status
+
+# Rebuild A0, the B0 and C0 rounds and both derivatives, run the sign-off command and the own checks on each, and write the hand-off views of all five
+# A0 and its rounds, the 1,024-slot derivative and the compact derivative build side by side. SIGNOFF_FLAGS=--record renews the A0, B0 and C0 rows of runs/signoff.csv, and SIGNOFF_FLAGS_1024 and SIGNOFF_FLAGS_COMPACT the derivatives' rows.
+SIGNOFF_JOBS ?= 3
+signoff:
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target signoff-a0 signoff-b0 signoff-c0 signoff-1024 signoff-compact; status=$$?; \
+	$(MAKE) handoff || status=1; exit $$status
 
 # Release run: a recorded make signoff, then a release run of each configuration
 # The command compares a release with the record and writes no record in the same run, so the release runs come second.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--record SIGNOFF_FLAGS_1024=--record
-	signoff run $(CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs
-	signoff run $(B0_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_b0
-	signoff run $(C0_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_c0
-	signoff run $(D1024_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_1024
-	@echo "release: A0, B0, C0 and the 1,024-slot derivative passed the release runs"
+	@start=$$(date +%s); \
+	$(MAKE) signoff SIGNOFF_FLAGS=--record SIGNOFF_FLAGS_1024=--record SIGNOFF_FLAGS_COMPACT=--record || exit 1; \
+	$(MAKE) signoff-release-runs || exit 1; \
+	echo "release: every configuration passed, $$(( $$(date +%s) - start )) s"
+
+signoff-release-runs:
+	$(locked_signoff) $(CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs
+	$(locked_signoff) $(B0_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_b0
+	$(locked_signoff) $(C0_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_c0
+	$(locked_signoff) $(D1024_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_1024
+	$(locked_signoff) $(COMPACT_CONFIG) --release --out $(SIGNOFF_OUT)/release_viviers_ccs_compact
+	@echo "release: A0, B0, C0 and both derivatives passed the release runs"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -8,7 +8,7 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 HANDOFF_SUFFIXES := .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1024 handoff-1024
+.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1024 handoff-1024 handoff-compact
 
 # Sources and functional period (ps) of each release
 a0_database = $(A0_DIR)
@@ -35,10 +35,18 @@ d1024_func_sdc := $(FUNC_SDC)
 d1024_shift_sdc := $(SHIFT_SDC)
 d1024_period := 1250.0
 
+compact_database = $(FLOW_DIR)
+compact_view_sdc := constraints/viviers_ccs_compact_views.sdc
+compact_func_sdc := $(FUNC_SDC)
+compact_shift_sdc := $(SHIFT_SDC)
+compact_period := 1250.0
+
 # Releases of this size
-# The derivative's views need its own macros and settings, so they are built only in a SLOTS=1024 call.
+# The derivatives' views need their own macros and settings, so they are built only in a SLOTS=1024 or VARIANT=compact call.
 ifeq ($(SLOTS),1024)
 HANDOFF_RELEASES := d1024
+else ifeq ($(VARIANT),compact)
+HANDOFF_RELEASES := compact
 else
 HANDOFF_RELEASES := a0 b0 c0
 endif
@@ -117,7 +125,13 @@ $(foreach release,$(HANDOFF_RELEASES),$(foreach mode,$(HANDOFF_MODES),$(eval $(c
 handoff-1024:
 	$(MAKE) SLOTS=1024 handoff-d1024
 
-handoff: handoff-a0 handoff-b0 handoff-c0 handoff-1024
+# Views of the compact derivative
+ifneq ($(VARIANT),compact)
+handoff-compact:
+	$(MAKE) VARIANT=compact handoff-compact
+endif
+
+handoff: handoff-a0 handoff-b0 handoff-c0 handoff-1024 handoff-compact
 
 # Port timing through the views against the flat block
 # Each corner and mode gets a flat session (hand-off netlist and parasitics) and a model session (the Liberty view
@@ -131,7 +145,7 @@ COMPARE_MODES := func
 # Both sessions read the views' constraints, which have no port drivers, as the models were written.
 compare_sdc_func = $($(1)_view_sdc)
 
-.PHONY: handoff-compare handoff-compare-1024 handoff-compare-bad $(addprefix handoff-compare-,$(HANDOFF_RELEASES))
+.PHONY: handoff-compare handoff-compare-1024 handoff-compare-compact handoff-compare-bad $(addprefix handoff-compare-,$(HANDOFF_RELEASES))
 
 # Run one port timing session
 # $(1) release, $(2) flat or model, $(3) corner, $(4) mode, $(5) output folder, $(6) session variables
@@ -163,10 +177,14 @@ $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_compare,$(release)))
 
 handoff-compare-1024:
 	$(MAKE) SLOTS=1024 handoff-compare-d1024
+ifneq ($(VARIANT),compact)
+handoff-compare-compact:
+	$(MAKE) VARIANT=compact handoff-compare-compact
+endif
 
 # Compare every release, and fail at the end if any of them failed
 handoff-compare:
-	@status=0; for target in handoff-compare-a0 handoff-compare-b0 handoff-compare-c0 handoff-compare-1024; do \
+	@status=0; for target in handoff-compare-a0 handoff-compare-b0 handoff-compare-c0 handoff-compare-1024 handoff-compare-compact; do \
 	  $(MAKE) $$target || status=1; done; exit $$status
 
 # Fail the comparison on a changed arc
