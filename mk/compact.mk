@@ -27,3 +27,20 @@ signoff-compact: layout-compact
 # Synthesis and placement of the compact layout, with its early sign-off and equivalence
 ci-compact: compact-design
 	$(MAKE) VARIANT=compact ci-flow equiv
+
+# Report box for the table of units against regions (make VARIANT=compact unit-regions)
+ifeq ($(VARIANT),compact)
+UNIT_REGION_ARGS := --box-from-log $(FLOW_DIR)/5_1_global.log report
+endif
+
+# Fail the floorplan check on A0's west pin pitch
+# The compact layout's west pins stand 0.768 um apart, so the check must fail when the settings state 0.864 um.
+.PHONY: compact-pitch-bad
+compact-pitch-bad:
+	@test -s $(COMPACT_DIR)/5_1_global.def || { echo "floorplan: no placed compact layout in $(COMPACT_DIR)"; exit 1; }
+	@if python3 scripts/check_floorplan.py --def $(COMPACT_DIR)/5_1_global.def --floorplan $(COMPACT_DIR)/2_floorplan.def \
+	  --settings flow/settings.tcl flow/settings_compact.tcl tests/cases/compact_west_pitch_a0.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(COMPACT_DIR)/pitch_bad.log 2>&1; then \
+	  cat $(COMPACT_DIR)/pitch_bad.log; echo "floorplan: the wrong pitch passed"; exit 1; fi
+	@grep '^FAIL: pins: west ports .* 0.864 um stated' $(COMPACT_DIR)/pitch_bad.log || { cat $(COMPACT_DIR)/pitch_bad.log; echo "floorplan: the check failed for another reason"; exit 1; }
+	@echo "floorplan: A0's west pitch fails the compact layout's check"

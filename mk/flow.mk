@@ -35,7 +35,7 @@ export FLOW_SETTINGS
 endif
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: trial-route route-usage equiv-final synth floorplan pdn scan global-place place cts repair global-route route final gds handoff layout images flow-image ci-flow equiv floorplan-check port-distance unit-image FORCE
+.PHONY: trial-route route-usage unit-regions equiv-final synth floorplan pdn scan global-place place cts repair global-route route final gds handoff layout images flow-image ci-flow equiv floorplan-check port-distance unit-image FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -231,6 +231,11 @@ route-usage: $(FLOW_DIR)/6_2_repair.odb
 	  flow/route_usage.tcl > $(FLOW_DIR)/usage/usage.log 2>&1 || (tail -20 $(FLOW_DIR)/usage/usage.log; exit 1)
 	python3 scripts/route_usage.py --log $(FLOW_DIR)/usage/usage.log --stem $(FLOW_DIR)/usage/map --label $(notdir $(FLOW_DIR)) \
 	  --rst $(FLOW_DIR)/usage/usage.rst
+
+# Placed area of each unit in each region of the final layout
+unit-regions: $(FLOW_DIR)/final.odb
+	python3 scripts/unit_regions.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --register-band 8.1 --crossbar-band 16.2 --halo 1.08 $(UNIT_REGION_ARGS)
 
 # Picture and density of the placed design
 $(FLOW_DIR)/5_2_place.png: $(FLOW_DIR)/5_2_place.odb flow/image.tcl
