@@ -8,7 +8,8 @@ review of the landed design. Row W1 is a weakness that the unit picture
 showed. Rows L1 to L4 come from the review of release 1.0, rows D1 to D7
 from the review of the 1,024-slot derivative's plan, rows D8 and D9 from
 its closure, rows S1 to S3 from the review of the C0 speed grade's
-plan, and row S4 from C0's first release run. Where a later fix
+plan, row S4 from C0's first release run, and rows K1 to K5 from the
+review of the compact derivative's plan. Where a later fix
 replaced an earlier one, the row gives the fix now in the design. The last
 column names the testbench runs (``+test=`` name) and checks that cover the
 row, in the default build of 512 slots unless another size is named. A check
@@ -514,3 +515,67 @@ that has not produced a result yet says so.
        1111.1 ps and at the 1000 and 800 ps probes, at 512 and 1,024 slots;
        ``make bench-age-copies``: two copies whose age is one tick off fail
        at 1111.1 ps; runs/2026-12-26-step-age-check.rst
+   * - K1
+     - The plan's 60% is the synthesized figure. A0 at placement (11,607
+       um2 with the macros) and at sign-off (11,730 um2) fills 70.3% and 71%
+       of the compact core and 68 to 69% of its free rows. With the crossbar
+       band at A0's 50% the rest reaches 74 to 76%, and A0's placement
+       density of 0.65 with a site of padding would need 86% of the free
+       rows.
+     - Serious
+     - The plan derives the final density from A0's placed and routed
+       areas, sets the placement density to 0.76 with no padding and the
+       band cap to the core's 70%, and gives a table of each unit's placed
+       area against its region, which sums to the core.
+     - ``make VARIANT=compact trial-route``, which fails on any overflow of
+       the trial global route before the tree (0 on the chosen floorplan,
+       252 and more on the ones before it); ``make VARIANT=compact
+       unit-regions``; runs/2026-12-26-compact-first-pass.rst
+   * - K2
+     - The report's 2,170 um2 of cells would fill the strip east of bank 7
+       and the space above the east bank pair (1,168 um2) at 186%.
+     - Serious
+     - Only the report's output registers and their multiplexers stay
+       under the report pins. The rest of the report has a box of its own,
+       a column at the west end over the centre strip and the crossbar band,
+       after boxes in the centre strip alone and at the east end overflowed
+       in the trial route.
+     - The unit picture ``doc/images/layout_compact.png``; ``make
+       VARIANT=compact port-distance`` (report output registers against
+       their pins); the report's paths in the routed timing of
+       runs/2026-12-26-compact-first-pass.rst
+   * - K3
+     - A placement gate of 5% of the period passes layouts that cannot
+       close: A0 lost about 32 ps from placement to global route, and the
+       SRAM-launched paths need B0's 96 ps.
+     - Moderate
+     - Detailed routing of the compact layout was started only from a
+       placement at +35 ps or better after repair. The SRAM-launched
+       endpoints are listed at placement, global route and sign-off, and
+       the shortfall against 128 ps at placement is stated as a risk.
+     - ``make VARIANT=compact stage-endpoints`` at placement and global
+       route, and on sign-off's parasitics; placed, global-route and routed
+       slack in runs/2026-12-26-compact-first-pass.rst
+   * - K4
+     - The crossbar band was to be sized from congestion figures that no
+       run record held.
+     - Moderate
+     - A global route of the released A0 placement gives each layer's
+       usage in the pin field, the band and the centre, and the band's
+       height, cap and layers and the pin layer are chosen from it in the
+       plan.
+     - ``make route-usage``; the usage table in
+       runs/2026-12-26-compact-first-pass.rst
+   * - K5
+     - The plan's A0 column was the first placed run, and the 103 west pins
+       at 0.864 um need 88.1 um against an 81.27 um core, where the pin
+       script would silently fall back to another pitch.
+     - Minor
+     - The plan takes A0's figures from the release. The compact's west
+       pins stand 0.768 um apart (16 M4 tracks), the pin stage stops on a
+       pitch that does not fit, and the plan and integration notes state the
+       pitch.
+     - ``make VARIANT=compact floorplan-check`` and the final floorplan
+       check, which hold the west pins to the stated pitch; ``make
+       compact-pitch-bad``, in which the check fails with A0's 0.864 um
+       stated for the compact layout

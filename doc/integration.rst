@@ -20,8 +20,8 @@ Clocks and resets
      - Functional mode
      - Scan shift
    * - ``clk``
-     - 770 MHz (1.2987 ns) for A0, 800 MHz (1.25 ns) for B0 and the
-       derivative, 900 MHz (1.1111 ns) for C0
+     - 770 MHz (1.2987 ns) for A0, 800 MHz (1.25 ns) for B0 and both
+       derivatives, 900 MHz (1.1111 ns) for C0
      - 100 MHz
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk``
@@ -244,6 +244,12 @@ in this order from north to south: ``psel``, ``penable``, ``pwrite``,
 from bit 0 in the north. The coordinates are those of the A0 abstract, whose
 die is 232.47 x 95.58 um with the core 2.16 um inside it on every side.
 
+The compact derivative keeps both orders on a die of 207.522 x 85.59 um.
+Its 1,508 north pins are on M5, 0.135 um apart on average over its
+203.202 um core. Its 103 west pins are on M4 at a 0.768 um pitch (16 M4
+tracks), 78.3 um in all, centred on the west edge, because A0's 0.864 um
+would need 88.1 um against its 81.27 um core.
+
 Power
 -----
 
@@ -288,7 +294,27 @@ The 1,024-slot derivative keeps the same grid on its wider core
 columns and three rows of each net, and the east 19 um of its core have no
 bump.
 
-The plan is kept in ``flow/bump_plan.json``. ``scripts/bump_sources.py``
+The compact derivative has a grid of its own (``flow/bump_plan_compact.json``,
+core 203.202 x 81.27 um), since A0's top VSS row at y = 85 um and its
+eighth column fall outside that core.
+
+========================  =====================================================
+Item                      Compact derivative
+========================  =====================================================
+Bumps for each net        21 for VDD and 21 for VSS
+Pitch                     30 um in x; rows as below
+VDD bumps                 x = 5 + 30i um (i = 0 to 6), y = 5, 37 and 69 um
+VSS bumps                 x = 12.5 + 30i um (i = 0 to 6), y = 21, 53 and 75 um
+Over the SRAM row         VDD at y = 5 um and VSS at y = 21 um; VDD at
+                          x = 5 and 185 um and VSS at 12.5 and 192.5 um, within
+                          12 um of the row's ends at 6.5 and 196.7 um
+========================  =====================================================
+
+The pads and straps are as in A0, and the top VSS row ends 1.3 um inside
+the core.
+
+The plan is kept in ``flow/bump_plan.json``, and in its own file for each
+derivative. ``scripts/bump_sources.py``
 turns it into the feed points of the sign-off IR analysis, five points 2 um
 apart along the strap under each pad, so that the strap is fed over the
 whole length of the pad. ``make bump-plan`` fails when the sign-off settings
@@ -363,8 +389,9 @@ into ``build/handoff/b0/`` from the last ECO round in ``build/b0/``,
 ``make handoff-c0`` writes the C0 views into ``build/handoff/c0/`` from the
 last C0 round in ``build/c0/`` with C0's constraints at 1111.1 ps, and
 ``make handoff-1024`` writes the 1,024-slot derivative's views into
-``build/handoff/d1024/`` from ``build/d1024/``. ``make handoff`` builds all
-four. The views are written from the databases as
+``build/handoff/d1024/`` from ``build/d1024/``, and ``make handoff-compact``
+writes the compact derivative's views into ``build/handoff/compact/`` from
+``build/compact/``. ``make handoff`` builds all five. The views are written from the databases as
 they stand, so you must run ``make layout``, ``make b0`` or ``make c0``
 first. To take a database from another folder, set ``A0_DIR``, ``B0_DIR``
 or ``C0_DIR`` on make's command line. A view is written again only when the content of its inputs

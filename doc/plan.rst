@@ -14,7 +14,8 @@ The block is flat, in ASAP7, with ten SRAMs and 53,118 standard cells after
 its first synthesis (runs/2026-12-25-first-synthesis.rst), against a planned
 size of about 50,000. It runs on one core clock ``clk`` and one APB clock
 ``pclk``. A0 is signed off at 770 MHz, and B0 reaches 800 MHz by timing ECO
-on the routed A0 database. Everything that you can see at the ports and
+on the routed A0 database. A compact derivative lays the same design out
+at 800 MHz in 80% of A0's die. Everything that you can see at the ports and
 registers is specified in the interface specification. This document
 explains how the block is built, sized, laid out, closed and verified.
 
@@ -639,6 +640,215 @@ Each round reads the layout and extraction of the round before, repairs the
 slew and capacitance limits on the extracted wires, legalizes only the
 changed cells, and routes again only the nets on their pins. The last round
 fails on any violation that is left.
+
+The compact derivative
+----------------------
+
+The compact derivative is the 512-slot design laid out fresh in a die of at
+most 80% of A0's, and signed off at 800 MHz, B0's grade. It keeps the RTL,
+the testbench, the pins and their order, the macros and the modes. You build
+it with ``make VARIANT=compact`` followed by a flow target, or with
+``make layout-compact`` and ``make signoff-compact``. Its settings stand in
+``flow/settings_compact.mk`` and ``flow/settings_compact.tcl``, its build
+goes to ``build/compact``, and its sign-off configuration is
+``signoff/viviers_ccs_compact.toml``. Every setting that it added defaults
+to the A0 value, so the four released layouts rebuild the same databases.
+
+Routing figures of A0
+~~~~~~~~~~~~~~~~~~~~~
+
+The band and pin layers were chosen from a global route of the released A0
+placement (``make route-usage``, runs/2026-12-26-compact-first-pass.rst).
+The table gives each layer's mean share of the router's capacity in the
+north pin field (the register band and the margin above it), the crossbar
+band and the centre between the band and the macro row.
+
+=====  ==========  =====  ======  ==========================
+Layer  Direction   Pins   Band    Centre
+=====  ==========  =====  ======  ==========================
+M2     Horizontal  64.8%  61.9%   75.1%
+M3     Vertical    32.1%  42.8%   61.6%
+M4     Horizontal  51.4%  37.5%   56.2%
+M5     Vertical    11.5%  13.7%   23.1%
+M6     Horizontal  17.7%   7.7%   21.1%
+M7     Vertical     3.6%   5.7%    6.1%
+=====  ==========  =====  ======  ==========================
+
+The pin field uses 11.5% of M5, so the north pins stay on M5 alone, 2.8 M5
+tracks apart in the compact core. M7 is almost free everywhere and needs no
+pins. At A0's 50% cap the band used less of every layer than the centre did,
+so its cap is set to the core's planned average and no lower. The band keeps
+its 16.2 um, with the crossbar buses on M4 and M6, where it used 37.5% and
+7.7%.
+
+Outline
+~~~~~~~
+
+The outline follows A0's arithmetic on the compact derivative's own
+synthesis at 1.25 ns (52,357 cells, 7,419.8 um2 of LEF cell area). The
+utilization is the one that gives the largest 2.5:1 core whose die stays
+within the specification's 17,776 um2. One more row would give a die of
+208.2 x 85.9 um (17,873 um2), and the floorplan stage stops on a die over the
+limit instead of shrinking it.
+
+=================================  ==========================================
+Quantity                           Value
+=================================  ==========================================
+Macros                             2,594.9 um2, as A0
+Cells (synthesis at 1.25 ns)       52,357 cells, 7,419.8 um2
+Core area at 60.7%                 (7,419.8 + 2,594.9) / 0.607 = 16,499 um2
+Height                             sqrt(16,499 / 2.5) = 81.24 um
+Height in rows of 0.27 um          301 rows = 81.27 um
+Width                              2.5 x 81.27 um in whole sites, 203.202 um
+Core                               203.202 x 81.27 um (16,514 um2), 60.6%
+Die                                207.522 x 85.59 um, 17,761.8 um2
+=================================  ==========================================
+
+Density
+~~~~~~~
+
+The starting utilization is not the density that the layout must route.
+A0 grew from 10,021 um2 of synthesized cells and macros to 11,607 um2 at
+placement (scan flops and port buffers) and 11,730 um2 at sign-off. In the
+compact core those are 70.3% and 71.0%. The macros and their halos take
+3,303.8 um2 of the core, which leaves 13,210 um2 of free rows, and A0's
+9,135 um2 of cells at sign-off fill 69% of them.
+
+========================  ==========================================================
+Setting                   Value and reason
+========================  ==========================================================
+Placement density         0.76, seven points above the planned 69% of the free rows,
+                          so that the timing-driven placer can pack related logic
+Cell padding              None. A site on each side adds 0.108 um to a cell of
+                          0.54 um on average (A0: 8,887 um2 in 61,219 cells), which
+                          would need 82% of the free rows, above the target
+Crossbar band cap         70%, the core's planned average
+Report box                85% of its box, the density of its own dense logic
+Routability               Cells swell where the global routes crowd
+========================  ==========================================================
+
+Regions
+~~~~~~~
+
+The macro row keeps A0's order, with every pin edge in a shared channel and
+on an M5 track. The six gaps between the five groups shrink to 6.48 um.
+
+Each rail's completion-port, issue output and skid registers sit under
+that rail's pins, as in the 1,024-slot derivative, and the report's output
+registers and the multiplexers that serve only them sit under the report
+pins. The rest of the report, about 13,000 instances and 2,156 um2, does
+not fit near its pins. It gets a box of its own at the west end, over the
+centre strip and the crossbar band, filled to 85%. Two other places were
+tried first and overflowed in the trial global route (see the run record).
+In a box of the centre strip alone, about 1,100 of the report's own nets
+cross every upright cut through it, in 27.9 um of rows. At the east end,
+the logic of banks 4 to 7 reached the crossbar and the ready tracker only
+through the macro row, where M6 alone runs over the banks. At the west end
+the box sits over banks 0 to 3, whose logic has fewer wires to the middle.
+The ready tracker and the rail selector keep the middle, over the step
+tables.
+
+The table gives the placed area of each unit on the final layout against
+the region that holds it (``make VARIANT=compact unit-regions``, from the
+layout of runs/2026-12-26-compact-first-pass.rst). A cell counts in the
+region of its origin, and the regions sum to the core. The report column
+is planned at 85% and ends at 89.6% with the tree and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 9 9 9 35
+
+   * - Region
+     - Box (um)
+     - Area (um2)
+     - Cells (um2)
+     - Density
+     - Units (um2 of placed cells)
+   * - Report column
+     - x 2.16 to 59.78, y 31.32 to 75.33
+     - 2,535.8
+     - 2,270.9
+     - 89.6%
+     - report 2,232, other units 39
+   * - Register band
+     - y 75.33 to 83.43
+     - 1,645.9
+     - 1,115.8
+     - 67.8%
+     - issue 671, crossbar and ports 293, intake 79, report outputs 40,
+       other 33
+   * - Crossbar band, east of the report
+     - y 59.13 to 75.33
+     - 2,358.5
+     - 1,070.5
+     - 45.4%
+     - issue 371, crossbar 212, stall 171, bank 122, intake 88, ready 55,
+       other 51
+   * - Centre, east of the report
+     - y 31.32 to 59.13
+     - 4,064.9
+     - 3,054.0
+     - 75.1%
+     - issue 797, stall 593, ready 529, bank 443, APB 313, crossbar 212,
+       intake 128, other 39
+   * - Macro row
+     - y 2.16 to 31.32, with 3,303.8 um2 of macros and halos
+     - 5,909.1
+     - 1,582.9
+     - 60.8% of the free rows
+     - bank 700, ready 296, stall 249, APB 127, issue 126, other 86
+   * - Core
+     - 203.202 x 81.27
+     - 16,514.2
+     - 9,094.1
+     - 68.8% of the free rows
+     -
+
+Each channel row segment between the macros is 4.3 um or longer and has a
+tap at both ends, as in A0.
+
+Pins
+~~~~
+
+The north edge keeps its 1,508 pins on M5 in the transport engine's order,
+spread over the 203.2 um core, 0.135 um apart on average. The 103 west pins
+at A0's 0.864 um would need 88.1 um against an 81.27 um core, so they stand
+0.768 um apart (16 M4 tracks), 78.3 um in all, centred on the west edge. The
+pin stage stops on a pitch that does not fit, and the floorplan check holds
+both edges to their layer and pitch.
+
+Bumps and IR budget
+~~~~~~~~~~~~~~~~~~~
+
+A0's bump grid at A0's offsets leaves the VSS row at y = 85 um outside the
+compact core, and the eighth column outside its width. The compact grid
+keeps A0's 30 um columns and the VDD rows at y = 5, 37 and 69 um, and moves
+the top VSS row to y = 75 um, so that its pad ends 1.3 um inside the core.
+Each net keeps a row over the SRAM row (VDD at 5 um, VSS at 21 um). VDD has
+bumps at x = 5 and 185 um, and VSS at 12.5 and 192.5 um, within 12 um of
+the SRAM row's ends at 6.5 and 196.7 um. That is 21 bumps for each net
+against A0's 24, in ``flow/bump_plan_compact.json``.
+
+Before the grid was built, the drop was estimated from B0's 1.54% at
+800 MHz power. The block draws the same current, about 70 mW, through 42
+bumps instead of 48, and the SRAM row keeps seven bumps of each net over
+it. With the drop scaled by the current through each bump, that gives about
+1.8% against the 2.5% limit, so the power grid keeps A0's straps. This
+figure is an estimate, because the SRAM power is a fixed figure for each
+macro.
+
+Timing
+~~~~~~
+
+The derivative keeps A0's tree and repair settings. The plan's gate for
+detailed routing is a placed worst setup slack of at least +35 ps after
+repair at the slow corner, since A0 lost about 32 ps from placement to
+global route. The paths that start at an SRAM should keep B0's 96 ps plus
+that loss at placement, 128 ps. The compact placement kept 85.1 ps on
+them, a shortfall of 43 ps, which was taken as a risk. They kept 86.3 ps
+at global route and 98.7 ps on the routed layout, by the flow's timer on
+sign-off's slow-corner parasitics, against B0's 96 ps. These figures rest
+on the typical-only SRAM views and are estimates.
 
 Timing closure and ECO plan
 ---------------------------

@@ -280,6 +280,33 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules
      - 9,135, 9,135, 9,249 and 10,167 of cells
      - 2026-12-26-step-age-check.rst
+   * - Routing usage of the released A0 placement by region (``make route-usage``)
+     - global route; the pin field uses 11.5% of M5 and 3.6% of M7, the band less of every layer than the centre
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - 11,607 (A0 placed)
+     - 2026-12-26-compact-first-pass.rst
+   * - Compact derivative, trial placements 1 to 10 (``make VARIANT=compact trial-route``), the report's box in five places
+     - detailed placement and trial global route; trials 1, 2, 3 and 9 overflow (252 to 2,301 edges), trial 4 routes globally and diverges in detailed routing, trial 8 is taken
+     - +46.2 to +87.0 placed
+     - 0
+     - not timed
+     - 0 to 2,301
+     - trial 4 stopped at 88,010 router violations
+     - 11,526 to 11,681
+     - 2026-12-26-compact-first-pass.rst
+   * - Compact derivative, first full pass and first whole sign-off (not recorded)
+     - GDS; sign-off 28 checks passed, record failed for want of a recorded row
+     - +58.7
+     - 0
+     - +10.4
+     - 0
+     - deck clean beyond stock rules
+     - 11,689 (9,094.1 of cells)
+     - 2026-12-26-compact-first-pass.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
