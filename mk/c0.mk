@@ -14,7 +14,8 @@ C0_PERIOD := 1111.1
 c0_common := eco/steps.tcl eco/c0_steps.tcl $(flow_common) $(report_common) $(C0_SDC_FILES)
 
 # B0 layout and extraction, which round 1 starts from
-$(B0_DIR)/final.spef: $(B0_DIR)/final.odb
+# The B0 rule copies them beside final.def, so a parallel make must wait for that rule.
+$(B0_DIR)/final.odb $(B0_DIR)/final.spef $(B0_DIR)/final.v: $(B0_DIR)/final.def ;
 
 # One round from the layout before it
 # $(1) round, $(2) stem of the layout before it
@@ -22,6 +23,7 @@ define c0_round
 $(C0_DIR)/$(1).inputs: eco/c0_$(1).tcl $(c0_common) $(2).odb $(2).spef FORCE
 	@test -s $(2).odb -a -s $(2).spef || { echo "eco: $(2).odb or $(2).spef is missing"; exit 1; }
 	$$(call content_stamp,$$(filter-out FORCE,$$^))
+$(C0_DIR)/$(1).spef: $(C0_DIR)/$(1).odb ;
 $(C0_DIR)/$(1).odb: $(C0_DIR)/$(1).inputs
 	@echo "eco: C0 $(1) from $(2).odb"
 	ECO_SDC=$(C0_SDC) ECO_SPEF=$(2).spef STAGE_IN=$(2).odb STAGE_OUT=$(C0_DIR)/$(1) \
