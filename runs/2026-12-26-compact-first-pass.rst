@@ -231,7 +231,10 @@ APB                                 117.3 um       151.6 um
 ==================================  =============  ============
 
 The rail and report registers sit under their pins, as in the 1,024-slot
-derivative. The descriptor and APB registers do not. The report column holds
+derivative. In the same endpoint listing, the worst path that starts or ends
+in the report keeps +113.2 ps (``u_report.active_q[32]`` to
+``u_report.pick_id_q[1]``), 75 report paths lie within 200 ps of failing,
+and no report output port does. The descriptor and APB registers do not. The report column holds
 the north-west corner, so the intake and APB logic was placed in the centre.
 Their paths pass sign-off, and this is listed as a weakness.
 
@@ -272,6 +275,22 @@ within 17,776 um2), the bump plan against the sign-off feed points, and
 equivalence of the placed and final netlists with the RTL. ``make
 compact-pitch-bad`` showed the floorplan check failing when the settings
 state A0's 0.864 um for the compact layout's west pins.
+
+Release runs
+------------
+
+The first ``make release`` of five configurations, on a clean clone of
+commit ``aad2a5d``, rebuilt A0, B0, the 1,024-slot derivative and the
+compact derivative with their release 1.3 and first-pass final DEFs, and
+its recorded runs of A0 and the compact derivative gave SIGNOFF PASS. It
+never started C0. ``make signoff`` now builds the configurations in one
+parallel make, and that make looked for ``build/b0/final.odb`` and each C0
+round's SPEF before the rules that copy or write them had run. It found no
+rule for them, skipped ``signoff-c0``, and would have failed the release,
+so the run was stopped. Commit ``c81a1c9`` gives those files rules that
+depend on the database beside them, and ``make -n -j3 c0`` from an empty
+build folder then finds every rule. The release was run again from that
+commit (doc/release.rst).
 
 Not checked here
 ----------------
