@@ -1,6 +1,93 @@
 Viviers-CCS releases
 ====================
 
+Release 1.4
+-----------
+
+Release 1.4 adds the compact derivative, the 512-slot design laid out
+fresh at 800 MHz in a die of 207.522 x 85.59 um (17,761.8 um2), 80% of
+A0's, and releases all five configurations. Nothing under ``rtl/``,
+``tb/`` or ``eco/`` changed, and the final DEFs of A0, B0, C0 and the
+1,024-slot derivative are those of release 1.3 byte for byte: A0
+``af154485...``, B0 ``9505e9b1...``, C0 ``2cb291ca...`` and the derivative
+``59d89133...``. The compact derivative's final DEF is ``2d501e9f...``.
+All five come from ``make release`` on a clean clone of commit
+``c81a1c9``, with ``build/`` linked to an empty cache folder and 8 threads,
+which took RELEASE_TIME. A0, B0, C0 and both derivatives gave SIGNOFF PASS in
+the recorded runs and in the release runs, and their own checks and
+hand-off checks passed. ``signoff lock`` in the working checkout gave LOCK
+PASS, and ``signoff/pending`` is empty.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make VARIANT=compact`` builds the compact derivative into
+  ``build/compact`` from ``flow/settings_compact.mk`` and
+  ``flow/settings_compact.tcl``, with ``signoff/viviers_ccs_compact.toml``,
+  the locked ``signoff/viviers_ccs_compact.limits.toml`` and the bump plan
+  ``flow/bump_plan_compact.json``. The plan's section on it derives the
+  outline, densities, regions, pins and bumps (review rows K1 to K5).
+- The floorplan stage stops on a die over its limit, and the pin stage on
+  west pins that do not fit, where it fell back to a closer pitch before.
+  The floorplan check holds both pin edges to their layer and pitch.
+- ``make VARIANT=compact trial-route`` routes a placed design globally
+  before the clock tree and fails on overflow, ``make route-usage`` gives
+  each layer's usage by region, ``make unit-regions`` the placed area of
+  each unit by region, and ``make stage-endpoints`` lists the endpoints of a
+  placed or globally routed layout.
+- ``make signoff`` and ``make release`` build A0 with its rounds and both
+  derivatives side by side, and queue their whole sign-off runs on one
+  lock. ``make ci`` adds the compact derivative's synthesis, placement,
+  early sign-off and equivalence.
+
+Figures of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ==============================
+Figure                         Compact derivative, 800 MHz
+=============================  ==============================
+Die                            207.522 x 85.59 um, 17,761.8 um2
+Core utilization at sign-off   71.4% (9,094.1 um2 of cells)
+Setup slack, SS                +58.7 ps
+Hold slack, FF                 +10.4 ps
+SRAM-launched paths            worst +98.7 ps (flow's timer)
+Static IR drop (estimate)      1.55% (VSS 1.55%, VDD 1.45%)
+Power (estimate)               70.2 mW
+Cells                          52,357 synthesized, 60,746 placed
+SLVT share                     4.9%
+Mutants                        30 of 30, 20 of 20 in control
+Coverage                       99.07% lines, 98.75% branches
+=============================  ==============================
+
+The SRAM-launched figure is the flow's timer on the slow-corner parasitics
+of the first whole sign-off run on the same DEF
+(runs/2026-12-26-compact-first-pass.rst); the others are the release
+run's.
+
+Risk of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement kept 85.1 ps on the paths that start at an SRAM, 43 ps short
+of the 128 ps that the plan asked for there. The routed layout keeps
+98.7 ps on them in the flow's timer, 2.7 ps more than B0, on the
+typical-only SRAM views. The C0 rounds estimated that the step table's
+real slow-corner access could take 55 to 66 ps more than the derated view,
+which would leave these paths at least 33 ps.
+
+Open in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` fails on every release at a few ports, by up to
+3.2 ps of input hold in A0, B0, C0 and the 1,024-slot derivative and 4.4 ps
+at six completion ports of the compact derivative. In the compact
+derivative the descriptor and APB registers lie 74 and 117 um from their
+pins on average, because the report's column holds the north-west corner;
+their paths pass sign-off, and no check bounds the distance. The exact
+step-age check judges 256 of its 259 ages at age 0. The sign-off ``rtl``
+check notes that 7 to 9 compare points rest on 20,000 random cycles; the
+project's own equivalence check covers the final netlists in full. The
+limitations of the earlier releases below still hold.
+
 Release 1.3
 -----------
 

@@ -180,20 +180,20 @@ Ten worst setup endpoints
 From ``make VARIANT=compact stage-endpoints ENDPOINT_STAGE=final`` on
 sign-off's slow-corner parasitics, in the flow's timer:
 
-=========  ===============================  =========================================================
-Slack ps   Class                            Endpoint (startpoint)
-=========  ===============================  =========================================================
-25.5       port path, recovery              ``u_apb_reset.stage1_q`` (``presetn``)
-25.5       port path, recovery              ``u_apb_reset.stage2_q`` (``presetn``)
-60.0       port path, recovery              ``u_apb_reset.stage1_q`` (``presetn``), second entry
-60.0       port path, recovery              ``u_apb_reset.stage2_q`` (``presetn``), second entry
-62.3       port path                        ``g_port[4].u_port.head_q[17]`` (``cmpl4_data[4]``)
-63.2       port path                        ``g_port[2].u_port.skid_q[36]`` (``cmpl2_data[4]``)
-66.9       port path                        ``g_port[7].u_port.skid_q[36]`` (``cmpl7_data[1]``)
-66.9       scoreboard bank to ready tracker ``u_ready_tracker.ready_q[308]`` (``g_bank[2].u_bank.modify_q[23]``)
-68.6       port path                        ``g_port[4].u_port.skid_q[36]`` (``cmpl4_data[4]``)
-68.8       port path                        ``g_port[3].u_port.skid_q[36]`` (``cmpl3_data[1]``)
-=========  ===============================  =========================================================
+========  ================================  ====================================================================
+Slack ps  Class                             Endpoint (startpoint)
+========  ================================  ====================================================================
+25.5      port path, recovery               ``u_apb_reset.stage1_q`` (``presetn``)
+25.5      port path, recovery               ``u_apb_reset.stage2_q`` (``presetn``)
+60.0      port path, recovery               ``u_apb_reset.stage1_q`` (``presetn``), second entry
+60.0      port path, recovery               ``u_apb_reset.stage2_q`` (``presetn``), second entry
+62.3      port path                         ``g_port[4].u_port.head_q[17]`` (``cmpl4_data[4]``)
+63.2      port path                         ``g_port[2].u_port.skid_q[36]`` (``cmpl2_data[4]``)
+66.9      port path                         ``g_port[7].u_port.skid_q[36]`` (``cmpl7_data[1]``)
+66.9      scoreboard bank to ready tracker  ``u_ready_tracker.ready_q[308]`` (``g_bank[2].u_bank.modify_q[23]``)
+68.6      port path                         ``g_port[4].u_port.skid_q[36]`` (``cmpl4_data[4]``)
+68.8      port path                         ``g_port[3].u_port.skid_q[36]`` (``cmpl3_data[1]``)
+========  ================================  ====================================================================
 
 The sign-off command's own worst path is the ``presetn`` recovery into the
 APB reset synchronizer, +58.7 ps against its 1.25 ns bound, and its worst
@@ -220,15 +220,15 @@ Port distances
 
 ``make VARIANT=compact port-distance`` on the final layout:
 
-==================================  =============  ============
-Registers                           Mean           Worst
-==================================  =============  ============
-Completion ports, rails 0 to 7      8.1 to 12.6 um  15.2 to 24.2 um
-Issue outputs, rails 0 to 7         7.7 to 9.5 um  13.6 to 20.1 um
-Report outputs                      7.1 um         14.7 um
-Descriptors                         74.1 um        124.5 um
-APB                                 117.3 um       151.6 um
-==================================  =============  ============
+==============================  ==============  ===============
+Registers                       Mean            Worst
+==============================  ==============  ===============
+Completion ports, rails 0 to 7  8.1 to 12.6 um  15.2 to 24.2 um
+Issue outputs, rails 0 to 7     7.7 to 9.5 um   13.6 to 20.1 um
+Report outputs                  7.1 um          14.7 um
+Descriptors                     74.1 um         124.5 um
+APB                             117.3 um        151.6 um
+==============================  ==============  ===============
 
 The rail and report registers sit under their pins, as in the 1,024-slot
 derivative. In the same endpoint listing, the worst path that starts or ends

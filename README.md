@@ -17,20 +17,20 @@ the 512-slot design laid out fresh at 800 MHz in 80% of A0's die.
 
 ![Placed cells of the compact derivative coloured by unit, on the same scale](doc/images/layout_compact.png)
 
-**A0, B0, C0 and the 1,024-slot derivative are signed off (release 1.3).**
-`make release` on a clean clone of commit `bab8d9f`, with `build/` linked to
-an empty cache folder and 8 threads, rebuilt every stage of the four
-configurations in 11,116 s, ran the whole sign-off command with
-`--record` on each, their own checks and hand-off views, then `signoff run
---release` on each. All four gave SIGNOFF PASS in both runs, and their final
-DEFs are those of release 1.2 byte for byte. Release 1.3 corrects the
-testbench's exact step-age check, which judged no age at C0's period and
-left C0 open in release 1.2 (runs/2026-12-26-step-age-check.rst); `tb/`
-differs from release 1.2 in that check alone, and `signoff/pending` is
+**A0, B0, C0, the 1,024-slot derivative and the compact derivative are
+signed off (release 1.4).** `make release` on a clean clone of commit
+`c81a1c9`, with `build/` linked to an empty cache folder and 8 threads,
+rebuilt every stage of the five configurations in RELEASE_TIME, with A0 and its
+rounds and the two derivatives side by side. It ran the whole sign-off
+command with `--record` on each, one at a time, their own checks and
+hand-off views, then `signoff run --release` on each. All five gave SIGNOFF
+PASS in both runs. The final DEFs of A0, B0, C0 and the 1,024-slot
+derivative are those of release 1.3 byte for byte, and `signoff/pending` is
 empty. `signoff lock` in this checkout gave LOCK PASS. The figures below
-come from that run and runs/signoff.csv; the C0 round figures from the runs
-named in the C0 section. Figures that touch an SRAM rest on its
-typical-only view and are estimates.
+come from that run and runs/signoff.csv, the C0 round figures from the runs
+named in the C0 section and the compact derivative's layout figures from
+runs/2026-12-26-compact-first-pass.rst, on the same DEF. Figures that touch
+an SRAM rest on its typical-only view and are estimates.
 
 **Risk of C0: the SRAM-launched paths.** The worst C0 paths start at the step
 table's read data, whose timing view is typical only. The kit's cells slow by
@@ -44,7 +44,7 @@ at 900 MHz; only a slow-corner view of the step table can close this risk.
 
 ## Targets and results
 
-| Target | Limit | A0, 770 MHz | B0, 800 MHz | C0, 900 MHz | 1,024-slot derivative, 800 MHz | Compact derivative, 800 MHz | Source |
+| Target | Limit | A0, 770 MHz | B0, 800 MHz | C0, 900 MHz | 1,024-slot derivative, 800 MHz | Compact derivative, 800 MHz (release 1.4, `c81a1c9`) | Source |
 |---|---|---|---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns, 1.25 ns and 1.1111 ns | setup +106.1 ps | setup +96.0 ps | setup +26.4 ps; the flow's timer +16.9 ps on sign-off's parasitics | setup +67.9 ps | setup +58.7 ps | sign-off `slack`, `make c0-flow-timing` |
 | Hold, FF and SS, both modes | 0 | +8.4 ps | +8.4 ps | +6.3 ps | +9.8 ps | +10.4 ps | sign-off `slack` |
@@ -263,5 +263,5 @@ the checkout.
 - [doc/interface.rst](doc/interface.rst): ports, fields, registers and every outcome that verification needs
 - [doc/integration.rst](doc/integration.rst): integration notes and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [doc/release.rst](doc/release.rst): what releases 1.0 to 1.3 contain
+- [doc/release.rst](doc/release.rst): what releases 1.0 to 1.4 contain
 - [runs/](runs/index.rst): the table of runs and the record of each run that decided something
