@@ -292,6 +292,15 @@ depend on the database beside them, and ``make -n -j3 c0`` from an empty
 build folder then finds every rule. The release was run again from that
 commit (doc/release.rst).
 
+Landing checks
+--------------
+
+``make ci`` now runs the compact derivative's synthesis, placement, early
+sign-off, floorplan check and equivalence after the 1,024-slot
+derivative's. ``.ci/run`` with an empty ``HOME`` passed on a clean clone of
+``aad2a5d`` in 963 s and of ``692793b`` in 899 s, both while a release run
+shared the machine, against the 20-minute aim.
+
 Not checked here
 ----------------
 

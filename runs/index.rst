@@ -307,6 +307,15 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules
      - 11,689 (9,094.1 of cells)
      - 2026-12-26-compact-first-pass.rst
+   * - Release 1.4: ``make release`` on a clean clone of ``c81a1c9``, five configurations side by side (the run from ``aad2a5d`` was stopped, see the compact record)
+     - SIGNOFF PASS for A0, B0, C0, the 1,024-slot derivative and the compact derivative, recorded and release runs
+     - +106.1, +96.0 at 1.25 ns, +26.4 at 1.1111 ns, +67.9, +58.7
+     - 0
+     - +8.4, +8.4, +6.3, +9.8, +10.4
+     - 0
+     - deck clean beyond stock rules
+     - 9,135, 9,135, 9,249, 10,167 and 9,094 of cells
+     - 2026-12-26-compact-first-pass.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
@@ -319,3 +328,7 @@ passed in 540 s while the release ran beside it (runs/2026-12-26-c0-rounds.rst).
 On a clean clone of ``b9b017e``, which holds the corrected step-age check,
 ``.ci/run`` passed in 446 s while the release 1.3 run went on beside it
 (runs/2026-12-26-step-age-check.rst).
+On a clean clone of ``aad2a5d``, which adds the compact derivative's
+synthesis, placement, early sign-off and equivalence, ``.ci/run`` passed in
+963 s, and on a clean clone of ``692793b`` in 899 s, each while a release
+run went on beside it (runs/2026-12-26-compact-first-pass.rst).

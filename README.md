@@ -159,7 +159,8 @@ placement with the early sign-off and the floorplan check, and the
 equivalence check of the placed netlist, first for A0 and then, for
 synthesis through the equivalence check, for the 1,024-slot derivative and
 the compact derivative.
-`.ci/run` installs what it needs and calls it.
+`.ci/run` installs what it needs and calls it. With an empty `HOME` on a
+clean clone it took 899 s while a release run shared the machine.
 
 | Target | What it does |
 |---|---|
