@@ -84,3 +84,24 @@ viviers_ccs_c0,setup_slack_ns,0.026359
 viviers_ccs_c0,synth_cells,52760
 viviers_ccs_c0,timed_endpoints,49706
 viviers_ccs_c0,wire_length_um,743300
+viviers_ccs_compact,bench_completions_busy_per_kcycle,6000
+viviers_ccs_compact,bench_completions_per_kcycle,8000
+viviers_ccs_compact,bench_issue_1chunk_per_kcycle,398
+viviers_ccs_compact,bench_issue_2chunk_per_kcycle,781
+viviers_ccs_compact,bench_issue_4chunk_per_kcycle,1000
+viviers_ccs_compact,bench_issue_busy_per_kcycle,1000
+viviers_ccs_compact,bench_issue_per_kcycle,1000
+viviers_ccs_compact,bench_latency_cycles,8
+viviers_ccs_compact,cell_area_um2,9094.07
+viviers_ccs_compact,core_area_um2,16514.2
+viviers_ccs_compact,die_area_um2,17761.8
+viviers_ccs_compact,excepted_endpoints,644
+viviers_ccs_compact,exceptions,10
+viviers_ccs_compact,hold_slack_ns,0.010445
+viviers_ccs_compact,max_delays_ns,11.25
+viviers_ccs_compact,period_ns,1.25
+viviers_ccs_compact,power_mw,70.2414
+viviers_ccs_compact,setup_slack_ns,0.058734
+viviers_ccs_compact,synth_cells,52357
+viviers_ccs_compact,timed_endpoints,49706
+viviers_ccs_compact,wire_length_um,667621
