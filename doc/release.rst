@@ -13,7 +13,7 @@ A0's, and releases all five configurations. Nothing under ``rtl/``,
 ``59d89133...``. The compact derivative's final DEF is ``2d501e9f...``.
 All five come from ``make release`` on a clean clone of commit
 ``c81a1c9``, with ``build/`` linked to an empty cache folder and 8 threads,
-which took RELEASE_TIME. A0, B0, C0 and both derivatives gave SIGNOFF PASS in
+which took 11,263 s (3 h 8 min) while ``.ci/run`` ran twice beside it. A0, B0, C0 and both derivatives gave SIGNOFF PASS in
 the recorded runs and in the release runs, and their own checks and
 hand-off checks passed. ``signoff lock`` in the working checkout gave LOCK
 PASS, and ``signoff/pending`` is empty.

@@ -290,7 +290,29 @@ rule for them, skipped ``signoff-c0``, and would have failed the release,
 so the run was stopped. Commit ``c81a1c9`` gives those files rules that
 depend on the database beside them, and ``make -n -j3 c0`` from an empty
 build folder then finds every rule. The release was run again from that
-commit (doc/release.rst).
+commit and exited 0 after 11,263 s, while ``.ci/run`` ran twice beside it.
+Every final DEF was rebuilt unchanged: A0 ``af154485...``, B0
+``9505e9b1...``, C0 ``2cb291ca...``, the 1,024-slot derivative
+``59d89133...`` and the compact derivative ``2d501e9f...``. The recorded
+run of the compact derivative gave the same figures as its first whole run
+above, and wrote its rows of runs/signoff.csv. The verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS viviers_ccs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_1024: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_c0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_1024: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   release: every configuration passed, 11263 s
+
+In the compact derivative's release run the ``record`` check compared 23
+figures with the recorded rows and passed.
 
 Landing checks
 --------------
@@ -298,8 +320,9 @@ Landing checks
 ``make ci`` now runs the compact derivative's synthesis, placement, early
 sign-off, floorplan check and equivalence after the 1,024-slot
 derivative's. ``.ci/run`` with an empty ``HOME`` passed on a clean clone of
-``aad2a5d`` in 963 s and of ``692793b`` in 899 s, both while a release run
-shared the machine, against the 20-minute aim.
+``aad2a5d`` in 963 s, of ``692793b`` in 899 s and of ``3034ff2`` in
+720 s, each while a release run shared the machine, against the 20-minute
+aim.
 
 Not checked here
 ----------------

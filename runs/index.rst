@@ -330,5 +330,7 @@ On a clean clone of ``b9b017e``, which holds the corrected step-age check,
 (runs/2026-12-26-step-age-check.rst).
 On a clean clone of ``aad2a5d``, which adds the compact derivative's
 synthesis, placement, early sign-off and equivalence, ``.ci/run`` passed in
-963 s, and on a clean clone of ``692793b`` in 899 s, each while a release
-run went on beside it (runs/2026-12-26-compact-first-pass.rst).
+963 s, on a clean clone of ``692793b`` in 899 s and on a clean clone of
+``3034ff2``, which records the compact rows of runs/signoff.csv, in 720 s,
+each while a release run went on beside it
+(runs/2026-12-26-compact-first-pass.rst).

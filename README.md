@@ -20,7 +20,7 @@ the 512-slot design laid out fresh at 800 MHz in 80% of A0's die.
 **A0, B0, C0, the 1,024-slot derivative and the compact derivative are
 signed off (release 1.4).** `make release` on a clean clone of commit
 `c81a1c9`, with `build/` linked to an empty cache folder and 8 threads,
-rebuilt every stage of the five configurations in RELEASE_TIME, with A0 and its
+rebuilt every stage of the five configurations in 11,263 s (3 h 8 min), with A0 and its
 rounds and the two derivatives side by side. It ran the whole sign-off
 command with `--record` on each, one at a time, their own checks and
 hand-off views, then `signoff run --release` on each. All five gave SIGNOFF
@@ -160,7 +160,8 @@ equivalence check of the placed netlist, first for A0 and then, for
 synthesis through the equivalence check, for the 1,024-slot derivative and
 the compact derivative.
 `.ci/run` installs what it needs and calls it. With an empty `HOME` on a
-clean clone it took 899 s while a release run shared the machine.
+clean clone of `3034ff2` it took 720 s while a release run shared the
+machine.
 
 | Target | What it does |
 |---|---|
