@@ -80,7 +80,10 @@ signoff-c0: c0
 SIGNOFF_JOBS ?= 3
 signoff:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target signoff-a0 signoff-b0 signoff-c0 signoff-1024 signoff-compact; status=$$?; \
-	$(MAKE) handoff || status=1; exit $$status
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-compare || status=1; \
+	$(MAKE) handoff-compare-bad arc-timing-bad || status=1; \
+	$(MAKE) arc-timing || status=1; exit $$status
 
 # Release run: a recorded make signoff, then a release run of each configuration
 # The command compares a release with the record and writes no record in the same run, so the release runs come second.

@@ -26,15 +26,9 @@ if {$kind eq "flat"} {
     read_verilog [need $view.v]
     link_design $::env(DESIGN)
     read_spef [need ${view}_$corner.spef]
-
-    # Leave out the full adder's arc from CON to SN
-    # The kit's SN arcs from A, B and CI already run through CON. The timer of the sign-off command skips the extra arc from CON, and the model writer keeps only part of it, so the flat session skips it too.
-    set adders [get_lib_cells -quiet */FA*]
-    if {[llength $adders]} {
-        set_disable_timing -from CON -to SN $adders
-    }
 } elseif {$kind eq "model"} {
-    set model [need [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "${view}_$corner.lib"}]]
+    set model_lib [expr {$mode eq "func" ? "${view}_$corner.lib" : "${view}_${corner}_$mode.lib"}]
+    set model [need [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : $model_lib}]]
     read_liberty $model
     set cell [get_lib_cells */$::env(DESIGN)]
     if {[llength $cell] != 1} {
@@ -80,14 +74,16 @@ read_sdc [need $::env(VIEW_SDC)]
 # With an ideal clock the router takes the model's clock tree latency out of every arc, which moves each model figure by that latency.
 set_propagated_clock [all_clocks]
 
-# Write each port's worst setup and hold slack
+# Write each port's worst setup and hold slack, then the same for a rising and a falling port
 set lines {}
 foreach port [get_ports *] {
     set clocks [lmap clock [get_property $port clocks] { get_name $clock }]
     set domains [lmap clock [get_property $port clock_domains] { get_name $clock }]
-    lappend lines [format "port %s %s %s %s %s %s" [get_full_name $port] [get_property $port direction] \
+    lappend lines [format "port %s %s %s %s %s %s %s %s %s %s" [get_full_name $port] [get_property $port direction] \
         [expr {[llength $clocks] ? [join $clocks ,] : "-"}] [expr {[llength $domains] ? [join $domains ,] : "-"}] \
-        [get_property $port slack_max] [get_property $port slack_min]]
+        [get_property $port slack_max] [get_property $port slack_min] \
+        [get_property $port slack_max_rise] [get_property $port slack_max_fall] \
+        [get_property $port slack_min_rise] [get_property $port slack_min_fall]]
 }
 set out [open $table.new w]
 puts $out "# $kind timing of $::env(DESIGN) at $corner, $mode, constraints $::env(VIEW_SDC)"

@@ -6,7 +6,15 @@ A0_DIR ?= $(FLOW_DIR)
 B0_DIR ?= build/b0
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
-HANDOFF_SUFFIXES := .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)
+HANDOFF_SUFFIXES := .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_shift.lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)
+
+# Constraints of the shift-mode models, the same for every release
+SHIFT_VIEW_SDC := constraints/viviers_ccs_shift_views.sdc
+
+# Constraints of each mode for the port timing sessions
+# The flat and model sessions read the views' constraints, which have no port drivers, as the models were written.
+compare_sdc_func = $($(1)_view_sdc)
+compare_sdc_shift = $(SHIFT_VIEW_SDC)
 
 .PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1024 handoff-1024 handoff-compact
 
@@ -97,14 +105,40 @@ handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/$(DESIGN),$(HANDOFF_SUFFIXES))
 	  2>&1 | tee $(HANDOFF_DIR)/$(1)/logs/check.log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 
-# Parasitics and timing model of one corner
-# Each corner has a session of its own, because a second corner loaded beside it leaks its clock-to-output times into the first one's model.
+# Parasitics and timing models of one corner
+# Each corner and mode has a session of its own, because a second corner loaded beside it leaks its clock-to-output
+# times into the first one's model. The functional session extracts the parasitics, and the shift session reads them.
 # $(1) release, $(2) corner
 define handoff_corner
 $(HANDOFF_DIR)/$(1)/logs/$(1)_$(2).inputs: $(HANDOFF_DIR)/$(1)/logs/$(1)_database.inputs FORCE
 	$$(call content_stamp,flow/handoff.tcl $(flow_common) $$($(1)_view_sdc) $$(filter-out FORCE,$$^))
-$(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2).lib $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2).spef &: $(HANDOFF_DIR)/$(1)/logs/$(1)_$(2).inputs
-	$$(call handoff_session,flow/handoff.tcl,$(1),$(2),VIEW_CORNER=$(2) VIEW_SDC=$$($(1)_view_sdc))
+$(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2).lib.raw $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2).lib.adder $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2).spef &: $(HANDOFF_DIR)/$(1)/logs/$(1)_$(2).inputs
+	$$(call handoff_session,flow/handoff.tcl,$(1),$(2),VIEW_CORNER=$(2) VIEW_MODE=func VIEW_SDC=$$($(1)_view_sdc))
+
+$(HANDOFF_DIR)/$(1)/logs/$(1)_$(2)_shift.inputs: $(HANDOFF_DIR)/$(1)/logs/$(1)_database.inputs $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2).spef FORCE
+	$$(call content_stamp,flow/handoff.tcl $(flow_common) $(SHIFT_VIEW_SDC) $$(filter-out FORCE,$$^))
+$(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2)_shift.lib.raw $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2)_shift.lib.adder &: $(HANDOFF_DIR)/$(1)/logs/$(1)_$(2)_shift.inputs
+	$$(call handoff_session,flow/handoff.tcl,$(1),$(2)_shift,VIEW_CORNER=$(2) VIEW_MODE=shift VIEW_SDC=$(SHIFT_VIEW_SDC))
+
+endef
+
+# Set the checks that the adder arc changes from flat timing
+# The flat block and the model as written are timed as the comparison times them, and each input check whose slack
+# the arc changes is set to the flat figure. The reset inputs lose their checks, because the block bounds them by a
+# maximum delay and a hold false path to its synchronizers' clears, which no Liberty check can carry.
+# $(1) release, $(2) corner, $(3) mode, $(4) model file name
+define handoff_fit
+$(HANDOFF_DIR)/$(1)/fit/flat_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(DESIGN).v $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2).spef flow/port_timing.tcl $(call compare_sdc_$(3),$(1))
+	@mkdir -p $$(@D)
+	@$$(call port_session,$(1),flat,$(2),$(3),$$(@D),)
+$(HANDOFF_DIR)/$(1)/fit/model_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(4).raw flow/port_timing.tcl $(call compare_sdc_$(3),$(1))
+	@mkdir -p $$(@D)
+	@$$(call port_session,$(1),model,$(2),$(3),$$(@D),MODEL_LIB=$$<)
+$(HANDOFF_DIR)/$(1)/$(4): $(HANDOFF_DIR)/$(1)/$(4).raw $(HANDOFF_DIR)/$(1)/$(4).adder $(HANDOFF_DIR)/$(1)/fit/flat_$(2)_$(3).txt \
+  $(HANDOFF_DIR)/$(1)/fit/model_$(2)_$(3).txt scripts/model_adder_arc.py
+	python3 scripts/model_adder_arc.py $$(wordlist 1,4,$$^) $$@ --drop-checks rst_n presetn > $(HANDOFF_DIR)/$(1)/fit/$(2)_$(3).log 2>&1 \
+	  || { cat $(HANDOFF_DIR)/$(1)/fit/$(2)_$(3).log; exit 1; }
+	@grep 'written' $(HANDOFF_DIR)/$(1)/fit/$(2)_$(3).log
 endef
 
 # Constraints of one mode, timed on the hand-off parasitics
@@ -119,6 +153,8 @@ endef
 
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_release,$(release))))
 $(foreach release,$(HANDOFF_RELEASES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(release),$(corner)))))
+$(foreach release,$(HANDOFF_RELEASES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_fit,$(release),$(corner),func,$(DESIGN)_$(corner).lib))))
+$(foreach release,$(HANDOFF_RELEASES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_fit,$(release),$(corner),shift,$(DESIGN)_$(corner)_shift.lib))))
 $(foreach release,$(HANDOFF_RELEASES),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(release),$(mode)))))
 
 # Views of the 1,024-slot derivative
@@ -138,12 +174,8 @@ handoff: handoff-a0 handoff-b0 handoff-c0 handoff-1024 handoff-compact
 # under a wrapper), and the comparison fails on any port group or port outside its tolerance. The targets read the
 # views as they stand and never rebuild them.
 COMPARE_CORNERS := slow fast
-# The views are written in the functional mode alone, so that mode is the one compared.
-COMPARE_MODES := func
+COMPARE_MODES := func shift
 
-# Constraints of each mode
-# Both sessions read the views' constraints, which have no port drivers, as the models were written.
-compare_sdc_func = $($(1)_view_sdc)
 
 .PHONY: handoff-compare handoff-compare-1024 handoff-compare-compact handoff-compare-bad $(addprefix handoff-compare-,$(HANDOFF_RELEASES))
 
@@ -203,3 +235,55 @@ handoff-compare-bad:
 	  > $(BAD_DIR)/compare.log 2>&1; then cat $(BAD_DIR)/compare.log; echo "compare: the changed arc passed"; exit 1; fi
 	@grep '^compare: FAIL: descriptors input setup at slow' $(BAD_DIR)/compare.log || { cat $(BAD_DIR)/compare.log; echo "compare: the changed arc was not found"; exit 1; }
 	@echo "compare: the changed desc_valid setup arc fails the check"
+
+# Flat timing with the full adder's CON to SN arc
+# The sign-off timer drops every Liberty arc that starts at an output pin, the adder's CON to SN arc among them,
+# so its slack on paths through an adder rests on the A, B and CI arcs alone. This check times each release's final
+# database flat on the hand-off parasitics, with the arc and without it, at each corner and mode, and fails on any
+# negative slack with the arc.
+ARC_CORNERS := slow fast
+ARC_MODES := func shift
+
+.PHONY: arc-timing arc-timing-1024 arc-timing-compact arc-timing-bad $(addprefix arc-timing-,$(HANDOFF_RELEASES))
+
+# Slack table of one corner and mode
+# $(1) release, $(2) corner, $(3) mode
+define arc_table
+$(HANDOFF_DIR)/$(1)/arc/$(2)_$(3).txt: FORCE
+	@mkdir -p $$(@D)
+	@test -s $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2).spef || { echo "arc timing: $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2).spef is missing or empty"; exit 1; }
+	@echo "arc timing: $(1) at $(2), $(3)"
+	@VIEW_CORNER=$(2) VIEW_MODE=$(3) MODE_SDC=$$($(1)_$(3)_sdc) STAGE_IN=$$($(1)_database)/final.odb HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
+	  ARC_DIR=$$(@D) $(call run_layout,flow/arc_timing.tcl) > $$(@D)/$(2)_$(3).log 2>&1 || { tail -20 $$(@D)/$(2)_$(3).log; exit 1; }
+endef
+
+# Judge the tables of one release
+# $(1) release
+define arc_check
+$(foreach corner,$(ARC_CORNERS),$(foreach mode,$(ARC_MODES),$(eval $(call arc_table,$(1),$(corner),$(mode)))))
+arc-timing-$(1): $(foreach corner,$(ARC_CORNERS),$(foreach mode,$(ARC_MODES),$(HANDOFF_DIR)/$(1)/arc/$(corner)_$(mode).txt))
+	python3 scripts/arc_timing.py $(1) --dir $(HANDOFF_DIR)/$(1)/arc --corners $(ARC_CORNERS) --modes $(ARC_MODES) \
+	  2>&1 | tee $(HANDOFF_DIR)/$(1)/arc/arc.log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
+$(foreach release,$(HANDOFF_RELEASES),$(eval $(call arc_check,$(release))))
+
+arc-timing-1024:
+	$(MAKE) SLOTS=1024 arc-timing-d1024
+ifneq ($(VARIANT),compact)
+arc-timing-compact:
+	$(MAKE) VARIANT=compact arc-timing-compact
+endif
+
+# Time every release with the arc, and fail at the end if any of them failed
+arc-timing:
+	@status=0; for target in arc-timing-a0 arc-timing-b0 arc-timing-c0 arc-timing-1024 arc-timing-compact; do \
+	  $(MAKE) $$target || status=1; done; exit $$status
+
+# Fail the check on a table where the arc takes one port's hold below zero
+arc-timing-bad:
+	@! python3 scripts/arc_timing.py bad --dir tests/cases/arc_timing --corners slow --modes func > $(HANDOFF_DIR)/arc_timing_bad.log 2>&1 \
+	  || { cat $(HANDOFF_DIR)/arc_timing_bad.log; echo "arc timing: the bad table passed"; exit 1; }
+	@grep -q "FAIL: slow func: 1 ports below zero with the arc, first \['desc_valid'\]" $(HANDOFF_DIR)/arc_timing_bad.log \
+	  || { cat $(HANDOFF_DIR)/arc_timing_bad.log; echo "arc timing: the bad table failed for another reason"; exit 1; }
+	@echo "arc timing: the bad table fails on desc_valid, as it must"

@@ -356,6 +356,10 @@ def main():
                 pins = check_liberty(f"{view}_{corner}.lib", args.design, corner, point)
                 if pins is not None:
                     pin_sets[f"{corner} Liberty"] = pins
+            if present(f"{view}_{corner}_shift.lib"):
+                pins = check_liberty(f"{view}_{corner}_shift.lib", args.design, f"{corner} shift", point)
+                if pins is not None:
+                    pin_sets[f"{corner} shift Liberty"] = pins
             if present(f"{view}_{corner}.spef"):
                 spef_nets[corner] = check_spef(f"{view}_{corner}.spef", args.design, corner)
         for mode in MODES:

@@ -33,7 +33,7 @@ SCAN_CLOCKS = {"scan data on clk": "clk", "scan data on pclk": "pclk"}
 # checks. The integration notes give the chip's constraint for these ports instead.
 NOT_COMPARED = {"resets": "the block's reset exceptions name pins inside it, which a model cannot hold"}
 FIGURES = (("input", "setup"), ("input", "hold"), ("output", "setup"), ("output", "hold"))
-LINE = re.compile(r"^port (\S+) (input|output) (\S+) (\S+) (\S+) (\S+)$")
+LINE = re.compile(r"^port (\S+) (input|output) (\S+) (\S+) (\S+) (\S+)(?: \S+ \S+ \S+ \S+)?$")
 
 failures = []
 
