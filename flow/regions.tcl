@@ -135,6 +135,114 @@ proc collect_cone {seeds} {
     return $members
 }
 
+# Find the registers that a port group reaches through logic alone
+# Inputs are followed forward to flip-flop data pins, and outputs back to the flip-flops that drive them. Scan pins,
+# clock gates, latches and macros end a walk, as in the port distance report.
+proc port_registers {patterns} {
+    global block
+    set registers [dict create]
+    set seen [dict create]
+    set work {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend work [list [$bterm getNet] [$bterm getIoType]]
+                break
+            }
+        }
+    }
+    while {[llength $work] > 0} {
+        lassign [lindex $work end] net direction
+        set work [lrange $work 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen "$direction [$net getName]"]} {
+            continue
+        }
+        dict set seen "$direction [$net getName]" 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+                set pin [[$iterm getMTerm] getName]
+            } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+                set pin {}
+            } else {
+                continue
+            }
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[$master isSequential]} {
+                if {[string match {DFF*} [$master getName]] || [string match {SDF*} [$master getName]]} {
+                    if {$pin ni {SI SE}} {
+                        dict set registers [$inst getName] $inst
+                    }
+                }
+                continue
+            }
+            foreach next [$inst getITerms] {
+                if {$direction eq "INPUT" && [$next isOutputSignal]} {
+                    lappend work [list [$next getNet] INPUT]
+                } elseif {$direction eq "OUTPUT" && [$next isInputSignal]} {
+                    lappend work [list [$next getNet] OUTPUT]
+                }
+            }
+        }
+    }
+    return [dict values $registers]
+}
+
+# Hold the descriptor and APB port registers at their pins
+# The descriptor registers get the band under the descriptor pins, and the APB registers and the reset synchronizers a
+# strip along the west edge. Only data buses are followed, because desc_valid alone reaches whole units.
+set west_taken 0.0
+if {$west_port_regions} {
+    set left $core_right
+    set right $core_left
+    foreach bterm [$block getBTerms] {
+        if {[string match "desc_*" [$bterm getName]]} {
+            set left [expr {min($left, double([[$bterm getBBox] xMin]) / $dbu)}]
+            set right [expr {max($right, double([[$bterm getBBox] xMax]) / $dbu)}]
+        }
+    }
+    if {$left >= $right} {
+        error "regions: no descriptor pins"
+    }
+    set desc_set [collect_cone [port_registers {desc_data*}]]
+    set box [list [snap_x [expr {max($left, $core_left)}]] [snap_y [expr {$core_top - $port_region_depth}]] \
+        [snap_x [expr {min($right, $core_right)}]] $core_top]
+    fill_region descriptor_ports [list $box] [dict values $desc_set]
+
+    # Size the APB strip from its cells
+    set apb_set [collect_cone [port_registers {paddr* pwdata* prdata*}]]
+    foreach name [dict keys $desc_set] {
+        dict unset apb_set $name
+    }
+    set apb_area 0.0
+    foreach inst [dict values $apb_set] {
+        set master [$inst getMaster]
+        set apb_area [expr {$apb_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set apb_bottom [snap_y $apb_strip_bottom]
+    set apb_top [snap_y [expr {$core_top - $port_region_depth}]]
+    set apb_right [snap_x [expr {$core_left + $apb_area / $apb_density / ($apb_top - $apb_bottom)}]]
+    fill_region apb_ports [list [list $core_left $apb_bottom $apb_right $apb_top]] [dict values $apb_set]
+    set west_taken [expr {$apb_right - $core_left}]
+
+    # Keep the reset synchronizers beside the reset pins
+    set bottom $core_top
+    set top $core_bottom
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] in {rst_n presetn}} {
+            set bottom [expr {min($bottom, double([[$bterm getBBox] yMin]) / $dbu)}]
+            set top [expr {max($top, double([[$bterm getBBox] yMax]) / $dbu)}]
+        }
+    }
+    set box [list $core_left [snap_y [expr {$bottom - $reset_region_reach}]] \
+        [snap_x [expr {$core_left + $reset_region_width}]] [snap_y [expr {$top + $reset_region_reach}]]]
+    fill_region reset_syncs [list $box] [insts_matching {u_core_reset.* u_core_pin_reset.* u_apb_reset.*}]
+}
+
 # Hold the report's output registers under its pins
 # Their multiplexers from the hold register and the step table come with them.
 set left $core_right
@@ -155,6 +263,11 @@ set report_set [collect_cone [insts_matching {u_report.*}]]
 foreach name [dict keys $output_set] {
     dict unset report_set $name
 }
+if {$west_port_regions} {
+    foreach name [concat [dict keys $desc_set] [dict keys $apb_set]] {
+        dict unset report_set $name
+    }
+}
 
 # Keep the report east of the macros, below the crossbar band
 # The report pins end the north edge at its east corner. The region also takes the space above the east bank pair.
@@ -174,13 +287,14 @@ if {$report_region in {centre column}} {
         set report_area [expr {$report_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
     set report_bottom [snap_y [expr {$macro_top + $macro_halo + $report_gap}]]
-    set report_top [snap_y [expr {$core_top - $register_band - ($report_region eq "column" ? 0.0 : $crossbar_band)}]]
+    set report_top [snap_y [expr {$core_top - $register_band - ($report_region eq "column" ? 0.0 : $crossbar_band) - $report_top_gap}]]
     set report_width [expr {$report_area / $report_density / ($report_top - $report_bottom)}]
     if {$report_width >= $core_right - $core_left} {
         error "regions: the report needs more than the centre strip"
     }
     if {$report_side eq "west"} {
-        set report_box [list $core_left $report_bottom [snap_x [expr {$core_left + $report_width}]] $report_top]
+        set report_left [snap_x [expr {$core_left + $west_taken}]]
+        set report_box [list $report_left $report_bottom [snap_x [expr {$report_left + $report_width}]] $report_top]
     } elseif {$report_side eq "middle"} {
         set middle [expr {($core_left + $core_right) / 2}]
         set report_box [list [snap_x [expr {$middle - $report_width / 2}]] $report_bottom \

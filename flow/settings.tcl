@@ -83,6 +83,13 @@ set report_region east
 set report_density 0.0
 set report_side east
 set report_gap 0.0
+set report_top_gap 0.0
+# Descriptor and APB port registers and the reset synchronizers at their pins, on the west half of the north edge and the west edge
+set west_port_regions 0
+set apb_density 0.6
+set apb_strip_bottom 0.0
+set reset_region_width 5.0
+set reset_region_reach 4.0
 
 # Clock tree
 # The port window is the kit's 30 ps bound on port registers around their mean. The slew limit is the typical one, held here at the slow corner.

@@ -28,3 +28,6 @@ OWN_DIR := $(FLOW_DIR)/own
 
 # Repair slew on the extracted routes before the final stage, as in the 1,024-slot derivative
 ROUTED_SLEW_REPAIR := 1
+
+# Bound the mean distance of the descriptor and APB port registers from their pins on the final layout (um)
+PORT_DISTANCE_BOUNDS := --mean-bound desc=20 --mean-bound apb=20

@@ -33,7 +33,19 @@ set port_regions 1
 set port_region_depth 8.1
 set report_region column
 set report_side west
-set report_density 0.85
+set report_density 0.80
+# Rows left free above the macro row and below the north band
+# With the APB registers on the west edge, their wires and the descriptors' cross the column's east edge, which
+# overflowed in a trial route. Two channels of ten rows let them pass above and below it instead.
+set report_gap 2.7
+set report_top_gap 2.7
+
+# Descriptor and APB port registers at their pins
+# The APB strip stands on the west edge above the reset synchronizers, which take the gap beside the first bank,
+# and the report's column starts east of it.
+set west_port_regions 1
+set apb_density 0.6
+set apb_strip_bottom 24.3
 
 # Swell cells where the routes crowd
 # In the short die every net between the east and west halves crosses the same few horizontal tracks.

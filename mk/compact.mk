@@ -14,9 +14,11 @@ compact-design:
 	python3 scripts/derive_design.py compact design.json designs/viviers_ccs_compact.json
 
 # Project checks of the compact layout
-# The trial global route, the placed and final equivalence and the port distances come with the checks that every layout has.
+# The trial global route, the placed and final equivalence and the port distances, with their bound on the descriptor
+# and APB registers and its bad case, come with the checks that every layout has.
 own-checks-compact: compact-design
 	$(MAKE) VARIANT=compact trial-route own-checks equiv port-distance
+	$(MAKE) compact-distance-bad
 	@echo "own: every project check of the compact layout passed"
 
 signoff-compact: layout-compact
@@ -44,3 +46,24 @@ compact-pitch-bad:
 	  cat $(COMPACT_DIR)/pitch_bad.log; echo "floorplan: the wrong pitch passed"; exit 1; fi
 	@grep '^FAIL: pins: west ports .* 0.864 um stated' $(COMPACT_DIR)/pitch_bad.log || { cat $(COMPACT_DIR)/pitch_bad.log; echo "floorplan: the check failed for another reason"; exit 1; }
 	@echo "floorplan: A0's west pitch fails the compact layout's check"
+
+# Fail the port distance bound on a layout whose intake and APB registers stand away from their pins
+# The final DEF is copied with every intake and APB cell moved to x = 150 um, unless DISTANCE_BAD_DEF names another
+# layout (with DISTANCE_BAD_NETLIST), such as an earlier release's.
+.PHONY: compact-distance-bad
+DISTANCE_BAD_DIR := $(COMPACT_DIR)/distance-bad
+compact-distance-bad:
+	@mkdir -p $(DISTANCE_BAD_DIR)
+	@test -s $(COMPACT_DIR)/final.def || { echo "distance: no final compact layout in $(COMPACT_DIR)"; exit 1; }
+	awk '/^ *- u_(intake|apb)[.]/ { moving = 1 } \
+	  moving && /PLACED|FIXED/ { sub(/\( -?[0-9]+ /, "( 150000 "); moving = 0 } { print }' \
+	  $(COMPACT_DIR)/final.def > $(DISTANCE_BAD_DIR)/moved.def
+	@! cmp -s $(COMPACT_DIR)/final.def $(DISTANCE_BAD_DIR)/moved.def || { echo "distance: no cell was moved"; exit 1; }
+	@! python3 scripts/port_distance.py --def $(or $(DISTANCE_BAD_DEF),$(DISTANCE_BAD_DIR)/moved.def) \
+	  --netlist $(or $(DISTANCE_BAD_NETLIST),$(COMPACT_DIR)/final.v) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --label "bad input" --mean-bound desc=20 --mean-bound apb=20 > $(DISTANCE_BAD_DIR)/distance.log 2>&1 \
+	  || { cat $(DISTANCE_BAD_DIR)/distance.log; echo "distance: the bad layout passed"; exit 1; }
+	@grep -q '^FAIL: desc registers lie' $(DISTANCE_BAD_DIR)/distance.log && grep -q '^FAIL: apb registers lie' $(DISTANCE_BAD_DIR)/distance.log \
+	  || { cat $(DISTANCE_BAD_DIR)/distance.log; echo "distance: the bad layout failed for another reason"; exit 1; }
+	@grep '^FAIL' $(DISTANCE_BAD_DIR)/distance.log
+	@echo "distance: the bad layout fails the bound, as it must"

@@ -248,7 +248,8 @@ port-distance: $(FLOW_DIR)/final.odb
 	python3 scripts/port_distance.py --def $(FLOW_DIR)/5_2_place.def --netlist $(FLOW_DIR)/5_2_place.v \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --label "$(notdir $(FLOW_DIR)) placed" --rst $(FLOW_DIR)/port_distance_placed.rst
 	python3 scripts/port_distance.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --label "$(notdir $(FLOW_DIR)) final" --rst $(FLOW_DIR)/port_distance_final.rst
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --label "$(notdir $(FLOW_DIR)) final" --rst $(FLOW_DIR)/port_distance_final.rst \
+	  $(PORT_DISTANCE_BOUNDS)
 
 # Floorplan and scan targets
 CHECK_DEF ?= $(FLOW_DIR)/5_1_global.def

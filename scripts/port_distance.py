@@ -296,7 +296,17 @@ def main():
     parser.add_argument("--ports", choices=("data", "all"), default="data",
                         help="walk the data bus bits only, or every functional port")
     parser.add_argument("--rst", help="also write the table as an RST list-table to this file")
+    parser.add_argument("--mean-bound", action="append", default=[], metavar="GROUP=UM",
+                        help="fail when the group's mean distance exceeds UM (repeatable)")
     arguments = parser.parse_args()
+    bounds = {}
+    for bound in arguments.mean_bound:
+        group, _, value = bound.partition("=")
+        try:
+            bounds[group] = float(value)
+        except ValueError:
+            print(f"FAIL: unreadable bound '{bound}'", flush=True)
+            return 1
     label = arguments.label or os.path.basename(arguments.def_path)
 
     started = time.monotonic()
@@ -309,8 +319,21 @@ def main():
     except (InputError, OSError, UnicodeDecodeError, ValueError) as error:
         print(f"FAIL: {error}", flush=True)
         return 1
+
+    # Hold each bounded group's mean
+    means = {group: mean for group, count, worst, mean, name in rows}
+    over = 0
+    for group, bound in sorted(bounds.items()):
+        if means.get(group) is None:
+            print(f"FAIL: group {group} has no port registers to bound", flush=True)
+            over += 1
+        elif means[group] > bound:
+            print(f"FAIL: {group} registers lie {means[group]:.2f} um from their pins on average, over {bound:g} um", flush=True)
+            over += 1
+        else:
+            say(f"{group} registers lie {means[group]:.2f} um from their pins on average, within {bound:g} um")
     say(f"done in {time.monotonic() - started:.1f} s")
-    return 0
+    return 1 if over else 0
 
 
 if __name__ == "__main__":
