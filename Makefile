@@ -26,12 +26,13 @@ help:
 	@echo "make place     synthesis through detailed placement"
 	@echo "make layout    everything to the routed database and GDS"
 	@echo "make handoff   LEF, Liberty, netlist, SPEF, SDC and GDS in build/handoff"
+	@echo "make handoff-compare, arc-timing   the views against flat timing, and flat timing with the adders' CON to SN arc"
 	@echo "make images    layout and north band congestion pictures in doc/images"
 	@echo "make b0        the B0 ECO rounds on the routed A0 layout"
 	@echo "make c0        the C0 ECO rounds at 900 MHz on the routed B0 layout"
 	@echo "make layout-1024, signoff-1024   the 1,024-slot derivative in build/d1024"
 	@echo "make layout-compact, signoff-compact   the compact derivative in build/compact"
-	@echo "make signoff   A0, B0, C0 and both derivatives from a clean checkout, then the sign-off command and the own checks"
+	@echo "make signoff   A0, B0, C0 and both derivatives from a clean checkout, the sign-off command, the own checks and the hand-off checks"
 	@echo "make release   a recorded make signoff, then the release runs of all five configurations"
 
 # Run the landing checks in order
