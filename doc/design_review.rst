@@ -8,8 +8,9 @@ review of the landed design. Row W1 is a weakness that the unit picture
 showed. Rows L1 to L4 come from the review of release 1.0, rows D1 to D7
 from the review of the 1,024-slot derivative's plan, rows D8 and D9 from
 its closure, rows S1 to S3 from the review of the C0 speed grade's
-plan, row S4 from C0's first release run, and rows K1 to K5 from the
-review of the compact derivative's plan. Where a later fix
+plan, row S4 from C0's first release run, rows K1 to K5 from the
+review of the compact derivative's plan, and rows H1 and K6 from the
+review of release 1.4. Where a later fix
 replaced an earlier one, the row gives the fix now in the design. The last
 column names the testbench runs (``+test=`` name) and checks that cover the
 row, in the default build of 512 slots unless another size is named. A check
@@ -579,3 +580,35 @@ that has not produced a result yet says so.
        check, which hold the west pins to the stated pitch; ``make
        compact-pitch-bad``, in which the check fails with A0's 0.864 um
        stated for the compact layout
+   * - H1
+     - The kit's full adder has an arc from CON to SN. The sign-off timer
+       drops it, and the comparison's flat session skipped it too, while
+       the model writer follows its slews but not its paths. The views
+       then differed from flat timing by up to 4.4 ps of input hold, and
+       with the arc followed flat the models were up to 28.9 ps optimistic
+       on ``issue*_ready`` setup, so ``make handoff-compare`` failed on
+       every release.
+     - Serious
+     - The flat session follows the arc. Each input check that the arc
+       changes is set from flat timing when the views are written, every
+       corner gets a shift-mode model, and the reset inputs carry no check.
+       The true slack with the arc is measured at every port, and the
+       sign-off timer's omission is a ``tool:`` row in ``signoff/pending``.
+     - ``make handoff-compare`` on all five configurations, both corners
+       and both modes, inside ``make signoff``; ``make handoff-compare-bad``;
+       ``make arc-timing`` and ``make arc-timing-bad``;
+       runs/2026-12-26-handoff-arc.rst
+   * - K6
+     - In the compact layout the report's column held the north-west
+       corner, so the descriptor registers lay 74.1 um and the APB
+       registers 117.3 um from their pins on average, and the worst
+       sign-off path was the ``presetn`` recovery into the APB reset
+       synchronizer.
+     - Moderate
+     - The descriptor registers have a region under their pins, the APB
+       registers and the reset synchronizers a strip on the west edge, and
+       the report's column starts east of it at 80% with ten free rows
+       above and below it. Both means are now 9.0 and 9.5 um.
+     - ``make VARIANT=compact port-distance``, which fails on a mean over
+       20 um for either group; ``make compact-distance-bad``;
+       runs/2026-12-26-compact-intake-apb.rst

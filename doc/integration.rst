@@ -157,17 +157,57 @@ block's ``clk`` pin earlier than your own registers by about the latency
 above. Otherwise the hold requirements of the table must be met by delay
 in your logic.
 
-The reset arcs come from the recovery and removal checks of the reset
-synchronizers. The block's own constraints bound only the reset wire and
-have no removal check, but the model leaves out exceptions that end on a
-pin, so these arcs are stricter than the block needs. Because both resets
-are synchronized inside, you may treat them as false paths at chip level.
+Reset inputs
+~~~~~~~~~~~~
+
+The views carry no setup, hold, recovery or removal check at ``rst_n`` and
+``presetn``. They keep the arcs from both resets to the handshake outputs
+that the resets gate. The block bounds each reset by a maximum delay from
+its pin to the clears of its reset synchronizers, counted from the ideal
+clock edge without clock latency, and by a hold false path to the same
+clears. A Liberty view can state a check only against its clock pin, which
+includes the clock tree on both sides, and it cannot name a pin inside the
+cell. The model writer therefore turns these paths into checks that the
+block does not have, such as a hold requirement of 169.7 ps at ``rst_n`` in
+A0's slow view of release 1.4, so those checks are taken out when the views
+are written.
+
+You must check the following at chip level for each release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 39 39
+
+   * - Reset
+     - Clock
+     - Latest arrival at the pin (setup only)
+     - Inside the block (met at sign-off)
+   * - ``rst_n``
+     - ``clk``
+     - 10% of the ``clk`` period after the ideal ``clk`` edge: 129.9 ps
+       (A0), 125.0 ps (B0 and both derivatives), 111.1 ps (C0)
+     - Wire to the synchronizer clears within one ``clk`` period of the
+       ideal edge, input delay included
+   * - ``presetn``
+     - ``pclk``
+     - 10% of the ``pclk`` period after the ideal ``pclk`` edge: 1,000 ps
+       at 100 MHz
+     - A0, B0 and both derivatives: within one ``clk`` period. C0: within
+       5,000 ps of the ``pclk`` edge
+
+Set no hold or removal requirement on either reset at the block's pin,
+because each synchronizer resamples the release with two flops. The
+arrival bound follows from the handshake outputs, which must drop within a
+cycle of the reset's assertion. Both resets may be asynchronous to their
+clocks at the source. The block's side of each bound is met in every
+release at both corners by sign-off, and the comparison below leaves the
+reset ports out for the same reason as the views.
 
 Liberty views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-compare`` times the ports of each release twice at each
-corner in the functional mode, once through the Liberty view under a
+``make handoff-compare`` times the ports of each release at each corner in
+both modes, once through the Liberty view of that corner and mode under a
 wrapper and once flat from the hand-off netlist and SPEF, and compares the
 worst setup and hold slack of every port group and every port. Both
 sessions read the views' constraints, which have no port drivers, with the
@@ -175,33 +215,32 @@ budgets counted from the edge at the clock pin, so a negative figure in its
 table is no miss of the block. The tolerance is 2 ps. Without drivers every
 check arc is read at its first table point, so inputs agree to the
 tables' 0.01 ps, and the output arcs are read on the load axis about
-0.5 fF off the flat load, which is worth about 1.3 ps.
+0.5 fF off the flat load, which is worth about 1.3 ps. ``make signoff``
+runs the comparison on all five configurations and fails when it fails.
 
-Two matters are set apart. The reset ports are not compared, because the
-block bounds them by exceptions to pins inside it, which a model cannot
-hold. The kit's full adder has an arc from its CON output to its SN output
-beside the arcs from its inputs. The timer of the sign-off command skips
-that arc, so the flat session skips it too. The model holds it for hold
-paths only. With the arc followed flat, the model's ``issue*_ready`` setup
-is 19.4 ps optimistic in A0 and B0 and 28.9 ps in the derivative.
+The kit's full and half adders have an arc from their CON output to their
+SN output beside the arcs from their inputs. The flat session follows it,
+as the router's timer does. The model writer follows it for slews but
+leaves out the paths through it, which made the models up to 29 ps
+optimistic on ``issue*_ready`` setup and up to 32 ps off on the hold of a
+few completion data bits. When the views are written, each input check
+that the arc changes is therefore set to the flat figure, and every other
+check stays as the writer made it. The run record
+runs/2026-12-26-handoff-arc.rst shows the paths and the kit's arcs.
 
-==============  ==========================  ==========================  ===========================================
-Release         Worst group difference      Ports outside 2 ps          Cause
-==============  ==========================  ==========================  ===========================================
-A0              0.60 ps                     4 of 1,611, input hold,     The model keeps the adder's CON to SN arc
-                                            slow corner, up to 3.1 ps   for hold, so it asks up to 3.1 ps more hold
-                                                                        at ``desc_valid``, ``cmpl6_data[1]``,
-                                                                        ``cmpl3_data[20]`` and ``cmpl0_data[20]``
-B0              0.61 ps                     the same 4 ports            As A0
-C0              0.61 ps                     the same 4 ports, up to     As A0
-                                            3.2 ps
-Derivative      0.92 ps                     8 of 1,611, input hold,     As A0, at ``cmpl3``, ``cmpl5`` and ``cmpl7``
-                                            slow corner, up to 3.2 ps   data bits 20 and 21
-==============  ==========================  ==========================  ===========================================
+==============  ============================  ==================  ==============================
+Release         Worst group difference,       Ports outside 2 ps  Input checks set flat, slow
+                both corners and modes                            and fast, in each mode
+==============  ============================  ==================  ==============================
+A0              0.60 ps                       none                21 and 18
+B0              0.61 ps                       none                20 and 18
+C0              0.61 ps                       none                20 and 21
+Derivative      0.97 ps                       none                26 and 24
+Compact         1.19 ps                       none                8 and 10
+==============  ============================  ==================  ==============================
 
-Every difference outside the tolerance asks for more hold than the flat
-timing, so the views are on the safe side there. The figures come from the
-views of the release run named in doc/release.rst.
+The figures come from the views of the release run named in
+doc/release.rst.
 
 Pin order
 ---------
@@ -421,7 +460,11 @@ session.
      - Timing models of the functional mode at 0.63 V and 100 C, and at
        0.77 V and 0 C. Each is written in a session with only its corner
        loaded, because a second corner would lend it its clock-to-output
-       times. They carry no power data and no model of scan shift.
+       times. They carry no power data and no check at the reset inputs.
+   * - ``viviers_ccs_slow_shift.lib``, ``viviers_ccs_fast_shift.lib``
+     - Timing models of scan shift at the same corners, written from the
+       shift-mode constraints on the same parasitics, for timing the chip
+       in shift mode.
    * - ``viviers_ccs.v``
      - Routed netlist with the scan chains, without fill and tap cells, for
        flat timing with the SPEF and for gate-level simulation.

@@ -723,7 +723,9 @@ Cell padding              None. A site on each side adds 0.108 um to a cell of
                           0.54 um on average (A0: 8,887 um2 in 61,219 cells), which
                           would need 82% of the free rows, above the target
 Crossbar band cap         70%, the core's planned average
-Report box                85% of its box, the density of its own dense logic
+Report box                80% of its box, with ten free rows above the macro row and
+                          ten below the north band (trial route, see below)
+APB strip                 60% of its strip, sized from its cells
 Routability               Cells swell where the global routes crowd
 ========================  ==========================================================
 
@@ -736,23 +738,37 @@ on an M5 track. The six gaps between the five groups shrink to 6.48 um.
 Each rail's completion-port, issue output and skid registers sit under
 that rail's pins, as in the 1,024-slot derivative, and the report's output
 registers and the multiplexers that serve only them sit under the report
-pins. The rest of the report, about 13,000 instances and 2,156 um2, does
-not fit near its pins. It gets a box of its own at the west end, over the
-centre strip and the crossbar band, filled to 85%. Two other places were
-tried first and overflowed in the trial global route (see the run record).
-In a box of the centre strip alone, about 1,100 of the report's own nets
-cross every upright cut through it, in 27.9 um of rows. At the east end,
-the logic of banks 4 to 7 reached the crossbar and the ready tracker only
-through the macro row, where M6 alone runs over the banks. At the west end
-the box sits over banks 0 to 3, whose logic has fewer wires to the middle.
-The ready tracker and the rail selector keep the middle, over the step
-tables.
+pins. The descriptor port registers sit in the north band under the
+descriptor pins. The APB port registers, found from ``paddr``, ``pwdata``
+and ``prdata`` through logic, sit in a strip on the west edge beside the
+APB pins, from 24.3 um up to the north band, sized to 60% by their cells
+(2.75 um wide). The reset synchronizers sit beside ``rst_n`` and
+``presetn``, in the gap west of bank 0.
+
+The rest of the report, about 13,000 instances and 2,156 um2, does not fit
+near its pins. It gets a column of its own at the west end, east of the APB
+strip, over the centre strip and the crossbar band, filled to 80%, with ten
+free rows above the macro row and ten below the north band. Two other places
+were tried first and overflowed in the trial global route (see
+runs/2026-12-26-compact-first-pass.rst). In a box of the centre strip alone,
+about 1,100 of the report's own nets cross every upright cut through it, in
+27.9 um of rows. At the east end, the logic of banks 4 to 7 reached the
+crossbar and the ready tracker only through the macro row, where M6 alone
+runs over the banks. At the west end the column sits over banks 0 to 3,
+whose logic has fewer wires to the middle. With the APB strip beside it, a
+full-height column overflowed at its east edge, where the wires from the
+descriptor band and the APB strip crossed beside the report's own. The two
+free channels let them pass above and below it, and the intake and APB
+logic is placed in them (runs/2026-12-26-compact-intake-apb.rst). The ready
+tracker and the rail selector keep the middle, over the step tables.
 
 The table gives the placed area of each unit on the final layout against
 the region that holds it (``make VARIANT=compact unit-regions``, from the
-layout of runs/2026-12-26-compact-first-pass.rst). A cell counts in the
+layout of runs/2026-12-26-compact-intake-apb.rst). A cell counts in the
 region of its origin, and the regions sum to the core. The report column
-is planned at 85% and ends at 89.6% with the tree and repair buffers.
+is planned at 80% and ends at 84.3% with the tree and repair buffers. The
+descriptor band and the APB strip are counted in the register band and in
+the bands that they cross.
 
 .. list-table::
    :header-rows: 1
@@ -765,42 +781,43 @@ is planned at 85% and ends at 89.6% with the tree and repair buffers.
      - Density
      - Units (um2 of placed cells)
    * - Report column
-     - x 2.16 to 59.78, y 31.32 to 75.33
-     - 2,535.8
-     - 2,270.9
-     - 89.6%
-     - report 2,232, other units 39
+     - x 4.91 to 74.74, y 34.02 to 72.63
+     - 2,695.8
+     - 2,271.3
+     - 84.3%
+     - report 2,240, other units 31
    * - Register band
      - y 75.33 to 83.43
      - 1,645.9
-     - 1,115.8
-     - 67.8%
-     - issue 671, crossbar and ports 293, intake 79, report outputs 40,
-       other 33
-   * - Crossbar band, east of the report
+     - 1,101.8
+     - 66.9%
+     - issue 657, crossbar and ports 284, intake 94, report outputs 39,
+       other 28
+   * - Crossbar band, outside the report
      - y 59.13 to 75.33
-     - 2,358.5
-     - 1,070.5
-     - 45.4%
-     - issue 371, crossbar 212, stall 171, bank 122, intake 88, ready 55,
-       other 51
-   * - Centre, east of the report
+     - 2,349.3
+     - 1,114.2
+     - 47.4%
+     - issue 345, bank 209, crossbar 203, stall 136, intake 109, ready 51,
+       other 62
+   * - Centre, outside the report
      - y 31.32 to 59.13
-     - 4,064.9
-     - 3,054.0
-     - 75.1%
-     - issue 797, stall 593, ready 529, bank 443, APB 313, crossbar 212,
-       intake 128, other 39
+     - 3,914.1
+     - 2,971.8
+     - 75.9%
+     - issue 809, ready 653, stall 587, bank 373, crossbar 228, APB 181,
+       intake 89, other 52
    * - Macro row
      - y 2.16 to 31.32, with 3,303.8 um2 of macros and halos
      - 5,909.1
-     - 1,582.9
-     - 60.8% of the free rows
-     - bank 700, ready 296, stall 249, APB 127, issue 126, other 86
+     - 1,629.9
+     - 62.6% of the free rows
+     - bank 689, stall 279, APB 253, issue 166, ready 165, intake 53,
+       other 25
    * - Core
      - 203.202 x 81.27
      - 16,514.2
-     - 9,094.1
+     - 9,089.0
      - 68.8% of the free rows
      -
 
@@ -844,11 +861,13 @@ The derivative keeps A0's tree and repair settings. The plan's gate for
 detailed routing is a placed worst setup slack of at least +35 ps after
 repair at the slow corner, since A0 lost about 32 ps from placement to
 global route. The paths that start at an SRAM should keep B0's 96 ps plus
-that loss at placement, 128 ps. The compact placement kept 85.1 ps on
-them, a shortfall of 43 ps, which was taken as a risk. They kept 86.3 ps
-at global route and 98.7 ps on the routed layout, by the flow's timer on
-sign-off's slow-corner parasitics, against B0's 96 ps. These figures rest
-on the typical-only SRAM views and are estimates.
+that loss at placement, 128 ps. The compact placement keeps 95.9 ps on
+them, a shortfall of 32 ps, which is taken as a risk. On the routed layout
+they keep 71.4 ps, by the flow's timer on sign-off's slow-corner
+parasitics, against B0's 96 ps (release 1.4's compact layout kept 98.7 ps).
+That is still more than the 66 ps by which a slow-corner access could
+exceed the derated typical view. These figures rest on the typical-only
+SRAM views and are estimates.
 
 Timing closure and ECO plan
 ---------------------------
