@@ -92,16 +92,16 @@ viviers_ccs_compact,bench_issue_4chunk_per_kcycle,1000
 viviers_ccs_compact,bench_issue_busy_per_kcycle,1000
 viviers_ccs_compact,bench_issue_per_kcycle,1000
 viviers_ccs_compact,bench_latency_cycles,8
-viviers_ccs_compact,cell_area_um2,9094.07
+viviers_ccs_compact,cell_area_um2,9089.04
 viviers_ccs_compact,core_area_um2,16514.2
 viviers_ccs_compact,die_area_um2,17761.8
 viviers_ccs_compact,excepted_endpoints,644
 viviers_ccs_compact,exceptions,10
-viviers_ccs_compact,hold_slack_ns,0.010445
+viviers_ccs_compact,hold_slack_ns,0.009336
 viviers_ccs_compact,max_delays_ns,11.25
 viviers_ccs_compact,period_ns,1.25
-viviers_ccs_compact,power_mw,70.2414
-viviers_ccs_compact,setup_slack_ns,0.058734
+viviers_ccs_compact,power_mw,70.2032
+viviers_ccs_compact,setup_slack_ns,0.056011
 viviers_ccs_compact,synth_cells,52357
 viviers_ccs_compact,timed_endpoints,49706
-viviers_ccs_compact,wire_length_um,667621
+viviers_ccs_compact,wire_length_um,688290
