@@ -111,9 +111,9 @@ from the reset as synchronous.
 The Liberty views carry the same paths as arcs at the block's pins. Each arc
 is counted from the edge at the ``clk`` or ``pclk`` pin, so it includes the
 block's clock tree, and it starts at the pin itself, because the views are
-written without driving cells. The figures below are read from the A0 views
-that ``make handoff-a0`` wrote from the A0 database of 2026-12-25
-(``final.odb`` with SHA-256 ``349b77db``), at 20 ps input transition and a
+written without driving cells. The figures below are read from the A0
+functional views of release 1.5, which ``make handoff-a0`` wrote from the A0
+database of 2026-12-25 (``final.odb`` with SHA-256 ``349b77db``), at 20 ps input transition and a
 4 fF load, as ``scripts/check_handoff.py`` prints them. Setup and hold are
 the largest requirement of any pin of the interface, and the output times
 run from the earliest to the latest clock-to-output time of its outputs.
@@ -124,14 +124,12 @@ Interface           Clock   Slow                             Fast
 \                           Setup   Hold    Output           Setup   Hold    Output
 ==================  ======  ======  ======  ===============  ======  ======  ===============
 Descriptors         clk     346.8   123.8   476.8 to 539.4   176.2   90.7    251.0 to 286.6
-Issue               clk     243.6   135.2   341.2 to 704.4   103.5   92.4    191.6 to 352.1
+Issue               clk     243.6   135.2   341.2 to 704.4   105.4   92.4    191.6 to 352.1
 Completions         clk     382.1   157.0   458.2 to 725.8   210.7   101.7   244.6 to 409.0
 Reports             clk     329.3   80.8    427.7 to 710.1   180.9   60.8    232.2 to 354.7
 APB                 pclk    665.0   35.1    268.0 to 670.9   308.9   30.9    139.7 to 331.9
 Scan data 0 to 6    clk     77.6    137.5   510.0 to 668.4   3.9     99.1    274.5 to 347.3
 Scan data 7         pclk    27.8    24.3    293.9 to 306.2   4.2     26.1    153.8 to 159.0
-``rst_n``           clk     119.4   169.7                    35.4    107.8
-``presetn``         pclk    -70.4   98.4                     -42.2   62.1
 ==================  ======  ======  ======  ===============  ======  ======  ===============
 
 All times are in ps. The APB read path is combinational from ``psel``,

@@ -1,6 +1,115 @@
 Viviers-CCS releases
 ====================
 
+Release 1.5
+-----------
+
+Release 1.5 makes the hand-off timing views agree with flat timing, puts
+the compact derivative's descriptor and APB registers at their pins, and
+shortens the README. Nothing under ``rtl/``, ``tb/`` or ``eco/`` changed,
+the locked limits and the constraints' values are those of release 1.4,
+and the final DEFs of A0, B0, C0 and the 1,024-slot derivative are those of
+release 1.4 byte for byte: A0 ``af154485...``, B0 ``9505e9b1...``, C0
+``2cb291ca...`` and the derivative ``59d89133...``. The compact
+derivative's new final DEF is ``dc5b53e2...``. All five come from ``make
+release`` on a clean clone of commit ``db6710a``, with ``build/`` linked to
+an empty cache folder and 8 threads, which took 11,411 s (3 h 10 min) while ``.ci/run`` ran twice beside it. A0,
+B0, C0 and both derivatives gave SIGNOFF PASS in the recorded runs and in
+the release runs. Inside the run, every own check, ``make handoff-compare``
+on all five at both corners and in both modes, ``make arc-timing`` on all
+five, and the bad cases of both passed as they must. ``signoff lock`` in the
+working checkout gave LOCK PASS, and ``signoff/pending`` holds one row, the
+``tool:`` row ``arc-timing``.
+
+.. code-block:: text
+
+   SIGNOFF PASS viviers_ccs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_1024: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_c0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_1024: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   release: every configuration passed, 11411 s
+
+``lock`` is not applicable inside the release, because the clean clone has
+no locked limits beside it. Only the compact derivative's rows of
+runs/signoff.csv changed.
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The kit's full and half adders have an arc from CON to SN, which the
+  router's timer follows and the sign-off command's timer drops. The
+  comparison's flat session now follows it, and each input check of the
+  views that the arc changes is set from flat timing
+  (``scripts/model_adder_arc.py``), because the model writer follows the
+  arc's slews but not its paths (review row H1,
+  runs/2026-12-26-handoff-arc.rst).
+- Each corner has a shift-mode Liberty view beside the functional one, and
+  ``make handoff-compare`` compares both modes at both corners. The views
+  carry no check at ``rst_n`` and ``presetn``, and the integration notes
+  give what the chip must check at those pins.
+- ``make arc-timing`` times every final database flat with and without the
+  arc at both corners and modes and fails on negative slack. It stands in
+  for the sign-off timer, whose omission is the ``tool:`` row
+  ``arc-timing`` in ``signoff/pending``. ``make arc-timing-bad`` shows it
+  failing on a table from ``tests/cases``.
+- ``make signoff``, and so ``make release``, runs ``handoff-compare``,
+  ``handoff-compare-bad``, ``arc-timing-bad`` and ``arc-timing`` after the
+  hand-off views, and fails when any of them fails.
+- In the compact layout the descriptor port registers have a region under
+  their pins, and the APB port registers and the reset synchronizers a
+  strip on the west edge. The report's column starts east of it at 80%,
+  with ten free rows above and below it (review row K6,
+  runs/2026-12-26-compact-intake-apb.rst). ``make VARIANT=compact
+  port-distance`` holds both groups' means to 20 um, and ``make
+  compact-distance-bad`` shows the bound failing.
+- The README is short again. The ECO round tables, C0's SRAM risk, the
+  compact derivative's summary and the full list of what is not checked
+  are in doc/status.rst.
+
+Figures of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ==============================
+Figure                         Compact derivative, 800 MHz
+=============================  ==============================
+Die                            207.522 x 85.59 um, 17,761.8 um2
+Core utilization at sign-off   71.4% (9,089.0 um2 of cells)
+Setup slack, SS                +56.0 ps
+Hold slack, FF                 +9.3 ps
+``presetn`` recovery           +103.4 ps
+Descriptor and APB registers   9.0 and 9.5 um from their pins on average
+SRAM-launched paths            worst +71.4 ps (flow's timer)
+Static IR drop (estimate)      1.55% (VSS 1.55%, VDD 1.42%)
+Power (estimate)               70.2 mW
+Cells                          52,357 synthesized, 60,892 placed
+SLVT share                     2.9%
+Mutants                        30 of 30, 20 of 20 in control
+Coverage                       99.07% lines, 98.75% branches
+=============================  ==============================
+
+The SRAM-launched figure is the flow's timer on the slow-corner parasitics
+of a whole sign-off run on the same DEF
+(runs/2026-12-26-compact-intake-apb.rst), and the ``presetn`` figure is
+from that run's report. The others are the release run's.
+
+Open in release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command times without the adders' CON to SN arc, so its
+setup slack at the ``issue*_ready`` ports is up to 27.6 ps optimistic, and
+``make arc-timing`` stands in with the router's timer and extraction. The
+compact layout keeps 71.4 ps on the SRAM-launched paths, below B0's 96 ps
+and release 1.4's 98.7 ps, on the typical-only SRAM views. The reset ports
+are not compared with flat timing. The limitations of the earlier releases
+below still hold, except that ``make handoff-compare`` passes and the
+compact descriptor and APB registers are at their pins.
+
 Release 1.4
 -----------
 

@@ -173,11 +173,25 @@ repair, the APB configuration registers of the core domain
 (``u_apb.u_core.cfg_timeout_q``) read -54.4 ps into the stall monitor of
 bank 5, which the stage's repair closed (+49.6 ps after it).
 
+Release run and landing checks
+------------------------------
+
+``make release`` on a clean clone of ``db6710a`` rebuilt this layout with
+the same final DEF (SHA-256 ``dc5b53e2...``), recorded its rows of
+runs/signoff.csv and gave SIGNOFF PASS in the recorded run (27 checks) and
+the ``--release`` run (28). The compact layout's own checks passed inside
+it, with the descriptor and APB means at 9.00 and 9.53 um and
+``compact-distance-bad`` failing as it must. The whole release took
+11,411 s (doc/release.rst). ``.ci/run`` with an empty ``HOME`` passed on a
+clean clone of ``055d2ba`` in 814 s and of ``7878ccf`` in 688 s, each
+while the release ran beside it.
+
 What failed or went unchecked
 -----------------------------
 
-* The ``record`` check failed in the run above until the release run
-  renewed the rows, as expected for a new layout.
+* The ``record`` check failed in the whole run before the release, until
+  the release's recorded run renewed the rows, as expected for a new
+  layout.
 * The SRAM-launched margin fell by 27 ps on the routed layout. Its cause
   was not traced beyond the placement of the step table's readers, and it
   rests on the typical-only SRAM views.

@@ -317,6 +317,43 @@ its typical-only view and are estimates.
      - 9,135, 9,135, 9,249, 10,167 and 9,094 of cells
      - 2026-12-26-compact-first-pass.rst
 
+   * - Hand-off views with the adders' CON to SN arc, release 1.4 databases and the new compact layout (``make handoff-compare``, ``make arc-timing``)
+     - hand-off views; comparison within 2 ps on all five at both corners and modes, and no negative slack with the arc
+     - +98.3, +79.5, +15.8, +64.1, +55.5 flat on the hand-off SPEF, with and without the arc
+     - 0
+     - +10.7, +10.7, +9.7, +10.4, +10.4
+     - not routed again
+     - not run
+     - as released
+     - 2026-12-26-handoff-arc.rst
+   * - Compact derivative, trial placements 1 to 7 with the descriptor and APB regions (``make VARIANT=compact trial-route``)
+     - detailed placement and trial global route; trials 1, 2, 3, 4 and 6 overflow (35 to 553 edges), trial 5 is taken
+     - +61.3 to +90.2 placed
+     - 0
+     - not timed
+     - 0 to 553
+     - not routed
+     - not measured
+     - 2026-12-26-compact-intake-apb.rst
+   * - Compact derivative with the descriptor and APB registers at their pins, full pass and whole sign-off (``--release``, before the rows were recorded)
+     - GDS; sign-off 28 checks passed, record failed on the wire length of release 1.4's rows
+     - +56.0
+     - 0
+     - +9.3
+     - 0
+     - deck clean beyond stock rules
+     - 11,684 (9,089.0 of cells)
+     - 2026-12-26-compact-intake-apb.rst
+   * - Release 1.5: ``make release`` on a clean clone of ``db6710a``, five configurations, with the hand-off comparison and the arc timing inside
+     - SIGNOFF PASS for A0, B0, C0, the 1,024-slot derivative and the compact derivative, recorded and release runs
+     - +106.1, +96.0 at 1.25 ns, +26.4 at 1.1111 ns, +67.9, +56.0
+     - 0
+     - +8.4, +8.4, +6.3, +9.8, +9.3
+     - 0
+     - deck clean beyond stock rules
+     - 9,135, 9,135, 9,249, 10,167 and 9,089 of cells
+     - 2026-12-26-compact-intake-apb.rst
+
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
 ``46b5e6e``, which adds the derivative's synthesis, placement, early
@@ -334,3 +371,7 @@ synthesis, placement, early sign-off and equivalence, ``.ci/run`` passed in
 ``3034ff2``, which records the compact rows of runs/signoff.csv, in 720 s,
 each while a release run went on beside it
 (runs/2026-12-26-compact-first-pass.rst).
+On a clean clone of ``055d2ba``, which adds the hand-off fix and the
+compact regions, ``.ci/run`` passed in 814 s, and on a clean clone of
+``7878ccf`` in 688 s, each while the release 1.5 run went on beside it
+(runs/2026-12-26-compact-intake-apb.rst).

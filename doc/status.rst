@@ -1,0 +1,281 @@
+Sign-off status and open items
+==============================
+
+A0, B0, C0, the 1,024-slot derivative and the compact derivative are signed
+off in release 1.5. ``make release`` on a clean clone of commit ``db6710a``,
+with ``build/`` linked to an empty cache folder and 8 threads, rebuilt every
+stage of the five configurations in 11,411 s (3 h 10 min), with A0 and its rounds and
+the two derivatives side by side. It ran the whole sign-off command with
+``--record`` on each, one at a time, with their own checks and hand-off
+views, then ``make handoff-compare`` and ``make arc-timing`` on all five,
+and then ``signoff run --release`` on each. All five gave SIGNOFF PASS in
+both runs. The final DEFs of A0, B0, C0 and the 1,024-slot derivative are
+those of release 1.4 byte for byte, and the compact derivative's is
+``dc5b53e2...``. ``signoff/pending`` holds one row, ``arc-timing``, a
+``tool:`` row for the sign-off timer's omission of the adders' CON to SN
+arc. ``signoff lock`` in the working checkout gave LOCK PASS.
+
+The figures in the README's targets table come from that run and
+runs/signoff.csv. The C0 round figures come from the runs named in the C0
+section below, and the compact derivative's layout figures from
+runs/2026-12-26-compact-intake-apb.rst, on the same DEF. Figures that touch
+an SRAM rest on its typical-only view and are estimates.
+
+B0 ECO rounds
+-------------
+
+B0 keeps the A0 netlist's logic, clock tree, pins, outline, macros and the
+M8 and M9 mesh, which the sign-off ``frozen`` check and
+``scripts/check_frozen.py`` compare with the A0 database. Each round is a
+stage of ``make b0`` on the routed A0 database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 10 10 18
+
+   * - Round
+     - Changed
+     - Setup WNS at 1.25 ns
+     - Setup TNS
+     - Hold WNS
+     - Changed instances
+   * - A0 layout, no change
+     -
+     - +57.4 ps
+     - 0
+     - +8.4 ps
+     - 0
+   * - 1
+     - 50 threshold swaps, 10 sizes, on the selector loop and the
+       scoreboard paths
+     - +96.0 ps
+     - 0
+     - +8.4 ps
+     - 60 (0.09%)
+
+A0 already met 1.25 ns, so round 1 aims at the setup margin that A0 signed
+off with, because the worst paths start at the step table's typical-only
+view. Slack figures are the sign-off command's, at the slow corner for
+setup and the fast corner for hold.
+
+C0 ECO rounds
+-------------
+
+C0 starts from the routed B0 database and keeps B0's rules. The A0
+netlist's logic, clock tree, pins, outline, macros and M8 and M9 mesh are
+compared with A0 by the sign-off ``frozen`` check and
+``scripts/check_frozen.py``. Cells that a round leaves alone keep their
+place (``scripts/check_unmoved.py``), and the moves are sizes, threshold
+swaps and buffers on signal nets. Each round is a stage of ``make c0``
+(``eco/c0_round1.tcl`` to ``eco/c0_round5.tcl``), and each round's netlist
+is proved equivalent to the frozen RTL (``make equiv-c0``). Setup is at SS
+and hold at FF, from the sign-off command's ``--only slack`` run on each
+round's DEF (the whole run for round 5). Changed instances are counted from
+A0 with B0's 60 included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 10 8 14 8
+
+   * - Round
+     - Moves and aim
+     - Setup WNS at 1.1111 ns
+     - Setup TNS
+     - Hold WNS
+     - Changed instances, from A0
+     - SLVT
+   * - B0 layout, no change
+     -
+     - -42.9 ps, 75 endpoints failing
+     - -1,218 ps
+     - +8.4 ps
+     - 60 (0.09%)
+     - 3.9%
+   * - 1
+     - sizes and swaps on the 77 failing endpoints (243 cells)
+     - +3.2 ps
+     - 0
+     - +7.6 ps
+     - 298 (0.47%)
+     - 4.0%
+   * - 2
+     - sizes and swaps toward the SRAMs' slow-corner margin (104 cells)
+     - +7.2 ps
+     - 0
+     - +7.5 ps
+     - 385 (0.61%)
+     - 4.1%
+   * - 3
+     - buffers alone on the SRAM-launched paths (721 added)
+     - +12.8 ps
+     - 0
+     - +7.7 ps
+     - 1,106 (1.75%)
+     - 4.0%
+   * - 4
+     - sizes, swaps and buffers on them (239 added, 916 resized)
+     - +15.4 ps
+     - 0
+     - +6.3 ps
+     - 2,149 (3.39%)
+     - 5.6%
+   * - 5
+     - the same, until no move paid (137 added, 176 resized)
+     - +26.4 ps
+     - 0
+     - +6.3 ps
+     - 2,438 (3.85%)
+     - 5.9%
+
+.. figure:: images/layout_c0.png
+   :alt: Cells that B0 and the C0 rounds changed, by unit
+
+   Cells that B0 and the C0 rounds changed, by unit, with the unchanged A0
+   cells grey.
+
+Rounds 2 to 5 aim the paths that start or end at an SRAM at the memory's
+slow-corner access, by derating the SRAM cells by 1.40 instead of 1.10 in
+the repair session alone. They stopped when the repair found no further
+move that paid, at any price of area, with 727 changes of the allowance
+left. The rounds, their causes and the trials that were not taken are in
+runs/2026-12-26-c0-rounds.rst.
+
+Risk of C0: the SRAM-launched paths
+-----------------------------------
+
+The worst C0 paths start at the step table's read data, whose timing view
+is typical only. The kit's cells slow by 1.35 to 1.40 times from typical to
+the slow corner, so the memory's real access could take 55 to 66 ps more
+than the derated view. C0 keeps at least 61.7 ps on every path that starts
+at an SRAM at sign-off (5 endpoints below 66 ps), and at least 91.5 ps on
+the paths that end at one, against the 20 ps that a 40% longer setup time
+of the memory would take. A real slow access more than 61.7 ps longer than
+the derated view would fail C0's selector loop at 900 MHz. Only a
+slow-corner view of the step table can close this risk.
+
+Compact derivative
+------------------
+
+The compact derivative (``make layout-compact``, ``make signoff-compact``,
+``signoff/viviers_ccs_compact.toml``) is the released RTL at 512 slots in a
+die of 207.52 x 85.59 um, 80% of A0's, at 800 MHz. Its outline, densities,
+regions, pins and bumps are derived in the plan's section on it.
+
+.. figure:: images/layout_compact.png
+   :alt: Placed cells of the compact derivative coloured by unit
+
+   Placed cells of the compact derivative coloured by unit, on the same
+   scale as A0's picture in the README.
+
+The report does not fit near its pins in the smaller die, so only its
+output registers stay under them, and the rest has a column of its own at
+the west end over the centre strip and the crossbar band. Two other places
+for that box overflowed in a trial global route, and a third diverged in
+detailed routing (runs/2026-12-26-compact-first-pass.rst). Since release
+1.5 the descriptor registers sit under their pins and the APB registers and
+reset synchronizers in a strip on the west edge. The column starts east of
+the strip at 80%, with ten free rows above and below it that carry the
+intake and APB wires past it. Both groups lie 9.0 and 9.5 um from their
+pins on average, and the compact layout's own checks hold them to 20 um
+(runs/2026-12-26-compact-intake-apb.rst).
+
+The layout met 800 MHz without ECO, with +90.2 ps placed, +49.6 ps after
+the global-route stage and +56.0 ps at sign-off. The paths that start at an
+SRAM keep 95.9 ps at placement, 32 ps short of the plan's 128 ps, and
+71.4 ps on the routed layout in the flow's timer on sign-off's parasitics,
+against B0's 96 ps and release 1.4's 98.7 ps. That is more than the 66 ps
+by which a slow-corner access could exceed the derated typical view, and
+the shortfall is taken as a risk. These figures rest on the typical-only
+SRAM views.
+
+Hand-off timing and the adders' arc
+-----------------------------------
+
+The kit's full and half adders have an arc from their CON output to SN. The
+sign-off command's timer drops every Liberty timing group whose related pin
+is an output, so its slack on paths through a loaded adder rests on the
+arcs from the inputs alone. This is listed in ``signoff/pending`` as a
+``tool:`` row under the project's key ``arc-timing``. ``make arc-timing``
+stands in for it: it times each release's final database flat with the arc,
+as the router's timer reads the kit, at both corners and in both modes, and
+fails on any negative slack. Every configuration passes it. The block's
+worst setup and hold are the same with and without the arc, and the arc
+takes up to 8.7 ps of hold and 27.6 ps of setup from single ports, none of
+which goes below zero (runs/2026-12-26-handoff-arc.rst). The hand-off views
+follow the arc, and ``make handoff-compare`` passes on all five
+configurations.
+
+Bump plan and size
+------------------
+
+The IR-drop figures hold under the bump plan of doc/integration.rst, with
+24 bumps for each net on a 30 x 32 um grid and 10 um pads, and the lowest
+row of each net over the SRAM row. The sign-off feed points are generated
+from that plan by ``scripts/bump_sources.py``.
+
+The size is ``CHUNK_SLOTS = 512``, chosen because its first synthesis came
+nearest the planned 50,000 cells (runs/2026-12-25-first-synthesis.rst). The
+one-chunk step rate is limited by the single-port step table to 398 chunks
+per 1,000 cycles (``test=rates``), as doc/interface.rst states.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``72d21c2``, the last change to ``rtl/``, which
+the crossing check called for. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in ``runs/``.
+
+What is not checked
+-------------------
+
+- The SRAMs have typical-only timing views and a fixed power from the
+  limits, so every figure that touches them is an estimate, and their GDS
+  cells are empty outlines of their LEF size.
+- The DRC deck ran on 48 of A0's 240 windows, 55 of the 1,024-slot
+  derivative's 275 and 38 of the compact derivative's 189, as the sign-off
+  command draws them.
+- The bump plan is the block's requirement on the package, not a checked
+  bump technology.
+- Four review cases rest on the transport engine's obligations. These are
+  issue acceptance within 65,536 cycles on every rail, completions older
+  than 250 us discarded, receives only after the descriptor handshake, and
+  old traffic discarded before ENABLE is set after a core reset. The
+  bench's engine obeys them, and nothing in the block can check them.
+- In A0 and B0 the issue registers of rails 5 to 7 and most
+  completion-port registers are placed near the centre of the die rather
+  than in the north band that the plan draws (doc/design_review.rst, row
+  W1). Completion-port registers lie 47 to 156 um from their pins on
+  average. The derivative holds them under their pins, 10 to 18 um on
+  average, and the report's output registers 7 um (``make port-distance``).
+- The sign-off command times without the adders' CON to SN arc, so its
+  slack on the ``issue*_ready`` paths is up to 27.6 ps optimistic. ``make
+  arc-timing`` stands in with the router's timer and extraction, which read
+  a few ps below sign-off's parasitics on setup.
+- The views carry no check at ``rst_n`` and ``presetn``, and the reset
+  ports are not compared with flat timing. The integration notes give the
+  chip's checks for them.
+- The compact derivative's placement kept 95.9 ps on the SRAM-launched
+  paths, 32 ps short of the 128 ps that the plan asked for at placement,
+  and the routed layout keeps 71.4 ps on them in the flow's timer, below
+  B0's 96 ps (runs/2026-12-26-compact-intake-apb.rst).
+- The loaded reissue bound catches both altered copies of the stall
+  monitor in ``test=timeout`` at both sizes, but the every-fourth-sweep
+  copy only in 2 of 8 parking rounds at 512 slots. ``test=random`` catches
+  neither, and 4 reissues of ``test=stall``, where the engine holds its
+  port past the timeout, are not judged.
+- The testbench's exact step-age check judges 259 ages a run, but 256 of
+  them are age 0, read in the tick in which the step was taken, and three
+  reads judge ages of 2 and above. A step age wrong only at larger values
+  or for some ids would rest on those three reads and on the
+  withheld-receive check within 2 ticks
+  (runs/2026-12-26-step-age-check.rst).
+- The sign-off ``rtl`` check (the RTL against the synthesized netlist)
+  notes that it is not a full proof. The compare points that rest on
+  20,000 random cycles are 7 to 9 of the 36,408 of A0, B0 and C0 and 7 of
+  the derivative's 39,523, all ``count_malformed_q[*]`` (``--only rtl``
+  runs on A0 and the derivative and the whole C0 run of 2026-12-26). The
+  project's own equivalence check proves the final netlists of A0, B0,
+  every C0 round and the derivative equal to the RTL (``make equiv-final``,
+  ``equiv-b0``, ``equiv-c0``, EQUIVALENT, exit 0), with ``scan_en`` held
+  at 0, registers matched by function rather than by name, and clock and
+  reset glitches not looked for.
