@@ -28,7 +28,7 @@ directions of an interface.
      - in
      - 1
      -
-     - Core clock, 770 MHz (A0) or 800 MHz (B0)
+     - Core clock, 770 MHz (A0) or 800 MHz (B0 and B1)
    * - ``rst_n``
      - in
      - 1
@@ -572,7 +572,7 @@ Addresses are byte addresses of 32-bit words. Reserved bits read as zero.
    * - 0x000
      - ID
      - RO
-     - 0x56434301
+     - 0x56434302 in B1, 0x56434301 in the other releases
      - Block identity and version
    * - 0x004
      - CTRL
@@ -640,6 +640,13 @@ Addresses are byte addresses of 32-bit words. Reserved bits read as zero.
      - 0
      - [11:0] ticks since the oldest active step was taken, modulo 4,096.
        [31] an active step exists
+   * - 0x11C
+     - LAST_TIMEOUT (B1 only)
+     - RO, core
+     - 0
+     - [2:0] rail on which the chunk of the latest timeout that took effect
+       had been issued. [31] 1 once a timeout has taken effect since the
+       core reset
    * - 0x120 + 4r
      - LOAD<r>
      - RO, core
@@ -651,8 +658,8 @@ Addresses are byte addresses of 32-bit words. Reserved bits read as zero.
      - 0
      - [7:0] number of active steps
 
-The addresses 0x030 to 0x03C, 0x044 to 0x0FC, 0x11C and 0x144 and above are
-unmapped. An access to an unmapped address or to an address with
+The addresses 0x030 to 0x03C, 0x044 to 0x0FC, and 0x144 and above are
+unmapped, and so is 0x11C in every release but B1. An access to an unmapped address or to an address with
 ``paddr[1:0]`` not zero, and a write to ID or to a core register, ends with
 ``pslverr`` and changes nothing. A write to STATUS never ends with
 ``pslverr``, and only its bit 2 has an effect. ``prdata`` is 0 for every
@@ -663,7 +670,8 @@ cycle. Reads of core registers keep ``pready`` low for about six ``pclk``
 cycles until the core answers. Core registers hold their values through an
 APB reset and return to 0 at a core reset. Each counter includes an event at
 most eight core cycles after it, much less than one core register read
-takes. MALFORMED can see 16 events in one cycle. It adds at most 15 a cycle
+takes, and LAST_TIMEOUT records a timeout within the same bound, in the same
+cycle as TIMEOUTS counts it. MALFORMED can see 16 events in one cycle. It adds at most 15 a cycle
 and carries the rest into the next cycle.
 
 CTRL.ENABLE, RAIL_EN, PRESCALE and TIMEOUT0 to TIMEOUT7 reach the core as one
@@ -677,6 +685,16 @@ OLDEST_AGE lets you find a step whose receives never come. The stall monitor
 times out issued chunks only, and such a step stays active. The register
 wraps every 4,096 ticks (262,144 cycles at the reset PRESCALE), so you must
 read it more often than that.
+
+In B1, LAST_TIMEOUT tells you which rail stalled. It changes exactly when
+TIMEOUTS counts, and only then: a TIMEOUT without effect leaves it as it was,
+and so does a TIMEOUT whose chunk was already released or given up. A
+timeout of attempt 7 that gives the chunk up takes effect and is recorded
+like the others. When timeouts take effect in several banks in the same
+cycle, TIMEOUTS counts all of them and LAST_TIMEOUT records the rail of one
+of them, and which one is not specified. Timeouts of one bank take effect in
+different cycles. LAST_TIMEOUT returns to 0 at a core reset and keeps its
+value through an APB reset.
 
 Resets
 ------
