@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design descriptions of B0, C0, the 1,024-slot derivative and the compact derivative, from the A0 one."""
+"""Design descriptions of B0, B1, C0, the 1,024-slot derivative and the compact derivative, from the A0 one."""
 
 import argparse
 import json
@@ -9,6 +9,7 @@ B0_PERIOD_NS = 1.25
 C0_PERIOD_NS = 1.1111
 SLOTS_TOP = "build/d1024/rtl/viviers_ccs.sv"
 COMPACT_SDC = "constraints/viviers_ccs_compact.sdc"
+B1_SOURCES = "build/b1/src"
 
 
 def set_core_period(design, source, period_ns):
@@ -32,6 +33,10 @@ def derive(design, variant, source):
     set_core_period(design, source, B0_PERIOD_NS)
     if variant == "b0":
         return f"clk at {B0_PERIOD_NS} ns"
+    if variant == "b1":
+        design["files"] = [f"{B1_SOURCES}/{name}" for name in design["files"]]
+        design["bench"]["files"] = [f"{B1_SOURCES}/{name}" for name in design["bench"]["files"]]
+        return f"clk at {B0_PERIOD_NS} ns, the patched RTL and testbench from {B1_SOURCES}"
     if variant == "compact":
         replace_one(design["flow"]["sdc"], "constraints/viviers_ccs.sdc", COMPACT_SDC, "constraints", source)
         return f"clk at {B0_PERIOD_NS} ns and the compact constraints"
@@ -46,7 +51,7 @@ def derive(design, variant, source):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("variant", choices=("b0", "c0", "slots1024", "compact"))
+    parser.add_argument("variant", choices=("b0", "b1", "c0", "slots1024", "compact"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--write", action="store_true", help="write the target instead of comparing")

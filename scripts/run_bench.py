@@ -8,8 +8,9 @@ import sys
 import time
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-build = os.path.join(root, "build", "bench")
-design = json.load(open(os.path.join(root, "design.json")))
+design_file = os.environ.get("BENCH_DESIGN", "design.json")
+design = json.load(open(os.path.join(root, design_file)))
+build = os.path.join(root, "build", os.environ.get("BENCH_BUILD", "bench"))
 
 # Collect the sources in compile order
 cell_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
@@ -40,7 +41,10 @@ period = design["clocks"][0]["period_ns"]
 binary = os.path.join(build, "obj", f"V{top}")
 passed = 0
 failed = 0
+only = os.environ.get("BENCH_ONLY", "").split()
 for plusargs in design["bench"]["plusargs"]:
+    if only and not any(f"+test={test} " in plusargs + " " for test in only):
+        continue
     name = plusargs.replace("+", "").replace(" ", ",")
     start = time.time()
     try:
