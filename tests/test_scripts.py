@@ -43,6 +43,20 @@ def test_design_b0_fails_on_another_period(tmp_path):
     assert result.returncode != 0
 
 
+def test_design_b1_matches_design():
+    result = run("scripts/derive_design.py", "b1", "design.json", "designs/viviers_ccs_b1.json")
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_design_b1_fails_on_the_released_testbench(tmp_path):
+    design = json.loads((ROOT / "designs/viviers_ccs_b1.json").read_text())
+    design["bench"]["files"][-1] = "tb/viviers_ccs_tb.sv"
+    target = tmp_path / "b1.json"
+    target.write_text(json.dumps(design, indent=2) + "\n")
+    result = run("scripts/derive_design.py", "b1", "design.json", target)
+    assert result.returncode != 0
+
+
 def test_design_c0_matches_design():
     result = run("scripts/derive_design.py", "c0", "design.json", "designs/viviers_ccs_c0.json")
     assert result.returncode == 0, result.stdout + result.stderr
@@ -327,8 +341,8 @@ def test_compare_port_timing_fails_on_a_changed_port(tmp_path):
     result = port_timing_case(tmp_path, model=lambda text: text.replace(
         "port desc_data[0] input - clk 612.500000", "port desc_data[0] input - clk 609.500000"))
     assert result.returncode == 1
-    assert "FAIL: descriptors input setup at slow, func: 1 of 2 ports outside 2 ps" in result.stdout
-    assert "FAIL: descriptors input setup at slow, func: worst slack" not in result.stdout
+    assert "FAIL: descriptors input setup at slow, func, bare point: 1 of 2 ports outside 2 ps" in result.stdout
+    assert "FAIL: descriptors input setup at slow, func, bare point: worst slack" not in result.stdout
 
 
 def test_compare_port_timing_fails_on_a_check_timed_in_one_view(tmp_path):
@@ -342,11 +356,25 @@ def test_compare_port_timing_leaves_out_the_resets(tmp_path):
     result = port_timing_case(tmp_path, flat=lambda text: text.replace(
         "port rst_n input - clk 1012.609985 -178.559998", "port rst_n input - clk 1012.609985 INF"))
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "resets at slow, func: not compared" in result.stdout
+    assert "resets at slow, func, bare point: not compared" in result.stdout
 
 
 def test_compare_port_timing_fails_on_an_unparsed_line(tmp_path):
     result = port_timing_case(tmp_path, model=lambda text: text.replace("port psel input - pclk", "port psel input pclk"))
+    assert result.returncode == 1
+    assert "1 unparsed lines" in result.stdout
+
+
+def test_compare_port_timing_fails_on_a_port_missing_from_one_table(tmp_path):
+    def drop_port(text):
+        return "".join(line for line in text.splitlines(keepends=True) if not line.startswith("port desc_data[0] "))
+    result = port_timing_case(tmp_path, model=drop_port)
+    assert result.returncode == 1
+    assert "FAIL: slow, func, bare point: port desc_data[0] is in the flat table only" in result.stdout
+
+
+def test_compare_port_timing_fails_on_a_port_listed_twice(tmp_path):
+    result = port_timing_case(tmp_path, flat=lambda text: text + "port psel input - pclk 1210.162109 -43.370000\n")
     assert result.returncode == 1
     assert "1 unparsed lines" in result.stdout
 
@@ -356,7 +384,7 @@ def test_compare_port_timing_fails_on_a_missing_group(tmp_path):
         return "".join(line for line in text.splitlines(keepends=True) if not line.startswith("port rpt_"))
     result = port_timing_case(tmp_path, flat=drop_reports, model=drop_reports)
     assert result.returncode == 1
-    assert "FAIL: slow func: no port of group reports" in result.stdout
+    assert "FAIL: slow, func, bare point: no port of group reports" in result.stdout
 
 
 def test_compare_port_timing_fails_on_a_missing_table(tmp_path):
@@ -365,3 +393,128 @@ def test_compare_port_timing_fails_on_a_missing_table(tmp_path):
                  "--corners", "slow", "--modes", "func")
     assert result.returncode == 1
     assert "model_slow_func.txt is missing or empty" in result.stdout
+
+
+def driven_copies(tmp_path, model=None):
+    """Tables of the driven point, made from the bare ones with their titles renamed."""
+    for kind in ("flat", "model"):
+        text = (PORT_TIMING / f"{kind}_slow_func.txt").read_text().replace(", bare point,", ", driven point,")
+        if kind == "model" and model:
+            text = model(text)
+        (tmp_path / f"{kind}_slow_func_driven.txt").write_text(text)
+
+
+def compare_points(tmp_path, *points):
+    return run("scripts/compare_port_timing.py", "case", "--flat-dir", tmp_path, "--model-dir", tmp_path,
+               "--corners", "slow", "--modes", "func", "--points", *points)
+
+
+def test_compare_port_timing_passes_at_both_points(tmp_path):
+    port_timing_case(tmp_path)
+    driven_copies(tmp_path)
+    result = compare_points(tmp_path, "bare", "driven")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "case at the driven point: every group and port within 2 ps: PASS" in result.stdout
+
+
+def test_compare_port_timing_fails_on_a_missing_point(tmp_path):
+    port_timing_case(tmp_path)
+    result = compare_points(tmp_path, "bare", "driven")
+    assert result.returncode == 1
+    assert "case at the bare point: every group and port within 2 ps: PASS" in result.stdout
+    assert "flat_slow_func_driven.txt is missing or empty" in result.stdout
+
+
+def test_compare_port_timing_fails_on_a_table_of_the_other_point(tmp_path):
+    port_timing_case(tmp_path)
+    for kind in ("flat", "model"):
+        (tmp_path / f"{kind}_slow_func_driven.txt").write_text((PORT_TIMING / f"{kind}_slow_func.txt").read_text())
+    result = compare_points(tmp_path, "bare", "driven")
+    assert result.returncode == 1
+    assert "flat_slow_func_driven.txt is no flat table at slow, func, driven point" in result.stdout
+
+
+def test_compare_port_timing_fails_when_only_the_driven_point_fails(tmp_path):
+    port_timing_case(tmp_path)
+    driven_copies(tmp_path, model=lambda text: text.replace(
+        "port issue0_ready input - clk 444.444519", "port issue0_ready input - clk 438.444519"))
+    result = compare_points(tmp_path, "bare", "driven")
+    assert result.returncode == 1
+    assert "case at the bare point: every group and port within 2 ps: PASS" in result.stdout
+    assert "FAIL: issue input setup at slow, func, driven point: worst slack 438.44 ps" in result.stdout
+    assert "2 failures at the driven point, case views differ" in result.stdout
+
+
+def test_compare_port_timing_reports_a_listed_miss(tmp_path):
+    port_timing_case(tmp_path)
+    driven_copies(tmp_path, model=lambda text: text.replace(
+        "port issue0_ready input - clk 444.444519", "port issue0_ready input - clk 438.444519"))
+    result = compare_points(tmp_path, "bare", "driven", "--listed-miss", "driven", "issue0_ready", "a case")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "MISS (listed): issue0_ready input setup at slow, func, driven point" in result.stdout
+    assert "except at 1 listed misses: PASS WITH LISTED MISSES" in result.stdout
+
+
+def test_compare_port_timing_fails_on_a_listed_miss_that_passes(tmp_path):
+    port_timing_case(tmp_path)
+    driven_copies(tmp_path)
+    result = compare_points(tmp_path, "bare", "driven", "--listed-miss", "driven", "issue0_ready", "a case")
+    assert result.returncode == 1
+    assert "listed miss issue0_ready at the driven point is within 2 ps at every corner and mode" in result.stdout
+
+
+def test_compare_port_timing_fails_on_a_miss_beside_a_listed_one(tmp_path):
+    port_timing_case(tmp_path)
+    driven_copies(tmp_path, model=lambda text: text.replace(
+        "port issue0_ready input - clk 444.444519", "port issue0_ready input - clk 438.444519"))
+    result = compare_points(tmp_path, "bare", "driven", "--listed-miss", "driven", "issue1_ready", "a case")
+    assert result.returncode == 1
+    assert "FAIL: issue input setup at slow, func, driven point" in result.stdout
+
+
+TILT_MODEL = """library (case) {
+  lu_table_template(template_1) {
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1("0,10");
+    index_2("0,10,40");
+  }
+  cell (case) {
+    pin("clk") {
+      direction : input;
+    }
+    pin("ready") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(template_1) {
+ values("10,11,13",\\
+ "9,10,12");
+        }
+        fall_constraint(template_1) {
+ values("20,21,23",\\
+ "19,20,22");
+        }
+      }
+    }
+  }
+}
+"""
+
+
+def test_tilt_check_keeps_the_first_column(tmp_path):
+    (tmp_path / "case.lib").write_text(TILT_MODEL)
+    result = run("scripts/tilt_check.py", tmp_path / "case.lib", "ready", "fall", "setup", "0.5", tmp_path / "out.lib")
+    assert result.returncode == 0, result.stdout + result.stderr
+    text = (tmp_path / "out.lib").read_text()
+    assert 'values("20,26,43",\\\n "19,25,42");' in text
+    assert 'values("10,11,13",' in text
+
+
+def test_tilt_check_fails_on_a_missing_check(tmp_path):
+    (tmp_path / "case.lib").write_text(TILT_MODEL)
+    result = run("scripts/tilt_check.py", tmp_path / "case.lib", "ready", "fall", "hold", "0.5", tmp_path / "out.lib")
+    assert result.returncode == 1
+    assert "ready has 0 hold arcs" in result.stdout
+    assert not (tmp_path / "out.lib").exists()
