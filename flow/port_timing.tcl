@@ -4,8 +4,9 @@ set view $::env(HANDOFF_DIR)/$::env(DESIGN)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set kind $::env(PORT_VIEW)
-file mkdir $::env(COMPARE_DIR)
-set table $::env(COMPARE_DIR)/${kind}_${corner}_${mode}.txt
+set point $::env(PORT_POINT)
+set table $::env(PORT_TABLE)
+file mkdir [file dirname $table]
 
 # Stop on a missing view
 proc need {path} {
@@ -46,7 +47,7 @@ if {$kind eq "flat"} {
         }
         dict set directions $base [get_property $pin direction]
     }
-    set wrapper $::env(COMPARE_DIR)/wrapper_$corner.v
+    set wrapper [file rootname $table]_wrapper.v
     set out [open $wrapper w]
     puts $out "module $::env(DESIGN)_wrapper ([join [dict keys $directions] {, }]);"
     dict for {base direction} $directions {
@@ -74,6 +75,18 @@ read_sdc [need $::env(VIEW_SDC)]
 # With an ideal clock the router takes the model's clock tree latency out of every arc, which moves each model figure by that latency.
 set_propagated_clock [all_clocks]
 
+# Drive every input and load every output at the driven point
+# The clock ports get the driver too, as in sign-off, so the model's clock pin is timed at a real transition.
+if {$point eq "driven"} {
+    if {[llength [get_lib_cells -quiet */$::env(PORT_DRIVER)]] != 1} {
+        error "port timing: no single library cell $::env(PORT_DRIVER) to drive the inputs"
+    }
+    set_driving_cell -lib_cell $::env(PORT_DRIVER) -pin Y [all_inputs]
+    set_load $::env(PORT_LOAD) [all_outputs]
+} elseif {$point ne "bare"} {
+    error "port timing: PORT_POINT must be bare or driven, not $point"
+}
+
 # Write each port's worst setup and hold slack, then the same for a rising and a falling port
 set lines {}
 foreach port [get_ports *] {
@@ -86,7 +99,7 @@ foreach port [get_ports *] {
         [get_property $port slack_min_rise] [get_property $port slack_min_fall]]
 }
 set out [open $table.new w]
-puts $out "# $kind timing of $::env(DESIGN) at $corner, $mode, constraints $::env(VIEW_SDC)"
+puts $out "# $kind timing of $::env(DESIGN) at $corner, $mode, $point point, constraints $::env(VIEW_SDC)"
 puts $out [join [lsort -dictionary $lines] "\n"]
 close $out
 file rename -force $table.new $table

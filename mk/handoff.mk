@@ -16,7 +16,7 @@ SHIFT_VIEW_SDC := constraints/viviers_ccs_shift_views.sdc
 compare_sdc_func = $($(1)_view_sdc)
 compare_sdc_shift = $(SHIFT_VIEW_SDC)
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1024 handoff-1024 handoff-compact
+.PHONY: handoff handoff-a0 handoff-b0 handoff-b1 handoff-c0 handoff-d1024 handoff-1024 handoff-compact
 
 # Sources and functional period (ps) of each release
 a0_database = $(A0_DIR)
@@ -30,6 +30,12 @@ b0_view_sdc := constraints/b0/viviers_ccs_b0_views.sdc
 b0_func_sdc := constraints/b0/viviers_ccs_b0.sdc
 b0_shift_sdc := $(SHIFT_SDC)
 b0_period := 1250.0
+
+b1_database = $(B1_DIR)
+b1_view_sdc := constraints/b0/viviers_ccs_b0_views.sdc
+b1_func_sdc := constraints/b0/viviers_ccs_b0.sdc
+b1_shift_sdc := $(SHIFT_SDC)
+b1_period := 1250.0
 
 c0_database = $(C0_DIR)
 c0_view_sdc := constraints/c0/viviers_ccs_c0_views.sdc
@@ -56,7 +62,7 @@ HANDOFF_RELEASES := d1024
 else ifeq ($(VARIANT),compact)
 HANDOFF_RELEASES := compact
 else
-HANDOFF_RELEASES := a0 b0 c0
+HANDOFF_RELEASES := a0 b0 b1 c0
 endif
 
 # Run one hand-off session
@@ -130,10 +136,10 @@ endef
 define handoff_fit
 $(HANDOFF_DIR)/$(1)/fit/flat_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(DESIGN).v $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(2).spef flow/port_timing.tcl $(call compare_sdc_$(3),$(1))
 	@mkdir -p $$(@D)
-	@$$(call port_session,$(1),flat,$(2),$(3),$$(@D),)
+	@$$(call port_session,$(1),flat,$(2),$(3),bare,$$(@D),)
 $(HANDOFF_DIR)/$(1)/fit/model_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(4).raw flow/port_timing.tcl $(call compare_sdc_$(3),$(1))
 	@mkdir -p $$(@D)
-	@$$(call port_session,$(1),model,$(2),$(3),$$(@D),MODEL_LIB=$$<)
+	@$$(call port_session,$(1),model,$(2),$(3),bare,$$(@D),MODEL_LIB=$$<)
 $(HANDOFF_DIR)/$(1)/$(4): $(HANDOFF_DIR)/$(1)/$(4).raw $(HANDOFF_DIR)/$(1)/$(4).adder $(HANDOFF_DIR)/$(1)/fit/flat_$(2)_$(3).txt \
   $(HANDOFF_DIR)/$(1)/fit/model_$(2)_$(3).txt scripts/model_adder_arc.py
 	python3 scripts/model_adder_arc.py $$(wordlist 1,4,$$^) $$@ --drop-checks rst_n presetn > $(HANDOFF_DIR)/$(1)/fit/$(2)_$(3).log 2>&1 \
@@ -167,42 +173,74 @@ handoff-compact:
 	$(MAKE) VARIANT=compact handoff-compact
 endif
 
-handoff: handoff-a0 handoff-b0 handoff-c0 handoff-1024 handoff-compact
+handoff: handoff-a0 handoff-b0 handoff-b1 handoff-c0 handoff-1024 handoff-compact
 
 # Port timing through the views against the flat block
 # Each corner and mode gets a flat session (hand-off netlist and parasitics) and a model session (the Liberty view
-# under a wrapper), and the comparison fails on any port group or port outside its tolerance. The targets read the
-# views as they stand and never rebuild them.
+# under a wrapper) at each operating point, and the comparison fails on any port group or port outside its tolerance.
+# The targets read the views as they stand and never rebuild them.
 COMPARE_CORNERS := slow fast
 COMPARE_MODES := func shift
+COMPARE_RELEASES := a0 b0 b1 c0 1024 compact
 
+# Operating points
+# At the bare point the views' constraints stand alone, so every input sees the tables' first transition, and that is
+# where the view step sets its checks. The driven point adds the limits' port driver on every input and their load on
+# every output. The clock ports are driven too, as sign-off drives them, so the model's clock pin capacitance and its
+# tree latency over the clock transition are compared as well.
+COMPARE_POINTS := bare driven
+COMPARE_DRIVER := BUFx4_ASAP7_75t_R
+COMPARE_LOAD := 4.0
 
-.PHONY: handoff-compare handoff-compare-1024 handoff-compare-compact handoff-compare-bad $(addprefix handoff-compare-,$(HANDOFF_RELEASES))
+# Listed misses of the driven point
+# These scan inputs of the derivatives reach their first buffer over a port wire of 19 to 28 fF and 1.4 to 2.8 kOhm,
+# about the output resistance of the drivers a chip would use. A Liberty pin holds one lumped capacitance and checks
+# indexed by the transition at the pin, and no such pair gave the flat driver delay and the flat waveform at the
+# buffer within the tolerance for BUFx2, BUFx4 and BUFx8 drivers. The released layouts keep these wires, so the ports
+# are compared and reported as misses, and a listed port that comes within the tolerance fails the comparison.
+# Each entry is point:port.
+miss_reason := port wire too resistive for a lumped pin model
+d1024_listed_misses := driven:scan_in[6]
+compact_listed_misses := driven:scan_in[3] driven:scan_in[4] driven:scan_in[6]
+listed_miss_options = $(foreach entry,$($(1)_listed_misses),\
+  --listed-miss $(word 1,$(subst :, ,$(entry))) '$(word 2,$(subst :, ,$(entry)))' '$(miss_reason)')
+
+# Name of a port table
+# The bare point keeps the names that the tables had before there was a second point.
+# $(1) flat or model, $(2) corner, $(3) mode, $(4) point
+port_table = $(1)_$(2)_$(3)$(if $(filter bare,$(4)),,_$(4)).txt
+
+.PHONY: handoff-compare handoff-compare-1024 handoff-compare-compact handoff-compare-bad handoff-compare-bad-arc handoff-compare-bad-slope $(addprefix handoff-compare-,$(HANDOFF_RELEASES))
 
 # Run one port timing session
-# $(1) release, $(2) flat or model, $(3) corner, $(4) mode, $(5) output folder, $(6) session variables
+# $(1) release, $(2) flat or model, $(3) corner, $(4) mode, $(5) point, $(6) output folder, $(7) session variables
 define port_session
-echo "compare: $(2) timing of $(1) at $(3), $(4)"; \
-	$(6) PORT_VIEW=$(2) VIEW_CORNER=$(3) VIEW_MODE=$(4) VIEW_SDC=$(call compare_sdc_$(4),$(1)) \
-	  HANDOFF_DIR=$(HANDOFF_DIR)/$(1) COMPARE_DIR=$(5) $(call run_layout,flow/port_timing.tcl) \
-	  > $(5)/$(2)_$(3)_$(4).log 2>&1 || { tail -20 $(5)/$(2)_$(3)_$(4).log; exit 1; }
+echo "compare: $(2) timing of $(1) at $(3), $(4), $(5) point"; \
+	$(7) PORT_VIEW=$(2) PORT_POINT=$(5) PORT_DRIVER=$(COMPARE_DRIVER) PORT_LOAD=$(COMPARE_LOAD) \
+	  PORT_TABLE=$(6)/$(call port_table,$(2),$(3),$(4),$(5)) VIEW_CORNER=$(3) VIEW_MODE=$(4) VIEW_SDC=$(call compare_sdc_$(4),$(1)) \
+	  HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(call run_layout,flow/port_timing.tcl) > $(6)/$(basename $(call port_table,$(2),$(3),$(4),$(5))).log 2>&1 \
+	  || { tail -20 $(6)/$(basename $(call port_table,$(2),$(3),$(4),$(5))).log; exit 1; }
 endef
 
 # Port table of one session
-# $(1) release, $(2) flat or model, $(3) corner, $(4) mode
+# $(1) release, $(2) flat or model, $(3) corner, $(4) mode, $(5) point
 define compare_table
-$(HANDOFF_DIR)/$(1)/compare/$(2)_$(3)_$(4).txt: $(call compare_sdc_$(4),$(1)) FORCE
+$(HANDOFF_DIR)/$(1)/compare/$(call port_table,$(2),$(3),$(4),$(5)): $(call compare_sdc_$(4),$(1)) FORCE
 	@mkdir -p $$(@D)
-	@$$(call port_session,$(1),$(2),$(3),$(4),$$(@D),)
+	@$$(call port_session,$(1),$(2),$(3),$(4),$(5),$$(@D),)
 endef
 
 # Compare the views of one release
 # $(1) release
+compare_tables = $(foreach point,$(COMPARE_POINTS),$(foreach mode,$(COMPARE_MODES),$(foreach corner,$(COMPARE_CORNERS),\
+  $(foreach view,flat model,$(HANDOFF_DIR)/$(1)/compare/$(call port_table,$(view),$(corner),$(mode),$(point))))))
 define handoff_compare
-$(foreach mode,$(COMPARE_MODES),$(foreach corner,$(COMPARE_CORNERS),$(foreach view,flat model,$(eval $(call compare_table,$(1),$(view),$(corner),$(mode))))))
-handoff-compare-$(1): $(foreach mode,$(COMPARE_MODES),$(foreach corner,$(COMPARE_CORNERS),$(foreach view,flat model,$(HANDOFF_DIR)/$(1)/compare/$(view)_$(corner)_$(mode).txt)))
+$(foreach point,$(COMPARE_POINTS),$(foreach mode,$(COMPARE_MODES),$(foreach corner,$(COMPARE_CORNERS),$(foreach view,flat model,\
+  $(eval $(call compare_table,$(1),$(view),$(corner),$(mode),$(point)))))))
+handoff-compare-$(1): $(call compare_tables,$(1))
 	python3 scripts/compare_port_timing.py $(1) --flat-dir $(HANDOFF_DIR)/$(1)/compare --model-dir $(HANDOFF_DIR)/$(1)/compare \
-	  --corners $(COMPARE_CORNERS) --modes $(COMPARE_MODES) 2>&1 | tee $(HANDOFF_DIR)/$(1)/compare/compare.log; test $$$${PIPESTATUS[0]} -eq 0
+	  --corners $(COMPARE_CORNERS) --modes $(COMPARE_MODES) --points $(COMPARE_POINTS) $(call listed_miss_options,$(1)) \
+	  2>&1 | tee $(HANDOFF_DIR)/$(1)/compare/compare.log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_compare,$(release))))
@@ -216,25 +254,51 @@ endif
 
 # Compare every release, and fail at the end if any of them failed
 handoff-compare:
-	@status=0; for target in handoff-compare-a0 handoff-compare-b0 handoff-compare-c0 handoff-compare-1024 handoff-compare-compact; do \
+	@status=0; for target in $(addprefix handoff-compare-,$(COMPARE_RELEASES)); do \
 	  $(MAKE) $$target || status=1; done; exit $$status
+
+# Fail the comparison on a changed check, at each operating point
+handoff-compare-bad: handoff-compare-bad-arc handoff-compare-bad-slope
 
 # Fail the comparison on a changed arc
 # A copy of the A0 slow view gets 50 ps more setup on the rising desc_valid at zero transitions. The check must fail,
 # and on the descriptors group's input setup.
 BAD_DIR := $(HANDOFF_DIR)/a0/compare/bad
-handoff-compare-bad:
+handoff-compare-bad-arc:
 	@rm -rf $(BAD_DIR)
 	@mkdir -p $(BAD_DIR)
 	perl -0pe 's/(pin\("desc_valid"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\(")([-\d.]+)/$$1 . ($$2 + 50)/se' \
 	  $(HANDOFF_DIR)/a0/$(DESIGN)_slow.lib > $(BAD_DIR)/$(DESIGN)_slow.lib
 	@! cmp -s $(HANDOFF_DIR)/a0/$(DESIGN)_slow.lib $(BAD_DIR)/$(DESIGN)_slow.lib || { echo "compare: no arc was changed"; exit 1; }
-	@$(call port_session,a0,flat,slow,func,$(BAD_DIR),)
-	@$(call port_session,a0,model,slow,func,$(BAD_DIR),MODEL_LIB=$(BAD_DIR)/$(DESIGN)_slow.lib)
+	@$(call port_session,a0,flat,slow,func,bare,$(BAD_DIR),)
+	@$(call port_session,a0,model,slow,func,bare,$(BAD_DIR),MODEL_LIB=$(BAD_DIR)/$(DESIGN)_slow.lib)
 	@if python3 scripts/compare_port_timing.py a0-bad --flat-dir $(BAD_DIR) --model-dir $(BAD_DIR) --corners slow --modes func \
 	  > $(BAD_DIR)/compare.log 2>&1; then cat $(BAD_DIR)/compare.log; echo "compare: the changed arc passed"; exit 1; fi
 	@grep '^compare: FAIL: descriptors input setup at slow' $(BAD_DIR)/compare.log || { cat $(BAD_DIR)/compare.log; echo "compare: the changed arc was not found"; exit 1; }
 	@echo "compare: the changed desc_valid setup arc fails the check"
+
+# Fail the comparison on a changed slope
+# A copy of the A0 slow view gets 0.25 ps more setup per ps of data transition on the falling issue3_ready, a check
+# that the view step sets from flat timing, and keeps the column at zero transition. The bare point reads only that
+# column and must pass. The driven point reads the column at about 26 ps and must fail on the issue group's input setup.
+SLOPE_DIR := $(HANDOFF_DIR)/a0/compare/bad_slope
+handoff-compare-bad-slope:
+	@rm -rf $(SLOPE_DIR)
+	@mkdir -p $(SLOPE_DIR)
+	@grep -q '^adder arc: issue3_ready fall setup: ' $(HANDOFF_DIR)/a0/fit/slow_func.log \
+	  || { echo "compare: the view step set no falling issue3_ready setup in $(HANDOFF_DIR)/a0/fit/slow_func.log"; exit 1; }
+	python3 scripts/tilt_check.py $(HANDOFF_DIR)/a0/$(DESIGN)_slow.lib issue3_ready fall setup 0.25 $(SLOPE_DIR)/$(DESIGN)_slow.lib
+	@$(call port_session,a0,flat,slow,func,bare,$(SLOPE_DIR),)
+	@$(call port_session,a0,model,slow,func,bare,$(SLOPE_DIR),MODEL_LIB=$(SLOPE_DIR)/$(DESIGN)_slow.lib)
+	@$(call port_session,a0,flat,slow,func,driven,$(SLOPE_DIR),)
+	@$(call port_session,a0,model,slow,func,driven,$(SLOPE_DIR),MODEL_LIB=$(SLOPE_DIR)/$(DESIGN)_slow.lib)
+	@if python3 scripts/compare_port_timing.py a0-slope --flat-dir $(SLOPE_DIR) --model-dir $(SLOPE_DIR) --corners slow --modes func \
+	  --points bare driven > $(SLOPE_DIR)/compare.log 2>&1; then cat $(SLOPE_DIR)/compare.log; echo "compare: the changed slope passed"; exit 1; fi
+	@grep -q '^compare: a0-slope at the bare point: every group and port within 2 ps: PASS' $(SLOPE_DIR)/compare.log \
+	  || { cat $(SLOPE_DIR)/compare.log; echo "compare: the changed slope failed at the bare point, where its first column stands"; exit 1; }
+	@grep '^compare: FAIL: issue input setup at slow, func, driven point: 1 of [0-9]* ports outside 2 ps (model/flat ps: issue3_ready ' \
+	  $(SLOPE_DIR)/compare.log || { cat $(SLOPE_DIR)/compare.log; echo "compare: the changed slope was not found at the driven point"; exit 1; }
+	@echo "compare: the changed issue3_ready setup slope passes the bare point and fails the driven point"
 
 # Flat timing with the full adder's CON to SN arc
 # The sign-off timer drops every Liberty arc that starts at an output pin, the adder's CON to SN arc among them,
@@ -277,7 +341,7 @@ endif
 
 # Time every release with the arc, and fail at the end if any of them failed
 arc-timing:
-	@status=0; for target in arc-timing-a0 arc-timing-b0 arc-timing-c0 arc-timing-1024 arc-timing-compact; do \
+	@status=0; for target in arc-timing-a0 arc-timing-b0 arc-timing-b1 arc-timing-c0 arc-timing-1024 arc-timing-compact; do \
 	  $(MAKE) $$target || status=1; done; exit $$status
 
 # Fail the check on a table where the arc takes one port's hold below zero
