@@ -133,3 +133,9 @@ $(B1_IMAGE): $(B1_DIR)/final.def scripts/unit_image.py scripts/check_image.py
 	@grep '^image:' $(B1_DIR)/unit_image.log
 	@python3 scripts/check_image.py $@
 b1-image: $(B1_IMAGE)
+
+# Landing check of the patch: the patched copies, their design description and the patched testbench
+# The whole ECO needs the routed A0 and B0 databases, which the landing checks do not build.
+.PHONY: ci-b1
+ci-b1: b1-sources b1-design
+	signoff run $(B1_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/b1-function
