@@ -9,8 +9,9 @@ showed. Rows L1 to L4 come from the review of release 1.0, rows D1 to D7
 from the review of the 1,024-slot derivative's plan, rows D8 and D9 from
 its closure, rows S1 to S3 from the review of the C0 speed grade's
 plan, row S4 from C0's first release run, rows K1 to K5 from the
-review of the compact derivative's plan, and rows H1 and K6 from the
-review of release 1.4. Where a later fix
+review of the compact derivative's plan, rows H1 and K6 from the
+review of release 1.4, rows E1 to E14 from the review of B1's change and
+its ECO, and row H2 from the review of the views' single operating point. Where a later fix
 replaced an earlier one, the row gives the fix now in the design. The last
 column names the testbench runs (``+test=`` name) and checks that cover the
 row, in the default build of 512 slots unless another size is named. A check
@@ -612,3 +613,145 @@ that has not produced a result yet says so.
      - ``make VARIANT=compact port-distance``, which fails on a mean over
        20 um for either group; ``make compact-distance-bad``;
        runs/2026-12-26-compact-intake-apb.rst
+   * - E1
+     - Timeouts of banks 2 and 6 take effect in one cycle, for chunks on
+       rails 5 and 1. TIMEOUTS must count both, and LAST_TIMEOUT must hold
+       the rail of one of them and never a mix of the two.
+     - None
+     - The top picks the lowest-numbered bank with a timeout in effect, a
+       multiplexer and not an OR of the rails, so the value is always one
+       of the group's rails (here rail 5). The specification leaves the
+       choice among them open.
+     - ``+test=timeout`` in B1 (groups of timeouts found together, each
+       checked for membership and the TIMEOUTS count)
+   * - E2
+     - A timeout takes effect in the cycle in which ``rst_n`` falls, in the
+       cycle before, or in the first cycle after the core leaves reset.
+     - None
+     - All four stages reset on the synchronized core reset and clear at
+       the same edge, so such an event is dropped from TIMEOUTS and from
+       LAST_TIMEOUT alike. No timeout can take effect right after the
+       reset, because the banks clear their rows for 64 cycles.
+     - ``+test=timeout`` in B1 (core resets in traffic, a read of
+       LAST_TIMEOUT as the first access after each), ``reset_core``,
+       ``reset_cross``
+   * - E3
+     - A read of LAST_TIMEOUT meets a timeout that takes effect while the
+       core serves it.
+     - None
+     - The rail and bit 31 sit in one register with one enable, and the
+       core samples all 32 bits of the read select at one edge, so a read
+       returns the old or the new word.
+     - ``+test=timeout`` in B1 reads LAST_TIMEOUT during traffic with
+       timeouts. No run aims a read at the cycle of an update (row E8).
+   * - E4
+     - The 34 new flops shift in scan mode and capture pattern data.
+     - None
+     - They are scan flops like the others, their synchronous reset sits
+       in the functional path only, and they hold pattern data until the
+       core reset that must follow a test.
+     - The scan shift simulation of the B1 netlist
+       (``make own-checks-b1``) and the four-state reset check
+   * - E5
+     - The rail of bank 7 must reach the APB core's read select at
+       1.25 ns across the die's width.
+     - None
+     - Each bank register sits beside the stall monitor's result register
+       of its bank in the west, on the reset-gated rail that B0 already
+       carries there, so the only crossing is B0's own wire from bank 7.
+       That stage keeps 351 ps of setup slack, and every later stage more
+       than 390 ps, in the flow's timer at the slow corner.
+     - ``make b1`` (the ``eco: to`` and ``eco: from`` lines of each new
+       register), B1's sign-off ``slack``
+   * - E6
+     - LAST_TIMEOUT must change in the same cycle as TIMEOUTS counts and
+       within eight cycles of the event.
+     - None
+     - The event reaches the banks' registers at the first edge, the top
+       at the second, the step registers at the third, and TIMEOUTS and
+       LAST_TIMEOUT at the fourth, from the same step registers.
+     - ``+test=timeout`` in B1 (every counter check reads LAST_TIMEOUT
+       after TIMEOUTS)
+   * - E7
+     - A TIMEOUT without effect, a requeue, the give-up of attempt 7, an
+       APB reset, a write and the neighbouring addresses.
+     - None
+     - Only an accepted timeout sets the bank's count, the give-up is one,
+       only the core reset clears the register, a write ends with
+       ``pslverr``, and 0x11D to 0x11F stay unmapped.
+     - ``+test=timeout`` in B1 (give-up on two rails, timeouts without
+       effect, writes, APB resets, 0x11D to 0x11F), ``config``
+   * - E8
+     - No run starts a read of 0x11C at a chosen offset from an update, and
+       the released testbench never checks that 0x11C ends with
+       ``pslverr`` in the other releases.
+     - Minor
+     - Not fixed. The released testbench is frozen for the other
+       releases, and a read sweep around an update is listed as a gap.
+     - A scratch sweep of 60 read start times around an update returned
+       only the old or the new word. It is not part of the testbench.
+   * - E9
+     - A new flop joined to the wrong leaf or chain would cross clocks.
+     - None
+     - Each new flop takes the leaf net of its nearest scan flop whose
+       clock traces back to ``clk`` through buffers and inverters alone,
+       which rules out ``pclk`` and every gated leaf, and is stitched just
+       ahead of that flop. The skew at each new flop lies within 0.5 ps of
+       its leaf's mean.
+     - ``make b1`` (the ``joins leaf`` and ``clock at`` lines), the scan
+       shift simulation, sign-off ``crossings`` and ``clocks``
+   * - E10
+     - The bank rail register loads a net that starts at the bank's SRAM,
+       on paths with little slack at 1.25 ns.
+     - None
+     - It adds one pin at the west end of an existing net. The worst
+       SRAM-launched endpoint moved from 99.2 to 96.0 ps in the flow's
+       timer.
+     - ``make b1``, B1's sign-off ``slack``
+   * - E11
+     - The bank register loads the rail in every cycle, not only with a
+       timeout in effect.
+     - None
+     - The top reads it only when the bank's count is 1. The ungated form
+       lets the ECO share B0's net and saves 24 gates.
+     - ``+test=timeout`` in B1
+   * - E12
+     - The inserted flops lengthen and invert some chains, so the A0 chain
+       table does not hold for B1.
+     - Minor
+     - B1's chains are traced from its netlist and given in
+       doc/integration.rst. The longest now takes 1,617 shift cycles.
+     - The scan shift simulation of the B1 netlist
+   * - E13
+     - Resynthesis of the patched RTL restructures the whole netlist, and
+       random patterns on the changed cones missed 37 sinks whose change
+       needs one decoded address (the APB read state, the read address and
+       every ``prdata`` bit), and matched 9 nets whose functions differ
+       rarely. The first B1 netlist read back a hung access to 0x11C at
+       gate level and failed the equivalence check.
+     - Serious
+     - The patch proves by the solver every sink that shares a source with
+       a changed cone, and every reused net, and copies what it cannot
+       prove.
+     - ``make equiv-b1`` (EQUIVALENT), B1's sign-off ``equiv``, ``rtl`` and
+       ``gatesim``
+   * - E14
+     - The repair resized an inverter to a cell too wide for its place, and
+       legalization moved it.
+     - Moderate
+     - A resize that does not fit where the cell stands is undone and the
+       cell is held, and only new cells are legalized.
+     - ``make b1-unmoved``, B1's sign-off ``frozen`` (``cells_moved`` 0)
+   * - H2
+     - The view step sets the checks that the adder arc changes from the
+       comparison's own operating point, with no port driver, so at that
+       point those checks could not fail, and no other transition was
+       compared.
+     - Moderate
+     - The comparison also runs at a driven point (BUFx4 on every input,
+       4 fF on every output), at which nothing is set. Four scan inputs of
+       the derivatives miss it by up to 9 ps, because their port wires are
+       too resistive for a lumped pin model, and are listed misses.
+     - ``make handoff-compare`` at both points on all six configurations;
+       ``make handoff-compare-bad`` (its slope case passes the bare point
+       and fails the driven one); runs/2026-12-26-handoff-driven-point.rst

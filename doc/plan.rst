@@ -1070,6 +1070,65 @@ and again on the routed and extracted round. Each round fails on a router,
 antenna, slew or capacitance violation or negative hold. The rounds' figures
 and causes are in the run record of the C0 rounds.
 
+B1 functional ECO
+~~~~~~~~~~~~~~~~~
+
+B1 is B0 with one more core register, LAST_TIMEOUT at 0x11C, made as a
+functional ECO on B0's routed database at 800 MHz under B0's limits. The
+released RTL and testbench stay as they are. The change is the patch
+``eco/b1_rtl.patch``, and ``eco/b1_tb.patch`` changes the testbench. Make
+applies both to copies in ``build/b1/src``.
+
+The rail of a timeout reaches LAST_TIMEOUT in four registers, one a cycle,
+beside the counters' own pipeline:
+
+=======================================  ==================================  ==============================
+Register                                 Holds                               Placed (B1 layout)
+=======================================  ==================================  ==============================
+``count_timeout_rail`` in each bank      The row's rail, every cycle         Beside the bank's result
+                                                                             register in the stall monitor
+``count_timeout_rail_q`` at the top      The rail of the lowest-numbered     Beside the bank registers
+                                         bank with a timeout in effect
+``timeout_rail_step_q`` in the APB core  The same, one cycle later           In the APB core
+``last_timeout_rail_q``,                 Rail and bit 31, loaded when the    In the APB core
+``last_timeout_seen_q``                  step count of TIMEOUTS is not 0
+=======================================  ==================================  ==============================
+
+Each bank register takes the bank's reset-gated rail from the row that its
+modify stage reads. B0 already carries that signal from each bank to the
+stall monitor's result register, at the west end of the die. The register
+therefore joins that net there and adds no new long wire. The only stage
+that crosses the die is the first, from bank 7's row (its SRAM lies at
+x = 211 um) to its rail register at x = 23 um. That wire existed in B0. LAST_TIMEOUT loads in the same cycle as TIMEOUTS adds the
+same events, and the read select takes it as index 7 of the core registers.
+
+The ECO stage (``make b1``, ``eco/b1.tcl``) runs on B0's final database:
+
+#. The patched RTL is synthesized with A0's script and constraints.
+   Synthesis restructures the whole netlist for a small change, so the
+   changed logic is found by function, not by structure.
+   ``scripts/eco_patch.py`` compares every register, clock gate and macro
+   input and every output port of B0's netlist with the new netlist on
+   262,144 random patterns. It then has the solver prove equal each sink
+   whose cone reaches a source of a changed cone, because random patterns
+   rarely reach one more decoded address. Each changed cone is rebuilt from
+   the new netlist down to nets whose function B0 already computes, and
+   every such reuse is proved by the solver as well.
+#. The patch is applied with every B0 cell locked. Gates that then drive
+   nothing are removed back through their cones. New cells start at the
+   mean of the cells they connect to and are legalized into free sites.
+#. Each new register becomes the scan flop of its size on the leaf clock
+   net of its nearest scan flop of the free-running core clock. It takes
+   that flop's scan enable and is stitched into the chain just ahead of it.
+#. The repair uses B0's moves (sizes and threshold swaps for setup, hold
+   buffers at the ends that miss) at an aim of 80 ps of setup and 6 ps of
+   hold in the flow's timer. The touched nets are routed again
+   incrementally, and fill is put back.
+
+The bound is 1% of B0's 63,306 instances (633) for added, removed and
+resized cells together, and no B0 cell may move (``make b1-count``,
+``make b1-unmoved``).
+
 Verification plan
 -----------------
 
