@@ -11,7 +11,7 @@ source eco/b1_steps.tcl
 # Time the routed B0 layout on its own extraction
 lassign [c0_time $::env(ECO_SDC) $::env(ECO_SPEF) "before B1"] before_setup before_total before_hold before_failing
 set masters [eco_masters]
-set before_count [llength [$block getInsts]]
+set places [eco_places]
 
 # Apply the patch between the incremental routing calls
 remove_fillers
@@ -40,7 +40,7 @@ set hold_aim 6.0
 for {set pass 1} {$pass <= 3} {incr pass} {
     repair_timing -setup -setup_margin $setup_aim -sequence {size vt_swap} -skip_last_gasp
     repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_aim {*}$::router_hold_missed_only
-    if {[llength [eco_keep_in_place $masters]] == 0} {
+    if {[llength [eco_keep_in_place $masters $places]] == 0} {
         break
     }
 }

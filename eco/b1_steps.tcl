@@ -340,19 +340,40 @@ proc eco_fits {inst} {
     return 1
 }
 
-# Undo each resize that no longer fits where the cell stands
-# A wider cell would have to be legalized elsewhere, and no B0 cell may move, so its old master comes back and the repair may not touch it again.
-proc eco_keep_in_place {masters} {
+# List the places of the standard cells by instance
+proc eco_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $places
+}
+
+# Undo each resize that moved its cell or no longer fits where the cell stood
+# The repair legalizes a wider cell wherever it finds room, and no B0 cell may move, so the old master comes back at its old place and the repair may not touch the cell again.
+proc eco_keep_in_place {masters places} {
     set reverted {}
     foreach inst [eco_changed $masters] {
         set name [$inst getName]
-        if {![dict exists $masters $name] || [eco_fits $inst]} {
+        if {![dict exists $masters $name]} {
+            continue
+        }
+        set place [concat [$inst getLocation] [$inst getOrient]]
+        if {$place eq [dict get $places $name] && [eco_fits $inst]} {
             continue
         }
         set old [dict get $masters $name]
-        puts "eco: [$inst getMaster] on $name does not fit in place, so $old comes back"
+        puts "eco: [[$inst getMaster] getName] on $name moved it or does not fit, so $old comes back at its place"
         $inst swapMaster [[ord::get_db] findMaster $old]
+        lassign [dict get $places $name] x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
         $inst setDoNotTouch 1
+        if {![eco_fits $inst]} {
+            error "eco: $name overlaps another cell at its B0 place"
+        }
         lappend reverted $name
     }
     return $reverted

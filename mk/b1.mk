@@ -93,7 +93,7 @@ b1-count: $(B1_DIR)/final.def
 	python3 scripts/count_eco.py --start $(B0_DIR)/final.def --final $(B1_DIR)/final.def --limit-pct $(B1_LIMIT_PCT) | grep -v '^count: changed'; \
 	  test $${PIPESTATUS[0]} -eq 0
 b1-unmoved: $(B1_DIR)/final.def
-	python3 scripts/check_unmoved.py --start $(B0_DIR)/final.def --final $(B1_DIR)/final.def
+	python3 scripts/check_unmoved.py --start $(B0_DIR)/final.def --final $(B1_DIR)/final.def --resized-too
 
 # Compare the macros, keep-outs and the grid below M8 with B0
 b1-frozen: $(B1_DIR)/final.def

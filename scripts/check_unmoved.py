@@ -3,7 +3,7 @@
 
 An instance counts as left alone when it is in both layouts with the same master. Fill and tap cells are
 laid again after each round, so they are left out. Any other left-alone cell with a new location, orientation
-or placement status fails the check.
+or placement status fails the check. With --resized-too, a cell with a new master must stand still as well.
 """
 
 import argparse
@@ -46,15 +46,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF of the layout that the rounds start from")
     parser.add_argument("--final", required=True, help="DEF of the last round")
+    parser.add_argument("--resized-too", action="store_true", help="hold resized cells to their places as well")
     args = parser.parse_args()
 
     start = components(args.start)
     final = components(args.final)
-    kept = [name for name in start if name in final and start[name][0] == final[name][0] and not PHYSICAL.match(start[name][0])]
+    kept = [name for name in start if name in final and (args.resized_too or start[name][0] == final[name][0])
+            and not PHYSICAL.match(start[name][0])]
     if not kept:
         sys.exit("unmoved: no instance is in both layouts with the same master")
     moved = [name for name in kept if start[name][1] != final[name][1]]
-    print(f"unmoved: {len(kept)} instances kept their master, {len(moved)} of them moved")
+    kind = "are in both layouts" if args.resized_too else "kept their master"
+    print(f"unmoved: {len(kept)} instances {kind}, {len(moved)} of them moved")
     for name in moved[:20]:
         print(f"unmoved: {name} {start[name][1]} -> {final[name][1]}")
     if moved:

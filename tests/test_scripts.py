@@ -84,6 +84,15 @@ def test_unmoved_passes_with_resized_and_added_cells(tmp_path):
     assert "3 instances kept their master, 0 of them moved" in result.stdout
 
 
+def test_unmoved_fails_on_a_moved_resized_cell_when_asked(tmp_path):
+    final = tmp_path / "final.def"
+    text = (CASES / "eco_start.def").read_text()
+    final.write_text(text.replace("_000102_ INVx1_ASAP7_75t_L + PLACED ( 9500 2160 )", "_000102_ INVx1_ASAP7_75t_SL + PLACED ( 9608 2160 )"))
+    result = run("scripts/check_unmoved.py", "--start", CASES / "eco_start.def", "--final", final, "--resized-too")
+    assert result.returncode != 0
+    assert "_000102_" in result.stdout and "FAIL" in result.stdout
+
+
 def test_unmoved_fails_on_a_moved_cell(tmp_path):
     final = tmp_path / "final.def"
     final.write_text((CASES / "eco_start.def").read_text().replace("( 9000 2160 ) N", "( 9054 2160 ) N"))
