@@ -208,13 +208,25 @@ Liberty views against flat timing
 both modes, once through the Liberty view of that corner and mode under a
 wrapper and once flat from the hand-off netlist and SPEF, and compares the
 worst setup and hold slack of every port group and every port. Both
-sessions read the views' constraints, which have no port drivers, with the
-budgets counted from the edge at the clock pin, so a negative figure in its
-table is no miss of the block. The tolerance is 2 ps. Without drivers every
-check arc is read at its first table point, so inputs agree to the
-tables' 0.01 ps, and the output arcs are read on the load axis about
-0.5 fF off the flat load, which is worth about 1.3 ps. ``make signoff``
-runs the comparison on all five configurations and fails when it fails.
+sessions read the views' constraints, with the budgets counted from the
+edge at the clock pin, so a negative figure in its table is no miss of the
+block. The tolerance is 2 ps. Each configuration is compared at two
+operating points. At the bare point the inputs have no driver, so every
+check arc is read at its first table point and inputs agree to the tables'
+0.01 ps. At the driven point every input, the clocks included, is driven
+by BUFx4_ASAP7_75t_R and every output carries 4 fF, so the checks are read
+between their table points. ``make signoff`` runs the comparison on all six
+configurations and fails when it fails.
+
+The driven point misses the tolerance at four scan inputs of the
+derivatives: ``scan_in[6]`` of the 1,024-slot derivative (up to 3.5 ps) and
+``scan_in[3]``, ``[4]`` and ``[6]`` of the compact derivative (up to
+9.0 ps). Their port wires to the first buffer carry 19 to 28 fF through 1.4
+to 2.8 kOhm, and a Liberty pin holds only one lumped capacitance, so no
+view can give the flat driver delay and waveform for every driver. The
+comparison lists them as misses and still prints their figures. If your
+chip drives these inputs in scan shift, time them flat with the hand-off
+netlist and SPEF (runs/2026-12-26-handoff-driven-point.rst).
 
 The kit's full and half adders have an arc from their CON output to their
 SN output beside the arcs from their inputs. The flat session follows it,
@@ -412,7 +424,23 @@ Chain    Clock    Flops   Data at ``scan_out``
 7        pclk     281     Inverted
 =======  =======  ======  =======================
 
-The longest chain takes 1,590 shift cycles to load. The lengths follow the
+The longest chain takes 1,590 shift cycles to load. B1's ECO put each of its
+34 new flops ahead of its nearest flop in a chain, so B1's chains differ:
+
+=======  =======  ======  =======================
+Chain    Clock    Flops   Data at ``scan_out``
+=======  =======  ======  =======================
+0        clk      1,590   As shifted in
+1        clk      1,617   Inverted
+2        clk      1,596   As shifted in
+3        clk      1,590   As shifted in
+4        clk      1,591   Inverted
+5        clk      1,590   As shifted in
+6        clk      1,589   Inverted
+7        pclk     281     Inverted
+=======  =======  ======  =======================
+
+B1's longest chain takes 1,617 shift cycles. The lengths follow the
 layout, so take them from the check output of each hand-off. A shift through
 every chain of the final netlist is simulated by
 ``scripts/scan_shift_sim.py`` among the project's own checks.
@@ -428,7 +456,9 @@ last C0 round in ``build/c0/`` with C0's constraints at 1111.1 ps, and
 ``make handoff-1024`` writes the 1,024-slot derivative's views into
 ``build/handoff/d1024/`` from ``build/d1024/``, and ``make handoff-compact``
 writes the compact derivative's views into ``build/handoff/compact/`` from
-``build/compact/``. ``make handoff`` builds all five. The views are written from the databases as
+``build/compact/``. ``make handoff-b1`` writes the B1 views into
+``build/handoff/b1/`` from ``build/b1/``, with B0's constraints.
+``make handoff`` builds all six. The views are written from the databases as
 they stand, so you must run ``make layout``, ``make b0`` or ``make c0``
 first. To take a database from another folder, set ``A0_DIR``, ``B0_DIR``
 or ``C0_DIR`` on make's command line. A view is written again only when the content of its inputs

@@ -153,6 +153,35 @@ of the memory would take. A real slow access more than 61.7 ps longer than
 the derated view would fail C0's selector loop at 900 MHz. Only a
 slow-corner view of the step table can close this risk.
 
+B1 functional ECO
+-----------------
+
+B1 adds LAST_TIMEOUT to B0 by a functional ECO on B0's routed database
+(``make b1``, plan section "B1 functional ECO", run record
+runs/2026-12-26-b1-eco.rst). ``rtl/`` and ``tb/`` stay as released, and the
+patched copies in ``build/b1/src`` come from ``eco/b1_rtl.patch`` and
+``eco/b1_tb.patch``. The final netlist is proved equal to the patched RTL
+(``make equiv-b1``, and the sign-off ``equiv`` and ``rtl`` checks).
+
+=========================================  ==================================
+Figure                                     B1
+=========================================  ==================================
+Cells added, removed, resized              259, 153, 15: 427 of 63,306
+                                           (0.67%, bound 633)
+Cells moved                                0 (sign-off ``frozen``,
+                                           ``make b1-unmoved``)
+Nets rerouted                              1,238
+New registers                              34 scan flops on chains 1, 2 and
+                                           4; the longest chain has 1,617
+Clock at the new registers                 within 0.5 ps of their leaves'
+                                           means
+Flow's timer, setup and hold               +79.3 and +10.4 ps (B0: +79.4 and
+                                           +10.7 ps)
+Worst setup path through new logic         +271.7 ps (flow's timer)
+=========================================  ==================================
+
+The sign-off figures of B1 are in the README's table.
+
 Compact derivative
 ------------------
 
@@ -202,8 +231,16 @@ fails on any negative slack. Every configuration passes it. The block's
 worst setup and hold are the same with and without the arc, and the arc
 takes up to 8.7 ps of hold and 27.6 ps of setup from single ports, none of
 which goes below zero (runs/2026-12-26-handoff-arc.rst). The hand-off views
-follow the arc, and ``make handoff-compare`` passes on all five
-configurations.
+follow the arc.
+
+``make handoff-compare`` compares the views with flat timing at two
+operating points, with no port driver and with BUFx4 on every input and
+4 fF on every output. A0, B0, B1 and C0 pass at both. Four scan inputs of
+the derivatives miss the driven point by up to 3.5 ps (1,024 slots) and
+9.0 ps (compact), because their port wires are too resistive for a lumped
+pin model. They are listed misses: the comparison prints them, judges the
+rest without them, and fails if one of them comes within the tolerance
+(runs/2026-12-26-handoff-driven-point.rst).
 
 Bump plan and size
 ------------------
@@ -254,6 +291,22 @@ What is not checked
 - The views carry no check at ``rst_n`` and ``presetn``, and the reset
   ports are not compared with flat timing. The integration notes give the
   chip's checks for them.
+- The views of four scan inputs of the derivatives (``scan_in[6]`` at
+  1,024 slots, ``scan_in[3]``, ``[4]`` and ``[6]`` of the compact
+  derivative) miss flat timing at the driven point by up to 9.0 ps, and
+  their setup tables read 7.5 to 10.4 ps optimistic at 80 to 320 ps input
+  transition. A chip must time these ports flat.
+- In B1, no testbench run aims a read of LAST_TIMEOUT at the cycle of an
+  update (review row E8), and the released testbench of the other releases
+  does not check that 0x11C ends with ``pslverr``. The protocol model in
+  ``model/`` has no LAST_TIMEOUT.
+- The B1 patch proves by the solver only the sinks that share a source with
+  a changed cone. The others rest on 262,144 random patterns, and the
+  equivalence check of the final netlist covers them.
+- The released testbench's ``pulse_core_reset`` can release a reset exactly
+  on a ``clk`` edge, where the check that the handshake outputs are low in
+  core reset depends on the simulator's order of events. The B1 cases use
+  their own reset helpers that change the resets between edges.
 - The compact derivative's placement kept 95.9 ps on the SRAM-launched
   paths, 32 ps short of the 128 ps that the plan asked for at placement,
   and the routed layout keeps 71.4 ps on them in the flow's timer, below

@@ -354,6 +354,25 @@ its typical-only view and are estimates.
      - 9,135, 9,135, 9,249, 10,167 and 9,089 of cells
      - 2026-12-26-compact-intake-apb.rst
 
+   * - Hand-off views at a second operating point, BUFx4 on every input and 4 fF on every output, on the views of all six configurations
+     - comparison at both points; four scan inputs of the derivatives listed as misses of the driven point
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not routed again
+     - not run
+     - not measured
+     - 2026-12-26-handoff-driven-point.rst
+   * - B1 ECO stage on the routed B0 database, after the patch's solver proofs and with resized cells kept in place (flow's timer, and sign-off ``--only frozen``)
+     - GDS; 259 cells added, 153 removed, 15 resized, none moved; netlist EQUIVALENT to the patched RTL
+     - +79.3 (flow)
+     - 0
+     - +10.4 (flow)
+     - 0
+     - 0 router violations
+     - 9,155 of cells
+     - 2026-12-26-b1-eco.rst
+
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
 ``46b5e6e``, which adds the derivative's synthesis, placement, early
