@@ -238,19 +238,24 @@ that the arc changes is therefore set to the flat figure, and every other
 check stays as the writer made it. The run record
 runs/2026-12-26-handoff-arc.rst shows the paths and the kit's arcs.
 
-==============  ============================  ==================  ==============================
-Release         Worst group difference,       Ports outside 2 ps  Input checks set flat, slow
-                both corners and modes                            and fast, in each mode
-==============  ============================  ==================  ==============================
-A0              0.60 ps                       none                21 and 18
-B0              0.61 ps                       none                20 and 18
-C0              0.61 ps                       none                20 and 21
-Derivative      0.97 ps                       none                26 and 24
-Compact         1.19 ps                       none                8 and 10
-==============  ============================  ==================  ==============================
+==============  ==============  ==============  ============================  ==============================
+Release         Worst group     Worst group     Ports outside 2 ps            Input checks set flat, slow
+                difference,     difference,                                   and fast, in each mode
+                bare point      driven point
+==============  ==============  ==============  ============================  ==============================
+A0              0.60 ps         0.82 ps         none                          21 and 18
+B0              0.61 ps         0.82 ps         none                          20 and 18
+B1              0.61 ps         0.79 ps         none                          18 and 18
+C0              0.61 ps         0.82 ps         none                          20 and 21
+Derivative      0.97 ps         1.01 ps         ``scan_in[6]``, driven        26 and 24
+Compact         1.19 ps         1.44 ps         ``scan_in[3]``, ``[4]``,      8 and 10
+                                                ``[6]``, driven
+==============  ==============  ==============  ============================  ==============================
 
-The figures come from the views of the release run named in
-doc/release.rst.
+The derivatives' driven-point group figures leave out their listed
+misses. The figures come from views written from the committed scripts in
+the working build at commit ``3d1b992``, on release 1.5's databases and
+B1's.
 
 Pin order
 ---------
