@@ -659,7 +659,7 @@ that has not produced a result yet says so.
      - Each bank register sits beside the stall monitor's result register
        of its bank in the west, on the reset-gated rail that B0 already
        carries there, so the only crossing is B0's own wire from bank 7.
-       That stage keeps 351 ps of setup slack, and every later stage more
+       That stage keeps 348 ps of setup slack, and every later stage more
        than 390 ps, in the flow's timer at the slow corner.
      - ``make b1`` (the ``eco: to`` and ``eco: from`` lines of each new
        register), B1's sign-off ``slack``
