@@ -253,9 +253,8 @@ Compact         1.19 ps         1.44 ps         ``scan_in[3]``, ``[4]``,      8 
 ==============  ==============  ==============  ============================  ==============================
 
 The derivatives' driven-point group figures leave out their listed
-misses. The figures come from views written from the committed scripts in
-the working build at commit ``3d1b992``, on release 1.5's databases and
-B1's.
+misses. The figures come from the views of the release 1.6 run (doc/release.rst),
+and the working build at the same commit gave the same figures.
 
 Pin order
 ---------

@@ -7,9 +7,11 @@ sees the first transition of the check tables, and the 4 fF port load of
 ``constraints/ports.sdc``. ``scripts/model_adder_arc.py`` sets 8 to 26 input
 checks per corner and mode from a flat session at exactly that point, so
 for those checks the comparison could not fail there. This record adds a
-second point at which nothing is set and gives what it found. The views are
-those of the working build (release 1.5's databases, with B1's views added
-later, see below), timed in the working tree before commit. Figures that
+second point at which nothing is set and gives what it found. The first
+figures came from copies of the working build's views, timed in the working
+tree before commit. The table below was then confirmed on views written
+from the committed scripts, in the working build at commit ``3d1b992`` and
+in the release 1.6 run, which gave the same figures. Figures that
 touch an SRAM rest on its typical-only view and are estimates.
 
 The driven point
@@ -48,10 +50,15 @@ Configuration   Bare, slow   Bare, fast   Driven, slow  Driven, fast  Verdict
 ==============  ===========  ===========  ============  ============  ==========================
 A0              0.87         0.50         1.09          0.75          pass at both points
 B0              0.87         0.50         1.09          0.75          pass at both points
+B1              1.15         0.50         1.10          0.75          pass at both points
 C0              0.87         0.50         1.09          0.76          pass at both points
 Derivative      1.26         0.75         3.39          3.53          driven point: 1 port off
 Compact         1.22         0.69         8.97          7.19          driven point: 3 ports off
 ==============  ===========  ===========  ============  ============  ==========================
+
+The B1 row comes from its own views, which were written later. With the
+four ports listed, the worst port difference at the driven point is
+1.49 ps for the derivative and 1.68 ps for the compact derivative.
 
 The checks that the fit sets stay within 0.76 ps of flat at the driven
 point in every configuration (worst ``issue7_ready`` fall setup), so they
