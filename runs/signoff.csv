@@ -63,6 +63,27 @@ viviers_ccs_b0,setup_slack_ns,0.095967
 viviers_ccs_b0,synth_cells,52760
 viviers_ccs_b0,timed_endpoints,49706
 viviers_ccs_b0,wire_length_um,739035
+viviers_ccs_b1,bench_completions_busy_per_kcycle,6000
+viviers_ccs_b1,bench_completions_per_kcycle,8000
+viviers_ccs_b1,bench_issue_1chunk_per_kcycle,398
+viviers_ccs_b1,bench_issue_2chunk_per_kcycle,781
+viviers_ccs_b1,bench_issue_4chunk_per_kcycle,1000
+viviers_ccs_b1,bench_issue_busy_per_kcycle,1000
+viviers_ccs_b1,bench_issue_per_kcycle,1000
+viviers_ccs_b1,bench_latency_cycles,8
+viviers_ccs_b1,cell_area_um2,9154.8
+viviers_ccs_b1,core_area_um2,20821
+viviers_ccs_b1,die_area_um2,22219.5
+viviers_ccs_b1,excepted_endpoints,644
+viviers_ccs_b1,exceptions,10
+viviers_ccs_b1,hold_slack_ns,0.008067
+viviers_ccs_b1,max_delays_ns,11.25
+viviers_ccs_b1,period_ns,1.25
+viviers_ccs_b1,power_mw,70.0808
+viviers_ccs_b1,setup_slack_ns,0.09603
+viviers_ccs_b1,synth_cells,52447
+viviers_ccs_b1,timed_endpoints,49842
+viviers_ccs_b1,wire_length_um,740834
 viviers_ccs_c0,bench_completions_busy_per_kcycle,6000
 viviers_ccs_c0,bench_completions_per_kcycle,8000
 viviers_ccs_c0,bench_issue_1chunk_per_kcycle,390
