@@ -1,6 +1,89 @@
 Viviers-CCS releases
 ====================
 
+Release 1.6
+-----------
+
+Release 1.6 adds B1, B0 with the core register LAST_TIMEOUT made by a
+functional ECO on B0's routed database at 800 MHz, and compares the
+hand-off views with flat timing at a second operating point. ``rtl/``,
+``tb/`` and the released scripts of the other configurations are as in
+release 1.5. B1's change stands as ``eco/b1_rtl.patch`` and
+``eco/b1_tb.patch``, applied to copies in ``build/b1/src``. The final DEFs of
+A0, B0, C0 and both derivatives are those of release 1.5 byte for byte: A0
+``af154485...``, B0 ``9505e9b1...``, C0 ``2cb291ca...``, the 1,024-slot
+derivative ``59d89133...`` and the compact derivative ``dc5b53e2...``. B1's
+final DEF is ``b0dfde9b...``, the same as the working build's. All six come
+from ``make release`` on a clean clone of commit ``3d1b992``, with
+``build/`` linked to an empty cache folder and 8 threads, which took
+15,115 s (4 h 11 min) while ``.ci/run`` ran twice beside it. All six gave SIGNOFF
+PASS in the recorded runs and in the release runs. Inside the run, every
+own check, ``make handoff-compare`` at both points on all six at both
+corners and in both modes (with the derivatives' four listed misses of the
+driven point), ``make arc-timing`` on all six, and the bad cases of both
+passed as they must. ``signoff lock`` in the working checkout
+gave LOCK PASS, and ``signoff/pending`` holds one row, the ``tool:`` row
+``arc-timing``.
+
+.. code-block:: text
+
+   SIGNOFF PASS viviers_ccs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_1024: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_b1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_b1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_c0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_1024: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viviers_ccs_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   release: every configuration passed, 15115 s
+
+Only B1's rows of runs/signoff.csv are new, and the other rows are those
+of release 1.5.
+
+Changes since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- LAST_TIMEOUT at 0x11C records the rail of the latest timeout that took
+  effect, and ID reads 0x56434302 in B1 (doc/interface.rst). The rail is
+  registered beside each bank's timeout count and reaches the APB core's
+  read select in four registers (doc/plan.rst, "B1 functional ECO").
+- ``make b1`` synthesizes the patched RTL with A0's script, finds the
+  changed logic by function against B0's netlist
+  (``scripts/eco_patch.py``), and applies it on B0's routed database with
+  no B0 cell moved. The 34 new scan flops join their neighbours' leaf clock
+  nets and chains. 259 cells were added, 153 removed and 15 resized, 0.67%
+  of B0's instances against a bound of 1% (runs/2026-12-26-b1-eco.rst,
+  review rows E1 to E14).
+- ``signoff/viviers_ccs_b1.toml`` signs B1 off under B0's limits and
+  modes, with ``equiv`` against the patched RTL as synthesized, and a
+  ``[frozen]`` table against B0 that keeps the pins, their order, the
+  outline, M8, M9 and the clock tree, with the new registers as the tree's
+  only stated change.
+- The B1 testbench ends the ``timeout`` run with the LAST_TIMEOUT cases and
+  reads LAST_TIMEOUT in every counter check. It passes on the patched RTL
+  and, inside sign-off, on B1's netlist.
+- ``make handoff-compare`` also times every port with BUFx4 on every input
+  and 4 fF on every output. Four scan inputs of the derivatives miss that
+  point and are listed misses (review row H2,
+  runs/2026-12-26-handoff-driven-point.rst).
+- ``make ci`` lays B1's patched copies and runs the design and testbench
+  checks on them.
+
+Open in release 1.6
+~~~~~~~~~~~~~~~~~~~
+
+- The four listed misses of the driven point stay until a layout puts a
+  port buffer at those pins.
+- No testbench run aims a read of LAST_TIMEOUT at the cycle of an update.
+- The sign-off command still times without the adders' CON to SN arc. A
+  fresh check with this machine's OpenROAD gave the same ten ``STA-1212``
+  warnings for each library, so the ``tool:`` row stays.
+- The items of release 1.5 below stand.
+
 Release 1.5
 -----------
 

@@ -1,25 +1,26 @@
 Sign-off status and open items
 ==============================
 
-A0, B0, C0, the 1,024-slot derivative and the compact derivative are signed
-off in release 1.5. ``make release`` on a clean clone of commit ``db6710a``,
-with ``build/`` linked to an empty cache folder and 8 threads, rebuilt every
-stage of the five configurations in 11,411 s (3 h 10 min), with A0 and its rounds and
-the two derivatives side by side. It ran the whole sign-off command with
-``--record`` on each, one at a time, with their own checks and hand-off
-views, then ``make handoff-compare`` and ``make arc-timing`` on all five,
-and then ``signoff run --release`` on each. All five gave SIGNOFF PASS in
-both runs. The final DEFs of A0, B0, C0 and the 1,024-slot derivative are
-those of release 1.4 byte for byte, and the compact derivative's is
-``dc5b53e2...``. ``signoff/pending`` holds one row, ``arc-timing``, a
+A0, B0, B1, C0, the 1,024-slot derivative and the compact derivative are
+signed off in release 1.6. ``make release`` on a clean clone of commit
+``3d1b992``, with ``build/`` linked to an empty cache folder and 8 threads,
+rebuilt every stage of the six configurations in 15,115 s (4 h 11 min), with A0 and
+its rounds and the two derivatives side by side. It ran the whole sign-off
+command with ``--record`` on each, one at a time, with their own checks and
+hand-off views, then ``make handoff-compare`` at both operating points and
+``make arc-timing`` on all six, and then ``signoff run --release`` on each.
+All six gave SIGNOFF PASS in both runs. The final DEFs of A0, B0, C0 and
+both derivatives are those of release 1.5 byte for byte, and B1's is
+``b0dfde9b...``. ``signoff/pending`` holds one row, ``arc-timing``, a
 ``tool:`` row for the sign-off timer's omission of the adders' CON to SN
 arc. ``signoff lock`` in the working checkout gave LOCK PASS.
 
 The figures in the README's targets table come from that run and
 runs/signoff.csv. The C0 round figures come from the runs named in the C0
 section below, and the compact derivative's layout figures from
-runs/2026-12-26-compact-intake-apb.rst, on the same DEF. Figures that touch
-an SRAM rest on its typical-only view and are estimates.
+runs/2026-12-26-compact-intake-apb.rst, on the same DEF, and the B1 ECO
+stage's figures from runs/2026-12-26-b1-eco.rst. Figures that touch an SRAM
+rest on its typical-only view and are estimates.
 
 B0 ECO rounds
 -------------

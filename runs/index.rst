@@ -370,7 +370,16 @@ its typical-only view and are estimates.
      - +10.4 (flow)
      - 0
      - 0 router violations
-     - 9,155 of cells
+     - 9,154.8 of cells
+     - 2026-12-26-b1-eco.rst
+   * - Release 1.6: ``make release`` on a clean clone of ``3d1b992``, six configurations, with the comparison at both points and the arc timing inside
+     - SIGNOFF PASS for A0, B0, B1, C0, the 1,024-slot derivative and the compact derivative, recorded and release runs
+     - +106.1, +96.0 and +96.0 at 1.25 ns, +26.4 at 1.1111 ns, +67.9, +56.0
+     - 0
+     - +8.4, +8.4, +8.1, +6.3, +9.8, +9.3
+     - 0
+     - deck clean beyond stock rules
+     - 9,135, 9,135, 9,155, 9,249, 10,167 and 9,089 of cells
      - 2026-12-26-b1-eco.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
@@ -394,3 +403,8 @@ On a clean clone of ``055d2ba``, which adds the hand-off fix and the
 compact regions, ``.ci/run`` passed in 814 s, and on a clean clone of
 ``7878ccf`` in 688 s, each while the release 1.5 run went on beside it
 (runs/2026-12-26-compact-intake-apb.rst).
+On a clean clone of ``5a21096``, which adds B1's patched copies and their
+design and testbench checks, ``.ci/run`` passed in 877 s, on a clean clone
+of ``7860cce`` in 1,033 s and on a clean clone of ``6e599be`` in 963 s,
+the last two while the release 1.6 run went on beside it
+(runs/2026-12-26-b1-eco.rst).

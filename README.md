@@ -8,48 +8,52 @@ chunk that outlives its rail's timeout is taken back and issued on another
 rail, and a finished step leaves on the report port. The block is flat ASAP7
 with ten SRAMs, two clock domains (core and APB) and eight scan chains. A0
 is signed off at 770 MHz. B0 is the same routed database taken to 800 MHz by
-one timing ECO round, and C0 is B0 taken to 900 MHz by five more. The
+one timing ECO round, and C0 is B0 taken to 900 MHz by five more. B1 is B0
+with one more core register, LAST_TIMEOUT, added by a functional ECO on
+B0's routed database. The
 1,024-slot derivative is the same RTL with twice the chunks in flight, laid
 out fresh at 800 MHz, and the compact derivative is the 512-slot design laid
 out fresh at 800 MHz in 80% of A0's die.
 
 ![Placed cells of A0 coloured by unit, with the SRAMs outlined](doc/images/layout.png)
 
-Release 1.5 signs off A0, B0, C0, the 1,024-slot derivative and the compact
-derivative. `make release` ran on a clean clone of commit `db6710a` in
-11,411 s (3 h 10 min), and all five gave SIGNOFF PASS in the recorded runs and in the
-`--release` runs, with `make handoff-compare` and `make arc-timing` passing
-inside it. The final DEFs of A0, B0, C0 and the 1,024-slot derivative are
-those of release 1.4 byte for byte. `signoff/pending` holds one `tool:` row,
-and `signoff lock` gave LOCK PASS. The figures below come from that run and
-runs/signoff.csv. Figures that touch an SRAM rest on its typical-only view
-and are estimates.
+Release 1.6 signs off A0, B0, B1, C0, the 1,024-slot derivative and the
+compact derivative. `make release` ran on a clean clone of commit `3d1b992`
+in 15,115 s (4 h 11 min), and all six gave SIGNOFF PASS in the recorded runs and in the
+`--release` runs, with `make handoff-compare` at both operating points
+(four scan inputs of the derivatives are listed misses of the driven point)
+and `make arc-timing` passing inside it. The final DEFs of A0, B0, C0 and both
+derivatives are those of release 1.5 byte for byte. `signoff/pending` holds
+one `tool:` row, and `signoff lock` gave LOCK PASS. The figures below come
+from that run and runs/signoff.csv; the other configurations' figures are
+the same as in release 1.5. Figures that touch an SRAM rest on its
+typical-only view and are estimates.
 
 ## Targets and results
 
-| Target | Limit | A0, 770 MHz (release 1.5, `db6710a`) | B0, 800 MHz (release 1.5, `db6710a`) | C0, 900 MHz (release 1.5, `db6710a`) | 1,024-slot derivative, 800 MHz (release 1.5, `db6710a`) | Compact derivative, 800 MHz (release 1.5, `db6710a`) | Source |
-|---|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns, 1.25 ns and 1.1111 ns | setup +106.1 ps | setup +96.0 ps | setup +26.4 ps; the flow's timer +16.9 ps on sign-off's parasitics (`make c0-flow-timing`) | setup +67.9 ps | setup +56.0 ps | sign-off `slack` |
-| Hold, FF and SS, both modes | 0 | +8.4 ps | +8.4 ps | +6.3 ps | +9.8 ps | +9.3 ps | sign-off `slack` |
-| APB clock, scan shift | 100 MHz | met | met | met | met | met | sign-off `slack` |
-| Uncertainty | setup 3% of the period, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | sign-off `sdc` |
-| Port budgets | 35 / 45 / 40 / 40%, APB 40% | from the mean clock arrival | the same shares of 1.25 ns | the same shares of 1.1111 ns; `presetn` wire bounded in the `pclk` domain | the same shares of 1.25 ns | the same shares of 1.25 ns | sign-off `sdc`, `clocks` |
-| Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0, C0) and 24,840 um2 (derivative); compact: 2.5:1, die at most 17,776 um2 | core 228.15 x 91.26 um, die 22,219 um2 | frozen, the same | frozen, the same | core 241.65 x 96.66 um (48.1%), die 24,838 um2 | core 203.20 x 81.27 um (60.6%), die 17,762 um2 against 17,776 um2 | sign-off `goals`, `scripts/check_floorplan.py` |
-| Pins | wide ports north in order, APB, scan, clocks west | met | frozen, the same | frozen, the same | met | met; west pins 0.768 um apart | `scripts/check_floorplan.py`, sign-off `frozen` |
-| Port registers at their pins | descriptor and APB means at most 20 um (compact) | | | | | 9.0 um and 9.5 um | `make VARIANT=compact port-distance` |
-| Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | M8 and M9 frozen | met | met | sign-off `routing`, `frozen` |
-| SLVT share | at most 28% | 3.8% | 3.9% | 5.9% | 4.7% | 2.9% | `scripts/check_targets.py`, `scripts/count_eco.py` |
-| Static IR drop (estimate) | at most 2.5% a rail | 1.50% (VSS) at 68.1 mW | 1.54% (VSS) at 70.1 mW | 1.68% (VSS) at 76.9 mW | 1.22% at 71.2 mW | 1.55% (VSS) at 70.2 mW | sign-off `ir`, `power` |
-| ECO changes | at most 5% of A0's cells | | 60 of 63,306 (0.09%) | 2,438 of 63,306 (3.85%), B0's 60 included | |  | `scripts/count_eco.py`, `scripts/check_unmoved.py` |
-| Equivalence with the frozen RTL | proved | equiv and rtl pass; placed and final netlists EQUIVALENT | equiv and rtl pass, final netlist EQUIVALENT | equiv and rtl pass, each round's netlist EQUIVALENT | equiv and rtl pass; placed and final netlists EQUIVALENT | equiv and rtl pass; placed and final netlists EQUIVALENT | sign-off `equiv`, `rtl`; `make equiv`, `equiv-final`, `equiv-b0`, `equiv-c0` |
-| Hand-off Liberty against flat timing | within 2 ps, both corners and modes | 0.60 ps | 0.61 ps | 0.61 ps | 0.97 ps | 1.19 ps | `make handoff-compare` |
-| Flat timing with the adders' CON to SN arc | no negative slack | met | met | met | met | met | `make arc-timing` (stands in for sign-off, see below) |
-| Latency, completion to issue | at most 9 cycles | 8, and 8 at worst over seeds 1 to 16 | 8 | 8 | 8, and 8 at worst over seeds 1 to 16 | 8 | testbench `test=latency`, `make bench-latency-seeds` |
-| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | `test=workload`, `make bench-sizes` |
-| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | `test=burst`, `make bench-sizes` |
-| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 52,760 after synthesis, 63,306 placed, taps and fill aside | 63,306 | 64,403 | 60,624 after synthesis, 70,395 placed | 52,357 after synthesis, 60,892 placed | sign-off `size` |
-| Mutants, at each configuration's period | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Coverage, at each configuration's period | 90% lines and branches | 99.1% lines, 98.7% branches | 99.1% lines, 98.7% branches | 99.5% lines, 98.7% branches | 99.1% lines, 98.7% branches | 99.1% lines, 98.7% branches | sign-off `coverage` |
+| Target | Limit | A0, 770 MHz (release 1.6, `3d1b992`) | B0, 800 MHz (release 1.6, `3d1b992`) | B1, 800 MHz (release 1.6, `3d1b992`) | C0, 900 MHz (release 1.6, `3d1b992`) | 1,024-slot derivative, 800 MHz (release 1.6, `3d1b992`) | Compact derivative, 800 MHz (release 1.6, `3d1b992`) | Source |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns, 1.25 ns and 1.1111 ns | setup +106.1 ps | setup +96.0 ps | setup +96.0 ps | setup +26.4 ps; the flow's timer +16.9 ps on sign-off's parasitics (`make c0-flow-timing`) | setup +67.9 ps | setup +56.0 ps | sign-off `slack` |
+| Hold, FF and SS, both modes | 0 | +8.4 ps | +8.4 ps | +8.1 ps | +6.3 ps | +9.8 ps | +9.3 ps | sign-off `slack` |
+| APB clock, scan shift | 100 MHz | met | met | met | met | met | met | sign-off `slack` |
+| Uncertainty | setup 3% of the period, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | sign-off `sdc` |
+| Port budgets | 35 / 45 / 40 / 40%, APB 40% | from the mean clock arrival | the same shares of 1.25 ns | the same shares of 1.25 ns | the same shares of 1.1111 ns; `presetn` wire bounded in the `pclk` domain | the same shares of 1.25 ns | the same shares of 1.25 ns | sign-off `sdc`, `clocks` |
+| Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0, C0) and 24,840 um2 (derivative); compact: 2.5:1, die at most 17,776 um2 | core 228.15 x 91.26 um, die 22,219 um2 | frozen, the same | frozen, the same as B0 | frozen, the same | core 241.65 x 96.66 um (48.1%), die 24,838 um2 | core 203.20 x 81.27 um (60.6%), die 17,762 um2 against 17,776 um2 | sign-off `goals`, `scripts/check_floorplan.py` |
+| Pins | wide ports north in order, APB, scan, clocks west | met | frozen, the same | frozen, the same as B0 | frozen, the same | met | met; west pins 0.768 um apart | `scripts/check_floorplan.py`, sign-off `frozen` |
+| Port registers at their pins | descriptor and APB means at most 20 um (compact) | | | | | | 9.0 um and 9.5 um | `make VARIANT=compact port-distance` |
+| Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | M8 and M9 frozen | M8 and M9 frozen | met | met | sign-off `routing`, `frozen` |
+| SLVT share | at most 28% | 3.8% | 3.9% | 3.9% | 5.9% | 4.7% | 2.9% | `scripts/check_targets.py`, `scripts/count_eco.py` |
+| Static IR drop (estimate) | at most 2.5% a rail | 1.50% (VSS) at 68.1 mW | 1.54% (VSS) at 70.1 mW | 1.54% (VSS) at 70.1 mW | 1.68% (VSS) at 76.9 mW | 1.22% at 71.2 mW | 1.55% (VSS) at 70.2 mW | sign-off `ir`, `power` |
+| ECO changes | at most 5% of A0's cells (B0, C0), 1% of B0's (B1) | | 60 of 63,306 (0.09%) | 427 of B0's 63,306 (0.67%): 259 added, 153 removed, 15 resized, none moved | 2,438 of 63,306 (3.85%), B0's 60 included | | | `scripts/count_eco.py`, `scripts/check_unmoved.py`, sign-off `frozen` |
+| Equivalence with the frozen RTL | proved | equiv and rtl pass; placed and final netlists EQUIVALENT | equiv and rtl pass, final netlist EQUIVALENT | equiv and rtl pass against the patched RTL; final netlist EQUIVALENT | equiv and rtl pass, each round's netlist EQUIVALENT | equiv and rtl pass; placed and final netlists EQUIVALENT | equiv and rtl pass; placed and final netlists EQUIVALENT | sign-off `equiv`, `rtl`; `make equiv`, `equiv-final`, `equiv-b0`, `equiv-c0` |
+| Hand-off Liberty against flat timing | within 2 ps, both corners and modes, with no port driver (bare) and with BUFx4 and 4 fF (driven) | 0.60 ps, 0.82 ps | 0.61 ps, 0.82 ps | 0.61 ps, 0.79 ps | 0.61 ps, 0.82 ps | 0.97 ps, 1.01 ps; `scan_in[6]` a listed miss at the driven point (3.5 ps) | 1.19 ps, 1.44 ps; three scan inputs listed misses at the driven point (up to 9.0 ps) | `make handoff-compare` |
+| Flat timing with the adders' CON to SN arc | no negative slack | met | met | met | met | met | met | `make arc-timing` (stands in for sign-off, see below) |
+| Latency, completion to issue | at most 9 cycles | 8, and 8 at worst over seeds 1 to 16 | 8 | 8 | 8 | 8, and 8 at worst over seeds 1 to 16 | 8 | testbench `test=latency`, `make bench-latency-seeds` |
+| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | `test=workload`, `make bench-sizes` |
+| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | `test=burst`, `make bench-sizes` |
+| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 52,760 after synthesis, 63,306 placed, taps and fill aside | 63,306 | 52,447 after synthesis of the patched RTL, 63,412 placed | 64,403 | 60,624 after synthesis, 70,395 placed | 52,357 after synthesis, 60,892 placed | sign-off `size` |
+| Mutants, at each configuration's period | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage, at each configuration's period | 90% lines and branches | 99.1% lines, 98.7% branches | 99.1% lines, 98.7% branches | 99.7% lines, 99.3% branches | 99.5% lines, 98.7% branches | 99.1% lines, 98.7% branches | 99.1% lines, 98.7% branches | sign-off `coverage` |
 
 The IR-drop figures hold under the bump plan of [doc/integration.rst](doc/integration.rst).
 The 512-slot size and its step rate limit are explained in [doc/status.rst](doc/status.rst#bump-plan-and-size).
@@ -60,21 +64,25 @@ The test command is `make ci`. For A0 it runs the sign-off command's design, tes
 mutant checks, the reference model and script tests, synthesis through
 global placement with the early sign-off and the floorplan check, and the
 equivalence check of the placed netlist. It then runs synthesis through the
-equivalence check for the 1,024-slot derivative and the compact derivative.
+equivalence check for the 1,024-slot derivative and the compact derivative,
+and lays B1's patched copies and runs the design and testbench checks on
+them.
 `.ci/run` installs what it needs and calls it. With an empty `HOME` on a
-clean clone of `7878ccf` it took 688 s while a release run shared the machine.
+clean clone of `6e599be` it took 963 s while a release run shared the machine.
 
 | Target | What it does |
-|---|---|
+|---|---|---|---|---|---|---|---|---|
 | `make bench` | the twelve testbench runs in Verilator |
 | `make model` | the two protocol models (needs the `rumur` package, outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make layout` | the A0 flow to GDS |
 | `make b0` | the B0 ECO rounds on the routed A0 database, to GDS |
 | `make c0` | the C0 ECO rounds at 900 MHz on the routed B0 database, to GDS in `build/c0` |
-| `make equiv-final`, `make equiv-b0`, `make equiv-c0` | the equivalence check against the RTL of the final A0 netlist (`SLOTS=1024` for the derivative), of B0's and of every C0 round's |
+| `make b1`, `make own-checks-b1`, `make b1-image` | the B1 functional ECO (LAST_TIMEOUT) on the routed B0 database, to GDS in `build/b1`; its counts, unmoved cells, equivalence with the patched RTL, scan shift and four-state checks; its picture |
+| `make ci-b1` | the patched copies of `rtl/` and `tb/` in `build/b1/src`, with the sign-off command's design and testbench checks on B1 (in `make ci`) |
+| `make equiv-final`, `make equiv-b0`, `make equiv-c0`, `make equiv-b1` | the equivalence check against the RTL of the final A0 netlist (`SLOTS=1024` for the derivative), of B0's, of every C0 round's, and of B1's against the patched RTL |
 | `make c0-start-endpoints ENDPOINT_SPEF=...`, `make c0-flow-timing` | the B0 layout's endpoints at 1111.1 ps, and a check that fails on negative setup slack in the flow's timer on C0 with sign-off's parasitics |
-| `make handoff` | GDS, LEF, netlist, SPEF for each corner, Liberty for each corner and mode, and SDC for each mode, for all five, in `build/handoff/a0`, `b0`, `c0`, `d1024` and `compact` |
+| `make handoff` | GDS, LEF, netlist, SPEF for each corner, Liberty for each corner and mode, and SDC for each mode, for all six, in `build/handoff/a0`, `b0`, `b1`, `c0`, `d1024` and `compact` |
 | `make images` | the unit picture and the north band congestion picture |
 | `make a0-endpoints ENDPOINT_SPEF=...` | worst setup endpoints by unit and class on a sign-off run's parasitics |
 | `make layout-1024`, `make signoff-1024` | the 1,024-slot derivative to GDS in `build/d1024`, and its sign-off and own checks (any flow target takes `SLOTS=1024`) |
@@ -84,23 +92,24 @@ clean clone of `7878ccf` it took 688 s while a release run shared the machine.
 | `make unit-regions` | the placed area of each unit in each region of the final layout (`VARIANT=compact` adds the report's box) |
 | `make compact-pitch-bad` | the floorplan check on the compact layout with A0's west pin pitch, which must fail |
 | `make port-distance` | the distance of each port register from its pin, placed and final (`SLOTS=1024` for the derivative) |
-| `make handoff-compare` | each release's Liberty views against its flat timing, by port group at both corners and in both modes (`make handoff-compare-bad` must fail on a changed arc) |
+| `make handoff-compare` | each release's Liberty views against its flat timing, by port group at both corners and in both modes, with no port driver and with BUFx4 on every input and 4 fF on every output (`make handoff-compare-bad` must fail on a changed arc, and on a changed slope at the driven point only) |
 | `make arc-timing` | flat timing of each release with the adders' CON to SN arc at both corners and modes, failing on negative slack (`make arc-timing-bad` must fail) |
 | `make compact-distance-bad` | the compact port distance bound on a layout with the intake and APB cells moved away, which must fail |
 | `make bench-latency-seeds` | `test=latency` over seeds 1 to 16 at both sizes (about 7 minutes, outside CI) |
 | `make reissue-copies` | the testbench on two altered copies of the stall monitor, which it must fail (about 9 minutes, outside CI) |
 | `make bench-age-periods` | `test=errors,seed=5` at 1298.7, 1250 and 1111.1 ps and at 1000 and 800 ps probes, at both sizes, with the exact step-age check's read length, tick, edge window and count of exact ages (about 10 minutes, in C0's own checks) |
 | `make bench-age-copies` | `test=errors,seed=5` at 1111.1 ps on two RTL copies whose step age is one tick off, which must fail on an OLDEST_AGE misread (about 6 minutes, in C0's own checks) |
-| `make signoff` | all five configurations side by side from a clean checkout, with the sign-off command, own checks and hand-off views of each, then `handoff-compare` and `arc-timing`; whole sign-off runs take one lock, one at a time |
-| `make release` | a recorded `make signoff`, then `signoff run --release` on all five |
+| `make signoff` | all six configurations side by side from a clean checkout, with the sign-off command, own checks and hand-off views of each, then `handoff-compare` and `arc-timing`; whole sign-off runs take one lock, one at a time |
+| `make release` | a recorded `make signoff`, then `signoff run --release` on all six |
 
 ## Tools
 
 You need the installed sign-off command `signoff` (the configurations are
 `signoff/viviers_ccs.toml`, `signoff/viviers_ccs_b0.toml`,
-`signoff/viviers_ccs_c0.toml`, `signoff/viviers_ccs_1024.toml` and
-`signoff/viviers_ccs_compact.toml`), OpenROAD, Yosys, Verilator, KLayout,
-the ASAP7 platform in `$FLOW_HOME`, and the synthesis, layout, simulation
+`signoff/viviers_ccs_b1.toml`, `signoff/viviers_ccs_c0.toml`,
+`signoff/viviers_ccs_1024.toml` and `signoff/viviers_ccs_compact.toml`),
+OpenROAD, Yosys, Verilator, KLayout, the Z3 solver (for B1's netlist
+patch), the ASAP7 platform in `$FLOW_HOME`, and the synthesis, layout, simulation
 and equivalence tools named in [tools/README.rst](tools/README.rst), which
 also says which tool runs each step. Make `build/` a link to a cache folder
 if you want results to outlive the checkout.
@@ -126,6 +135,13 @@ Each item is given in full in [doc/status.rst](doc/status.rst), under
 - The views carry no check at `rst_n` and `presetn`, and the reset ports
   are not compared; [doc/integration.rst](doc/integration.rst) gives the
   chip's checks.
+- Four scan inputs of the derivatives miss flat timing at the driven point
+  by up to 9.0 ps and are listed misses of `make handoff-compare`, because
+  their port wires are too resistive for a lumped pin model
+  ([Hand-off timing](doc/status.rst#hand-off-timing-and-the-adders-arc)).
+- In B1 no testbench run aims a read of LAST_TIMEOUT at the cycle of an
+  update, and the patch's solver proves only the sinks that share a source
+  with a changed cone; the equivalence check covers the rest.
 - The compact layout keeps 71.4 ps on the SRAM-launched paths, below B0's
   96 ps, and its placement kept 95.9 ps, 32 ps short of the plan's 128 ps
   ([Compact derivative](doc/status.rst#compact-derivative)).
@@ -141,9 +157,10 @@ Each item is given in full in [doc/status.rst](doc/status.rst), under
 - [doc/interface.rst](doc/interface.rst): ports, fields, registers and every outcome that verification needs
 - [doc/integration.rst](doc/integration.rst): integration notes and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [doc/release.rst](doc/release.rst): what releases 1.0 to 1.5 contain
-- [doc/status.rst](doc/status.rst): the sign-off status, the B0 and C0 rounds, the compact derivative, the RTL freeze and every open item in full
+- [doc/release.rst](doc/release.rst): what releases 1.0 to 1.6 contain
+- [doc/status.rst](doc/status.rst): the sign-off status, the B0 and C0 rounds, the B1 ECO, the compact derivative, the RTL freeze and every open item in full
 - [runs/](runs/index.rst): the table of runs and the record of each run that decided something
 
 The RTL is frozen at commit `72d21c2`, and [doc/status.rst](doc/status.rst)
-gives the rule for a later change.
+gives the rule for a later change. B1's change stands as patches in `eco/`
+that make applies to copies in `build/b1/src`.
