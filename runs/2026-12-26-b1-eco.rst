@@ -11,17 +11,16 @@ typical-only view and are estimates.
 The change by unit
 ------------------
 
-=====================  ==========================================================  ==========
-Unit                   Change                                                       New flops
-=====================  ==========================================================  ==========
-Each scoreboard bank   ``count_timeout_rail``: the row's rail, beside its timeout    24
-                       count
-Top                    Pick of the lowest bank with a timeout in effect, and         3
+=====================  ==================================================================  ==========
+Unit                   Change                                                              New flops
+=====================  ==================================================================  ==========
+Each scoreboard bank   ``count_timeout_rail``: the row's rail, beside its timeout count    24
+Top                    Pick of the lowest bank with a timeout in effect, and               3
                        ``count_timeout_rail_q`` beside ``count_timeouts_q``
-APB core               ``timeout_rail_step_q``, LAST_TIMEOUT (rail and bit 31), and  7
+APB core               ``timeout_rail_step_q``, LAST_TIMEOUT (rail and bit 31), and        7
                        index 7 of the read select
-APB side               0x11C decoded as a core register, ID 0x56434302               0
-=====================  ==========================================================  ==========
+APB side               0x11C decoded as a core register, ID 0x56434302                     0
+=====================  ==================================================================  ==========
 
 The patch found the changed logic
 ---------------------------------
