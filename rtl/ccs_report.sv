@@ -131,24 +131,20 @@ module ccs_report
 
   // Find the oldest active step
   logic [STEPS-1:0]   after_next;
-  logic [6:0]         next_id_q;
   logic [STEPS-1:0]   oldest_onehot;
   logic [STEPS-1:0]   oldest_onehot_q;
   logic               any_active;
   logic               any_active_q;
-  logic [6:0]         oldest_found;
   logic [STEPS-1:0]   oldest_at_or_above;
-  logic [6:0]         oldest_q;
   logic [STEPS-1:0]   oldest_mask_q;
 
-  // Register the mask of ids at or after the next allocation
+  // Register the mask of ids after the newest step
+  // A step taken at this edge is the newest, so the search must start past it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_next <= '1;
-      next_id_q <= '0;
     end else begin
-      after_next <= ~((STEPS'(1) << next_id) - STEPS'(1));
-      next_id_q <= next_id;
+      after_next <= ~((STEPS'(1) << next_id) - STEPS'(1)) & ~accept_hit;
     end
   end
 
@@ -159,8 +155,10 @@ module ccs_report
     .any(any_active)
   );
 
-  // Encode the oldest step a cycle later. No pick or report can notice, because a new step has no
-  // ready chunk and no pending report for several cycles after its acceptance.
+  // Register the oldest step
+  // The pick masks lag the flags by two cycles. No pick can notice, because the only step that the
+  // lag can put first is a new one, and a new step has no ready chunk and no pending report for
+  // several cycles after its acceptance.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest_onehot_q <= '0;
@@ -172,25 +170,17 @@ module ccs_report
   end
 
   always_comb begin
-    oldest_found = '0;
-    for (int i = 0; i < STEPS; i++) begin
-      if (oldest_onehot_q[i]) begin
-        oldest_found = oldest_found | 7'(i);
-      end
-    end
     oldest_at_or_above = oldest_onehot_q;
     for (int level = 0; level < 7; level++) begin
       oldest_at_or_above = oldest_at_or_above | (oldest_at_or_above << (1 << level));
     end
   end
 
-  // Keep the oldest id and the mask of ids at or after it
+  // Keep the mask of ids at or after the oldest step
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      oldest_q <= '0;
       oldest_mask_q <= '1;
     end else begin
-      oldest_q <= any_active_q ? oldest_found : next_id_q;
       oldest_mask_q <= any_active_q ? oldest_at_or_above : after_next;
     end
   end
@@ -214,16 +204,29 @@ module ccs_report
     end
   end
 
-  // Age the oldest step
+  // Age the oldest step at the cycle of its search
+  // The found step may leave or its id be taken again after the search, so its tick is read
+  // before any new step can overwrite it and compared with the tick count of the search cycle.
+  logic [11:0] search_now_q;
+  logic [11:0] oldest_tick;
   logic [11:0] oldest_age_q;
   logic        oldest_valid_q;
 
+  always_comb begin
+    oldest_tick = '0;
+    for (int i = 0; i < STEPS; i++) begin
+      oldest_tick = oldest_tick | (accept_tick_q[i] & {12{oldest_onehot_q[i]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      search_now_q <= '0;
       oldest_age_q <= '0;
       oldest_valid_q <= 1'b0;
     end else begin
-      oldest_age_q <= active_q[oldest_q] ? now - accept_tick_q[oldest_q] : '0;
+      search_now_q <= now;
+      oldest_age_q <= any_active_q ? search_now_q - oldest_tick : '0;
       oldest_valid_q <= |active_q;
     end
   end

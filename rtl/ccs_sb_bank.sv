@@ -42,6 +42,7 @@ module ccs_sb_bank
   input  logic [6:0]     scan_row,
   input  logic           scan_force,
   output logic           scan_taken,
+  output logic           read_completion,
 
   output logic           scan_result_valid,
   output logic [6:0]     scan_result_row,
@@ -231,6 +232,8 @@ module ccs_sb_bank
     .write_data(write_data),
     .write_mask(write_mask)
   );
+
+  assign read_completion = op_q.kind == OP_RECEIVE || op_q.kind == OP_SENT;
 
   // Forward a write of the same row at the read edge
   always_ff @(posedge clk) begin

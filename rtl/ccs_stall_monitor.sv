@@ -15,6 +15,7 @@ module ccs_stall_monitor
   output logic [6:0]     scan_row [8],
   output logic [7:0]     scan_force,
   input  logic [7:0]     scan_taken,
+  input  logic [7:0]     read_completion,
   input  logic [7:0]     read_wasted,
   input  logic [7:0]     scan_result_valid,
   input  logic [6:0]     scan_result_row [8],
@@ -95,6 +96,10 @@ module ccs_stall_monitor
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [6:0]  pointer_q;
     logic [6:0]  starve_q;
+    logic [6:0]  starve_count;
+    logic        judging_q;
+    logic        judged_q;
+    logic        judged_kept;
     logic        result_valid_q;
     logic [6:0]  result_row_q;
     scan_view_t  result_q;
@@ -147,19 +152,38 @@ module ccs_stall_monitor
       end
     end
 
-    // Count dropped completions that took the read port from the scan
+    // Count completions taken since the last scan read
+    // A completion counts from its read until the bank keeps it, because a drop is known only two
+    // edges after the read. Completions read before a scan read belong to the previous count.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         starve_q <= '0;
-      end else if (scan_taken[b]) begin
-        starve_q <= '0;
-      end else if (read_wasted[b] && 32'(starve_q) < STARVE_LIMIT) begin
-        starve_q <= starve_q + 7'd1;
+        judging_q <= 1'b0;
+        judged_q <= 1'b0;
+      end else begin
+        judging_q <= read_completion[b] & ~scan_taken[b];
+        judged_q <= judging_q & ~scan_taken[b];
+        if (scan_taken[b]) begin
+          starve_q <= '0;
+        end else begin
+          starve_q <= starve_count;
+        end
       end
     end
 
+    assign judged_kept = judged_q & ~read_wasted[b];
+    assign starve_count = starve_q + 7'(read_completion[b]) - 7'(judged_kept);
+
     assign scan_row[b] = pointer_q;
-    assign scan_force[b] = 32'(starve_q) >= STARVE_LIMIT;
+    assign scan_force[b] = 32'(starve_count) >= STARVE_LIMIT;
+
+    // Check that the count stays within the limit
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (32'(starve_q) <= STARVE_LIMIT)
+          else $error("scan starvation count past its limit in bank %0d", b);
+      end
+    end
 
     // Queue TIMEOUT operations
     always_ff @(posedge clk) begin

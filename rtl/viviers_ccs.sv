@@ -371,6 +371,7 @@ module viviers_ccs #(
   logic [6:0]  scan_row [8];
   logic [7:0]  scan_force;
   logic [7:0]  scan_taken;
+  logic [7:0]  read_completion;
   logic [7:0]  scan_result_valid;
   logic [6:0]  scan_result_row [8];
   scan_view_t  scan_result_entry [8];
@@ -439,6 +440,7 @@ module viviers_ccs #(
       .scan_row(scan_row[b]),
       .scan_force(scan_force[b]),
       .scan_taken(scan_taken[b]),
+      .read_completion(read_completion[b]),
       .scan_result_valid(scan_result_valid[b]),
       .scan_result_row(scan_result_row[b]),
       .scan_result_entry(scan_result_entry[b]),
@@ -495,6 +497,7 @@ module viviers_ccs #(
     .scan_row(scan_row),
     .scan_force(scan_force),
     .scan_taken(scan_taken),
+    .read_completion(read_completion),
     .read_wasted(read_wasted),
     .scan_result_valid(scan_result_valid),
     .scan_result_row(scan_result_row),
