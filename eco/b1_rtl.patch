@@ -108,10 +108,10 @@ index 39263db..f4c9232 100644
        5'd16: read_select = {24'd0, active_steps};
        default: read_select = '0;
 diff --git a/rtl/ccs_sb_bank.sv b/rtl/ccs_sb_bank.sv
-index b2e9f4e..8f61782 100644
+index 5150b86..bfe7f83 100644
 --- a/rtl/ccs_sb_bank.sv
 +++ b/rtl/ccs_sb_bank.sv
-@@ -73,7 +73,8 @@ module ccs_sb_bank
+@@ -74,7 +74,8 @@ module ccs_sb_bank
    output logic           count_accepted,
    output logic           count_stale,
    output logic           count_malformed,
@@ -121,7 +121,7 @@ index b2e9f4e..8f61782 100644
  );
  
    localparam int ROWS = CHUNK_SLOTS / 8;
-@@ -385,6 +386,7 @@ module ccs_sb_bank
+@@ -388,6 +389,7 @@ module ccs_sb_bank
        count_stale <= 1'b0;
        count_malformed <= 1'b0;
        count_timeout <= 1'b0;
@@ -129,7 +129,7 @@ index b2e9f4e..8f61782 100644
        read_wasted <= 1'b0;
      end else begin
        read_wasted <= stale | malformed;
-@@ -392,6 +394,7 @@ module ccs_sb_bank
+@@ -395,6 +397,7 @@ module ccs_sb_bank
        count_stale <= stale;
        count_malformed <= malformed;
        count_timeout <= accept_timeout;
@@ -138,7 +138,7 @@ index b2e9f4e..8f61782 100644
    end
  
 diff --git a/rtl/viviers_ccs.sv b/rtl/viviers_ccs.sv
-index f139b4c..d28e2a7 100644
+index 3b656ad..c9c673d 100644
 --- a/rtl/viviers_ccs.sv
 +++ b/rtl/viviers_ccs.sv
 @@ -162,6 +162,7 @@ module viviers_ccs #(
@@ -157,7 +157,7 @@ index f139b4c..d28e2a7 100644
      .count_reports(count_reports),
      .oldest_age(oldest_age),
      .oldest_valid(oldest_valid),
-@@ -402,6 +404,7 @@ module viviers_ccs #(
+@@ -403,6 +405,7 @@ module viviers_ccs #(
    logic [7:0]  bank_stale;
    logic [7:0]  bank_malformed;
    logic [7:0]  bank_timeout;
@@ -165,7 +165,7 @@ index f139b4c..d28e2a7 100644
    logic [7:0]  read_wasted;
  
    for (genvar b = 0; b < 8; b++) begin : g_bank
-@@ -464,7 +467,8 @@ module viviers_ccs #(
+@@ -466,7 +469,8 @@ module viviers_ccs #(
        .count_accepted(bank_accepted[b]),
        .count_stale(bank_stale[b]),
        .count_malformed(bank_malformed[b]),
@@ -175,7 +175,7 @@ index f139b4c..d28e2a7 100644
      );
    end
  
-@@ -706,6 +710,7 @@ module viviers_ccs #(
+@@ -709,6 +713,7 @@ module viviers_ccs #(
    logic [3:0] accepted_total;
    logic [3:0] stale_total;
    logic [3:0] timeout_total;
@@ -183,7 +183,7 @@ index f139b4c..d28e2a7 100644
  
    always_comb begin
      malformed_total = malformed_carry_q;
-@@ -713,6 +718,7 @@ module viviers_ccs #(
+@@ -716,6 +721,7 @@ module viviers_ccs #(
      accepted_total = '0;
      stale_total = '0;
      timeout_total = '0;
@@ -191,7 +191,7 @@ index f139b4c..d28e2a7 100644
      for (int i = 0; i < 8; i++) begin
        malformed_total = malformed_total + {4'd0, port_malformed_q[i]} + {4'd0, bank_malformed[i]};
        issued_total = issued_total + {3'd0, issue_fire[i]};
-@@ -720,6 +726,11 @@ module viviers_ccs #(
+@@ -723,6 +729,11 @@ module viviers_ccs #(
        stale_total = stale_total + {3'd0, bank_stale[i]};
        timeout_total = timeout_total + {3'd0, bank_timeout[i]};
      end
@@ -203,7 +203,7 @@ index f139b4c..d28e2a7 100644
    end
  
    // Carry malformed counts above fifteen into the next cycle
-@@ -732,12 +743,14 @@ module viviers_ccs #(
+@@ -735,12 +746,14 @@ module viviers_ccs #(
        count_stale_q <= '0;
        count_malformed_q <= '0;
        count_timeouts_q <= '0;
