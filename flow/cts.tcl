@@ -108,6 +108,113 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Split clock gate branches over the slew limit
+# The tree builder hangs the clock gates high in the tree, several on one buffer, and gates of distant units then share a branch that no buffer size can bring under the limit. The group of nearby gates closest to the branch's driver stays on it, and each other group gets a buffer of the same size at its centre, fed from the same net, so every gate keeps its level in the tree.
+set split_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    set worst 0.0
+    set gates_only 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+            if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gates_only 0
+            }
+        }
+    }
+    if {$driver eq "" || !$gates_only || $worst <= $clock_slew_limit} {
+        continue
+    }
+
+    # Group the gates that lie within the cluster diameter of a group's first gate
+    set groups {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set placed 0
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+            lassign [lindex $groups $g 0] first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $clock_cluster_diameter * 1000} {
+                set group [lindex $groups $g]
+                lset groups $g [lappend group [list $x $y $iterm]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list [list $x $y $iterm]]
+        }
+    }
+    if {[llength $groups] < 2} {
+        continue
+    }
+
+    # Keep the group nearest the driver on it, and drive each other group from a buffer at its centre
+    lassign [$driver getLocation] driver_x driver_y
+    set nearest 0
+    set nearest_distance ""
+    set centres {}
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+        set sum_x 0
+        set sum_y 0
+        foreach member [lindex $groups $g] {
+            incr sum_x [lindex $member 0]
+            incr sum_y [lindex $member 1]
+        }
+        set count [llength [lindex $groups $g]]
+        set centre_x [expr {$sum_x / $count}]
+        set centre_y [expr {$sum_y / $count}]
+        lappend centres [list $centre_x $centre_y]
+        set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+            set nearest $g
+            set nearest_distance $distance
+        }
+    }
+    set feed_net ""
+    foreach driver_pin [$driver getITerms] {
+        if {[$driver_pin isInputSignal] && [$driver_pin getNet] ne "NULL"} {
+            set feed_net [$driver_pin getNet]
+        }
+    }
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+        if {$g == $nearest} {
+            continue
+        }
+        lassign [lindex $centres $g] centre_x centre_y
+        set buffer [odb::dbInst_create $block [$driver getMaster] "clock_gate_buffer_$split_index"]
+        $buffer setLocation $centre_x $centre_y
+        $buffer setPlacementStatus PLACED
+        set gate_net [odb::dbNet_create $block "clock_gate_$split_index"]
+        $gate_net setSigType CLOCK
+        foreach buffer_pin [$buffer getITerms] {
+            if {[$buffer_pin isInputSignal]} {
+                $buffer_pin connect $feed_net
+            } elseif {[$buffer_pin isOutputSignal]} {
+                $buffer_pin connect $gate_net
+            }
+        }
+        foreach member [lindex $groups $g] {
+            [lindex $member 2] connect $gate_net
+        }
+        incr split_index
+    }
+    puts [format "clock: %s split into %d gate branches for %.1f ps" [$net getName] [llength $groups] $worst]
+}
+if {$split_index > 0} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Upsize tree drivers over the slew limit
 # The tree builder can leave a branch whose loads are over the slew limit at the slow corner. Its driver is then swapped for the next larger clock buffer, and the tree cells are legalized again.
 set clock_sizes [list {*}$clock_buffers $sram_clock_buffer $clock_root_buffer]
