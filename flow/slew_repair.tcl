@@ -7,16 +7,38 @@ source eco/steps.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $route_layers -clock $clock_layers
 
+# Route again a round that the router left open
+# A round whose route ends with violations writes its database as failed. The router ends a call whose violation count no longer falls, and a call in a session of its own that starts from those wires was seen to close such a route where further calls in the first session did not.
+set route_again [string match *.failed.odb $::env(STAGE_IN)]
+lassign [split $route_layers -] bottom_layer top_layer
+if {$route_again} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -droute_end_iter $route_iterations -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1 {*}$::env(ROUTE_ARGS)
+    set violations [eco_violations $::env(STAGE_OUT).drc.rpt]
+    set antenna_count [check_antennas -report_file $::env(STAGE_OUT).antenna.rpt]
+    puts "route: $violations routing violations, $antenna_count antenna violations after routing again"
+    if {$violations > 0 || $antenna_count > 0} {
+        error "route: $violations routing violations and $antenna_count antenna violations remain after routing again"
+    }
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+}
+
 # Read the extraction of the routed wires
 # The detailed router takes some nets between the channels over a bank far around it, and their drivers then miss the slew limit that the global-route estimate met.
 # The extraction comes from a session of its own, because extracting here would drop the router's patches from the database.
-foreach corner $corners {
-    read_spef -corner $corner $::env(STAGE_SPEF)
+set slew_before 0
+set cap_before 0
+if {!$route_again} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(STAGE_SPEF)
+    }
+    report_check_types -max_slew -max_capacitance -violators
+    set slew_before [sta::max_slew_violation_count]
+    set cap_before [sta::max_capacitance_violation_count]
+    puts "route: $slew_before slew and $cap_before capacitance violations on the extracted wires"
 }
-report_check_types -max_slew -max_capacitance -violators
-set slew_before [sta::max_slew_violation_count]
-set cap_before [sta::max_capacitance_violation_count]
-puts "route: $slew_before slew and $cap_before capacitance violations on the extracted wires"
 
 # Repair the drivers and route their nets again
 # Only the cells that the repair adds or resizes move, and only the nets on their pins are routed again.
@@ -35,7 +57,6 @@ if {$slew_before > 0 || $cap_before > 0} {
         puts "route: [llength $changed] cells changed, $cleared nets to route again"
     }
     global_route -end_incremental
-    lassign [split $route_layers -] bottom_layer top_layer
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -droute_end_iter $route_iterations -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1 {*}$::env(ROUTE_ARGS)
     set violations [eco_violations $::env(STAGE_OUT).drc.rpt]
@@ -64,7 +85,11 @@ report_check_types -max_slew -max_capacitance -violators
 set slew_after [sta::max_slew_violation_count]
 set cap_after [sta::max_capacitance_violation_count]
 source flow/timing_report.tcl
-puts "route: $slew_after slew and $cap_after capacitance violations after the repair of [llength $changed] cells"
+if {$route_again} {
+    puts "route: $slew_after slew and $cap_after capacitance violations after routing again"
+} else {
+    puts "route: $slew_after slew and $cap_after capacitance violations after the repair of [llength $changed] cells"
+}
 if {$::env(SLEW_LAST_ROUND) && ($slew_after > 0 || $cap_after > 0)} {
     error "route: $slew_after slew and $cap_after capacitance violations remain on the extracted wires"
 }

@@ -149,7 +149,7 @@ $(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/7_2_route.inputs
 route: $(FLOW_DIR)/7_2_route.odb
 
 # Slew repair on the extracted routes, where the size's settings ask for it
-# Each round reads the database and extraction of the round before and routes the nets it touched again. Only the last round fails on a violation that is left.
+# Each round reads the database and extraction of the round before and routes the nets it touched again. Only the last round fails on a slew violation that is left. A round whose route the router leaves open is routed again once, from its failed database, in a session of its own.
 ROUTED_DB := $(FLOW_DIR)/7_2_route.odb
 ifeq ($(ROUTED_SLEW_REPAIR),1)
 extract_inputs := flow/extract.tcl $(flow_common) $(FLOW_DIR)/7_2_route.odb
@@ -168,7 +168,15 @@ $(FLOW_DIR)/7_3_slew$(1).spef: $(FLOW_DIR)/7_3_slew$(1).odb
 $(FLOW_DIR)/7_3_slew$(1).odb: export STAGE_SPEF := $(3)
 $(FLOW_DIR)/7_3_slew$(1).odb: export SLEW_LAST_ROUND := $(if $(filter $(1),$(lastword $(SLEW_ROUNDS))),1,0)
 $(FLOW_DIR)/7_3_slew$(1).odb: $(FLOW_DIR)/7_3_slew$(1).inputs
-	$$(call layout_stage,flow/slew_repair.tcl,$(2),$(FLOW_DIR)/7_3_slew$(1))
+	@rm -f $(FLOW_DIR)/7_3_slew$(1).failed.odb $(FLOW_DIR)/7_3_slew$(1).again.log
+	@echo "flow: 7_3_slew$(1) from $(notdir $(2))"
+	@STAGE_IN=$(2) STAGE_OUT=$(FLOW_DIR)/7_3_slew$(1) $$(call run_layout,flow/slew_repair.tcl) > $(FLOW_DIR)/7_3_slew$(1).log 2>&1 \
+	  || { test -f $(FLOW_DIR)/7_3_slew$(1).failed.odb && grep "^route:" $(FLOW_DIR)/7_3_slew$(1).log && \
+	       echo "flow: 7_3_slew$(1) routed again from its failed database" && \
+	       STAGE_IN=$(FLOW_DIR)/7_3_slew$(1).failed.odb STAGE_OUT=$(FLOW_DIR)/7_3_slew$(1) $$(call run_layout,flow/slew_repair.tcl) \
+	         > $(FLOW_DIR)/7_3_slew$(1).again.log 2>&1 && cat $(FLOW_DIR)/7_3_slew$(1).again.log >> $(FLOW_DIR)/7_3_slew$(1).log; } \
+	  || (tail -30 $(FLOW_DIR)/7_3_slew$(1).log; test ! -f $(FLOW_DIR)/7_3_slew$(1).again.log || tail -30 $(FLOW_DIR)/7_3_slew$(1).again.log; exit 1)
+	@grep -E "^(route|timing):" $(FLOW_DIR)/7_3_slew$(1).log || true
 endef
 $(eval $(call slew_round,1,$(FLOW_DIR)/7_2_route.odb,$(FLOW_DIR)/7_2_route_rc.spef))
 $(eval $(call slew_round,2,$(FLOW_DIR)/7_3_slew1.odb,$(FLOW_DIR)/7_3_slew1.spef))
