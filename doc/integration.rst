@@ -27,16 +27,18 @@ Clocks and resets
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz
    * - ``rst_n``
-     - Active low, asserted asynchronously, at least 4 ``pclk`` cycles
-       (40 ns) and 4 ``clk`` cycles long
+     - Active low, at least 4 ``pclk`` cycles (40 ns) and 4 ``clk`` cycles
+       long. Asserted in step with ``clk``, within the arrival given under
+       Reset inputs, and released at any phase
      - Passed straight to the flops with ``test_mode`` at 1
    * - ``presetn``
-     - Active low, asserted asynchronously, at least 4 ``pclk`` cycles long
+     - Active low, at least 4 ``pclk`` cycles long. Asserted in step with
+       ``pclk``, within the arrival given under Reset inputs, and released
+       at any phase
      - Passed straight to the flops with ``test_mode`` at 1
 
 Both clocks must run while either reset is asserted, because each domain
-must see the other's reset. You may release each reset at any phase of its
-clock, because each is synchronized inside the block. The block is timed
+must see the other's reset. The block is timed
 with 39 ps of setup uncertainty on ``clk`` at both frequencies and 8 ps of
 hold uncertainty. Your clock at the ``clk`` pin must not need more.
 
@@ -60,10 +62,11 @@ Bring the block up from power-on as follows:
 #. Send descriptors once ``desc_ready`` is high. It rises when the banks are
    clear, the configuration has reached the core and ENABLE is set.
 
-A core reset alone restarts the step ids and laps from 0, so a completion
-from before the reset could match a new chunk. The APB side therefore clears
-CTRL.ENABLE and sets STATUS[2] (CORE_RESTARTED), and ENABLE stays 0 until you
-restart the block:
+After a core reset, alone or with an APB reset, the step ids and laps
+restart from 0, so a completion from before the reset could match a new
+chunk. ENABLE is then 0. After a core reset alone the APB side also sets
+STATUS[2] (CORE_RESTARTED), which keeps ENABLE at 0 until it is cleared.
+After both resets CORE_RESTARTED reads 0. Restart the block as follows:
 
 #. Have the transport engine discard every issue and completion from before
    the reset.
@@ -196,8 +199,7 @@ You must check the following at chip level for each release:
 Set no hold or removal requirement on either reset at the block's pin,
 because each synchronizer resamples the release with two flops. The
 arrival bound follows from the handshake outputs, which must drop within a
-cycle of the reset's assertion. Both resets may be asynchronous to their
-clocks at the source. The block's side of each bound is met in every
+cycle of the reset's assertion. The block's side of each bound is met in every
 release at both corners by sign-off, and the comparison below leaves the
 reset ports out for the same reason as the views.
 

@@ -32,7 +32,7 @@ directions of an interface.
    * - ``rst_n``
      - in
      - 1
-     - async
+     - ``clk`` (assertion)
      - Core reset, active low
    * - ``desc_valid``, ``desc_ready``, ``desc_data``
      - in, out, in
@@ -62,7 +62,7 @@ directions of an interface.
    * - ``presetn``
      - in
      - 1
-     - async
+     - ``pclk`` (assertion)
      - APB reset, active low
    * - ``psel``, ``penable``, ``pwrite``
      - in
@@ -158,11 +158,15 @@ chunk is picked, oldest by step from the oldest active step id onwards,
 circularly, and within a step by chunk index. Two cycles later the chunk goes
 to the eligible rail with the lowest load, and the lower rail number breaks a
 tie. A rail is eligible when it is enabled in RAIL_EN, it holds fewer than two
-chunks (counting one on its way to its registers), and its load plus the
-chunk size is at most 255. When no rail is eligible at that point, or the
+chunks (counting one on its way to its registers and one that the engine
+takes at the edge of the choice), and its load plus the chunk size is at
+most 255. When no rail is eligible at that point, or the
 chunk's step record could not be read in time, the chunk goes back to the
 ready set a cycle later and is picked again. A younger chunk can then be
-issued ahead of it.
+issued ahead of it. Such a chunk can be picked again four cycles after its
+last pick, so four or more older ready chunks that fit no rail take every
+pick, and younger chunks then wait until a sent completion or a TIMEOUT
+releases load.
 
 The load of a rail is the sum of the sizes of the chunks chosen for it and
 not yet released by a sent completion or a TIMEOUT. A chunk's size is
@@ -381,7 +385,8 @@ applies gives the outcome.
    * - A reserved bit is set, or the chunk index is ``MAX_CHUNKS`` or more
      - Dropped at the port
      - MALFORMED
-   * - Its step is active but not all its chunks are initialized
+   * - Its step is active but not all its chunks are initialized (a
+       malformed step: until two cycles after its record is written)
      - Waits in the port register until they are
      - None yet
    * - Its step was not active, or was malformed, when the completion was
@@ -412,7 +417,8 @@ applies gives the outcome.
      - STALE
 
 No dropped completion changes any state other than its counter. A chunk with
-no dependencies is ready as soon as it is initialized.
+no dependencies is ready as soon as it is initialized. A completion taken at
+the edge at which its step's report is taken finds the step active.
 
 Reports
 -------
@@ -439,13 +445,23 @@ to two reports can leave ahead of an older step that became pending after
 they were chosen. When a report is taken, its step stops being active and
 its id can be used again.
 
+While the report queue has room, a step's report is chosen at the fifth
+``clk`` edge after the edge at which the sent completion that releases its
+last chunk is taken at the pins, when that completion goes to its bank
+without waiting, or at the third edge after its last chunk leaves a rail
+register (the issue transfer of a copy), whichever is later. With the queue
+empty and ``rpt_ready`` high, ``rpt_valid`` is first sampled high at the
+third edge after the choice.
+
 Rates
 -----
 
 The figures below were measured by the testbench runs named in the table,
-in the default build of 512 slots. The runs ``test=workload``,
-``test=burst`` and ``test=rates`` were repeated at 1024 slots
-(``scripts/bench_sizes.sh``) and gave the same figures except where stated.
+in the default build of 512 slots, with the traffic given after the table.
+A figure holds for that traffic, and other traffic can give more or less.
+The runs ``test=workload``, ``test=burst`` and ``test=rates`` were repeated
+at 1024 slots (``scripts/bench_sizes.sh``) and gave the same figures except
+where stated.
 
 .. list-table::
    :header-rows: 1
@@ -471,9 +487,17 @@ in the default build of 512 slots. The runs ``test=workload``,
      - 398 per 1,000 cycles (393 at 1024 slots). The single-port step table
        guarantees at least 333, one chunk every three cycles
      - ``test=rates``
-   * - Issues, d of 6, 7 or 8 dependencies a chunk
-     - 8 / (3 + d) a cycle (889, 800 or 727 per 1,000 cycles), derived
-     - Not measured
+   * - Issues, d dependencies a chunk, bound
+     - At most 8 / (3 + d) a cycle, the bound of the banks' write ports
+       (889, 800 and 727 per 1,000 cycles for d = 6, 7 and 8). It is no
+       sustained rate
+     - Derived
+   * - Issues, four-chunk steps with d dependencies a chunk
+     - 1,000 per 1,000 cycles for d up to 4, then 897, 809, 735 and 674
+       for d = 5 to 8 (900, 810, 737 and 672 at 1024 slots). With each
+       receive on a random port: 963 at d = 3, 792 at d = 4 and 689 at
+       d = 5
+     - Dependency run (runs/2026-12-27-interface-figures.rst)
    * - Completions into eight different banks, issue path idle
      - 8,000 per 1,000 cycles
      - ``test=burst``
@@ -492,11 +516,53 @@ Latency is counted from the edge at which the receive completion is taken
 (edge 1) to the first edge at which the dependent chunk's issue valid is
 sampled high.
 
+In every run below, descriptors are presented whenever the testbench has
+one, every issue port and ``rpt_ready`` are held high, and each sent
+completion comes on the port of the rail that took the issue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Traffic
+   * - ``test=workload``
+     - Steps of four chunks (eight at 1024 slots), 0 to 2 dependencies a
+       chunk and sizes 1 to 8, presented without a gap. Each receive comes
+       on a random port 0 to 24 cycles after the descriptor handshake, and
+       each sent completion 4 to 40 cycles after its issue transfer. The
+       rate is counted over 4,000 cycles after the first 400 issues
+   * - ``test=rates``
+     - Steps of four, then two, then one chunk, with no dependencies and
+       sizes 1 to 4, presented without a gap. Each sent completion comes 2
+       to 6 cycles after its issue transfer. Each rate is counted over 600
+       cycles after 60 issues
+   * - ``test=burst``, issue path idle
+     - 512 chunks (128 steps of four chunks, 64 of eight at 1024 slots) with
+       eight dependencies each and size 1 are taken first. The receives
+       for dependency numbers 0 to 6 of every chunk are then presented
+       together, each on the port of its chunk's bank, and counted over
+       400 cycles after the first 128
+   * - ``test=burst``, issue at full rate
+     - 40 such steps wait while 80 steps with no dependencies issue, and
+       the sent completions of those issues are held back. The receives
+       for numbers 0 to 6 of the waiting steps are then presented on their
+       banks' ports, and completions and issues are counted over 120 cycles
+       (200 at 1024 slots)
+   * - Dependency run
+     - Steps of four chunks with d dependencies a chunk and sizes 1 to 2,
+       presented without a gap. Each receive comes on the port of its
+       chunk's bank at a random 8 to 12 cycles after the descriptor
+       handshake, and each sent completion 1 to 2 cycles after its issue
+       transfer. Each rate is counted over 4,000 cycles after 400 issues
+
 The step table is a single-port macro. A step uses it once for its record
 write, once for its report and once for each record read that misses the
 four-entry record cache, so that port limits steps of one and two chunks.
 Each chunk costs its bank 3 + d write-port cycles, which limits steps with
-more than five dependencies a chunk. With issue at full rate, INIT and ISSUE
+more than four dependencies a chunk. The banks reach the bound of 8 / (3 + d)
+issues a cycle only when some port offers every bank a completion in every
+cycle, and a cycle in which a bank is offered none is lost to it. With issue at full rate, INIT and ISSUE
 writes take part of every bank's write port, which leaves 6,000 completions
 per 1,000 cycles. At 1024 slots the busy figure reads 4,640 in the run's
 window, because the intake takes eight-chunk steps ahead of issue and each
@@ -602,8 +668,8 @@ Addresses are byte addresses of 32-bit words. Reserved bits read as zero.
      - [0] 1 while the APB side sees the core in reset. [1] 1 when the core
        holds the current configuration, that is, it has taken a bundle
        since its last reset and no later write is still to be sent.
-       [2] CORE_RESTARTED, set when the APB side sees a core reset, cleared
-       by writing 1
+       [2] CORE_RESTARTED, set when the APB side, out of its own reset,
+       sees the core enter reset, cleared by writing 1
    * - 0x100
      - ISSUED
      - RO, core
@@ -666,12 +732,12 @@ unmapped, and so is 0x11C in every release but B1. An access to an unmapped addr
 write and every access that ends with ``pslverr``.
 
 Writes, and reads of registers on ``pclk``, complete in their first access
-cycle. Reads of core registers keep ``pready`` low for about six ``pclk``
-cycles until the core answers. Core registers hold their values through an
-APB reset and return to 0 at a core reset. Each counter includes an event at
-most eight core cycles after it, much less than one core register read
-takes, and LAST_TIMEOUT records a timeout within the same bound, in the same
-cycle as TIMEOUTS counts it. MALFORMED can see 16 events in one cycle. It adds at most 15 a cycle
+cycle. Reads of core registers keep ``pready`` low for six ``pclk`` cycles
+until the core answers. Core registers hold their values through an APB
+reset and return to 0 at a core reset. Every core register, LOAD<r>, ACTIVE
+and OLDEST_AGE included, includes an event at most eight core cycles after
+it, much less than one core register read takes, and LAST_TIMEOUT records a
+timeout in the same cycle as TIMEOUTS counts it. MALFORMED can see 16 events in one cycle. It adds at most 15 a cycle
 and carries the rest into the next cycle.
 
 CTRL.ENABLE, RAIL_EN, PRESCALE and TIMEOUT0 to TIMEOUT7 reach the core as one
@@ -704,7 +770,8 @@ moment ``rst_n`` is low until the core has left reset, ``desc_ready``, every
 ``cmpl<r>_ready``, every ``issue<r>_valid`` and ``rpt_valid`` are low.
 ``desc_ready`` and every ``cmpl<r>_ready`` then stay low while the banks
 clear their rows, one row a cycle, which takes 64 cycles (128 at 1024
-slots). From the moment ``presetn`` is low until two ``pclk`` cycles after
+slots). Every ``cmpl<r>_ready`` is first high at the 65th ``clk`` edge after
+the core leaves reset (129th at 1024 slots). From the moment ``presetn`` is low until two ``pclk`` cycles after
 the APB side has left reset, ``pready`` is low. The core leaves reset two
 ``clk`` edges after ``rst_n`` rises, and the APB side two ``pclk`` edges after
 ``presetn`` rises, so the earliest APB transfer completes at the fifth
@@ -744,11 +811,13 @@ the APB side has left reset, ``pready`` is low. The core leaves reset two
        PRESCALE and TIMEOUT. Core registers keep their values
    * - Both
      - The longer of the two
-     - The block starts empty with ENABLE at 0. The core receives the APB
-       reset values together with any write made after ``presetn`` rose
+     - The block starts empty with ENABLE at 0, and CORE_RESTARTED reads
+       0. The core receives the APB reset values together with any write
+       made after ``presetn`` rose
 
 Both clocks must run during either reset, because each domain must see the
-other's reset.
+other's reset. Outside a reset ``pclk`` may stop. The core carries on, and
+APB transfers and configuration sends resume when ``pclk`` runs again.
 
 An access in the first cycle after a reset ends is handled as follows. A
 descriptor waits, because ``desc_ready`` stays low until the banks are
@@ -758,9 +827,9 @@ An APB access waits with ``pready`` low and then completes normally. STATUS[0]
 clears within 3 ``pclk`` cycles after the core leaves reset, and a core
 register read that starts before then ends with ``pslverr``.
 
-After a core reset alone, ids and laps start again from 0, so a completion
-from before the reset could match a new chunk. CTRL.ENABLE therefore stays 0
-until you restart the block as follows:
+After a core reset, alone or with an APB reset, ids and laps start again
+from 0, so a completion from before the reset could match a new chunk.
+CTRL.ENABLE therefore stays 0 until you restart the block as follows:
 
 #. Have the engine discard every issue and completion from before the reset.
 #. Write 1 to STATUS[2] to clear CORE_RESTARTED.

@@ -145,9 +145,13 @@ cycles with an ISSUE or INIT write.
 The scan's starvation bound counts the completions that the bank drops
 (stale, duplicate or malformed), not cycles. After 30 of them without a scan
 read (14 at 1024 slots) the bank's completion input is closed for one cycle,
-and that cycle goes to a waiting TIMEOUT, or else to the scan. The limit is
-2,048 / rows - 2, so a sweep under a flood of dropped completions takes under
-2,048 cycles and an issued entry is always read before its 12-bit timestamp
+and that cycle goes to a waiting TIMEOUT, or else to the scan. A drop is
+decided two edges after the bank reads the row, so the stall monitor counts
+every completion from the bank's read stage on and takes back each one that
+the bank keeps. Completions read before a scan read count against the
+earlier period. The limit is 2,048 / rows - 2, so a sweep under a flood of
+dropped completions takes 64 x 31 = 1,984 cycles (128 x 15 = 1,920 at 1024
+slots), and an issued entry is always read before its 12-bit timestamp
 wraps, at every PRESCALE. A count of cycles would take read slots from
 accepted completions, which lowers the idle-path rate below 8,000 per
 1,000 cycles. Only accepted operations above one a cycle in one bank,
@@ -165,8 +169,10 @@ a write-back.
 
 A chunk costs its bank one INIT, one ISSUE, one read-modify-write for each of
 its d dependencies and one for its sent completion. That is 3 + d uses of the
-write port, so the eight banks sustain one issue a cycle for d up to 5. The
-measured rates are stated in the interface specification.
+write port, so the write ports bound the issue rate at 8 / (3 + d) a cycle.
+The banks reach that bound only while every bank is offered a completion in
+every cycle, so the block sustains one issue a cycle for d up to four. The
+measured rates and their traffic are stated in the interface specification.
 
 Issue path
 ~~~~~~~~~~
@@ -211,9 +217,14 @@ lap that the scan read, so it cannot act on a later step of the same id.
 The report unit keeps the report on the port and one behind it, plus one
 record read in flight, so up to two reports chosen earlier can leave ahead of
 an older step that became due later. Reports are not picked while a given-up
-chunk is on its way to its step's flags. The oldest active id lags by two
-cycles, which no pick or report can observe, because a new step has no ready
-chunk and no pending report for several cycles after it is taken.
+chunk is on its way to its step's flags. The oldest active id that masks the
+picks lags by two cycles, which no pick or report can observe, because a new
+step has no ready chunk and no pending report for several cycles after it is
+taken. The search for it starts after the step taken at the same edge.
+OLDEST_AGE takes the accept tick of the step that the search found, a cycle
+after the search and before a new step can reuse the id, and subtracts it
+from the tick count of the search cycle, so it holds the age of the oldest
+active step two cycles earlier.
 
 Sizes
 -----
@@ -326,9 +337,11 @@ is 3% of the A0 period and 1.5 ps more than 3% of the B0 period. Hold
 uncertainty is 8 ps. Derates are 5% early and late on cells and nets, and
 10% on the SRAMs, whose views are typical only.
 
-Each reset is asserted asynchronously and released through a
-``ccs_reset_sync`` in its own domain. Every other flop resets synchronously,
-so that every one of them can become a scan flop. Because those flops change
+Each reset passes through a ``ccs_reset_sync`` in its own domain, which
+asserts its output at once and releases it on the second edge. Every other
+flop resets synchronously, so that every one of them can become a scan flop,
+and each reset must therefore be asserted at the pin in step with its own
+clock, as the integration notes state. Because those flops change
 only at the next edge, each handshake output is gated by its domain's
 asynchronously asserted reset in the last gate before the pin. The core has
 two synchronizers on ``rst_n``. One drives the reset of the core's flops,

@@ -381,6 +381,15 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules
      - 9,135, 9,135, 9,155, 9,249, 10,167 and 9,089 of cells
      - 2026-12-26-b1-eco.rst
+   * - Issue rates with 0 to 8 dependencies a chunk and report choice times, in Verilator on a testbench copy, mended RTL of ``42e3490``
+     - simulation only; 1,000 issues per 1,000 cycles up to d = 4, then 897 to 674
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not routed
+     - not run
+     - not measured
+     - 2026-12-27-interface-figures.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
