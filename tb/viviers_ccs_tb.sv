@@ -2216,6 +2216,205 @@ module viviers_ccs_tb;
     check_counters("queue rounds");
   endtask
 
+  // Dropped completions between scan reads. A bank that has dropped DROP_LIMIT completions (30, 14 at 1024 slots)
+  // without a scan read takes no completion in the next cycle, and that cycle goes to the scan. Under a steady flood
+  // of completions that one bank drops, with every port presenting a new one whenever it can, the pins therefore take
+  // exactly DROP_LIMIT completions in every DROP_LIMIT + 1 cycles. One more dropped completion between two scan reads
+  // would give DROP_LIMIT + 1 in every DROP_LIMIT + 2 cycles. A window of (DROP_LIMIT + 1) x (DROP_LIMIT + 2) cycles
+  // holds a whole number of periods of either pattern, so it counts exactly DROP_LIMIT x (DROP_LIMIT + 2) completions,
+  // one fewer than with one more drop allowed. The window is repeated to about 1,000 cycles. PRESCALE 65,535 and
+  // TIMEOUT 2,047 keep every TIMEOUT away, and no step is active, so every completion is stale.
+  localparam int FLOOD_PERIODS = (960 + (DROP_LIMIT + 1) * (DROP_LIMIT + 2) - 1) / ((DROP_LIMIT + 1) * (DROP_LIMIT + 2));
+  localparam int FLOOD_WINDOW = FLOOD_PERIODS * (DROP_LIMIT + 1) * (DROP_LIMIT + 2);
+  // Cycles of flood before the window, for the port skids and the bank's drop count to settle
+  localparam int FLOOD_SETTLE = 4 * (DROP_LIMIT + 2);
+
+  // A completion that the given bank drops as stale: a receive or sent completion of an inactive step, with a
+  // chunk index whose chunk maps to the bank, at any lap, dependency number or attempt
+  function automatic logic [63:0] stale_word_in_bank(int bank);
+    int id;
+    int index;
+    id = random_range(0, STEPS - 1);
+    for (int tries = 0; tries < STEPS && (model.steps[id].active || index_in_bank(id, bank) < 0); tries++)
+      id = (id + 1) % STEPS;
+    index = index_in_bank(id, bank);
+    if (model.steps[id].active || index < 0) begin
+      error($sformatf("no inactive step has a chunk in bank %0d for the stale flood", bank));
+      return unknown_word();
+    end
+    if (chance(50))
+      return receive_word(id, random_range(0, 2047), index, random_range(0, 7));
+    return sent_word(id, random_range(0, 2047), index, random_range(0, 7));
+  endfunction
+
+  // Keep a new stale completion for the bank waiting behind every port, taken no earlier than edge not_before
+  function automatic void flood_one_bank(int bank, longint not_before);
+    for (int r = 0; r < RAILS; r++)
+      while (cmpl_queue[r].size() < 2)
+        push_completion(r, stale_word_in_bank(bank), not_before);
+  endfunction
+
+  task automatic drop_flood_rate();
+    int bank;
+    longint start;
+    longint taken_before;
+    longint taken;
+    longint stale_before;
+    longint expected;
+    bank = random_range(0, BANKS - 1);
+    progress($sformatf("stale flood into bank %0d from all eight ports, PRESCALE 65535, TIMEOUT 2047", bank));
+    apb_write(ADDR_PRESCALE, 65535);
+    for (int r = 0; r < RAILS; r++)
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), 2047);
+    wait_cycles(CONFIG_WINDOW + 10);
+    wait_quiet(2000, "stale flood rate start");
+    stale_before = model.stale;
+    start = cycle;
+    while (cycle - start < FLOOD_SETTLE) begin
+      flood_one_bank(bank, cycle + 1);
+      @(posedge clk);
+    end
+    taken_before = cmpl_taken_total;
+    start = cycle;
+    while (cycle - start < FLOOD_WINDOW) begin
+      flood_one_bank(bank, cycle + 1);
+      @(posedge clk);
+    end
+    taken = cmpl_taken_total - taken_before;
+    expected = longint'(FLOOD_PERIODS) * DROP_LIMIT * (DROP_LIMIT + 2);
+    progress($sformatf("stale flood into bank %0d: %0d completions taken in %0d cycles, %0d cycles without one, expected %0d taken",
+                       bank, taken, cycle - start, cycle - start - taken, expected));
+    if (cycle - start > taken)
+      $display("FIGURE stale_flood_drops_per_scan_read %0d", taken / (cycle - start - taken));
+    if (taken != expected)
+      error($sformatf("stale flood into bank %0d: %0d completions taken in %0d cycles, expected %0d, %0d dropped completions between scan reads",
+                      bank, taken, cycle - start, expected, DROP_LIMIT));
+    wait_drained(2000, "stale flood rate");
+    if (model.stale == stale_before)
+      error("the stale flood was not counted as stale");
+    check_counters("stale flood rate");
+  endtask
+
+  // Reissue bound under a stale flood. The bound of the interface specification, T + R + 13 edges from the rail
+  // choice, grows by one cycle for each completion dropped in the chunk's bank, up to DROP_LIMIT for each scan read
+  // still to come: the R rows and the TIMEOUT. With no other event in the bank or in the reissue queue, a chunk whose
+  // sent completion never comes must be sampled again within T + R + 13 + DROP_LIMIT x (R + 1) edges after its rail
+  // choice. The case aims at the longest wait, where the scan reads the chunk's row after its ISSUE write and before
+  // its timeout, and the flood then takes the bank's read port from the next cycle on: every later read of the row
+  // comes after a whole sweep under the flood. A core reset lines up the scans of all banks, a first step measures the
+  // cycles from the push of its descriptor to the issue of its chunk, and the second step is pushed so that its chunk
+  // is issued just before the idle scan reaches its row. The case checks its own aim: the chunk must be issued at the
+  // aimed edge, and must wait at least one sweep under the flood, R x (DROP_LIMIT + 1) cycles.
+  localparam int FLOOD_TIMEOUT = 18;
+
+  task automatic flood_reissue_bound();
+    int pilot;
+    int id;
+    int bank;
+    int row;
+    int saved_min;
+    int saved_max;
+    longint push;
+    longint latency;
+    longint target;
+    longint start;
+    longint choice;
+    longint bound;
+    longint reissued;
+    longint first;
+    progress($sformatf("reissue bound under a stale flood, PRESCALE 0, TIMEOUT %0d", FLOOD_TIMEOUT));
+    saved_min = sent_delay_min;
+    saved_max = sent_delay_max;
+    timeout_bound = 0;
+    apb_write(ADDR_PRESCALE, 0);
+    for (int r = 0; r < RAILS; r++)
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), FLOOD_TIMEOUT);
+
+    // Reset the core to line the scans up
+    pulse_core_reset(core_reset_min_ns);
+    restart_core(1'b1);
+    apb_write(ADDR_CTRL, 1);
+    while (banks_open < 0)
+      @(posedge clk);
+    wait_cycles(CONFIG_WINDOW + 10);
+
+    // A first one-chunk step, sent back at the first edge after its issue so that its TIMEOUT has no effect, gives
+    // the cycles from the push of a descriptor to the issue of its chunk
+    sent_delay_min = 0;
+    sent_delay_max = 0;
+    pilot = model.next_id();
+    push = cycle;
+    desc_queue.push_back(make_descriptor(1, 0, 1));
+    wait_accepted(model.accepted_total + 1, 200);
+    start = cycle;
+    while (model.chunks[pilot][0].attempt < 0 && cycle - start < 200)
+      @(posedge clk);
+    latency = model.chunks[pilot][0].present_time - push;
+    wait_quiet(400, "flood reissue pilot");
+    sent_delay_min = saved_min;
+    sent_delay_max = saved_max;
+
+    // The second step's chunk lies in another bank, whose scan no completion or TIMEOUT has moved since the reset.
+    // Its idle scan reads row r in the cycle after edge banks_open + r - 1, modulo the rows. Issue the chunk two edges
+    // before that, so that the ISSUE write, taken at the edge after the issue valid is sampled, comes just before the
+    // read of its row.
+    id = model.next_id();
+    bank = bank_of(id, 0);
+    row = (id * MAX_CHUNKS) / BANKS;
+    if (bank == bank_of(pilot, 0))
+      error($sformatf("flood reissue case: steps %0d and %0d share bank %0d", pilot, id, bank));
+    target = banks_open + row - 2;
+    while (target - latency < cycle + 4)
+      target += ROWS;
+    while (cycle < target - latency)
+      @(posedge clk);
+    desc_queue.push_back(make_descriptor(1, 0, 1));
+    wait_accepted(model.accepted_total + 1, 200);
+    withhold_mask[id][0] = 8'h01;
+
+    // Flood the bank from the second edge after the issue, so that the first dropped completion takes the bank's read
+    // port in the cycle after that read of the row
+    flood_one_bank(bank, target + 2);
+    start = cycle;
+    while (model.chunks[id][0].attempt < 0 && cycle - start < 200) begin
+      @(posedge clk);
+      flood_one_bank(bank, target + 2);
+    end
+    first = model.chunks[id][0].present_time;
+    while (model.chunks[id][0].attempt == 0 && cycle - start < 4 * 2048) begin
+      @(posedge clk);
+      flood_one_bank(bank, cycle + 1);
+    end
+    for (int r = 0; r < RAILS; r++)
+      cmpl_queue[r].delete();
+    choice = first - 2;
+    bound = longint'(FLOOD_TIMEOUT) + ROWS + REISSUE_LATENCY + longint'(DROP_LIMIT) * (ROWS + 1);
+    if (model.chunks[id][0].attempt < 0)
+      error($sformatf("flood reissue case: step %0d chunk 0 not issued", id));
+    else if (model.chunks[id][0].attempt < 1)
+      error($sformatf("flood reissue case: step %0d chunk 0 in bank %0d not issued again %0d edges after its rail choice under the flood, bound %0d",
+                      id, bank, cycle - choice, bound));
+    else begin
+      reissued = model.chunks[id][0].present_time;
+      progress($sformatf("flood reissue case: step %0d chunk 0 in bank %0d row %0d, issue aimed at edge %0d and sampled at edge %0d, issued again %0d edges after its rail choice, bound %0d",
+                         id, bank, row, target, first, reissued - choice, bound));
+      $display("FIGURE stale_flood_reissue_edges %0d", reissued - choice);
+      if (first != target)
+        error($sformatf("flood reissue case: step %0d chunk 0 issued at edge %0d, not at edge %0d where the scan reads its row after the ISSUE write",
+                        id, first, target));
+      // Under the flood the scan reads one row in every DROP_LIMIT + 1 cycles, so a chunk whose row was read before its
+      // timeout passed waits at least that long for each of the R reads that bring the scan back to its row
+      if (reissued - choice < longint'(ROWS) * (DROP_LIMIT + 1))
+        error($sformatf("flood reissue case: step %0d chunk 0 issued again %0d edges after its rail choice, less than a sweep under the flood, so the scan did not read its row just before the flood",
+                        id, reissued - choice));
+      if (reissued - choice > bound)
+        error($sformatf("flood reissue case: step %0d chunk 0 in bank %0d issued again %0d edges after its rail choice under a stale flood, bound T + R + 13 + %0d x (R + 1) = %0d",
+                        id, bank, reissued - choice, DROP_LIMIT, bound));
+    end
+    wait_drained(4000, "flood reissue");
+    check_counters("flood reissue");
+  endtask
+
   // Timeouts, reissues, the retry limit and races of sent completions with timeouts
   task automatic test_timeout();
     longint first;
@@ -3013,6 +3212,8 @@ module viviers_ccs_tb;
     timeout_bound = 0;
 
     returned_chunks();
+    drop_flood_rate();
+    flood_reissue_bound();
   endtask
 
 
