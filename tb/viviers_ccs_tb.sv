@@ -1149,6 +1149,8 @@ module viviers_ccs_tb;
     end else begin
       core_reset_done = 1'b0;
       edge_running();
+      if (oldest_watch)
+        log_oldest();
       if (reissue_check)
         update_waiting();
       else
@@ -2841,6 +2843,214 @@ module viviers_ccs_tb;
     wait_cycles(CONFIG_WINDOW + 10);
   endtask
 
+  // OLDEST_AGE against the oldest active step. The model's oldest active step, the one taken first among the steps
+  // whose reports have not been taken, is logged at every edge while a check runs. A core register includes an event
+  // at most eight core cycles after it, and a read samples the register at some core cycle between the start of its
+  // APB access and its end, so a read may return the oldest active step's age as of any cycle from eight cycles
+  // before the access starts to its end. Each age is counted in ticks of PRESCALE + 1 cycles from the edge that took
+  // the step, one tick either way for the phase of the tick counter.
+  localparam int OLDEST_LOG = 512;
+  localparam int OLDEST_LEAD = 8;
+
+  bit     oldest_watch = 0;
+  longint oldest_since = -1;
+  longint oldest_accept_log[OLDEST_LOG];
+  int     oldest_id_log[OLDEST_LOG];
+  int     oldest_reads = 0;
+
+  function automatic void log_oldest();
+    int oldest;
+    oldest = -1;
+    foreach (model.steps[id])
+      if (model.steps[id].active && (oldest < 0 || model.steps[id].seq < model.steps[oldest].seq))
+        oldest = id;
+    oldest_accept_log[cycle % OLDEST_LOG] = oldest < 0 ? -1 : model.steps[oldest].accept_time;
+    oldest_id_log[cycle % OLDEST_LOG] = oldest;
+  endfunction
+
+  task automatic start_oldest_watch();
+    oldest_watch = 1;
+    oldest_since = cycle + 1;
+    wait_cycles(OLDEST_LEAD + 2);
+  endtask
+
+  task automatic read_oldest_age(string where);
+    logic [31:0] value;
+    longint start;
+    longint first;
+    longint ticks;
+    longint age;
+    int per_tick;
+    int low;
+    int high;
+    int fewest;
+    int most;
+    int oldest;
+    bit fits;
+    bit none;
+    start = cycle;
+    apb_read(ADDR_OLDEST_AGE, value);
+    first = start - OLDEST_LEAD;
+    if (!oldest_watch || first < oldest_since || cycle - first >= OLDEST_LOG) begin
+      error($sformatf("OLDEST_AGE read from cycle %0d to %0d cannot be judged against the log (%s)", start, cycle,
+                      where));
+      return;
+    end
+    per_tick = model.prescale + 1;
+    fits = 0;
+    none = 0;
+    fewest = 1 << 30;
+    most = -1;
+    oldest = -1;
+    for (longint c = first; c <= cycle; c++) begin
+      if (oldest_accept_log[c % OLDEST_LOG] < 0) begin
+        none = 1;
+        continue;
+      end
+      if (oldest < 0)
+        oldest = oldest_id_log[c % OLDEST_LOG];
+      age = c - oldest_accept_log[c % OLDEST_LOG];
+      low = int'(age / per_tick) - 1;
+      high = int'((age + per_tick - 1) / per_tick) + 1;
+      if (low < 0)
+        low = 0;
+      if (low < fewest)
+        fewest = low;
+      if (high > most)
+        most = high;
+      if (value[31] && 12'(value[11:0] - 12'(low)) <= 12'(high - low))
+        fits = 1;
+    end
+    if (!value[31] && none)
+      fits = 1;
+    oldest_reads++;
+    if (value[30:12] != 0)
+      error($sformatf("OLDEST_AGE %h has bits outside its fields (%s)", value, where));
+    if (!fits) begin
+      if (most < 0)
+        error($sformatf("OLDEST_AGE reads %h with no step active from cycle %0d to %0d (%s)", value, first, cycle,
+                        where));
+      else if (!value[31])
+        error($sformatf("OLDEST_AGE %h shows no active step while step %0d was active from cycle %0d to %0d (%s)",
+                        value, oldest, first, cycle, where));
+      else
+        error($sformatf("OLDEST_AGE reads %0d ticks, while the oldest active step was %0d to %0d ticks old from cycle %0d to %0d (%s)",
+                        value[11:0], fewest, most, first, cycle, where));
+    end else if (model.trace)
+      $display("[%0d] OLDEST_AGE reads %0d ticks, oldest active step %0d to %0d ticks old (%s)", cycle, value[11:0],
+               fewest, most, where);
+  endtask
+
+  // OLDEST_AGE while reports leave in a burst. Of 128 one-chunk steps, the first k have no dependency and the others
+  // one whose receive is withheld, with the report port held. After 400 cycles k more steps are presented and the
+  // report port is released, so the k reports leave about one every 1.5 cycles and the new steps take the freed ids.
+  // Every step active meanwhile is one of the 128 or younger, and the oldest is one of the 128.
+  task automatic age_report_burst(int round);
+    int k;
+    int prescale;
+    int lead;
+    int reads;
+    longint first;
+    longint start;
+    string where;
+    k = random_range(20, 100);
+    prescale = random_range(0, 3);
+    lead = random_range(0, 16);
+    progress($sformatf("OLDEST_AGE in a report burst, round %0d: %0d steps reported, PRESCALE %0d", round, k,
+                       prescale));
+    apb_write(ADDR_PRESCALE, prescale);
+    for (int r = 0; r < RAILS; r++)
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), 2047);
+    wait_cycles(CONFIG_WINDOW + 10);
+    recv_auto = 0;
+    rpt_low = 1;
+    first = model.accepted_total;
+    for (int s = 0; s < STEPS; s++)
+      desc_queue.push_back(make_descriptor(1, s < k ? 0 : 1, 1));
+    wait_accepted(first + STEPS, 1000);
+    wait_cycles(400);
+
+    // Release the reports a few cycles into the first read, with the new steps behind them
+    fork
+      begin
+        wait_cycles(lead);
+        for (int s = 0; s < k; s++)
+          desc_queue.push_back(make_descriptor(1, 0, 1));
+        rpt_low = 0;
+      end
+    join_none
+    start = cycle;
+    reads = 0;
+    do begin
+      read_oldest_age($sformatf("report burst round %0d, read %0d", round, reads));
+      reads++;
+    end while ((model.accepted_total < first + STEPS + k || model.reports < first + k) && cycle - start < 2000);
+    progress($sformatf("report burst round %0d: %0d reads in %0d cycles, %0d of %0d new steps taken", round, reads,
+                       cycle - start, model.accepted_total - first - STEPS, k));
+    if (model.accepted_total < first + STEPS + k)
+      error($sformatf("report burst round %0d: only %0d of %0d new steps taken", round,
+                      model.accepted_total - first - STEPS, k));
+
+    // Send the withheld receives
+    for (int s = k; s < STEPS; s++) begin
+      int id;
+      id = int'((first + s) % STEPS);
+      if (model.steps[id].active && model.steps[id].seq == first + s)
+        push_completion(random_range(0, RAILS - 1), receive_word(id, model.steps[id].lap, 0, 0), cycle + 1);
+    end
+    wait_drained(3000, $sformatf("report burst round %0d", round));
+  endtask
+
+  // OLDEST_AGE during a steady intake. One step waits for a receive, and descriptors of one-chunk steps are presented
+  // in every cycle behind it, each taken as soon as the intake allows. The waiting step stays the oldest. Reads start
+  // at varied phases against the handshakes.
+  task automatic age_steady_intake(int round);
+    int id;
+    int reads;
+    longint start;
+    progress($sformatf("OLDEST_AGE during a steady intake, round %0d", round));
+    recv_auto = 0;
+    desc_queue.push_back(make_descriptor(1, 1, 1));
+    wait_accepted(model.accepted_total + 1, 200);
+    id = int'((model.accepted_total - 1) % STEPS);
+    wait_cycles(40 + round);
+    set_traffic(1, 1, 0, 0, 1, 1);
+    auto_steps = STEPS - 8;
+    start = cycle;
+    reads = 0;
+    while ((auto_steps > 0 || desc_queue.size() > 0 || desc_valid) && cycle - start < 2000) begin
+      read_oldest_age($sformatf("steady intake round %0d, read %0d", round, reads));
+      wait_cycles((reads + round) % 3);
+      reads++;
+    end
+    progress($sformatf("steady intake round %0d: %0d reads in %0d cycles, %0d steps active", round, reads,
+                       cycle - start, model.active_steps()));
+    push_completion(random_range(0, RAILS - 1), receive_word(id, model.steps[id].lap, 0, 0), cycle + 1);
+    wait_drained(2000, $sformatf("steady intake round %0d", round));
+  endtask
+
+  task automatic oldest_age_window();
+    int reads_before;
+    int errors_before;
+    progress("OLDEST_AGE against the oldest active step, within eight cycles before each read");
+    reads_before = oldest_reads;
+    start_oldest_watch();
+    for (int round = 0; round < 2; round++)
+      age_report_burst(round);
+    apb_write(ADDR_PRESCALE, 0);
+    wait_cycles(CONFIG_WINDOW + 10);
+    for (int round = 0; round < 3; round++)
+      age_steady_intake(round);
+    oldest_watch = 0;
+    progress($sformatf("%0d OLDEST_AGE reads judged against the oldest active step", oldest_reads - reads_before));
+    apb_write(ADDR_PRESCALE, 15);
+    for (int r = 0; r < RAILS; r++)
+      apb_write(ADDR_TIMEOUT + 12'(4 * r), 1024);
+    wait_cycles(CONFIG_WINDOW + 10);
+    recv_auto = 1;
+    check_counters("OLDEST_AGE window");
+  endtask
+
   // Stale, duplicate, early, malformed and unknown completions, malformed descriptors, step age
   task automatic test_errors();
     logic [127:0] desc;
@@ -2969,6 +3179,7 @@ module viviers_ccs_tb;
     wait_drained(1000, "withheld receive");
     check_counters("withheld receive");
     recv_auto = 1;
+    oldest_age_window();
   endtask
 
   // Chunks returned by the rail choice, at every slot. With one rail enabled and its engine taking a chunk at
