@@ -1185,12 +1185,18 @@ Run                Contents
                    receives in the cycle after acceptance on every rail, the
                    exact OLDEST_AGE of every id in odd and even ticks, at
                    a tick set from the timed length of a register read, the
-                   oldest step's age during a withheld receive
+                   oldest step's age during a withheld receive, and
+                   OLDEST_AGE against the oldest active step within eight
+                   cycles of each read, in report bursts that free ids for
+                   new steps and in a steady intake behind a withheld receive
 ``stall``          Random ready patterns, an issue port held past the timeout,
                    the report port held, an older step finished behind held
                    reports, rails disabled in traffic, two chunks given up on
                    each pair of stopped rails with copies in the output
-                   registers and the skids, a reissue with no eligible rail
+                   registers and the skids, a reissue with no eligible rail,
+                   a stale flood into one bank taken at exactly the dropped
+                   completions allowed between scan reads, and a reissue
+                   under that flood against the bound with its drops
 ``reset_core``     Sent completions from before a core reset, core resets in
                    mid-traffic at and above the minimum length, register
                    accesses during and just after them, and a core reset
