@@ -153,10 +153,10 @@ index 4faae47..0a6b0db 100644
    // Report status codes
    localparam int STATUS_DONE      = 0;
 diff --git a/tb/viviers_ccs_tb.sv b/tb/viviers_ccs_tb.sv
-index f33aa30..f4c2fd1 100644
+index 714a863..eceaf5c 100644
 --- a/tb/viviers_ccs_tb.sv
 +++ b/tb/viviers_ccs_tb.sv
-@@ -1332,8 +1332,24 @@ module viviers_ccs_tb;
+@@ -1334,8 +1334,24 @@ module viviers_ccs_tb;
      return 1;
    endfunction
  
@@ -181,7 +181,7 @@ index f33aa30..f4c2fd1 100644
      apb_read(ADDR_ISSUED, value);
      void'(compare_count(value, model.issued, "ISSUED"));
      apb_read(ADDR_COMPLETIONS, value);
-@@ -1344,6 +1360,8 @@ module viviers_ccs_tb;
+@@ -1346,6 +1362,8 @@ module viviers_ccs_tb;
      void'(compare_count(value, model.malformed, "MALFORMED"));
      apb_read(ADDR_TIMEOUTS, value);
      void'(compare_count(value, model.timeouts, "TIMEOUTS"));
@@ -190,7 +190,7 @@ index f33aa30..f4c2fd1 100644
      apb_read(ADDR_REPORTS, value);
      void'(compare_count(value, model.reports, "REPORTS"));
      apb_read(ADDR_ACTIVE, value);
-@@ -1360,9 +1378,9 @@ module viviers_ccs_tb;
+@@ -1362,9 +1380,9 @@ module viviers_ccs_tb;
          if (model.active_steps() == 0 && model.load[r] != 0)
            error($sformatf("model load of rail %0d is %0d with no step active", r, model.load[r]));
        end
@@ -202,7 +202,7 @@ index f33aa30..f4c2fd1 100644
    endtask
  
    // Core reset of the given length, asserted and released at random phases
-@@ -2954,6 +2972,10 @@ module viviers_ccs_tb;
+@@ -3364,6 +3382,10 @@ module viviers_ccs_tb;
        if (value != timeouts_before + 2 * ATTEMPTS)
          error($sformatf("TIMEOUTS rose by %0d on the held rails, expected %0d", value - timeouts_before,
                          2 * ATTEMPTS));
@@ -213,7 +213,7 @@ index f33aa30..f4c2fd1 100644
        wait_cycles(100);
        earlier = rail_presented;
        ready_low[first_rail] = 0;
-@@ -3330,6 +3352,7 @@ module viviers_ccs_tb;
+@@ -3742,6 +3764,7 @@ module viviers_ccs_tb;
      apb_read(ADDR_STATUS, value);
      if (value !== 32'h2)
        error($sformatf("STATUS reads %h after start-up, expected 2", value));
@@ -221,7 +221,7 @@ index f33aa30..f4c2fd1 100644
      apb_write(ADDR_RAIL_EN, 32'hFFFF_FFFF);
      expect_register(ADDR_RAIL_EN, 32'hFF, "RAIL_EN written with ones");
      apb_write(ADDR_PRESCALE, 32'hFFFF_FFFF);
-@@ -3354,8 +3377,10 @@ module viviers_ccs_tb;
+@@ -3766,8 +3789,10 @@ module viviers_ccs_tb;
      expect_slave_error(1'b1, ADDR_ID);
      expect_slave_error(1'b1, ADDR_ISSUED);
      expect_slave_error(1'b1, ADDR_ACTIVE);
@@ -232,7 +232,7 @@ index f33aa30..f4c2fd1 100644
  
      progress("core reset after odd and even numbers of writes");
      for (int writes = 1; writes <= 4; writes++) begin
-@@ -3511,6 +3536,573 @@ module viviers_ccs_tb;
+@@ -3923,6 +3948,573 @@ module viviers_ccs_tb;
      report_reissues();
    endtask
  
@@ -806,7 +806,7 @@ index f33aa30..f4c2fd1 100644
    function automatic void finish_bench();
      int total;
      string first;
-@@ -3558,7 +4150,7 @@ module viviers_ccs_tb;
+@@ -3970,7 +4562,7 @@ module viviers_ccs_tb;
      join_none
  
      if (!(test_name inside {"workload", "latency", "burst", "timeout", "errors", "stall", "reset_core", "reset_apb",
@@ -815,7 +815,7 @@ index f33aa30..f4c2fd1 100644
        error($sformatf("unknown test %s", test_name));
        finish_bench();
      end
-@@ -3594,6 +4186,7 @@ module viviers_ccs_tb;
+@@ -4006,6 +4598,7 @@ module viviers_ccs_tb;
      wait (started);
      if (test_name == "timeout") begin
        test_timeout();
@@ -823,7 +823,7 @@ index f33aa30..f4c2fd1 100644
        finish_bench();
      end
    end
-@@ -3662,5 +4255,13 @@ module viviers_ccs_tb;
+@@ -4074,5 +4667,13 @@ module viviers_ccs_tb;
      end
    end
  
