@@ -11,11 +11,12 @@ its closure, rows S1 to S3 from the review of the C0 speed grade's
 plan, row S4 from C0's first release run, rows K1 to K5 from the
 review of the compact derivative's plan, rows H1 and K6 from the
 review of release 1.4, rows E1 to E14 from the review of B1's change and
-its ECO, and row H2 from the review of the views' single operating point. Where a later fix
-replaced an earlier one, the row gives the fix now in the design. The last
-column names the testbench runs (``+test=`` name) and checks that cover the
-row, in the default build of 512 slots unless another size is named. A check
-that has not produced a result yet says so.
+its ECO, row H2 from the review of the views' single operating point, and
+rows G1 to G4 from a review of the released RTL and from its new layouts.
+Where a later fix replaced an earlier one, the row gives the fix now in the
+design. The last column names the testbench runs (``+test=`` name) and
+checks that cover the row, in the default build of 512 slots unless another
+size is named. A check that has not produced a result yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -755,3 +756,52 @@ that has not produced a result yet says so.
      - ``make handoff-compare`` at both points on all six configurations;
        ``make handoff-compare-bad`` (its slope case passes the bare point
        and fails the driven one); runs/2026-12-26-handoff-driven-point.rst
+   * - G1
+     - The stall monitor counted a dropped completion only when the bank
+       had judged it, three edges after the read port chose it, so a bank
+       under a flood of dropped completions took 31 between scan reads (15
+       at 1024 slots), 33 after an idle start, and a sweep took 2,048
+       cycles. A chunk that timed out was issued again 2,095 edges after
+       its rail choice under such a flood, against a bound of 2,045.
+     - Serious
+     - The count takes every completion from the bank's read stage and
+       gives back each one that the bank keeps, and completions read
+       before a scan read count against the earlier period.
+     - ``stall``: exact count of completions taken under a flood into one
+       bank (960 in 992 cycles, 896 in 960 at 1024 slots) and the reissue
+       bound under a flood, at 512 and 1024 slots; both fail on the RTL
+       before the fix
+   * - G2
+     - OLDEST_AGE read the age of the newest step for one cycle after every
+       descriptor handshake, because the oldest-step search started at the
+       id taken at that edge, and read 0 for two cycles after the oldest
+       step's report, because it aged an id found two cycles earlier. In a
+       report burst it read 0 to 3 ticks while every active step was at
+       least 130 ticks old.
+     - Moderate
+     - The search starts after the id taken at the edge, and the age takes
+       the found step's tick one cycle after the search against the tick
+       count of the search cycle. The pick masks keep their two-cycle lag.
+     - ``errors``: OLDEST_AGE in report bursts and under steady intake,
+       judged against the oldest active step within eight cycles of each
+       read, at 512 and 1024 slots; fails on the RTL before the fix.
+       ``make bench-age-copies``
+   * - G3
+     - On the mended RTL's A0 placement the tree builder hung five clock
+       gates of distant units on one buffer whose net spans 130 um, and
+       the largest buffer left 76.0 ps at a gate's clock pin against the
+       60 ps limit.
+     - Moderate
+     - The clock tree stage splits such a branch by the cluster diameter,
+       keeping the group nearest the driver on it, so every gate keeps its
+       level in the tree.
+     - The clock tree stage's own slew and port window checks on every
+       layout
+   * - G4
+     - The 1,024-slot derivative's first slew repair round left 177 router
+       violations next to bank 4, and further calls in the same session
+       did not close them.
+     - Moderate
+     - A round that the router leaves open is routed once more in a
+       session of its own from its failed database, which closed it.
+     - The slew rounds' own violation checks; runs/2026-12-27-rtl-mend.rst
