@@ -193,15 +193,15 @@ COMPARE_DRIVER := BUFx4_ASAP7_75t_R
 COMPARE_LOAD := 4.0
 
 # Listed misses of the driven point
-# These scan inputs of the derivatives reach their first buffer over a port wire of 19 to 28 fF and 1.4 to 2.8 kOhm,
-# about the output resistance of the drivers a chip would use. A Liberty pin holds one lumped capacitance and checks
+# Three scan inputs and rpt_ready of the compact derivative reach their first buffer over a port wire of 20 to 32 fF
+# and 1.7 to 2.7 kOhm, about the output resistance of the drivers a chip would use. A Liberty pin holds one lumped capacitance and checks
 # indexed by the transition at the pin, and no such pair gave the flat driver delay and the flat waveform at the
 # buffer within the tolerance for BUFx2, BUFx4 and BUFx8 drivers. The released layouts keep these wires, so the ports
 # are compared and reported as misses, and a listed port that comes within the tolerance fails the comparison.
 # Each entry is point:port.
 miss_reason := port wire too resistive for a lumped pin model
-d1024_listed_misses := driven:scan_in[6]
-compact_listed_misses := driven:scan_in[3] driven:scan_in[4] driven:scan_in[6]
+d1024_listed_misses :=
+compact_listed_misses := driven:scan_in[3] driven:scan_in[5] driven:scan_in[6] driven:rpt_ready
 listed_miss_options = $(foreach entry,$($(1)_listed_misses),\
   --listed-miss $(word 1,$(subst :, ,$(entry))) '$(word 2,$(subst :, ,$(entry)))' '$(miss_reason)')
 
