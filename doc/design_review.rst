@@ -750,9 +750,10 @@ size is named. A check that has not produced a result yet says so.
        compared.
      - Moderate
      - The comparison also runs at a driven point (BUFx4 on every input,
-       4 fF on every output), at which nothing is set. Four scan inputs of
-       the derivatives miss it by up to 9 ps, because their port wires are
-       too resistive for a lumped pin model, and are listed misses.
+       4 fF on every output), at which nothing is set. Three scan inputs
+       and ``rpt_ready`` of the compact derivative miss it by up to 13 ps,
+       because their port wires are too resistive for a lumped pin model,
+       and are listed misses.
      - ``make handoff-compare`` at both points on all six configurations;
        ``make handoff-compare-bad`` (its slope case passes the bare point
        and fails the driven one); runs/2026-12-26-handoff-driven-point.rst

@@ -220,15 +220,15 @@ by BUFx4_ASAP7_75t_R and every output carries 4 fF, so the checks are read
 between their table points. ``make signoff`` runs the comparison on all six
 configurations and fails when it fails.
 
-The driven point misses the tolerance at four scan inputs of the
-derivatives: ``scan_in[6]`` of the 1,024-slot derivative (up to 3.5 ps) and
-``scan_in[3]``, ``[4]`` and ``[6]`` of the compact derivative (up to
-9.0 ps). Their port wires to the first buffer carry 19 to 28 fF through 1.4
-to 2.8 kOhm, and a Liberty pin holds only one lumped capacitance, so no
-view can give the flat driver delay and waveform for every driver. The
-comparison lists them as misses and still prints their figures. If your
-chip drives these inputs in scan shift, time them flat with the hand-off
-netlist and SPEF (runs/2026-12-26-handoff-driven-point.rst).
+The driven point misses the tolerance at four inputs of the compact
+derivative: ``scan_in[3]``, ``[5]`` and ``[6]`` (up to 13.0 ps) and
+``rpt_ready`` (up to 5.5 ps). Their port wires to the first buffer carry 20
+to 32 fF through 1.7 to 2.7 kOhm, and a Liberty pin holds only one lumped
+capacitance, so no view can give the flat driver delay and waveform for
+every driver. The comparison lists them as misses and still prints their
+figures. Time these inputs of the compact derivative flat with the hand-off
+netlist and SPEF, ``rpt_ready`` in functional mode included
+(runs/2026-12-26-handoff-driven-point.rst shows the effect).
 
 The kit's full and half adders have an arc from their CON output to their
 SN output beside the arcs from their inputs. The flat session follows it,
@@ -245,18 +245,19 @@ Release         Worst group     Worst group     Ports outside 2 ps            In
                 difference,     difference,                                   and fast, in each mode
                 bare point      driven point
 ==============  ==============  ==============  ============================  ==============================
-A0              0.60 ps         0.82 ps         none                          21 and 18
-B0              0.61 ps         0.82 ps         none                          20 and 18
-B1              0.61 ps         0.79 ps         none                          18 and 18
-C0              0.61 ps         0.82 ps         none                          20 and 21
-Derivative      0.97 ps         1.01 ps         ``scan_in[6]``, driven        26 and 24
-Compact         1.19 ps         1.44 ps         ``scan_in[3]``, ``[4]``,      8 and 10
-                                                ``[6]``, driven
+A0              0.90 ps         0.92 ps         none                          20 and 20
+B0              0.89 ps         0.93 ps         none                          21 and 21
+B1              1.23 ps         1.06 ps         none                          21 and 21
+C0              0.88 ps         0.76 ps         none                          21 and 21
+Derivative      1.97 ps         1.82 ps         none                          22 and 22
+Compact         0.73 ps         0.76 ps         ``scan_in[3]``, ``[5]``,      5 and 6
+                                                ``[6]``, ``rpt_ready``,
+                                                driven
 ==============  ==============  ==============  ============================  ==============================
 
-The derivatives' driven-point group figures leave out their listed
-misses. The figures come from the views of the release 1.6 run (doc/release.rst),
-and the working build at the same commit gave the same figures.
+The compact derivative's driven-point group figures leave out its listed
+misses. The figures come from the views of the working build of release
+1.7's layouts, whose final DEFs are the release run's byte for byte.
 
 Pin order
 ---------

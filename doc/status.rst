@@ -2,62 +2,57 @@ Sign-off status and open items
 ==============================
 
 A0, B0, B1, C0, the 1,024-slot derivative and the compact derivative are
-signed off in release 1.6. ``make release`` on a clean clone of commit
-``3d1b992``, with ``build/`` linked to an empty cache folder and 8 threads,
-rebuilt every stage of the six configurations in 15,115 s (4 h 11 min), with A0 and
-its rounds and the two derivatives side by side. It ran the whole sign-off
-command with ``--record`` on each, one at a time, with their own checks and
-hand-off views, then ``make handoff-compare`` at both operating points and
-``make arc-timing`` on all six, and then ``signoff run --release`` on each.
-All six gave SIGNOFF PASS in both runs. The final DEFs of A0, B0, C0 and
-both derivatives are those of release 1.5 byte for byte, and B1's is
-``b0dfde9b...``. ``signoff/pending`` holds one row, ``arc-timing``, a
-``tool:`` row for the sign-off timer's omission of the adders' CON to SN
-arc. ``signoff lock`` in the working checkout gave LOCK PASS.
+signed off in release 1.7, the first release of the mended RTL (commit
+``42e3490``). ``make release`` on a clean clone of commit ``«RC»``, with
+``build/`` linked to an empty cache folder and 8 threads, rebuilt every
+stage of the six configurations in «RS» s, with A0 and its rounds and the
+two derivatives side by side. It ran the whole sign-off command with
+``--record`` on each, one at a time, with their own checks and hand-off
+views, then ``make handoff-compare`` at both operating points and ``make
+arc-timing`` on all six, and then ``signoff run --release`` on each. All
+six gave SIGNOFF PASS in both runs. ``signoff/pending`` holds one row,
+``arc-timing``, a ``tool:`` row for the sign-off timer's omission of the
+adders' CON to SN arc. ``signoff lock`` in the working checkout gave LOCK
+PASS.
 
 The figures in the README's targets table come from that run and
-runs/signoff.csv. The C0 round figures come from the runs named in the C0
-section below, and the compact derivative's layout figures from
-runs/2026-12-26-compact-intake-apb.rst, on the same DEF, and the B1 ECO
-stage's figures from runs/2026-12-26-b1-eco.rst. Figures that touch an SRAM
-rest on its typical-only view and are estimates.
+runs/signoff.csv. The flow's figures of each round and ECO stage come from
+the working build at commit ``d1d86d6``, whose final DEFs are the
+release's byte for byte (runs/2026-12-27-rtl-mend.rst). Figures that touch
+an SRAM rest on its typical-only view and are estimates.
 
-B0 ECO rounds
--------------
+B0 ECO round
+------------
 
 B0 keeps the A0 netlist's logic, clock tree, pins, outline, macros and the
 M8 and M9 mesh, which the sign-off ``frozen`` check and
-``scripts/check_frozen.py`` compare with the A0 database. Each round is a
-stage of ``make b0`` on the routed A0 database.
+``scripts/check_frozen.py`` compare with the A0 database. Its one round is
+a stage of ``make b0`` on the routed A0 database, with sizes and threshold
+swaps only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 12 10 10 18
+   :widths: 20 30 16 16 18
 
-   * - Round
+   * - Layout
      - Changed
-     - Setup WNS at 1.25 ns
-     - Setup TNS
-     - Hold WNS
+     - Setup WNS at 1.25 ns, flow's timer
+     - Hold WNS, flow's timer
      - Changed instances
-   * - A0 layout, no change
+   * - A0, no change
      -
-     - +57.4 ps
+     - +12.3 ps
+     - +10.3 ps
      - 0
-     - +8.4 ps
-     - 0
-   * - 1
-     - 50 threshold swaps, 10 sizes, on the selector loop and the
-       scoreboard paths
-     - +96.0 ps
-     - 0
-     - +8.4 ps
-     - 60 (0.09%)
+   * - Round 1
+     - 636 cells resized or swapped
+     - +87.2 ps
+     - +10.3 ps
+     - 636 of 63,443 (1.00%)
 
-A0 already met 1.25 ns, so round 1 aims at the setup margin that A0 signed
-off with, because the worst paths start at the step table's typical-only
-view. Slack figures are the sign-off command's, at the slow corner for
-setup and the fast corner for hold.
+Round 1 aims at 98 ps in the flow's timer, the margin of release 1.6's A0,
+because the worst paths start at the step table's typical-only view.
+Sign-off reads B0 at «B0S» setup and «B0H» hold.
 
 C0 ECO rounds
 -------------
@@ -68,78 +63,47 @@ compared with A0 by the sign-off ``frozen`` check and
 ``scripts/check_frozen.py``. Cells that a round leaves alone keep their
 place (``scripts/check_unmoved.py``), and the moves are sizes, threshold
 swaps and buffers on signal nets. Each round is a stage of ``make c0``
-(``eco/c0_round1.tcl`` to ``eco/c0_round5.tcl``), and each round's netlist
+(``eco/c0_round1.tcl`` and ``eco/c0_round2.tcl``), and each round's netlist
 is proved equivalent to the frozen RTL (``make equiv-c0``). Setup is at SS
-and hold at FF, from the sign-off command's ``--only slack`` run on each
-round's DEF (the whole run for round 5). Changed instances are counted from
-A0 with B0's 60 included.
+and hold at FF, in the flow's timer on each round's own extraction.
+Changed instances are counted from A0 with B0's 636 included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 16 10 8 14 8
+   :widths: 14 30 18 8 16 8
 
    * - Round
      - Moves and aim
      - Setup WNS at 1.1111 ns
-     - Setup TNS
      - Hold WNS
      - Changed instances, from A0
      - SLVT
    * - B0 layout, no change
      -
-     - -42.9 ps, 75 endpoints failing
-     - -1,218 ps
-     - +8.4 ps
-     - 60 (0.09%)
-     - 3.9%
+     - -46.8 ps, 783 endpoints failing
+     - +10.3 ps
+     - 636 (1.00%)
+     - 2.2%
    * - 1
-     - sizes and swaps on the 77 failing endpoints (243 cells)
-     - +3.2 ps
-     - 0
-     - +7.6 ps
-     - 298 (0.47%)
-     - 4.0%
+     - sizes, swaps and buffers on the failing endpoints (965 resized, 1
+       added)
+     - +11.0 ps
+     - +10.3 ps
+     - 1,602 (2.53%)
+     - 2.7%
    * - 2
-     - sizes and swaps toward the SRAMs' slow-corner margin (104 cells)
-     - +7.2 ps
-     - 0
-     - +7.5 ps
-     - 385 (0.61%)
-     - 4.1%
-   * - 3
-     - buffers alone on the SRAM-launched paths (721 added)
-     - +12.8 ps
-     - 0
-     - +7.7 ps
-     - 1,106 (1.75%)
-     - 4.0%
-   * - 4
-     - sizes, swaps and buffers on them (239 added, 916 resized)
-     - +15.4 ps
-     - 0
-     - +6.3 ps
-     - 2,149 (3.39%)
-     - 5.6%
-   * - 5
-     - the same, until no move paid (137 added, 176 resized)
-     - +26.4 ps
-     - 0
-     - +6.3 ps
-     - 2,438 (3.85%)
-     - 5.9%
+     - sizes and swaps toward the SRAMs' slow-corner margin (57 cells)
+     - +10.7 ps
+     - +10.3 ps
+     - 1,606 (2.53%)
+     - 2.7%
 
-.. figure:: images/layout_c0.png
-   :alt: Cells that B0 and the C0 rounds changed, by unit
-
-   Cells that B0 and the C0 rounds changed, by unit, with the unchanged A0
-   cells grey.
-
-Rounds 2 to 5 aim the paths that start or end at an SRAM at the memory's
-slow-corner access, by derating the SRAM cells by 1.40 instead of 1.10 in
-the repair session alone. They stopped when the repair found no further
-move that paid, at any price of area, with 727 changes of the allowance
-left. The rounds, their causes and the trials that were not taken are in
-runs/2026-12-26-c0-rounds.rst.
+Sign-off reads C0 at «C0S» setup and «C0H» hold. Rounds 3 to 5 of release
+1.6 buffered the SRAM-launched paths and then sized them again. On this B0
+layout they changed no cell, because no buffer or mixed move paid at their
+prices of area, and round 5's DEF was round 2's byte for byte, so the
+scripts stay in ``eco/unused`` and the build ends at round 2. The rounds of
+release 1.6, their causes and trials are in runs/2026-12-26-c0-rounds.rst.
 
 Risk of C0: the SRAM-launched paths
 -----------------------------------
@@ -147,38 +111,33 @@ Risk of C0: the SRAM-launched paths
 The worst C0 paths start at the step table's read data, whose timing view
 is typical only. The kit's cells slow by 1.35 to 1.40 times from typical to
 the slow corner, so the memory's real access could take 55 to 66 ps more
-than the derated view. C0 keeps at least 61.7 ps on every path that starts
-at an SRAM at sign-off (5 endpoints below 66 ps), and at least 91.5 ps on
-the paths that end at one, against the 20 ps that a 40% longer setup time
-of the memory would take. A real slow access more than 61.7 ps longer than
-the derated view would fail C0's selector loop at 900 MHz. Only a
-slow-corner view of the step table can close this risk.
+than the derated view. After round 2 the flow's timer reads the worst
+SRAM-launched endpoint at 14.8 ps, with 235 endpoints below 66 ps, and the
+worst SRAM-captured one at 20.0 ps. Sign-off reads «C0SRAM». A real slow
+access more than about 15 ps longer than the derated view would fail C0 at
+900 MHz, against 61.7 ps in release 1.6. Only a slow-corner view of the
+step table, or new rounds that buy back the margin, can close this risk.
 
 B1 functional ECO
 -----------------
 
 B1 adds LAST_TIMEOUT to B0 by a functional ECO on B0's routed database
 (``make b1``, plan section "B1 functional ECO", run record
-runs/2026-12-26-b1-eco.rst). ``rtl/`` and ``tb/`` stay as released, and the
-patched copies in ``build/b1/src`` come from ``eco/b1_rtl.patch`` and
-``eco/b1_tb.patch``. The final netlist is proved equal to the patched RTL
-(``make equiv-b1``, and the sign-off ``equiv`` and ``rtl`` checks).
+runs/2026-12-26-b1-eco.rst). ``rtl/`` and ``tb/`` hold the other releases'
+sources, and the patched copies in ``build/b1/src`` come from
+``eco/b1_rtl.patch`` and ``eco/b1_tb.patch``. The final netlist is proved
+equal to the patched RTL (``make equiv-b1``, and the sign-off ``equiv`` and
+``rtl`` checks).
 
 =========================================  ==================================
 Figure                                     B1
 =========================================  ==================================
-Cells added, removed, resized              259, 153, 15: 427 of 63,306
-                                           (0.67%, bound 633)
-Cells moved                                0 (sign-off ``frozen``,
+Cells added, removed, resized              273, 151, 6: «B1C»
+Cells moved                                «B1M» (sign-off ``frozen``,
                                            ``make b1-unmoved``)
-Nets rerouted                              1,238
-New registers                              34 scan flops on chains 1, 2 and
-                                           4; the longest chain has 1,617
-Clock at the new registers                 within 0.5 ps of their leaves'
-                                           means
-Flow's timer, setup and hold               +79.3 and +10.4 ps (B0: +79.4 and
-                                           +10.7 ps)
-Worst setup path through new logic         +271.7 ps (flow's timer)
+New registers                              34 scan flops
+Flow's timer, setup and hold               +77.1 and +10.3 ps (B0: +87.2 and
+                                           +10.3 ps)
 =========================================  ==================================
 
 The sign-off figures of B1 are in the README's table.
@@ -187,8 +146,8 @@ Compact derivative
 ------------------
 
 The compact derivative (``make layout-compact``, ``make signoff-compact``,
-``signoff/viviers_ccs_compact.toml``) is the released RTL at 512 slots in a
-die of 207.52 x 85.59 um, 80% of A0's, at 800 MHz. Its outline, densities,
+``signoff/viviers_ccs_compact.toml``) is the RTL at 512 slots in a die of
+207.52 x 85.59 um, 80% of A0's, at 800 MHz. Its outline, densities,
 regions, pins and bumps are derived in the plan's section on it.
 
 .. figure:: images/layout_compact.png
@@ -199,24 +158,12 @@ regions, pins and bumps are derived in the plan's section on it.
 
 The report does not fit near its pins in the smaller die, so only its
 output registers stay under them, and the rest has a column of its own at
-the west end over the centre strip and the crossbar band. Two other places
-for that box overflowed in a trial global route, and a third diverged in
-detailed routing (runs/2026-12-26-compact-first-pass.rst). Since release
-1.5 the descriptor registers sit under their pins and the APB registers and
-reset synchronizers in a strip on the west edge. The column starts east of
-the strip at 80%, with ten free rows above and below it that carry the
-intake and APB wires past it. Both groups lie 9.0 and 9.5 um from their
-pins on average, and the compact layout's own checks hold them to 20 um
-(runs/2026-12-26-compact-intake-apb.rst).
-
-The layout met 800 MHz without ECO, with +90.2 ps placed, +49.6 ps after
-the global-route stage and +56.0 ps at sign-off. The paths that start at an
-SRAM keep 95.9 ps at placement, 32 ps short of the plan's 128 ps, and
-71.4 ps on the routed layout in the flow's timer on sign-off's parasitics,
-against B0's 96 ps and release 1.4's 98.7 ps. That is more than the 66 ps
-by which a slow-corner access could exceed the derated typical view, and
-the shortfall is taken as a risk. These figures rest on the typical-only
-SRAM views.
+the west end over the centre strip and the crossbar band. The descriptor
+registers sit under their pins and the APB registers and reset
+synchronizers in a strip on the west edge, and the compact layout's own
+checks hold both groups within 20 um of their pins on average
+(runs/2026-12-26-compact-intake-apb.rst). The layout meets 800 MHz without
+ECO: +11.3 ps in the flow's timer and «CPS» at sign-off.
 
 Hand-off timing and the adders' arc
 -----------------------------------
@@ -236,12 +183,26 @@ follow the arc.
 
 ``make handoff-compare`` compares the views with flat timing at two
 operating points, with no port driver and with BUFx4 on every input and
-4 fF on every output. A0, B0, B1 and C0 pass at both. Four scan inputs of
-the derivatives miss the driven point by up to 3.5 ps (1,024 slots) and
-9.0 ps (compact), because their port wires are too resistive for a lumped
-pin model. They are listed misses: the comparison prints them, judges the
-rest without them, and fails if one of them comes within the tolerance
+4 fF on every output. A0, B0, B1, C0 and the 1,024-slot derivative pass at
+both. Four inputs of the compact derivative, ``scan_in[3]``, ``[5]``,
+``[6]`` and ``rpt_ready``, miss the driven point by up to 13.0 ps, because
+their port wires are too resistive for a lumped pin model. They are listed
+misses: the comparison prints them, judges the rest without them, and fails
+if one of them comes within the tolerance
 (runs/2026-12-26-handoff-driven-point.rst).
+
+Bump plan and size
+------------------
+
+The IR-drop figures hold under the bump plan of doc/integration.rst, with
+24 bumps for each net on a 30 x 32 um grid and 10 um pads, and the lowest
+row of each net over the SRAM row. The sign-off feed points are generated
+from that plan by ``scripts/bump_sources.py``.
+
+The size is ``CHUNK_SLOTS = 512``, chosen because its first synthesis came
+nearest the planned 50,000 cells (runs/2026-12-25-first-synthesis.rst). The
+one-chunk step rate is limited by the single-port step table to 398 chunks
+per 1,000 cycles (``test=rates``), as doc/interface.rst states.
 
 Bump plan and size
 ------------------
@@ -259,9 +220,10 @@ per 1,000 cycles (``test=rates``), as doc/interface.rst states.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``72d21c2``, the last change to ``rtl/``, which
-the crossing check called for. A later RTL change needs a reason from a
-report, a review or a failing test, and is recorded in ``runs/``.
+The RTL is frozen at commit ``42e3490``, which mended the scan starvation
+count and OLDEST_AGE (review rows G1 and G2, runs/2026-12-27-rtl-mend.rst).
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded in ``runs/``.
 
 What is not checked
 -------------------
@@ -292,11 +254,11 @@ What is not checked
 - The views carry no check at ``rst_n`` and ``presetn``, and the reset
   ports are not compared with flat timing. The integration notes give the
   chip's checks for them.
-- The views of four scan inputs of the derivatives (``scan_in[6]`` at
-  1,024 slots, ``scan_in[3]``, ``[4]`` and ``[6]`` of the compact
-  derivative) miss flat timing at the driven point by up to 9.0 ps, and
-  their setup tables read 7.5 to 10.4 ps optimistic at 80 to 320 ps input
-  transition. A chip must time these ports flat.
+- The compact derivative's views of ``scan_in[3]``, ``[5]``, ``[6]`` and
+  ``rpt_ready`` miss flat timing at the driven point by up to 13.0 ps
+  (``rpt_ready`` by 5.5 ps, its hold 4.9 ps optimistic). A chip must time
+  these ports flat. A port buffer at those pins would close them and was
+  not tried on this layout.
 - In B1, no testbench run aims a read of LAST_TIMEOUT at the cycle of an
   update (review row E8), and the released testbench of the other releases
   does not check that 0x11C ends with ``pslverr``. The protocol model in
