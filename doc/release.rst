@@ -1,6 +1,70 @@
 Viviers-CCS releases
 ====================
 
+Release 1.7 (not complete)
+--------------------------
+
+Release 1.7 mends two faults of the RTL and lays every configuration out
+again from it: the stall monitor's scan starvation count and the OLDEST_AGE
+register (review rows G1 and G2, runs/2026-12-27-rtl-mend.rst). The locked
+limits, the constraints and B1's change are those of release 1.6. ``make
+release`` on a clean clone of commit ``1dc7777`` built all six layouts, and
+A0's recorded run gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS viviers_ccs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The other configurations have no whole run yet, and no configuration has a
+``--release`` run. doc/status.rst gives the status of each and the open
+items, among them C0's setup miss of 4.6 ps, one slew pin of the compact
+derivative and the four-state reset check on A0, B0 and B1.
+
+Changes since release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A bank closes its completion input after exactly 30 dropped completions
+  without a scan read (14 at 1024 slots), as the interface states. The
+  stall monitor counts each completion from the bank's read stage and gives
+  back those that the bank keeps.
+- OLDEST_AGE reads the age of the oldest active step. The search starts
+  after the step taken at the same edge, and the age is that of the step
+  found, taken before its id can be used again.
+- The ``stall`` run checks the exact flood rate and the reissue bound under
+  a flood, and the ``errors`` run checks OLDEST_AGE against the oldest
+  active step in report bursts and under steady intake. Each check fails
+  on the RTL of release 1.6.
+- The clock tree stage splits a clock gate branch that no buffer size
+  brings under the slew limit (review row G3), and a slew round that the
+  router leaves open is routed again in a session of its own (review row
+  G4).
+- B0 takes one round of 636 sizes and swaps, C0 two rounds, and C0's rounds
+  3 to 5 are kept in ``eco/unused``, because they changed no cell on the
+  new B0 layout.
+- The comparison's listed misses follow the new layouts: none for the
+  1,024-slot derivative, and ``scan_in[3]``, ``[5]``, ``[6]`` and
+  ``rpt_ready`` for the compact derivative.
+- The interface specification states the measured issue rates with
+  dependencies and every bench run's traffic, the reset assertion in step
+  with its clock, the report choice time and the rules listed in its
+  commit (runs/2026-12-27-interface-figures.rst).
+
+Open in release 1.7
+~~~~~~~~~~~~~~~~~~~
+
+- The whole runs of B1, C0 and both derivatives, and the ``--release``
+  runs of all six.
+- C0's setup miss of 4.6 ps at the completion-port skid registers, the
+  compact derivative's slew pin, and the four-state reset check, whose
+  chain 3 tail on A0, B0 and B1 loads the step table's read data.
+- C0 keeps about 15 ps on its SRAM-launched paths in the flow's timer,
+  against 61.7 ps at sign-off in release 1.6, because the rounds that bought
+  that margin found no paying move on the new layout (doc/status.rst, "Risk
+  of C0").
+- Three scan inputs and ``rpt_ready`` of the compact derivative are listed
+  misses of the driven point.
+- The items of release 1.6 below stand.
+
 Release 1.6
 -----------
 

@@ -1,25 +1,49 @@
 Sign-off status and open items
 ==============================
 
-A0, B0, B1, C0, the 1,024-slot derivative and the compact derivative are
-signed off in release 1.7, the first release of the mended RTL (commit
-``42e3490``). ``make release`` on a clean clone of commit ``«RC»``, with
-``build/`` linked to an empty cache folder and 8 threads, rebuilt every
-stage of the six configurations in «RS» s, with A0 and its rounds and the
-two derivatives side by side. It ran the whole sign-off command with
-``--record`` on each, one at a time, with their own checks and hand-off
-views, then ``make handoff-compare`` at both operating points and ``make
-arc-timing`` on all six, and then ``signoff run --release`` on each. All
-six gave SIGNOFF PASS in both runs. ``signoff/pending`` holds one row,
-``arc-timing``, a ``tool:`` row for the sign-off timer's omission of the
-adders' CON to SN arc. ``signoff lock`` in the working checkout gave LOCK
-PASS.
+Release 1.7, the first of the mended RTL (commit ``42e3490``), is not
+complete. ``make release`` started on a clean clone of commit ``1dc7777``,
+with ``build/`` linked to an empty cache folder and 8 threads, and built all
+six layouts. Its top-level make was stopped after 1,063 s by a stray kill
+aimed at a working-build job, and its sub-make went on with the recorded
+sign-off runs. The clone was then moved to commit ``d0d7a09``, which
+changes only documents and the comparison's listed misses. A whole sign-off
+run now takes about 90 minutes, most of it in the timing check's audit of
+every port. The status of each configuration:
 
-The figures in the README's targets table come from that run and
-runs/signoff.csv. The flow's figures of each round and ECO stage come from
-the working build at commit ``d1d86d6``, whose final DEFs are the
-release's byte for byte (runs/2026-12-27-rtl-mend.rst). Figures that touch
-an SRAM rest on its typical-only view and are estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Configuration
+     - Status
+   * - A0
+     - SIGNOFF PASS in the recorded run (27 checks). Own checks: the
+       four-state reset check of the final netlist fails, the others that
+       ran pass
+   * - B0
+     - The recorded run was started again alone at 13:37, after an out-of-memory kill, and had not ended when this was written. Own checks: the four-state reset check fails, as on A0, and the ECO count, frozen and equivalence checks pass
+   * - B1
+     - No whole run. ``--only slack,electrical`` on the working build's B1
+       passes (+77.1 ps setup, +7.7 ps hold). The release clone's B1 layout
+       differs from the working build's (see the B1 section)
+   * - C0
+     - No whole run. ``--only slack`` fails setup by 4.6 ps at five paths
+       from ``cmpl<r>_data`` into the completion-port skid registers
+   * - 1,024-slot derivative
+     - No whole run, and no partial run. The flow's timer reads +5.9 ps
+   * - Compact derivative
+     - No whole run. ``--only slack,electrical`` passes slack (+12.6 ps)
+       and fails one slew pin (348.5 ps against 320 ps)
+
+No ``--release`` run was made. ``signoff/pending`` holds one row,
+``arc-timing``, a ``tool:`` row for the sign-off timer's omission of the
+adders' CON to SN arc, and signoff 1.6d's sessions still print its
+``STA-1212`` warnings. ``signoff lock`` in the working checkout gave LOCK
+PASS. The flow's figures of each round and ECO stage come from the working
+build, whose final DEFs of A0, B0, C0 and both derivatives are the release
+clone's byte for byte (runs/2026-12-27-rtl-mend.rst). Figures that touch an
+SRAM rest on its typical-only view and are estimates.
 
 B0 ECO round
 ------------
@@ -52,7 +76,7 @@ swaps only.
 
 Round 1 aims at 98 ps in the flow's timer, the margin of release 1.6's A0,
 because the worst paths start at the step table's typical-only view.
-Sign-off reads B0 at «B0S» setup and «B0H» hold.
+B0's recorded run had not ended when this was written.
 
 C0 ECO rounds
 -------------
@@ -98,7 +122,7 @@ Changed instances are counted from A0 with B0's 636 included.
      - 1,606 (2.53%)
      - 2.7%
 
-Sign-off reads C0 at «C0S» setup and «C0H» hold. Rounds 3 to 5 of release
+``--only slack`` reads C0 at -4.6 ps setup and +7.7 ps hold, so C0 is not signed off. A trial round 3 of sizes, swaps and buffers aimed at 25 ps, at 5% and at 20% of area for 1% of period, changed 392 and 396 cells, reached +14.7 and +14.8 ps in the flow's timer, and left -1.9 ps at two endpoints at sign-off (the 20% trial was not timed there). It was not taken into the build. Rounds 3 to 5 of release
 1.6 buffered the SRAM-launched paths and then sized them again. On this B0
 layout they changed no cell, because no buffer or mixed move paid at their
 prices of area, and round 5's DEF was round 2's byte for byte, so the
@@ -113,7 +137,7 @@ is typical only. The kit's cells slow by 1.35 to 1.40 times from typical to
 the slow corner, so the memory's real access could take 55 to 66 ps more
 than the derated view. After round 2 the flow's timer reads the worst
 SRAM-launched endpoint at 14.8 ps, with 235 endpoints below 66 ps, and the
-worst SRAM-captured one at 20.0 ps. Sign-off reads «C0SRAM». A real slow
+worst SRAM-captured one at 20.0 ps. A real slow
 access more than about 15 ps longer than the derated view would fail C0 at
 900 MHz, against 61.7 ps in release 1.6. Only a slow-corner view of the
 step table, or new rounds that buy back the margin, can close this risk.
@@ -132,9 +156,9 @@ equal to the patched RTL (``make equiv-b1``, and the sign-off ``equiv`` and
 =========================================  ==================================
 Figure                                     B1
 =========================================  ==================================
-Cells added, removed, resized              273, 151, 6: «B1C»
-Cells moved                                «B1M» (sign-off ``frozen``,
-                                           ``make b1-unmoved``)
+Cells added, removed, resized              273, 151, 6: 430 of 63,443 (0.68%)
+Cells moved                                0 (``make b1-unmoved`` in the
+                                           release clone)
 New registers                              34 scan flops
 Flow's timer, setup and hold               +77.1 and +10.3 ps (B0: +87.2 and
                                            +10.3 ps)
@@ -163,7 +187,7 @@ registers sit under their pins and the APB registers and reset
 synchronizers in a strip on the west edge, and the compact layout's own
 checks hold both groups within 20 um of their pins on average
 (runs/2026-12-26-compact-intake-apb.rst). The layout meets 800 MHz without
-ECO: +11.3 ps in the flow's timer and «CPS» at sign-off.
+ECO: +11.3 ps in the flow's timer and +12.6 ps in ``--only slack``, with one slew pin over the limit at sign-off's extraction.
 
 Hand-off timing and the adders' arc
 -----------------------------------

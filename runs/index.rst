@@ -390,6 +390,15 @@ its typical-only view and are estimates.
      - not run
      - not measured
      - 2026-12-27-interface-figures.rst
+   * - Release 1.7 of the mended RTL, started as ``make release`` on a clean clone of ``1dc7777``; A0's recorded run, B0's recorded run alone, and ``--only slack,electrical`` on B1, C0 and the compact derivative
+     - six layouts to GDS; A0 SIGNOFF PASS; B0's recorded run not ended when written; C0 and the compact derivative not signed off
+     - +61.7 at 1298.7 ps (A0), B0 not read; -4.6 at 1111.1 ps (C0, partial)
+     - 0 (A0)
+     - +7.7 (A0)
+     - 0
+     - deck clean beyond stock rules (A0)
+     - 9,056 of cells (A0)
+     - 2026-12-27-rtl-mend.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
@@ -417,3 +426,6 @@ design and testbench checks, ``.ci/run`` passed in 877 s, on a clean clone
 of ``7860cce`` in 1,033 s and on a clean clone of ``6e599be`` in 963 s,
 the last two while the release 1.6 run went on beside it
 (runs/2026-12-26-b1-eco.rst).
+On a clean clone of ``3cbf8fe``, which holds the mended RTL, the new
+testbench cases and the flow fixes, ``.ci/run`` passed in 5,279 s while
+sign-off runs shared the machine (runs/2026-12-27-rtl-mend.rst).

@@ -7,19 +7,21 @@ viviers_ccs,bench_issue_4chunk_per_kcycle,1000
 viviers_ccs,bench_issue_busy_per_kcycle,1000
 viviers_ccs,bench_issue_per_kcycle,1000
 viviers_ccs,bench_latency_cycles,8
-viviers_ccs,cell_area_um2,9135.01
+viviers_ccs,bench_stale_flood_drops_per_scan_read,30
+viviers_ccs,bench_stale_flood_reissue_edges,2028
+viviers_ccs,cell_area_um2,9055.81
 viviers_ccs,core_area_um2,20821
 viviers_ccs,die_area_um2,22219.5
 viviers_ccs,excepted_endpoints,644
 viviers_ccs,exceptions,10
-viviers_ccs,hold_slack_ns,0.008391
+viviers_ccs,hold_slack_ns,0.00766
 viviers_ccs,max_delays_ns,11.2987
 viviers_ccs,period_ns,1.2987
-viviers_ccs,power_mw,68.0505
-viviers_ccs,setup_slack_ns,0.106086
-viviers_ccs,synth_cells,52760
-viviers_ccs,timed_endpoints,49706
-viviers_ccs,wire_length_um,739028
+viviers_ccs,power_mw,67.936
+viviers_ccs,setup_slack_ns,0.061686
+viviers_ccs,synth_cells,53960
+viviers_ccs,timed_endpoints,49764
+viviers_ccs,wire_length_um,697434
 viviers_ccs_1024,bench_completions_busy_per_kcycle,4640
 viviers_ccs_1024,bench_completions_per_kcycle,8000
 viviers_ccs_1024,bench_issue_1chunk_per_kcycle,390
