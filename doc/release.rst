@@ -9,11 +9,12 @@ again from it: the stall monitor's scan starvation count and the OLDEST_AGE
 register (review rows G1 and G2, runs/2026-12-27-rtl-mend.rst). The locked
 limits, the constraints and B1's change are those of release 1.6. ``make
 release`` on a clean clone of commit ``1dc7777`` built all six layouts, and
-A0's recorded run gave:
+the recorded runs of A0 and B0 gave:
 
 .. code-block:: text
 
    SIGNOFF PASS viviers_ccs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 The other configurations have no whole run yet, and no configuration has a
 ``--release`` run. doc/status.rst gives the status of each and the open

@@ -126,6 +126,7 @@ two ``--only`` runs shared the machine, and it was started again alone.
 ::
 
    SIGNOFF PASS viviers_ccs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 ``--only slack,electrical`` on the working build's layouts:
 

@@ -391,8 +391,8 @@ its typical-only view and are estimates.
      - not measured
      - 2026-12-27-interface-figures.rst
    * - Release 1.7 of the mended RTL, started as ``make release`` on a clean clone of ``1dc7777``; A0's recorded run, B0's recorded run alone, and ``--only slack,electrical`` on B1, C0 and the compact derivative
-     - six layouts to GDS; A0 SIGNOFF PASS; B0's recorded run not ended when written; C0 and the compact derivative not signed off
-     - +61.7 at 1298.7 ps (A0), B0 not read; -4.6 at 1111.1 ps (C0, partial)
+     - six layouts to GDS; A0 SIGNOFF PASS; B0 SIGNOFF PASS; C0 and the compact derivative not signed off
+     - +61.7 at 1298.7 ps (A0), +77.1 at 1250 ps (B0); -4.6 at 1111.1 ps (C0, partial)
      - 0 (A0)
      - +7.7 (A0)
      - 0
@@ -429,3 +429,6 @@ the last two while the release 1.6 run went on beside it
 On a clean clone of ``3cbf8fe``, which holds the mended RTL, the new
 testbench cases and the flow fixes, ``.ci/run`` passed in 5,279 s while
 sign-off runs shared the machine (runs/2026-12-27-rtl-mend.rst).
+On a clean clone of ``67f8128``, which adds the listed misses of the new
+layouts and their documents, ``.ci/run`` passed in 5,310 s while B0's
+recorded run shared the machine (runs/2026-12-27-rtl-mend.rst).

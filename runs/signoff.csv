@@ -52,19 +52,21 @@ viviers_ccs_b0,bench_issue_4chunk_per_kcycle,1000
 viviers_ccs_b0,bench_issue_busy_per_kcycle,1000
 viviers_ccs_b0,bench_issue_per_kcycle,1000
 viviers_ccs_b0,bench_latency_cycles,8
-viviers_ccs_b0,cell_area_um2,9135.03
+viviers_ccs_b0,bench_stale_flood_drops_per_scan_read,30
+viviers_ccs_b0,bench_stale_flood_reissue_edges,2028
+viviers_ccs_b0,cell_area_um2,9056.08
 viviers_ccs_b0,core_area_um2,20821
 viviers_ccs_b0,die_area_um2,22219.5
 viviers_ccs_b0,excepted_endpoints,644
 viviers_ccs_b0,exceptions,10
-viviers_ccs_b0,hold_slack_ns,0.008391
+viviers_ccs_b0,hold_slack_ns,0.007668
 viviers_ccs_b0,max_delays_ns,11.25
 viviers_ccs_b0,period_ns,1.25
-viviers_ccs_b0,power_mw,70.0517
-viviers_ccs_b0,setup_slack_ns,0.095967
-viviers_ccs_b0,synth_cells,52760
-viviers_ccs_b0,timed_endpoints,49706
-viviers_ccs_b0,wire_length_um,739035
+viviers_ccs_b0,power_mw,69.945
+viviers_ccs_b0,setup_slack_ns,0.077104
+viviers_ccs_b0,synth_cells,53960
+viviers_ccs_b0,timed_endpoints,49764
+viviers_ccs_b0,wire_length_um,698006
 viviers_ccs_b1,bench_completions_busy_per_kcycle,6000
 viviers_ccs_b1,bench_completions_per_kcycle,8000
 viviers_ccs_b1,bench_issue_1chunk_per_kcycle,398

@@ -18,10 +18,11 @@ is the 512-slot design laid out fresh at 800 MHz in 80% of A0's die.
 
 The RTL was mended at commit `42e3490` (the scan starvation count and
 OLDEST_AGE), and every configuration was laid out again from it. Release
-1.7 is not complete. A whole sign-off run now takes about 90 minutes, most
-of it in the timing check's audit of every port, and only A0 has a whole
-run of the new layouts: SIGNOFF PASS in its recorded run (27 checks) from a
-clean clone of `1dc7777`. B0's recorded run was started again alone at 13:37, after an out-of-memory kill, and had not ended when this was written. B1, C0 and both
+1.7 is not complete. A whole sign-off run now takes 70 to 100 minutes, most
+of it in the timing check's audit of every port, and only A0 and B0 have a
+whole run of the new layouts, from a clean clone of `1dc7777`. A0's recorded
+run gave SIGNOFF PASS (27 checks), and B0's, started again alone after an
+out-of-memory kill, gave SIGNOFF PASS (28 checks). B1, C0 and both
 derivatives have no whole run, and no configuration has a `--release` run.
 On the same layouts, `--only slack,electrical` passes for B1, fails setup
 for C0 by 4.6 ps at five completion-port endpoints, and fails one slew pin
@@ -35,30 +36,30 @@ view and are estimates.
 
 ## Targets and results
 
-| Target | Limit | A0, 770 MHz (recorded run, `1dc7777`) | B0, 800 MHz (recorded run running) | B1, 800 MHz (no whole run) | C0, 900 MHz (no whole run) | 1,024-slot derivative, 800 MHz (no whole run) | Compact derivative, 800 MHz (no whole run) | Source |
+| Target | Limit | A0, 770 MHz (recorded run, `1dc7777`) | B0, 800 MHz (recorded run, `d0d7a09`) | B1, 800 MHz (no whole run) | C0, 900 MHz (no whole run) | 1,024-slot derivative, 800 MHz (no whole run) | Compact derivative, 800 MHz (no whole run) | Source |
 |---|---|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns, 1.25 ns and 1.1111 ns | setup +61.7 ps | not yet read | setup +77.1 ps (`--only slack`) | setup -4.6 ps (`--only slack`), five completion-port endpoints: open | not run at sign-off; the flow's timer +5.9 ps | setup +12.6 ps (`--only slack`) | sign-off `slack` |
-| Hold, FF and SS, both modes | 0 | +7.7 ps | not yet read | +7.7 ps (`--only slack`) | +7.7 ps (`--only slack`) | not run at sign-off; the flow's timer +10.0 ps | +9.8 ps (`--only slack`) | sign-off `slack` |
-| APB clock, scan shift | 100 MHz | met | not yet read | met (`--only slack`) | met (`--only slack`) | not run | met (`--only slack`) | sign-off `slack` |
-| Slew, capacitance, fanout | kit limits | met | not yet read | met (`--only electrical`) | met (`--only electrical`) | not run | one pin over the slew limit (348.5 ps against 320 ps): open | sign-off `electrical` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns, 1.25 ns and 1.1111 ns | setup +61.7 ps | setup +77.1 ps | setup +77.1 ps (`--only slack`) | setup -4.6 ps (`--only slack`), five completion-port endpoints: open | not run at sign-off; the flow's timer +5.9 ps | setup +12.6 ps (`--only slack`) | sign-off `slack` |
+| Hold, FF and SS, both modes | 0 | +7.7 ps | +7.7 ps | +7.7 ps (`--only slack`) | +7.7 ps (`--only slack`) | not run at sign-off; the flow's timer +10.0 ps | +9.8 ps (`--only slack`) | sign-off `slack` |
+| APB clock, scan shift | 100 MHz | met | met | met (`--only slack`) | met (`--only slack`) | not run | met (`--only slack`) | sign-off `slack` |
+| Slew, capacitance, fanout | kit limits | met | met | met (`--only electrical`) | met (`--only electrical`) | not run | one pin over the slew limit (348.5 ps against 320 ps): open | sign-off `electrical` |
 | Uncertainty | setup 3% of the period, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | sign-off `sdc` (A0), the constraints (the others) |
 | Port budgets | 35 / 45 / 40 / 40%, APB 40% | from the mean clock arrival | the same shares of 1.25 ns | the same shares of 1.25 ns | the same shares of 1.1111 ns; `presetn` wire bounded in the `pclk` domain | the same shares of 1.25 ns | the same shares of 1.25 ns | the constraints |
 | Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0, C0) and 24,840 um2 (derivative); compact: 2.5:1, die at most 17,776 um2 | core 228.15 x 91.26 um, die 22,219 um2 | the same | the same as B0 | the same | core 241.65 x 96.66 um (48.1%), die 24,838 um2 | core 203.20 x 81.27 um (60.6%), die 17,762 um2 against 17,776 um2 | sign-off `goals` (A0), `scripts/check_floorplan.py` |
 | Pins | wide ports north in order, APB, scan, clocks west | met | the same | the same as B0 | the same | met | met; west pins 0.768 um apart | `scripts/check_floorplan.py`, sign-off `frozen` |
-| Layers | signals M1 to M7, power M8 and M9 | met | not yet read | not judged | not judged | not judged | not judged | sign-off `routing`, `frozen` |
+| Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | not judged | not judged | not judged | not judged | sign-off `routing`, `frozen` |
 | SLVT share | at most 28% | 1.9% | 2.2% | 2.2% | 2.7% | not counted | not counted | `scripts/check_targets.py`, `scripts/count_eco.py` |
-| Static IR drop (estimate) | at most 2.5% a rail | 1.50% at 67.9 mW | not yet read | not run | not run | not run | not run | sign-off `ir`, `power` |
+| Static IR drop (estimate) | at most 2.5% a rail | 1.50% at 67.9 mW | 1.54% at 69.9 mW | not run | not run | not run | not run | sign-off `ir`, `power` |
 | ECO changes | at most 5% of A0's cells (B0, C0), 1% of B0's (B1) | | 636 of 63,443 (1.00%) | 430 of B0's 63,443 (0.68%): 273 added, 151 removed, 6 resized | 1,606 of 63,443 (2.53%), B0's 636 included | | | `scripts/count_eco.py` |
-| Equivalence with the frozen RTL | proved | equiv and rtl pass; final netlist EQUIVALENT | final netlist EQUIVALENT | final netlist EQUIVALENT against the patched RTL | each round's netlist EQUIVALENT | final netlist EQUIVALENT | final netlist EQUIVALENT | sign-off `equiv`, `rtl` (A0); `make equiv-final`, `equiv-b0`, `equiv-b1`, `equiv-c0` |
+| Equivalence with the frozen RTL | proved | equiv and rtl pass; final netlist EQUIVALENT | equiv and rtl pass; final netlist EQUIVALENT | final netlist EQUIVALENT against the patched RTL | each round's netlist EQUIVALENT | final netlist EQUIVALENT | final netlist EQUIVALENT | sign-off `equiv`, `rtl` (A0); `make equiv-final`, `equiv-b0`, `equiv-b1`, `equiv-c0` |
 | Hand-off Liberty against flat timing | within 2 ps, both corners and modes, with no port driver (bare) and with BUFx4 and 4 fF (driven) | 0.90 ps, 0.92 ps | 0.89 ps, 0.93 ps | 1.23 ps, 1.06 ps | 0.88 ps, 0.76 ps | 1.97 ps, 1.82 ps | 0.73 ps, 0.76 ps; `scan_in[3]`, `[5]`, `[6]` and `rpt_ready` listed misses at the driven point (up to 13.0 ps) | `make handoff-compare` in the working build of the same layouts |
 | Flat timing with the adders' CON to SN arc | no negative slack | met | met | met | met | met | met | `make arc-timing` in the working build (stands in for sign-off, see below) |
 | Four-state reset of the final netlist | control outputs known after reset | fails: `scan_out[3]` unknown (open) | fails, as A0 | fails, as A0 | not run | not run | not run | `make xprop-gates` |
-| Latency, completion to issue | at most 9 cycles | 8 | not yet read | not run at 1.25 ns | not run at 1.1111 ns | not run | not run | testbench `test=latency` in sign-off `bench` |
-| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | not yet read | not run at 1.25 ns | not run at 1.1111 ns | not run | not run | `test=workload` in sign-off `bench` |
-| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | not yet read | not run at 1.25 ns | not run at 1.1111 ns | not run | not run | `test=burst` in sign-off `bench` |
+| Latency, completion to issue | at most 9 cycles | 8 | 8 | not run at 1.25 ns | not run at 1.1111 ns | not run | not run | testbench `test=latency` in sign-off `bench` |
+| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | not run at 1.25 ns | not run at 1.1111 ns | not run | not run | `test=workload` in sign-off `bench` |
+| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | not run at 1.25 ns | not run at 1.1111 ns | not run | not run | `test=burst` in sign-off `bench` |
 | Cells | about 50,000; limits plan 100,000 and allow 150,000 | 53,960 after synthesis, 63,443 placed, taps and fill aside | 63,443 | 63,565 | 63,444 | 60,483 after synthesis, 70,973 in the flow's final layout | 53,746 after synthesis, 61,822 in the flow's final layout | sign-off `size` (A0), `scripts/count_eco.py`, the flow |
-| Mutants, at each configuration's period | 85% of all, 70% of control | 30 of 30, 20 of 20 | not yet read | not run | not run | not run | not run | sign-off `mutants` |
-| Coverage, at each configuration's period | 90% lines and branches | 99.5% lines, 99.0% branches | not yet read | not run | not run | not run | not run | sign-off `coverage` |
+| Mutants, at each configuration's period | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | not run | not run | not run | not run | sign-off `mutants` |
+| Coverage, at each configuration's period | 90% lines and branches | 99.5% lines, 99.0% branches | 99.1% lines, 98.7% branches | not run | not run | not run | not run | sign-off `coverage` |
 
 The IR-drop figures hold under the bump plan of [doc/integration.rst](doc/integration.rst).
 The 512-slot size and its step rate limit are explained in [doc/status.rst](doc/status.rst#bump-plan-and-size).
@@ -73,7 +74,7 @@ equivalence check for the 1,024-slot derivative and the compact derivative,
 and lays B1's patched copies and runs the design and testbench checks on
 them.
 `.ci/run` installs what it needs and calls it. With an empty `HOME` on a
-clean clone of `3cbf8fe` it passed in 5,279 s while sign-off runs shared the
+clean clone of `67f8128` it passed in 5,310 s while sign-off runs shared the
 machine.
 
 | Target | What it does |
@@ -125,9 +126,8 @@ if you want results to outlive the checkout.
 Each item is given in full in [doc/status.rst](doc/status.rst), under
 "What is not checked" unless another section is named.
 
-- Release 1.7 is not complete: B0's whole run is still running, B1, C0 and both
-  derivatives have no whole run of the new layouts, and no configuration
-  has a `--release` run ([status](doc/status.rst#sign-off-status-and-open-items)).
+- Release 1.7 is not complete: B1, C0 and both derivatives have no whole
+  run of the new layouts, and no configuration has a `--release` run ([status](doc/status.rst#sign-off-status-and-open-items)).
 - C0 misses setup by 4.6 ps at five paths from `cmpl<r>_data` into the
   completion-port skid registers. A trial round of sizes, swaps and buffers
   aimed at 25 ps brought it to -1.9 ps at two endpoints and was not taken
