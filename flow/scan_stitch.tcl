@@ -54,15 +54,112 @@ proc output_net {iterm name} {
     return $net
 }
 
+# Mark every cell that an SRAM output reaches in functional mode
+# The walk goes through flops and clock gates but not through SI, which is still unwired here.
+set sram_reach [dict create]
+set visited_nets [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+}
+while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lreplace $queue end end]
+    if {[dict exists $visited_nets [$net getId]]} {
+        continue
+    }
+    dict set visited_nets [$net getId] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $sram_reach [$inst getName]]} {
+            continue
+        }
+        dict set sram_reach [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+}
+
+# Pick the tail of each chain
+# SRAM read data is unknown until written, so a tail that such data reaches would leave scan_out unknown after reset. A synchronizer's first stage is no tail either. The tail is the allowed flop nearest the chain's last one, and a core chain whose stripe holds none takes the nearest from another core chain.
+proc allowed_tail {name} {
+    upvar #0 sram_reach sram_reach
+    return [expr {![dict exists $sram_reach $name] && ![string match *stage1_q* $name]}]
+}
+proc nearest_allowed {flops x y} {
+    set block [ord::get_db_block]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach name $flops {
+        if {[allowed_tail $name]} {
+            lassign [[$block findInst $name] getLocation] flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    return [list $best $best_distance]
+}
+set borrowers {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set flops [lindex $chains $chain]
+    lassign [[$block findInst [lindex $flops end]] getLocation] last_x last_y
+    set best [lindex [nearest_allowed $flops $last_x $last_y] 0]
+    if {$best < 0} {
+        if {$chain >= $scan_core_chains} {
+            error "scan: chain $chain has no flop outside the reach of the SRAM outputs"
+        }
+        lappend borrowers $chain
+        continue
+    }
+    set tail [lindex $flops $best]
+    lset chains $chain [linsert [lreplace $flops $best $best] end $tail]
+}
+foreach chain $borrowers {
+    set flops [lindex $chains $chain]
+    lassign [[$block findInst [lindex $flops end]] getLocation] last_x last_y
+    set lender -1
+    for {set other 0} {$other < $scan_core_chains} {incr other} {
+        if {$other in $borrowers} {
+            continue
+        }
+        lassign [nearest_allowed [lrange [lindex $chains $other] 0 end-1] $last_x $last_y] index distance
+        if {$index >= 0 && ($lender < 0 || $distance < $lender_distance)} {
+            set lender $other
+            set lender_index $index
+            set lender_distance $distance
+        }
+    }
+    if {$lender < 0} {
+        error "scan: chain $chain has no flop outside the reach of the SRAM outputs"
+    }
+    set tail [lindex $chains $lender $lender_index]
+    lset chains $lender [lreplace [lindex $chains $lender] $lender_index $lender_index]
+    lset chains $chain [linsert $flops end $tail]
+    puts "scan: chain $chain takes its tail from chain $lender"
+}
+
 # Wire each chain from scan_in through SI and QN to scan_out
-# A chain must not end on a synchronizer's first stage, so such a tail trades places with the flop before it.
 set chain 0
 foreach flops $chains {
     if {[llength $flops] < 2} {
         error "scan: chain $chain has [llength $flops] flops"
-    }
-    if {[string match *stage1_q* [lindex $flops end]]} {
-        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
     }
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -103,7 +200,7 @@ foreach flops $chains {
         odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
         odb::dbNet_destroy $tie_net
     }
-    puts "scan: chain $chain has [llength $flops] flops"
+    puts "scan: chain $chain has [llength $flops] flops and ends on [lindex $flops end]"
     incr chain
 }
 global_connect
