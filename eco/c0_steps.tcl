@@ -114,7 +114,7 @@ proc c0_route {changed} {
 # The router also lays again some nets next to the changed ones: in round 4 it took an A0 repeater's net 85 um around, over the slew limit, though no cell on it changed. Hold is repaired before routing on estimated wires, and a trial of round 3 then lost 7.5 ps of hold on scan inputs whose nets were routed again, down to -1.7 ps at sign-off; a trial of round 4 left 4 pins over the 320 ps slew limit on nets that the router laid anew. So the round is extracted, and where hold misses the aim at the fast corner or a pin misses its slew or capacitance limit, the drivers are repaired, the ends that miss hold are padded, and the changed cells are legalized and routed as above.
 proc c0_post_route {label hold_margin setup_margin} {
     upvar #0 corners corners test_controls test_controls slew_margin slew_margin cap_margin cap_margin
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_routes
     write_spef $::env(STAGE_OUT).routed.spef
     foreach corner $corners {
         read_spef -corner $corner $::env(STAGE_OUT).routed.spef
@@ -165,7 +165,7 @@ proc c0_finish {label changed} {
     write_db $::env(STAGE_OUT).odb
     write_def $::env(STAGE_OUT).def
     write_verilog -remove_cells $physical_cells $::env(STAGE_OUT).v
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_routes
     write_spef $::env(STAGE_OUT).spef
     foreach corner $corners {
         read_spef -corner $corner $::env(STAGE_OUT).spef

@@ -2,6 +2,6 @@
 
 set skip_constraints 1
 source flow/load.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_routes
 write_spef $::env(STAGE_OUT).spef
 puts "route: [file tail $::env(STAGE_OUT).spef] written"

@@ -12,7 +12,7 @@ write_def $::env(STAGE_OUT).def
 write_verilog -remove_cells $physical_cells $::env(STAGE_OUT).v
 
 # Extract and read the parasitics at both corners
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_routes
 write_spef $::env(STAGE_OUT).spef
 foreach corner $corners {
     read_spef -corner $corner $::env(STAGE_OUT).spef

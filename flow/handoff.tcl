@@ -13,7 +13,7 @@ set model [expr {$mode eq "func" ? "$view.lib" : "${view}_$mode.lib"}]
 if {$mode eq "func"} {
 
     # Extract the routed wires as the final stage does
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_routes
     write_spef $view.spef.raw
 
     # Count the process models in the rules

@@ -45,6 +45,9 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 foreach {layer rc} $layer_rc {
     set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
 }
+foreach {layer ohms} $via_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}
 set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layer $clock_wire_layer
 if {[file extension $::env(STAGE_IN)] eq ".odb"} {
@@ -53,6 +56,20 @@ if {[file extension $::env(STAGE_IN)] eq ".odb"} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Extract the routed wires
+# The estimates read a cut layer's resistance in kohm and the extraction reads it in ohm, so the ohm values stand only while the extraction runs.
+proc extract_routes {} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} $::via_resistance {
+        set saved($layer) [[$tech findLayer $layer] getResistance]
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    foreach {layer ohms} $::via_resistance {
+        [$tech findLayer $layer] setResistance $saved($layer)
+    }
+}
 
 # List macro instances by master
 proc macros_of {pattern} {

@@ -18,6 +18,10 @@ set layer_rc {
     M6 {0.0119 0.176}
     M7 {0.0125 0.147}
 }
+
+# Via values (ohm per cut)
+# The technology LEF gives the cut layers no resistance, so without these the extraction counts every via as a short.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 set signal_wire_layer M3
 set clock_wire_layer M5
 

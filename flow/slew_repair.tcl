@@ -76,7 +76,7 @@ if {$slew_before > 0 || $cap_before > 0} {
 # Check the repaired wires
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_routes
 write_spef $::env(STAGE_OUT).spef
 foreach corner $corners {
     read_spef -corner $corner $::env(STAGE_OUT).spef
