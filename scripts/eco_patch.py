@@ -16,6 +16,10 @@ SCAN_PINS = ("SI", "SE")
 # Random patterns that every cone is simulated with
 PATTERNS = 1 << 18
 
+# Solver work allowed for each proof
+# A resource limit, unlike a time-out, gives the same answers on a loaded machine. The hardest proof of the B1 patch took 18.5 million units.
+PROOF_RLIMIT = 300_000_000
+
 # Reuse of an existing net needs this many ones and zeros in its signature
 # A net that is almost constant can match a changed function by chance, so such cones are copied instead.
 REUSE_MINORITY = 256
@@ -435,15 +439,15 @@ def smt_cone(design, tag, net, lines, symbols):
 
 
 # Prove pairs of nets equal with the solver, several batches at once
-# Each answer is unsat (equal), sat (different) or unknown (time-out), and only unsat counts as equal.
-def smt_equal(base, new, pairs, jobs=8, timeout_ms=20000):
+# Each answer is unsat (equal) or sat (different). A proof left undecided at the resource limit stops the patch, because counting it either way would make the patch depend on the solver's luck.
+def smt_equal(base, new, pairs, jobs=8):
     if not pairs:
         return []
     answers = [None] * len(pairs)
     batches = [list(range(start, len(pairs), jobs)) for start in range(min(jobs, len(pairs)))]
     processes = []
     for batch in batches:
-        lines = [f"(set-option :timeout {timeout_ms})"]
+        lines = [f"(set-option :rlimit {PROOF_RLIMIT})"]
         symbols = {}
         checks = []
         for index in batch:
@@ -463,6 +467,9 @@ def smt_equal(base, new, pairs, jobs=8, timeout_ms=20000):
             stop(f"the solver answered {len(results)} of {len(batch)} checks (exit {process.returncode})")
         for index, result in zip(batch, results):
             answers[index] = result
+    undecided = answers.count("unknown")
+    if undecided:
+        stop(f"{undecided} of {len(pairs)} proofs undecided within {PROOF_RLIMIT} units of solver work")
     return answers
 
 
@@ -559,7 +566,7 @@ def main():
     answers = smt_equal(base, new, [(old_sinks[key], new_sinks[key]) for key in candidates])
     proved = [key for key, answer in zip(candidates, answers) if answer != "unsat"]
     say(f"{len(candidates)} more sinks reach the {len(touched)} sources of the changed cones: {answers.count('unsat')} proved equal, "
-        f"{answers.count('sat')} different, {answers.count('unknown')} undecided and counted as changed")
+        f"{answers.count('sat')} different")
     changed = sorted(set(changed) | set(proved))
     if removed:
         stop(f"sinks removed by the patch are not handled: {' '.join(removed[:5])}")
@@ -585,7 +592,7 @@ def main():
     say(f"{len(reusable)} distinct functions of the routed netlist can be reused")
 
     # Build the patch, and prove every reused net equal to the new net that it stands for
-    # A reuse that the solver cannot prove is refused, and the patch is built again with that net copied instead.
+    # A reuse that the solver finds different is refused, and the patch is built again with that net copied instead.
     refused = set()
     proved_reuses = set()
     for attempt in range(1, 9):
@@ -674,7 +681,7 @@ def main():
         failed = [net for (target, net), answer in zip(pairs, answers) if answer != "unsat"]
         proved_reuses |= {net for (target, net), answer in zip(pairs, answers) if answer == "unsat"}
         say(f"build {attempt}: {len(gates)} new gates, {len(reused)} reused nets, {len(pairs)} proved now: "
-            f"{answers.count('unsat')} equal, {answers.count('sat')} different, {answers.count('unknown')} undecided")
+            f"{answers.count('unsat')} equal, {answers.count('sat')} different")
         if not failed:
             break
         refused |= set(failed)
