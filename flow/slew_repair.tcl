@@ -40,6 +40,67 @@ if {!$route_again} {
     puts "route: $slew_before slew and $cap_before capacitance violations on the extracted wires"
 }
 
+# Grow the drivers of pins over the limit on the extracted wires
+# repair_design judges a net by its global route and cannot grow a driver that sits in a full channel, so a net that the router took far around a macro keeps its slew. Such a driver takes the smallest equivalent cell of its threshold whose pins meet the limit less the margin on the extracted wire.
+proc grow_slew_drivers {margin} {
+    sta::with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit]} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 0} {
+                continue
+            }
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $driver] == 1 && ![[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getMaster] isBlock]} {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] [expr {$limit * (1.0 - $margin / 100.0)}]
+            }
+        }
+    }
+    dict for {name target} $drivers {
+        set cell [get_cells $name]
+        set original [get_lib_cells -of_objects $cell]
+        set threshold [regsub {^.*_} [get_name $original] ""]
+        set candidates {}
+        foreach equivalent [sta::find_equiv_cells $original] {
+            set master [get_name $equivalent]
+            if {[regsub {^.*_} $master ""] ne $threshold || [get_property $equivalent area] <= [get_property $original area]} {
+                continue
+            }
+            set barred 0
+            foreach pattern $::env(LAYOUT_DONT_USE) {
+                if {[string match $pattern $master]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                lappend candidates [list [get_property $equivalent area] $master]
+            }
+        }
+        set grown ""
+        foreach candidate [lsort -real -index 0 $candidates] {
+            set master [lindex $candidate 1]
+            replace_cell $cell $master
+            set worst 0.0
+            foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst <= $target} {
+                set grown $master
+                break
+            }
+        }
+        if {$grown eq ""} {
+            replace_cell $cell [get_name $original]
+            puts "route: $name ([get_name $original]) has no larger cell that meets [format %.1f $target] ps"
+        } else {
+            puts [format "route: %s grown from %s to %s, %.1f ps on its net" $name [get_name $original] $grown $worst]
+        }
+    }
+}
+
 # Repair the drivers and route their nets again
 # Only the cells that the repair adds or resizes move, and only the nets on their pins are routed again.
 set masters [eco_masters]
@@ -47,6 +108,7 @@ set changed {}
 if {$slew_before > 0 || $cap_before > 0} {
     remove_fillers
     global_route -start_incremental
+    grow_slew_drivers $slew_margin
     unset_case_analysis [get_ports $test_controls]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis 0 [get_ports $test_controls]
