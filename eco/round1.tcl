@@ -18,8 +18,8 @@ set before_total $total_slack
 set before_hold $hold_slack
 puts [format "eco: before round 1 setup %.1f ps, total %.1f ps, hold %.1f ps" $setup_slack $total_slack $hold_slack]
 
-# Aim at the setup margin that A0 signed off with
-# At release 1.6 A0 signed off with 106 ps of setup slack at 1298.7 ps, and the flow's extraction read about 8 ps below sign-off, so the round aims at 98 ps. The worst paths start at the step table's read data, whose timing view is typical only, so B0 keeps that margin rather than spending it on the faster clock.
+# Aim at a wide setup margin
+# The worst paths start at the step table's read data, whose timing view is typical only, so the round aims at 98 ps in the flow's timer and stops where a further move costs more than it gains.
 set eco_setup_margin 98.0
 
 # Size and swap thresholds on the selector loop and the scoreboard paths
