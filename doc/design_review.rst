@@ -12,7 +12,7 @@ plan, row S4 from C0's first release run, rows K1 to K5 from the
 review of the compact derivative's plan, rows H1 and K6 from the
 review of release 1.4, rows E1 to E14 from the review of B1's change and
 its ECO, row H2 from the review of the views' single operating point, and
-rows G1 to G4 from a review of the released RTL and from its new layouts.
+rows G1 to G8 from a review of the released RTL and from its new layouts.
 Where a later fix replaced an earlier one, the row gives the fix now in the
 design. The last column names the testbench runs (``+test=`` name) and
 checks that cover the row, in the default build of 512 slots unless another
@@ -806,3 +806,47 @@ size is named. A check that has not produced a result yet says so.
      - A round that the router leaves open is routed once more in a
        session of its own from its failed database, which closed it.
      - The slew rounds' own violation checks; runs/2026-12-27-rtl-mend.rst
+   * - G5
+     - The mended RTL's A0 chain 3 ended on ``u_issue.payload_record_q[26]``,
+       which takes the reset and then loads the step table's read data,
+       so ``scan_out[3]`` was unknown after reset in 3,288 samples of the
+       four-state check.
+     - Major
+     - The stitcher walks the functional fan-out of every SRAM output and
+       ends each chain on the nearest flop outside it. A core chain whose
+       stripe holds none takes one from the nearest other core chain, and
+       the stage stops if no chain can.
+     - ``make xprop-gates`` and ``make scan-shift`` on every final netlist;
+       runs/2026-12-27-scan-tail-vias.rst
+   * - G6
+     - The flow's extraction gave the vias no resistance, because the
+       technology LEF has none, so the compact derivative's
+       ``hold12116/A`` read under the slew limit in the flow and 348.5 ps
+       at sign-off (2,874 against 4,053 ohm on its input net).
+     - Moderate
+     - Every extraction of the flow and the ECO stages sets the cut
+       resistances of the kit's RC values, and the estimates take them
+       too.
+     - Sign-off ``electrical`` and ``slack``; the flow's timer against
+       ``--only slack`` on A0 (runs/2026-12-27-scan-tail-vias.rst)
+   * - G7
+     - With the vias counted, the compact derivative's slew rounds stalled
+       at one pin (327.1 ps): the repair judged the net by its global
+       route, and its driver sat in the full channel between two SRAMs
+       while the router took the net around the step table.
+     - Moderate
+     - A slew round sizes each driver of a pin over the limit on the
+       extracted wires to the smallest equivalent cell that meets the
+       limit less the margin on those wires.
+     - The slew rounds' own violation checks and sign-off
+       ``electrical``; runs/2026-12-27-scan-tail-vias.rst
+   * - G8
+     - B1's patch solver had a 20 s wall-clock time-out, so on a loaded
+       machine four proofs ended undecided, were counted as changed, and
+       gave another B1 layout.
+     - Moderate
+     - Each proof gets a fixed amount of solver work, and an undecided
+       proof stops the patch with an error.
+     - B1 built in the working build and in a clean clone under different
+       loads, with equal final DEFs; the patch with a limit of 2,000 units
+       stops (runs/2026-12-27-scan-tail-vias.rst)
