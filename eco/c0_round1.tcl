@@ -11,7 +11,7 @@ source eco/c0_steps.tcl
 lassign [c0_time $::env(ECO_SDC) $::env(ECO_SPEF) "before round 1"] before_setup before_total before_hold before_failing
 
 # Close every failing endpoint with sizes, threshold swaps and buffers
-# The flow's timer reads 604 failing endpoints on the B0 layout at 1111.1 ps, the worst at -43.4 ps. Sizes and threshold swaps carry most of the repair, and buffers serve where a net's load splits. The repair stops short of the 15 ps aim where a further move costs more than it gains, and the flow's timer reads about 5 ps below sign-off. The finishing moves of the repair may change the tree, so they stay out.
+# The flow's timer reads 604 failing endpoints on the B0 layout at 1111.1 ps, the worst at -43.4 ps. Sizes and threshold swaps carry most of the repair, and buffers serve where a net's load splits. The finishing moves of the repair may change the tree, so they stay out.
 # Hold is aimed at 6 ps in the flow's timer, which can read a few ps more hold slack than sign-off.
 router_keep_logic
 set setup_aim 15.0

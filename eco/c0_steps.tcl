@@ -2,14 +2,24 @@
 # The rounds share B0's steps (eco/steps.tcl) for the change list, the legalization with every other cell locked and the rerouting of touched nets. This file adds the timing readout of a round and the round's body. The router's own options come from tools/eco_router.tcl.
 source tools/eco_router.tcl
 
-# Time the layout on a SPEF at both corners and print the summary
+# Read a SPEF into every corner of the session
+proc c0_read_spef {spef} {
+    upvar #0 corners corners
+    if {[llength $corners] == 1} {
+        read_spef $spef
+        return
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Time the layout on a SPEF at the session's corners and print the summary
 proc c0_time {sdc spef label} {
     upvar #0 corners corners
     source $sdc
     set_propagated_clock [all_clocks]
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
+    c0_read_spef $spef
     uplevel #0 {source flow/timing_report.tcl}
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -116,9 +126,7 @@ proc c0_post_route {label hold_margin setup_margin} {
     upvar #0 corners corners test_controls test_controls slew_margin slew_margin cap_margin cap_margin
     extract_routes
     write_spef $::env(STAGE_OUT).routed.spef
-    foreach corner $corners {
-        read_spef -corner $corner $::env(STAGE_OUT).routed.spef
-    }
+    c0_read_spef $::env(STAGE_OUT).routed.spef
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set slews [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
@@ -167,9 +175,7 @@ proc c0_finish {label changed} {
     write_verilog -remove_cells $physical_cells $::env(STAGE_OUT).v
     extract_routes
     write_spef $::env(STAGE_OUT).spef
-    foreach corner $corners {
-        read_spef -corner $corner $::env(STAGE_OUT).spef
-    }
+    c0_read_spef $::env(STAGE_OUT).spef
     uplevel #0 {source flow/timing_report.tcl}
     uplevel #0 {source flow/clock_checks.tcl}
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

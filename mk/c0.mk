@@ -5,7 +5,7 @@ C0_SDC := constraints/c0/viviers_ccs_c0.sdc
 C0_VIEW_SDC := constraints/c0/viviers_ccs_c0_views.sdc
 C0_SDC_FILES := $(C0_SDC) constraints/c0/resets.sdc constraints/clocks.sdc constraints/drivers.sdc constraints/ports.sdc
 C0_CONFIG := signoff/viviers_ccs_c0.toml
-C0_ROUNDS := round1
+C0_ROUNDS := round1 round2
 C0_LAST := $(lastword $(C0_ROUNDS))
 C0_PERIOD := 1111.1
 
