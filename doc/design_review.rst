@@ -12,7 +12,7 @@ plan, row S4 from C0's first release run, rows K1 to K5 from the
 review of the compact derivative's plan, rows H1 and K6 from the
 review of release 1.4, rows E1 to E14 from the review of B1's change and
 its ECO, row H2 from the review of the views' single operating point, and
-rows G1 to G8 from a review of the released RTL and from its new layouts.
+rows G1 to G9 from a review of the released RTL and from its new layouts.
 Where a later fix replaced an earlier one, the row gives the fix now in the
 design. The last column names the testbench runs (``+test=`` name) and
 checks that cover the row, in the default build of 512 slots unless another
@@ -721,7 +721,7 @@ size is named. A check that has not produced a result yet says so.
        table does not hold for B1.
      - Minor
      - B1's chains are traced from its netlist and given in
-       doc/integration.rst. The longest now takes 1,617 shift cycles.
+       doc/integration.rst. The longest now takes 1,619 shift cycles.
      - The scan shift simulation of the B1 netlist
    * - E13
      - Resynthesis of the patched RTL restructures the whole netlist, and
@@ -850,3 +850,14 @@ size is named. A check that has not produced a result yet says so.
      - B1 built in the working build and in a clean clone under different
        loads, with equal final DEFs; the patch with a limit of 2,000 units
        stops (runs/2026-12-27-scan-tail-vias.rst)
+   * - G9
+     - C0's round timed both corners in one session, where the port
+       budgets count from another reference clock pin with another common
+       clock path than in a session of the slow corner alone. It left
+       ``cmpl7_ready`` above its aim, and the own check read -2.4 ps on
+       sign-off's extraction in a whole run that the sign-off command
+       passed.
+     - Moderate
+     - C0 round 2 repairs setup in a session of the slow corner alone.
+     - ``make c0-flow-timing`` in C0's own checks;
+       runs/2026-12-27-scan-tail-vias.rst

@@ -221,13 +221,17 @@ between their table points. ``make signoff`` runs the comparison on all six
 configurations and fails when it fails.
 
 The driven point misses the tolerance at four inputs of the compact
-derivative: ``scan_in[3]``, ``[5]`` and ``[6]`` (up to 13.0 ps) and
-``rpt_ready`` (up to 5.5 ps). Their port wires to the first buffer carry 20
-to 32 fF through 1.7 to 2.7 kOhm, and a Liberty pin holds only one lumped
+derivative: ``scan_in[3]``, ``[4]`` and ``[6]`` (up to 9.0 ps) and
+``rpt_ready`` (up to 3.3 ps). Their port wires to the first buffer carry 10
+to 32 fF through 1.8 to 3.2 kOhm, and a Liberty pin holds only one lumped
 capacitance, so no view can give the flat driver delay and waveform for
-every driver. The comparison lists them as misses and still prints their
-figures. Time these inputs of the compact derivative flat with the hand-off
-netlist and SPEF, ``rpt_ready`` in functional mode included
+every driver. The views of A0, B0 and C0 read the setup of ``paddr[2]`` up
+to 2.5 ps below flat timing at the slow corner, and those of the 1,024-slot
+derivative ``paddr[3]`` 2.1 ps below at the bare point. These misses are on
+the safe side, over a short port wire, and their cause was not found. The
+comparison lists all of them as misses and still prints their figures.
+Time these inputs flat with the hand-off netlist and SPEF, ``rpt_ready`` of
+the compact derivative in functional mode included
 (runs/2026-12-26-handoff-driven-point.rst shows the effect).
 
 The kit's full and half adders have an arc from their CON output to their
@@ -241,23 +245,23 @@ check stays as the writer made it. The run record
 runs/2026-12-26-handoff-arc.rst shows the paths and the kit's arcs.
 
 ==============  ==============  ==============  ============================  ==============================
-Release         Worst group     Worst group     Ports outside 2 ps            Input checks set flat, slow
+Release         Worst group     Worst group     Listed misses                 Input checks set flat, slow
                 difference,     difference,                                   and fast, in each mode
                 bare point      driven point
 ==============  ==============  ==============  ============================  ==============================
-A0              0.90 ps         0.92 ps         none                          20 and 20
-B0              0.89 ps         0.93 ps         none                          21 and 21
-B1              1.23 ps         1.06 ps         none                          21 and 21
-C0              0.88 ps         0.76 ps         none                          21 and 21
-Derivative      1.97 ps         1.82 ps         none                          22 and 22
-Compact         0.73 ps         0.76 ps         ``scan_in[3]``, ``[5]``,      5 and 6
+A0              1.94 ps         1.75 ps         ``paddr[2]``, both points     21 and 20
+B0              1.94 ps         1.75 ps         ``paddr[2]``, both points     22 and 21
+B1              0.70 ps         1.21 ps         none                          22 and 21
+C0              1.94 ps         1.75 ps         ``paddr[2]``, both points     22 and 22
+Derivative      0.62 ps         1.37 ps         ``paddr[3]``, bare            26 and 23
+Compact         0.62 ps         1.50 ps         ``scan_in[3]``, ``[4]``,      5 and 8
                                                 ``[6]``, ``rpt_ready``,
                                                 driven
 ==============  ==============  ==============  ============================  ==============================
 
-The compact derivative's driven-point group figures leave out its listed
-misses. The figures come from the views of the working build of release
-1.7's layouts, whose final DEFs are the release run's byte for byte.
+The group figures leave out the listed misses. They come from the views
+of the working build of commit ``256183c``, whose final DEFs are the clean
+clone's byte for byte.
 
 Pin order
 ---------
@@ -417,8 +421,10 @@ chain's clock.
 The chains are stitched by location after the first global placement. The
 ``clk`` flops are cut into seven stripes of equal count from west to east,
 and each chain runs through its stripe in bands from south to north,
-alternating direction. A chain never ends on a synchronizer's first stage.
-Because the kit's scan flop has only an inverted output, every flop inverts
+alternating direction. Each chain then ends on the flop nearest its last
+one that no SRAM output reaches, so that ``scan_out`` is known from reset
+on, and never on a synchronizer's first stage. A chain whose stripe holds
+no such flop takes one from the nearest other ``clk`` chain. Because the kit's scan flop has only an inverted output, every flop inverts
 the data that it passes on, so a chain with an odd number of flops inverts.
 The table gives the chains of the A0 netlist view, traced from ``scan_in``
 to ``scan_out`` through the port buffers by ``scripts/check_handoff.py``.
@@ -426,28 +432,28 @@ to ``scan_out`` through the port buffers by ``scripts/check_handoff.py``.
 =======  =======  ======  =======================
 Chain    Clock    Flops   Data at ``scan_out``
 =======  =======  ======  =======================
-0 to 5   clk      1,590   As shifted in
-6        clk      1,589   Inverted
+0 to 5   clk      1,592   As shifted in
+6        clk      1,591   Inverted
 7        pclk     281     Inverted
 =======  =======  ======  =======================
 
-The longest chain takes 1,590 shift cycles to load. B1's ECO put each of its
+The longest chain takes 1,592 shift cycles to load. B1's ECO put each of its
 34 new flops ahead of its nearest flop in a chain, so B1's chains differ:
 
 =======  =======  ======  =======================
 Chain    Clock    Flops   Data at ``scan_out``
 =======  =======  ======  =======================
-0        clk      1,590   As shifted in
-1        clk      1,617   Inverted
-2        clk      1,596   As shifted in
-3        clk      1,590   As shifted in
-4        clk      1,591   Inverted
-5        clk      1,590   As shifted in
-6        clk      1,589   Inverted
+0        clk      1,592   As shifted in
+1        clk      1,619   Inverted
+2        clk      1,598   As shifted in
+3        clk      1,593   Inverted
+4        clk      1,592   As shifted in
+5        clk      1,592   As shifted in
+6        clk      1,591   Inverted
 7        pclk     281     Inverted
 =======  =======  ======  =======================
 
-B1's longest chain takes 1,617 shift cycles. The lengths follow the
+B1's longest chain takes 1,619 shift cycles. The lengths follow the
 layout, so take them from the check output of each hand-off. A shift through
 every chain of the final netlist is simulated by
 ``scripts/scan_shift_sim.py`` among the project's own checks.

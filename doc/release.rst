@@ -4,22 +4,23 @@ Viviers-CCS releases
 Release 1.7 (not complete)
 --------------------------
 
-Release 1.7 mends two faults of the RTL and lays every configuration out
-again from it: the stall monitor's scan starvation count and the OLDEST_AGE
-register (review rows G1 and G2, runs/2026-12-27-rtl-mend.rst). The locked
-limits, the constraints and B1's change are those of release 1.6. ``make
-release`` on a clean clone of commit ``1dc7777`` built all six layouts, and
-the recorded runs of A0 and B0 gave:
+Release 1.7 mends two faults of the RTL, the stall monitor's scan
+starvation count and the OLDEST_AGE register (review rows G1 and G2,
+runs/2026-12-27-rtl-mend.rst), and five faults of the flow that its new
+layouts showed (review rows G5 to G9, runs/2026-12-27-scan-tail-vias.rst).
+The locked limits, the constraints and B1's change are those of release
+1.6. Every configuration was laid out from commit ``678dd7e`` (C0 from
+``256183c``), and whole sign-off runs with ``--record`` on a clean clone, one at a time, gave:
 
 .. code-block:: text
 
    SIGNOFF PASS viviers_ccs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS viviers_ccs_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_b1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-The other configurations have no whole run yet, and no configuration has a
-``--release`` run. doc/status.rst gives the status of each and the open
-items, among them C0's setup miss of 4.6 ps, one slew pin of the compact
-derivative and the four-state reset check on A0, B0 and B1.
+The runs are those of A0 at commit ``a65757b``, B0 and B1 at ``8945148`` and C0 at ``256183c``, and every own check of the four passed. Both derivatives have no whole run yet. No configuration has a ``--release`` run yet.
+doc/status.rst gives the status of each configuration and the open items.
 
 Changes since release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -35,16 +36,27 @@ Changes since release 1.6
   a flood, and the ``errors`` run checks OLDEST_AGE against the oldest
   active step in report bursts and under steady intake. Each check fails
   on the RTL of release 1.6.
+- Each scan chain ends on a flop that no SRAM output reaches, so every
+  ``scan_out`` is known after reset (review row G5).
+- Every extraction of the flow and the ECO stages counts the via
+  resistance, as sign-off's does (review row G6), and a slew round grows a
+  driver that the repair leaves over the limit on the extracted wires
+  (review row G7).
 - The clock tree stage splits a clock gate branch that no buffer size
   brings under the slew limit (review row G3), and a slew round that the
   router leaves open is routed again in a session of its own (review row
   G4).
-- B0 takes one round of 636 sizes and swaps, C0 two rounds, and C0's rounds
-  3 to 5 are kept in ``eco/unused``, because they changed no cell on the
-  new B0 layout.
-- The comparison's listed misses follow the new layouts: none for the
-  1,024-slot derivative, and ``scan_in[3]``, ``[5]``, ``[6]`` and
-  ``rpt_ready`` for the compact derivative.
+- B1's patch gives each solver proof a fixed amount of work and stops on an
+  undecided proof, so ``make b1`` builds the same layout on a loaded machine
+  (review row G8).
+- B0 takes one round of 808 sizes and swaps. C0 takes a round of 715
+  moves with both corners in the session, and a second of 35 sizes with
+  the slow corner alone, as sign-off times it (review row G9). C0's former
+  SRAM round 2 and rounds 3 to 5 are kept in ``eco/unused``, because they
+  changed no cell on the new B0 layout.
+- The comparison's listed misses follow the new layouts: ``paddr[2]`` in A0,
+  B0 and C0, ``paddr[3]`` in the 1,024-slot derivative, and ``scan_in[3]``,
+  ``[4]``, ``[6]`` and ``rpt_ready`` in the compact derivative.
 - The interface specification states the measured issue rates with
   dependencies and every bench run's traffic, the reset assertion in step
   with its clock, the report choice time and the rules listed in its
@@ -53,17 +65,10 @@ Changes since release 1.6
 Open in release 1.7
 ~~~~~~~~~~~~~~~~~~~
 
-- The whole runs of B1, C0 and both derivatives, and the ``--release``
-  runs of all six.
-- C0's setup miss of 4.6 ps at the completion-port skid registers, the
-  compact derivative's slew pin, and the four-state reset check, whose
-  chain 3 tail on A0, B0 and B1 loads the step table's read data.
-- C0 keeps about 15 ps on its SRAM-launched paths in the flow's timer,
-  against 61.7 ps at sign-off in release 1.6, because the rounds that bought
-  that margin found no paying move on the new layout (doc/status.rst, "Risk
-  of C0").
-- Three scan inputs and ``rpt_ready`` of the compact derivative are listed
-  misses of the driven point.
+- The whole runs of both derivatives, and the ``--release`` runs of all six.
+- C0 keeps 11.5 ps on its SRAM-launched paths in the flow's timer, against
+  61.7 ps at sign-off in release 1.6 (doc/status.rst, "Risk of C0").
+- The listed misses of the hand-off comparison above.
 - The items of release 1.6 below stand.
 
 Release 1.6

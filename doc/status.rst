@@ -1,15 +1,14 @@
 Sign-off status and open items
 ==============================
 
-Release 1.7, the first of the mended RTL (commit ``42e3490``), is not
-complete. ``make release`` started on a clean clone of commit ``1dc7777``,
-with ``build/`` linked to an empty cache folder and 8 threads, and built all
-six layouts. Its top-level make was stopped after 1,063 s by a stray kill
-aimed at a working-build job, and its sub-make went on with the recorded
-sign-off runs. The clone was then moved to commit ``d0d7a09``, which
-changes only documents and the comparison's listed misses. A whole sign-off
-run now takes 70 to 100 minutes, most of it in the timing check's audit of
-every port. The status of each configuration:
+Release 1.7 is the first release of the mended RTL (commit ``42e3490``),
+with the scan chain tails, the via resistance, the slew rounds' driver
+growth, the B1 patch's solver limit and C0's slow-corner round of review
+rows G5 to G9. Every configuration was laid out from commit ``678dd7e``,
+and C0 from commit ``256183c``, which adds its second round.
+Whole sign-off runs with ``--record`` run one at a time on a clean clone,
+and each took 30 to 50 minutes, about a third of it in the timing check's
+audit of every port. The status of each configuration:
 
 .. list-table::
    :header-rows: 1
@@ -18,32 +17,26 @@ every port. The status of each configuration:
    * - Configuration
      - Status
    * - A0
-     - SIGNOFF PASS in the recorded run (27 checks). Own checks: the
-       four-state reset check of the final netlist fails, the others that
-       ran pass
+     - SIGNOFF PASS in its whole run (27 checks, commit ``a65757b``), and every own check passes
    * - B0
-     - SIGNOFF PASS in the recorded run (28 checks), run alone after an out-of-memory kill of the first. Own checks: the four-state reset check fails, as on A0, and the ECO count, frozen and equivalence checks pass
+     - SIGNOFF PASS in its whole run (28 checks, commit ``8945148``), and every own check passes
    * - B1
-     - No whole run. ``--only slack,electrical`` on the working build's B1
-       passes (+77.1 ps setup, +7.7 ps hold). The release clone's B1 layout
-       differs from the working build's (see the B1 section)
+     - SIGNOFF PASS in its whole run (28 checks, commit ``8945148``), and every own check passes. The clean clone built the same B1 layout as the working build
    * - C0
-     - No whole run. ``--only slack`` fails setup by 4.6 ps at five paths
-       from ``cmpl<r>_data`` into the completion-port skid registers
+     - SIGNOFF PASS in its whole run (28 checks, commit ``256183c``), and every own check passes. A first whole run with round 1 alone passed the command and failed ``c0-flow-timing`` at -2.4 ps
    * - 1,024-slot derivative
-     - No whole run, and no partial run. The flow's timer reads +5.9 ps
+     - No whole run yet. ``--only slack,electrical`` passes (+83.2 ps setup, +10.0 ps hold), and every own check passes
    * - Compact derivative
-     - No whole run. ``--only slack,electrical`` passes slack (+12.6 ps)
-       and fails one slew pin (348.5 ps against 320 ps)
+     - No whole run yet. ``--only slack,electrical`` passes (+62.2 ps setup, +9.7 ps hold, no pin over the slew limit), and every own check passes
 
-No ``--release`` run was made. ``signoff/pending`` holds one row,
-``arc-timing``, a ``tool:`` row for the sign-off timer's omission of the
-adders' CON to SN arc, and signoff 1.6d's sessions still print its
-``STA-1212`` warnings. ``signoff lock`` in the working checkout gave LOCK
-PASS. The flow's figures of each round and ECO stage come from the working
-build, whose final DEFs of A0, B0, C0 and both derivatives are the release
-clone's byte for byte (runs/2026-12-27-rtl-mend.rst). Figures that touch an
-SRAM rest on its typical-only view and are estimates.
+No configuration has a ``--release`` run yet. ``signoff/pending`` lists
+each open item with its figure. Its ``arc-timing`` row is a ``tool:`` row
+for the sign-off timer's omission of the adders' CON to SN arc, because
+the timing script of signoff 1.6d still suppresses ``STA-1212``. ``signoff lock`` in
+the working checkout gave LOCK PASS. The flow's figures of each round and
+ECO stage come from the working build, whose final DEFs are the clean
+clone's byte for byte (runs/2026-12-27-scan-tail-vias.rst). Figures that
+touch an SRAM rest on its typical-only view and are estimates.
 
 B0 ECO round
 ------------
@@ -65,18 +58,18 @@ swaps only.
      - Changed instances
    * - A0, no change
      -
-     - +12.3 ps
-     - +10.3 ps
+     - +1.4 ps
+     - +10.6 ps
      - 0
    * - Round 1
-     - 636 cells resized or swapped
-     - +87.2 ps
-     - +10.3 ps
-     - 636 of 63,443 (1.00%)
+     - 808 cells resized or swapped
+     - +82.9 ps
+     - +10.5 ps
+     - 808 of 64,099 (1.26%)
 
-Round 1 aims at 98 ps in the flow's timer, the margin of release 1.6's A0,
-because the worst paths start at the step table's typical-only view.
-Sign-off reads B0 at +77.1 ps setup and +7.7 ps hold in its recorded run.
+Round 1 aims at 98 ps in the flow's timer, because the worst paths start
+at the step table's typical-only view, and stops where a further move costs
+more than it gains. Sign-off reads B0 at +85.2 ps setup and +9.5 ps hold.
 
 C0 ECO rounds
 -------------
@@ -88,9 +81,9 @@ compared with A0 by the sign-off ``frozen`` check and
 place (``scripts/check_unmoved.py``), and the moves are sizes, threshold
 swaps and buffers on signal nets. Each round is a stage of ``make c0``
 (``eco/c0_round1.tcl`` and ``eco/c0_round2.tcl``), and each round's netlist
-is proved equivalent to the frozen RTL (``make equiv-c0``). Setup is at SS
-and hold at FF, in the flow's timer on each round's own extraction.
-Changed instances are counted from A0 with B0's 636 included.
+is proved equivalent to the frozen RTL (``make equiv-c0``). Setup is at SS,
+in the flow's timer on each round's own extraction. Changed instances are
+counted from A0 with B0's 808 included.
 
 .. list-table::
    :header-rows: 1
@@ -104,30 +97,40 @@ Changed instances are counted from A0 with B0's 636 included.
      - SLVT
    * - B0 layout, no change
      -
-     - -46.8 ps, 783 endpoints failing
-     - +10.3 ps
-     - 636 (1.00%)
-     - 2.2%
+     - -43.4 ps, 604 endpoints failing
+     - +10.5 ps (FF)
+     - 808 (1.26%)
+     - 2.7%
    * - 1
-     - sizes, swaps and buffers on the failing endpoints (965 resized, 1
-       added)
-     - +11.0 ps
-     - +10.3 ps
-     - 1,602 (2.53%)
-     - 2.7%
+     - sizes, swaps and buffers on the failing endpoints, aimed at 15 ps,
+       with both corners in the session (714 resized, 1 added)
+     - +4.1 ps
+     - +10.6 ps (FF)
+     - 1,467 (2.29%)
+     - 3.1%
    * - 2
-     - sizes and swaps toward the SRAMs' slow-corner margin (57 cells)
-     - +10.7 ps
-     - +10.3 ps
-     - 1,606 (2.53%)
-     - 2.7%
+     - the same moves and aim with the slow corner alone in the session
+       (35 resized)
+     - +11.5 ps (from +3.0 ps with the slow corner alone)
+     - not timed at FF
+     - 1,496 (2.33%)
+     - 3.1%
 
-``--only slack`` reads C0 at -4.6 ps setup and +7.7 ps hold, so C0 is not signed off. A trial round 3 of sizes, swaps and buffers aimed at 25 ps, at 5% and at 20% of area for 1% of period, changed 392 and 396 cells, reached +14.7 and +14.8 ps in the flow's timer, and left -1.9 ps at two endpoints at sign-off (the 20% trial was not timed there). It was not taken into the build. Rounds 3 to 5 of release
-1.6 buffered the SRAM-launched paths and then sized them again. On this B0
-layout they changed no cell, because no buffer or mixed move paid at their
-prices of area, and round 5's DEF was round 2's byte for byte, so the
-scripts stay in ``eco/unused`` and the build ends at round 2. The rounds of
-release 1.6, their causes and trials are in runs/2026-12-26-c0-rounds.rst.
+The port budgets count from the clock pin that the constraints find at the
+mean clock arrival of the session, and the common clock path to that pin
+sets the pessimism that a path gets back. With both corners loaded, round 1
+left ``cmpl7_ready`` (from bank 5's ``clearing_q``) above its aim, while
+the slow corner alone, as sign-off and the own checks time it, read it at
++3.0 ps, so round 2 repairs setup in a session of the slow corner alone.
+Sign-off reads C0 at +8.4 ps setup and +10.0 ps hold, and ``make
+c0-flow-timing`` (the flow's timer on sign-off's extraction) at +12.2 ps.
+The scripts of the former SRAM round 2 (``eco/unused/c0_round2_sram.tcl``)
+and of rounds 3 to 5 are kept in ``eco/unused``, outside the build and CI.
+The SRAM round aims at the SRAMs' slow-corner margin under a derate of 1.40
+on the SRAM cells, and changed no cell on this B0 layout when it ran at
+commit ``a65757b``. Rounds 3 to 5 buffered the SRAM-launched paths of
+release 1.6 and ran as that release's build ran them at commit
+``3d1b992``. Their causes and trials are in runs/2026-12-26-c0-rounds.rst.
 
 Risk of C0: the SRAM-launched paths
 -----------------------------------
@@ -136,11 +139,11 @@ The worst C0 paths start at the step table's read data, whose timing view
 is typical only. The kit's cells slow by 1.35 to 1.40 times from typical to
 the slow corner, so the memory's real access could take 55 to 66 ps more
 than the derated view. After round 2 the flow's timer reads the worst
-SRAM-launched endpoint at 14.8 ps, with 235 endpoints below 66 ps, and the
-worst SRAM-captured one at 20.0 ps. A real slow
-access more than about 15 ps longer than the derated view would fail C0 at
-900 MHz, against 61.7 ps in release 1.6. Only a slow-corner view of the
-step table, or new rounds that buy back the margin, can close this risk.
+SRAM-launched endpoint at 11.5 ps, with 181 endpoints below 66 ps, and the
+worst SRAM-captured one at 20.4 ps. A real slow access more than about
+8 ps longer than the derated view would fail C0 at 900 MHz. Only a
+slow-corner view of the step table, or rounds that buy back the margin, can
+close this risk.
 
 B1 functional ECO
 -----------------
@@ -151,17 +154,18 @@ runs/2026-12-26-b1-eco.rst). ``rtl/`` and ``tb/`` hold the other releases'
 sources, and the patched copies in ``build/b1/src`` come from
 ``eco/b1_rtl.patch`` and ``eco/b1_tb.patch``. The final netlist is proved
 equal to the patched RTL (``make equiv-b1``, and the sign-off ``equiv`` and
-``rtl`` checks).
+``rtl`` checks). Each proof of the patch's solver gets a fixed amount of
+work, and an undecided proof stops the patch, so ``make b1`` builds the
+same layout on a loaded machine.
 
 =========================================  ==================================
 Figure                                     B1
 =========================================  ==================================
-Cells added, removed, resized              273, 151, 6: 430 of 63,443 (0.68%)
-Cells moved                                0 (``make b1-unmoved`` in the
-                                           release clone)
+Cells added, removed, resized              271, 150, 9: 430 of 64,099 (0.67%)
+Cells moved                                0 (``make b1-unmoved``)
 New registers                              34 scan flops
-Flow's timer, setup and hold               +77.1 and +10.3 ps (B0: +87.2 and
-                                           +10.3 ps)
+Flow's timer, setup and hold               +80.2 and +10.5 ps (B0: +82.9 and
+                                           +10.5 ps)
 =========================================  ==================================
 
 The sign-off figures of B1 are in the README's table.
@@ -187,7 +191,8 @@ registers sit under their pins and the APB registers and reset
 synchronizers in a strip on the west edge, and the compact layout's own
 checks hold both groups within 20 um of their pins on average
 (runs/2026-12-26-compact-intake-apb.rst). The layout meets 800 MHz without
-ECO: +11.3 ps in the flow's timer and +12.6 ps in ``--only slack``, with one slew pin over the limit at sign-off's extraction.
+ECO: +42.2 ps in the flow's timer and +62.2 ps at sign-off. Its slew rounds
+grow two repeaters whose nets the router takes around the step table.
 
 Hand-off timing and the adders' arc
 -----------------------------------
@@ -207,26 +212,16 @@ follow the arc.
 
 ``make handoff-compare`` compares the views with flat timing at two
 operating points, with no port driver and with BUFx4 on every input and
-4 fF on every output. A0, B0, B1, C0 and the 1,024-slot derivative pass at
-both. Four inputs of the compact derivative, ``scan_in[3]``, ``[5]``,
-``[6]`` and ``rpt_ready``, miss the driven point by up to 13.0 ps, because
-their port wires are too resistive for a lumped pin model. They are listed
-misses: the comparison prints them, judges the rest without them, and fails
-if one of them comes within the tolerance
-(runs/2026-12-26-handoff-driven-point.rst).
-
-Bump plan and size
-------------------
-
-The IR-drop figures hold under the bump plan of doc/integration.rst, with
-24 bumps for each net on a 30 x 32 um grid and 10 um pads, and the lowest
-row of each net over the SRAM row. The sign-off feed points are generated
-from that plan by ``scripts/bump_sources.py``.
-
-The size is ``CHUNK_SLOTS = 512``, chosen because its first synthesis came
-nearest the planned 50,000 cells (runs/2026-12-25-first-synthesis.rst). The
-one-chunk step rate is limited by the single-port step table to 398 chunks
-per 1,000 cycles (``test=rates``), as doc/interface.rst states.
+4 fF on every output. B1 passes at both. Four inputs of the compact
+derivative, ``scan_in[3]``, ``[4]``, ``[6]`` and ``rpt_ready``, miss the
+driven point by up to 9.0 ps, because their port wires are too resistive
+for a lumped pin model. The views of A0, B0 and C0 read the setup of
+``paddr[2]`` up to 2.5 ps below flat timing, and those of the 1,024-slot
+derivative ``paddr[3]`` 2.1 ps below, on the safe side, over a short port
+wire, and the cause was not found. These are listed misses: the comparison
+prints them, judges the rest without them, and fails if one of them comes
+within the tolerance (runs/2026-12-26-handoff-driven-point.rst,
+runs/2026-12-27-scan-tail-vias.rst).
 
 Bump plan and size
 ------------------
@@ -255,9 +250,8 @@ What is not checked
 - The SRAMs have typical-only timing views and a fixed power from the
   limits, so every figure that touches them is an estimate, and their GDS
   cells are empty outlines of their LEF size.
-- The DRC deck ran on 48 of A0's 240 windows, 55 of the 1,024-slot
-  derivative's 275 and 38 of the compact derivative's 189, as the sign-off
-  command draws them.
+- The DRC deck runs on a sample of each layout's windows, as the sign-off
+  command draws them (48 of A0's 240).
 - The bump plan is the block's requirement on the package, not a checked
   bump technology.
 - Four review cases rest on the transport engine's obligations. These are
@@ -265,24 +259,28 @@ What is not checked
   than 250 us discarded, receives only after the descriptor handshake, and
   old traffic discarded before ENABLE is set after a core reset. The
   bench's engine obeys them, and nothing in the block can check them.
-- In A0 and B0 the issue registers of rails 5 to 7 and most
-  completion-port registers are placed near the centre of the die rather
-  than in the north band that the plan draws (doc/design_review.rst, row
-  W1). Completion-port registers lie 47 to 156 um from their pins on
-  average. The derivative holds them under their pins, 10 to 18 um on
+- In A0 and B0 most completion-port registers are placed near the centre
+  of the die rather than in the north band that the plan draws
+  (doc/design_review.rst, row W1). They lie 41 to 154 um from their pins
+  on average, and the issue registers 10 to 24 um. The derivative holds them under their pins, 10 to 18 um on
   average, and the report's output registers 7 um (``make port-distance``).
 - The sign-off command times without the adders' CON to SN arc, so its
   slack on the ``issue*_ready`` paths is up to 27.6 ps optimistic. ``make
   arc-timing`` stands in with the router's timer and extraction, which read
   a few ps below sign-off's parasitics on setup.
+- C0 round 2 times only the slow corner, so the fast corner's hold after
+  it is read by sign-off (+10.0 ps) and by ``make arc-timing``, not by the
+  round.
 - The views carry no check at ``rst_n`` and ``presetn``, and the reset
   ports are not compared with flat timing. The integration notes give the
   chip's checks for them.
-- The compact derivative's views of ``scan_in[3]``, ``[5]``, ``[6]`` and
-  ``rpt_ready`` miss flat timing at the driven point by up to 13.0 ps
-  (``rpt_ready`` by 5.5 ps, its hold 4.9 ps optimistic). A chip must time
+- The compact derivative's views of ``scan_in[3]``, ``[4]``, ``[6]`` and
+  ``rpt_ready`` miss flat timing at the driven point by up to 9.0 ps
+  (``rpt_ready`` by 3.3 ps, its hold 3.0 ps optimistic). A chip must time
   these ports flat. A port buffer at those pins would close them and was
-  not tried on this layout.
+  not tried on this layout. The listed misses at ``paddr[2]`` (A0, B0, C0)
+  and ``paddr[3]`` (1,024-slot derivative) are on the safe side, and their
+  cause was not found.
 - In B1, no testbench run aims a read of LAST_TIMEOUT at the cycle of an
   update (review row E8), and the released testbench of the other releases
   does not check that 0x11C ends with ``pslverr``. The protocol model in
@@ -294,10 +292,12 @@ What is not checked
   on a ``clk`` edge, where the check that the handshake outputs are low in
   core reset depends on the simulator's order of events. The B1 cases use
   their own reset helpers that change the resets between edges.
-- The compact derivative's placement kept 95.9 ps on the SRAM-launched
-  paths, 32 ps short of the 128 ps that the plan asked for at placement,
-  and the routed layout keeps 71.4 ps on them in the flow's timer, below
-  B0's 96 ps (runs/2026-12-26-compact-intake-apb.rst).
+- The SRAM-launched paths keep 55.1 ps in A0 at 1298.7 ps, 100.9 ps in
+  B0 and 64.1 ps in the compact derivative at 1250 ps, in the flow's timer
+  on each layout's sign-off parasitics (``make a0-endpoints``,
+  ``b0-endpoints`` and ``VARIANT=compact final-endpoints``). A0 has 10 such
+  endpoints and the compact derivative one below the 66 ps that a
+  slow-corner access could take beyond the derated typical view.
 - The loaded reissue bound catches both altered copies of the stall
   monitor in ``test=timeout`` at both sizes, but the every-fourth-sweep
   copy only in 2 of 8 parking rounds at 512 slots. ``test=random`` catches
@@ -310,12 +310,10 @@ What is not checked
   withheld-receive check within 2 ticks
   (runs/2026-12-26-step-age-check.rst).
 - The sign-off ``rtl`` check (the RTL against the synthesized netlist)
-  notes that it is not a full proof. The compare points that rest on
-  20,000 random cycles are 7 to 9 of the 36,408 of A0, B0 and C0 and 7 of
-  the derivative's 39,523, all ``count_malformed_q[*]`` (``--only rtl``
-  runs on A0 and the derivative and the whole C0 run of 2026-12-26). The
-  project's own equivalence check proves the final netlists of A0, B0,
-  every C0 round and the derivative equal to the RTL (``make equiv-final``,
-  ``equiv-b0``, ``equiv-c0``, EQUIVALENT, exit 0), with ``scan_en`` held
-  at 0, registers matched by function rather than by name, and clock and
-  reset glitches not looked for.
+  notes that it is not a full proof. In A0's whole run, 8 of its 36,450
+  compare points rest on 20,000 random cycles, all
+  ``count_malformed_q[*]``. The project's own equivalence check proves the
+  final netlists of every configuration equal to the RTL (``make
+  equiv-final``, ``equiv-b0``, ``equiv-c0``, ``equiv-b1``, EQUIVALENT,
+  exit 0), with ``scan_en`` held at 0, registers matched by function rather
+  than by name, and clock and reset glitches not looked for.

@@ -399,6 +399,15 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules (A0)
      - 9,056 of cells (A0)
      - 2026-12-27-rtl-mend.rst
+   * - Scan chain tails, via resistance, slew driver growth and the B1 solver limit; every configuration laid out from ``678dd7e``, ``--only slack,electrical`` on all six, and whole runs with ``--record`` on a clean clone
+     - six layouts to GDS; A0, B0, B1 and C0 SIGNOFF PASS with every own check; a first C0 run with round 1 alone failed ``c0-flow-timing`` (-2.4 ps)
+     - +55.2 at 1298.7 ps (A0), +85.2 at 1250 ps (B0), +9.1 at 1111.1 ps (C0), +83.2 (1,024-slot), +62.2 (compact)
+     - 0 (A0)
+     - +9.8 (A0)
+     - 0
+     - deck clean beyond stock rules (A0)
+     - 9,121 of cells (A0)
+     - 2026-12-27-scan-tail-vias.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
@@ -432,3 +441,7 @@ sign-off runs shared the machine (runs/2026-12-27-rtl-mend.rst).
 On a clean clone of ``67f8128``, which adds the listed misses of the new
 layouts and their documents, ``.ci/run`` passed in 5,310 s while B0's
 recorded run shared the machine (runs/2026-12-27-rtl-mend.rst).
+On a clean clone of ``8945148``, which holds the scan chain tails, the via
+resistance, the slew rounds' driver growth and the B1 solver limit,
+``.ci/run`` passed in 2,366 s while sign-off runs shared the machine
+(runs/2026-12-27-scan-tail-vias.rst).

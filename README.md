@@ -16,50 +16,43 @@ is the 512-slot design laid out fresh at 800 MHz in 80% of A0's die.
 
 ![Placed cells of A0 coloured by unit, with the SRAMs outlined](doc/images/layout.png)
 
-The RTL was mended at commit `42e3490` (the scan starvation count and
-OLDEST_AGE), and every configuration was laid out again from it. Release
-1.7 is not complete. A whole sign-off run now takes 70 to 100 minutes, most
-of it in the timing check's audit of every port, and only A0 and B0 have a
-whole run of the new layouts, from a clean clone of `1dc7777`. A0's recorded
-run gave SIGNOFF PASS (27 checks), and B0's, started again alone after an
-out-of-memory kill, gave SIGNOFF PASS (28 checks). B1, C0 and both
-derivatives have no whole run, and no configuration has a `--release` run.
-On the same layouts, `--only slack,electrical` passes for B1, fails setup
-for C0 by 4.6 ps at five completion-port endpoints, and fails one slew pin
-of the compact derivative (348.5 ps against 320 ps). The project's
-four-state check fails on A0, B0 and B1, whose chain 3 now ends on a
-register that loads the step table's read data. The open items are listed
-below and in [doc/status.rst](doc/status.rst). The table gives each figure
-with the run that made it, and the figures of release 1.6 no longer
-describe any layout. Figures that touch an SRAM rest on its typical-only
-view and are estimates.
+Release 1.7 carries the mended RTL of commit `42e3490` (the scan
+starvation count and OLDEST_AGE), and every configuration was laid out from
+commit `678dd7e` (C0 from `256183c`, which adds its second round), whose
+scan chains end on flops that no SRAM output reaches and whose extraction
+counts the via resistance. A0, B0, B1 and C0 have SIGNOFF PASS in whole runs on a clean clone, and their own checks pass. Both derivatives pass `--only slack,electrical` and their own checks, and have no whole run yet. No
+configuration has a `--release` run yet, so release 1.7 is not complete.
+Each open item stands in `signoff/pending` and in
+[doc/status.rst](doc/status.rst). Each column of the table names the run
+and commit of its figures. Figures that touch an SRAM rest on its
+typical-only view and are estimates.
 
 ## Targets and results
 
-| Target | Limit | A0, 770 MHz (recorded run, `1dc7777`) | B0, 800 MHz (recorded run, `d0d7a09`) | B1, 800 MHz (no whole run) | C0, 900 MHz (no whole run) | 1,024-slot derivative, 800 MHz (no whole run) | Compact derivative, 800 MHz (no whole run) | Source |
+| Target | Limit | A0, 770 MHz (whole run, `a65757b`) | B0, 800 MHz (whole run, `8945148`) | B1, 800 MHz (whole run, `8945148`) | C0, 900 MHz (whole run, `256183c`) | 1,024-slot derivative, 800 MHz (`--only slack,electrical`, `678dd7e`) | Compact derivative, 800 MHz (`--only slack,electrical`, `678dd7e`) | Source |
 |---|---|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns, 1.25 ns and 1.1111 ns | setup +61.7 ps | setup +77.1 ps | setup +77.1 ps (`--only slack`) | setup -4.6 ps (`--only slack`), five completion-port endpoints: open | not run at sign-off; the flow's timer +5.9 ps | setup +12.6 ps (`--only slack`) | sign-off `slack` |
-| Hold, FF and SS, both modes | 0 | +7.7 ps | +7.7 ps | +7.7 ps (`--only slack`) | +7.7 ps (`--only slack`) | not run at sign-off; the flow's timer +10.0 ps | +9.8 ps (`--only slack`) | sign-off `slack` |
-| APB clock, scan shift | 100 MHz | met | met | met (`--only slack`) | met (`--only slack`) | not run | met (`--only slack`) | sign-off `slack` |
-| Slew, capacitance, fanout | kit limits | met | met | met (`--only electrical`) | met (`--only electrical`) | not run | one pin over the slew limit (348.5 ps against 320 ps): open | sign-off `electrical` |
-| Uncertainty | setup 3% of the period, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | sign-off `sdc` (A0), the constraints (the others) |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns, 1.25 ns and 1.1111 ns | setup +55.2 ps | setup +85.2 ps | setup +85.9 ps | setup +8.4 ps | setup +83.2 ps | setup +62.2 ps | sign-off `slack` |
+| Hold, FF and SS, both modes | 0 | +9.8 ps | +9.5 ps | +9.5 ps | +10.0 ps | +10.0 ps | +9.7 ps | sign-off `slack` |
+| APB clock, scan shift | 100 MHz | met | met | met | met | met | met | sign-off `slack` |
+| Slew, capacitance, fanout | kit limits | met | met | met | met | met | met | sign-off `electrical` |
+| Uncertainty | setup 3% of the period, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | the constraints, sign-off `sdc` in whole runs |
 | Port budgets | 35 / 45 / 40 / 40%, APB 40% | from the mean clock arrival | the same shares of 1.25 ns | the same shares of 1.25 ns | the same shares of 1.1111 ns; `presetn` wire bounded in the `pclk` domain | the same shares of 1.25 ns | the same shares of 1.25 ns | the constraints |
-| Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0, C0) and 24,840 um2 (derivative); compact: 2.5:1, die at most 17,776 um2 | core 228.15 x 91.26 um, die 22,219 um2 | the same | the same as B0 | the same | core 241.65 x 96.66 um (48.1%), die 24,838 um2 | core 203.20 x 81.27 um (60.6%), die 17,762 um2 against 17,776 um2 | sign-off `goals` (A0), `scripts/check_floorplan.py` |
+| Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0, C0) and 24,840 um2 (derivative); compact: 2.5:1, die at most 17,776 um2 | core 228.15 x 91.26 um, die 22,219 um2 | the same | the same as B0 | the same | core 241.65 x 96.66 um (48.1%), die 24,838 um2 | core 203.20 x 81.27 um (60.6%), die 17,762 um2 | sign-off `goals` (whole runs), `scripts/check_floorplan.py` |
 | Pins | wide ports north in order, APB, scan, clocks west | met | the same | the same as B0 | the same | met | met; west pins 0.768 um apart | `scripts/check_floorplan.py`, sign-off `frozen` |
-| Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | not judged | not judged | not judged | not judged | sign-off `routing`, `frozen` |
-| SLVT share | at most 28% | 1.9% | 2.2% | 2.2% | 2.7% | not counted | not counted | `scripts/check_targets.py`, `scripts/count_eco.py` |
-| Static IR drop (estimate) | at most 2.5% a rail | 1.50% at 67.9 mW | 1.54% at 69.9 mW | not run | not run | not run | not run | sign-off `ir`, `power` |
-| ECO changes | at most 5% of A0's cells (B0, C0), 1% of B0's (B1) | | 636 of 63,443 (1.00%) | 430 of B0's 63,443 (0.68%): 273 added, 151 removed, 6 resized | 1,606 of 63,443 (2.53%), B0's 636 included | | | `scripts/count_eco.py` |
-| Equivalence with the frozen RTL | proved | equiv and rtl pass; final netlist EQUIVALENT | equiv and rtl pass; final netlist EQUIVALENT | final netlist EQUIVALENT against the patched RTL | each round's netlist EQUIVALENT | final netlist EQUIVALENT | final netlist EQUIVALENT | sign-off `equiv`, `rtl` (A0); `make equiv-final`, `equiv-b0`, `equiv-b1`, `equiv-c0` |
-| Hand-off Liberty against flat timing | within 2 ps, both corners and modes, with no port driver (bare) and with BUFx4 and 4 fF (driven) | 0.90 ps, 0.92 ps | 0.89 ps, 0.93 ps | 1.23 ps, 1.06 ps | 0.88 ps, 0.76 ps | 1.97 ps, 1.82 ps | 0.73 ps, 0.76 ps; `scan_in[3]`, `[5]`, `[6]` and `rpt_ready` listed misses at the driven point (up to 13.0 ps) | `make handoff-compare` in the working build of the same layouts |
+| Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | M1 to M7 frozen against B0 (`make b1-frozen`) | M8 and M9 frozen | not judged | not judged | sign-off `routing`, `frozen` |
+| SLVT share | at most 28% | 2.2% | 2.7% | 2.7% | 3.1% | 1.4% after synthesis | 2.0% after synthesis | `scripts/check_targets.py`, `scripts/count_eco.py`, synthesis |
+| Static IR drop (estimate) | at most 2.5% a rail | 1.49% at 68.0 mW | 1.54% at 70.0 mW | 1.54% at 70.1 mW | 1.68% at 76.7 mW | not run | not run | sign-off `ir`, `power` |
+| ECO changes | at most 5% of A0's cells (B0, C0), 1% of B0's (B1) |  | 808 of 64,099 (1.26%) | 430 of B0's 64,099 (0.67%): 271 added, 150 removed, 9 resized | 1,496 of 64,099 (2.33%), B0's 808 included |  |  | `scripts/count_eco.py` |
+| Equivalence with the frozen RTL | proved | equiv and rtl pass; final netlist EQUIVALENT | equiv and rtl pass; final netlist EQUIVALENT | equiv and rtl pass; final netlist EQUIVALENT against the patched RTL | equiv and rtl pass; both rounds' netlists EQUIVALENT | final netlist EQUIVALENT | final netlist EQUIVALENT | sign-off `equiv`, `rtl` (whole runs); `make equiv-final`, `equiv-b0`, `equiv-b1`, `equiv-c0` |
+| Hand-off Liberty against flat timing | within 2 ps, both corners and modes, with no port driver (bare) and with BUFx4 and 4 fF (driven) | 1.94 ps, 1.75 ps; `paddr[2]` a listed miss (2.5 ps, safe side) | 1.94 ps, 1.75 ps; `paddr[2]` a listed miss, as A0 | 0.70 ps, 1.21 ps | 1.94 ps, 1.75 ps; `paddr[2]` a listed miss, as A0 | 0.62 ps, 1.37 ps; `paddr[3]` a listed miss at the bare point (2.1 ps, safe side) | 0.62 ps, 1.50 ps; `scan_in[3]`, `[4]`, `[6]` and `rpt_ready` listed misses at the driven point (up to 9.0 ps) | `make handoff-compare` in the working build of the same layouts |
 | Flat timing with the adders' CON to SN arc | no negative slack | met | met | met | met | met | met | `make arc-timing` in the working build (stands in for sign-off, see below) |
-| Four-state reset of the final netlist | control outputs known after reset | fails: `scan_out[3]` unknown (open) | fails, as A0 | fails, as A0 | not run | not run | not run | `make xprop-gates` |
-| Latency, completion to issue | at most 9 cycles | 8 | 8 | not run at 1.25 ns | not run at 1.1111 ns | not run | not run | testbench `test=latency` in sign-off `bench` |
-| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | not run at 1.25 ns | not run at 1.1111 ns | not run | not run | `test=workload` in sign-off `bench` |
-| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | not run at 1.25 ns | not run at 1.1111 ns | not run | not run | `test=burst` in sign-off `bench` |
-| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 53,960 after synthesis, 63,443 placed, taps and fill aside | 63,443 | 63,565 | 63,444 | 60,483 after synthesis, 70,973 in the flow's final layout | 53,746 after synthesis, 61,822 in the flow's final layout | sign-off `size` (A0), `scripts/count_eco.py`, the flow |
-| Mutants, at each configuration's period | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | not run | not run | not run | not run | sign-off `mutants` |
-| Coverage, at each configuration's period | 90% lines and branches | 99.5% lines, 99.0% branches | 99.1% lines, 98.7% branches | not run | not run | not run | not run | sign-off `coverage` |
+| Four-state reset of the final netlist | control outputs known after reset | pass | pass | pass | pass | pass | pass | `make xprop-gates` |
+| Latency, completion to issue | at most 9 cycles | 8 | 8 | 8 | 8 | not run | not run | testbench `test=latency` in sign-off `bench` |
+| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | not run | not run | `test=workload` in sign-off `bench` |
+| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 | not run | not run | `test=burst` in sign-off `bench` |
+| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 53,960 after synthesis, 64,099 placed, taps and fill aside | 64,099 | 64,220 | 64,100 | 60,473 after synthesis, 70,750 in the flow's final layout | 53,736 after synthesis, 62,259 in the flow's final layout | sign-off `size`, `scripts/count_eco.py`, the flow |
+| Mutants, at each configuration's period | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | not run | not run | sign-off `mutants` |
+| Coverage, at each configuration's period | 90% lines and branches | 99.5% lines, 99.0% branches | 99.1% lines, 98.7% branches | 99.7% lines, 99.3% branches | 99.5% lines, 98.7% branches | not run | not run | sign-off `coverage` |
 
 The IR-drop figures hold under the bump plan of [doc/integration.rst](doc/integration.rst).
 The 512-slot size and its step rate limit are explained in [doc/status.rst](doc/status.rst#bump-plan-and-size).
@@ -74,7 +67,7 @@ equivalence check for the 1,024-slot derivative and the compact derivative,
 and lays B1's patched copies and runs the design and testbench checks on
 them.
 `.ci/run` installs what it needs and calls it. With an empty `HOME` on a
-clean clone of `67f8128` it passed in 5,310 s while sign-off runs shared the
+clean clone of `8945148` it passed in 2,366 s while sign-off runs shared the
 machine.
 
 | Target | What it does |
@@ -126,28 +119,20 @@ if you want results to outlive the checkout.
 Each item is given in full in [doc/status.rst](doc/status.rst), under
 "What is not checked" unless another section is named.
 
-- Release 1.7 is not complete: B1, C0 and both derivatives have no whole
-  run of the new layouts, and no configuration has a `--release` run ([status](doc/status.rst#sign-off-status-and-open-items)).
-- C0 misses setup by 4.6 ps at five paths from `cmpl<r>_data` into the
-  completion-port skid registers. A trial round of sizes, swaps and buffers
-  aimed at 25 ps brought it to -1.9 ps at two endpoints and was not taken
-  into the build.
-- The compact derivative has one pin over the slew limit (348.5 ps against
-  320 ps) at sign-off's extraction, which the flow's slew rounds do not see.
-- The four-state reset check fails on the final netlists of A0, B0 and B1:
-  chain 3 now ends on `u_issue.payload_record_q[26]`, which loads the step
-  table's read data, so `scan_out[3]` is unknown after reset.
-- C0's SRAM-launched paths keep about 15 ps in the flow's timer, against
-  55 to 66 ps that a slow-corner access could take
-  ([Risk of C0](doc/status.rst#risk-of-c0-the-sram-launched-paths)).
+- Release 1.7 is not complete: both derivatives have no whole run of their new layouts, and no configuration has a
+  `--release` run ([status](doc/status.rst#sign-off-status-and-open-items)).
+- C0 keeps 11.5 ps on its SRAM-launched paths in the flow's timer, against
+  55 to 66 ps that a slow-corner access could take beyond the derated view
+  ([Risk of C0](doc/status.rst#risk-of-c0-the-sram-launched-paths)). A0
+  keeps 55.1 ps on them, with 10 endpoints below 66 ps.
 - The SRAMs have typical-only timing views, a fixed power and empty GDS
   cells, so every figure that touches them is an estimate.
 - The DRC deck runs on a sample of the windows of each layout.
 - The bump plan is a requirement on the package, not a checked bump technology.
 - Four review cases rest on the transport engine's obligations, which the
   block cannot check.
-- In A0 and B0 most completion-port registers and the issue registers of
-  rails 5 to 7 are placed near the centre of the die.
+- In A0 and B0 most completion-port registers are placed near the centre
+  of the die, 41 to 154 um from their pins on average.
 - The sign-off command times without the adders' CON to SN arc, a `tool:`
   row in `signoff/pending`, and `make arc-timing` stands in for it
   ([Hand-off timing](doc/status.rst#hand-off-timing-and-the-adders-arc)).
@@ -155,13 +140,12 @@ Each item is given in full in [doc/status.rst](doc/status.rst), under
   are not compared; [doc/integration.rst](doc/integration.rst) gives the
   chip's checks.
 - Three scan inputs and `rpt_ready` of the compact derivative miss flat
-  timing at the driven point by up to 13.0 ps and are listed misses of
+  timing at the driven point by up to 9.0 ps and are listed misses of
   `make handoff-compare`, because their port wires are too resistive for a
-  lumped pin model.
-- The B1 ECO stage is not repeatable under load: the working build and the
-  release clone gave different B1 layouts from the same inputs, because the
-  patch's solver leaves some proofs undecided within its time and counts
-  them as changed.
+  lumped pin model. The views of A0, B0 and C0 read `paddr[2]` up to 2.5 ps
+  and those of the 1,024-slot derivative `paddr[3]` 2.1 ps below flat
+  timing, on the safe side, and are listed misses whose cause was not
+  found.
 - In B1 no testbench run aims a read of LAST_TIMEOUT at the cycle of an
   update, and the patch's solver proves only the sinks that share a source
   with a changed cone; the equivalence check covers the rest.
@@ -183,7 +167,8 @@ Each item is given in full in [doc/status.rst](doc/status.rst), under
 
 The RTL is frozen at commit `42e3490`, and [doc/status.rst](doc/status.rst)
 gives the rule for a later change. B1's change stands as patches in `eco/`
-that make applies to copies in `build/b1/src`. `eco/unused` holds C0's
-rounds 3 to 5, which the layouts of release 1.7 do not need. They are kept
-outside the build and CI, and run as the release 1.6 build ran them at commit
-`3d1b992`.
+that make applies to copies in `build/b1/src`. `eco/unused` holds the
+scripts of C0's former SRAM round 2 and rounds 3 to 5, which the layouts of
+release 1.7 do not need. They are kept outside the build and CI. The SRAM
+round last ran at commit `a65757b`, where it changed no cell, and rounds 3
+to 5 ran as the release 1.6 build ran them at commit `3d1b992`.
