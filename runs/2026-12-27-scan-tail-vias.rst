@@ -129,19 +129,19 @@ on sign-off's extraction of the new layout.
 The layouts
 -----------
 
-=============================  ====================================  ===================  ===================
-Configuration                  Flow                                  Flow's timer, before Flow's timer, after
-=============================  ====================================  ===================  ===================
-A0, 1298.7 ps                  64,099 placed (63,443 before)         +61.0 ps, +10.3 ps   +50.1 ps, +10.6 ps
-B0, 1250 ps                    round 1 changed 808 cells (636),      +87.2 ps, +10.3 ps   +82.9 ps, +10.5 ps
+=============================  ====================================  =====================  ====================
+Configuration                  Flow                                  Flow's timer, before   Flow's timer, after
+=============================  ====================================  =====================  ====================
+A0, 1298.7 ps                  64,099 placed (63,443 before)         +61.0 ps, +10.3 ps     +50.1 ps, +10.6 ps
+B0, 1250 ps                    round 1 changed 808 cells (636),      +87.2 ps, +10.3 ps     +82.9 ps, +10.5 ps
                                from +1.4 ps
-C0, 1111.1 ps                  round 1 changed 715 cells from        +10.7 ps, +10.3 ps   +11.5 ps (slow
-                               -43.4 ps (604 endpoints failing),                          corner alone)
+C0, 1111.1 ps                  round 1 changed 715 cells from        +10.7 ps, +10.3 ps     +11.5 ps (slow
+                               -43.4 ps (604 endpoints failing),                            corner alone)
                                round 2 resized 35 from +3.0 ps
-B1, 1250 ps                    271 added, 150 removed, 9 resized     +77.1 ps, +10.3 ps   +80.2 ps, +10.5 ps
-1,024-slot derivative          70,750 cells, no slew repair needed   +5.9 ps, +10.0 ps    +79.9 ps, +10.4 ps
-Compact derivative             62,259 cells, slew rounds as above    +11.3 ps, +10.8 ps   +42.2 ps, +10.0 ps
-=============================  ====================================  ===================  ===================
+B1, 1250 ps                    271 added, 150 removed, 9 resized     +77.1 ps, +10.3 ps     +80.2 ps, +10.5 ps
+1,024-slot derivative          70,750 cells, no slew repair needed   +5.9 ps, +10.0 ps      +79.9 ps, +10.4 ps
+Compact derivative             62,259 cells, slew rounds as above    +11.3 ps, +10.8 ps     +42.2 ps, +10.0 ps
+=============================  ====================================  =====================  ====================
 
 B0 and C0 change 1,496 of A0's 64,099 cells (2.33%), against the 5% bound,
 and B1 changes 430 of B0's (0.67%), against 1%. The former SRAM round 2
