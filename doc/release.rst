@@ -19,7 +19,12 @@ The locked limits, the constraints and B1's change are those of release
    SIGNOFF PASS viviers_ccs_b1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS viviers_ccs_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-The runs are those of A0 at commit ``a65757b``, B0 and B1 at ``8945148`` and C0 at ``256183c``, and every own check of the four passed. Both derivatives have no whole run yet. No configuration has a ``--release`` run yet.
+The runs are those of A0 at commit ``a65757b``, B0 and B1 at ``8945148``
+and C0 at ``256183c``, and every own check of the four passed. The
+1,024-slot derivative's whole run at ``256183c`` gave SIGNOFF FAIL on one
+locked goal, its die of 24,976 um2 against at most 24,840 um2. The compact
+derivative has no whole run yet, and no configuration has a ``--release``
+run.
 doc/status.rst gives the status of each configuration and the open items.
 
 Changes since release 1.6
@@ -65,7 +70,8 @@ Changes since release 1.6
 Open in release 1.7
 ~~~~~~~~~~~~~~~~~~~
 
-- The whole runs of both derivatives, and the ``--release`` runs of all six.
+- The 1,024-slot derivative's die (24,976 um2 against 24,840 um2), the
+  compact derivative's whole run, and the ``--release`` runs of all six.
 - C0 keeps 11.5 ps on its SRAM-launched paths in the flow's timer, against
   61.7 ps at sign-off in release 1.6 (doc/status.rst, "Risk of C0").
 - The listed misses of the hand-off comparison above.

@@ -25,7 +25,7 @@ audit of every port. The status of each configuration:
    * - C0
      - SIGNOFF PASS in its whole run (28 checks, commit ``256183c``), and every own check passes. A first whole run with round 1 alone passed the command and failed ``c0-flow-timing`` at -2.4 ps
    * - 1,024-slot derivative
-     - No whole run yet. ``--only slack,electrical`` passes (+83.2 ps setup, +10.0 ps hold), and every own check passes
+     - SIGNOFF FAIL in its whole run (commit ``256183c``): 26 checks passed and ``goals`` failed on the die, 24,976 um2 against at most 24,840 um2. The mended RTL's 8,289 um2 of cells at 48% starting utilization and the 2.16 um core margin give a die of 246.67 x 101.25 um. Setup +83.1 ps and hold +10.0 ps, and every own check passes in the working build
    * - Compact derivative
      - No whole run yet. ``--only slack,electrical`` passes (+62.2 ps setup, +9.7 ps hold, no pin over the slew limit), and every own check passes
 

@@ -176,6 +176,8 @@ Whole runs with ``--record`` on a clean clone, one at a time:
                                eco: FAIL, the flow timer reads -2.4 ps of setup slack on C0
    B1 (8945148):               SIGNOFF PASS viviers_ccs_b1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    C0 (256183c):               SIGNOFF PASS viviers_ccs_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   1,024-slot (256183c):       FAIL  goals  3 of 4 items passed: die_area_um2 24976 (at most 24840)
+                               SIGNOFF FAIL viviers_ccs_1024 (not signed off): 26 passed; failed: goals
 
 Each run is ``make signoff-<configuration>`` with ``SIGNOFF_FLAGS=--record``,
 which builds the layout, runs the command and then the configuration's own
@@ -201,8 +203,16 @@ power figures are estimates, because the SRAM views are typical only.
 Not run or open
 ---------------
 
-- The whole runs of both derivatives. Their ``--only slack,electrical``
-  runs and own checks pass.
+- The 1,024-slot derivative's die. The mended RTL synthesizes to 60,473
+  cells in 8,288.8 um2 (macros 2,969.5 um2), and at the 48% starting
+  utilization the floorplan makes a core of 242.35 x 96.93 um and, with the
+  2.16 um core margin, a die of 246.67 x 101.25 um, 24,976 um2 against the
+  locked 24,840 um2. No run judged it before this whole run, because the
+  derivative's settings give the floorplan no die limit. Its timing passes
+  (+83.1 ps setup, +10.0 ps hold). runs/signoff.csv keeps the derivative's
+  rows of release 1.6, because this run failed.
+- The compact derivative's whole run. Its ``--only slack,electrical`` run
+  and own checks pass.
 - No configuration has a ``--release`` run.
 - C0 round 2 times only the slow corner, so the fast corner's hold after it
   is read by sign-off (+10.0 ps) and by ``make arc-timing``, not by the

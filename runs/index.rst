@@ -400,7 +400,7 @@ its typical-only view and are estimates.
      - 9,056 of cells (A0)
      - 2026-12-27-rtl-mend.rst
    * - Scan chain tails, via resistance, slew driver growth and the B1 solver limit; every configuration laid out from ``678dd7e``, ``--only slack,electrical`` on all six, and whole runs with ``--record`` on a clean clone
-     - six layouts to GDS; A0, B0, B1 and C0 SIGNOFF PASS with every own check; a first C0 run with round 1 alone failed ``c0-flow-timing`` (-2.4 ps)
+     - six layouts to GDS; A0, B0, B1 and C0 SIGNOFF PASS with every own check; a first C0 run with round 1 alone failed ``c0-flow-timing`` (-2.4 ps); the 1,024-slot derivative SIGNOFF FAIL on its die (24,976 against 24,840 um2)
      - +55.2 at 1298.7 ps (A0), +85.2 at 1250 ps (B0), +9.1 at 1111.1 ps (C0), +83.2 (1,024-slot), +62.2 (compact)
      - 0 (A0)
      - +9.8 (A0)

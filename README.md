@@ -20,7 +20,10 @@ Release 1.7 carries the mended RTL of commit `42e3490` (the scan
 starvation count and OLDEST_AGE), and every configuration was laid out from
 commit `678dd7e` (C0 from `256183c`, which adds its second round), whose
 scan chains end on flops that no SRAM output reaches and whose extraction
-counts the via resistance. A0, B0, B1 and C0 have SIGNOFF PASS in whole runs on a clean clone, and their own checks pass. Both derivatives pass `--only slack,electrical` and their own checks, and have no whole run yet. No
+counts the via resistance. A0, B0, B1 and C0 have SIGNOFF PASS in whole runs on a clean clone, and
+their own checks pass. The 1,024-slot derivative's whole run fails one
+locked goal, its die of 24,976 um2 against at most 24,840 um2, and the
+compact derivative has no whole run yet. No
 configuration has a `--release` run yet, so release 1.7 is not complete.
 Each open item stands in `signoff/pending` and in
 [doc/status.rst](doc/status.rst). Each column of the table names the run
@@ -29,7 +32,7 @@ typical-only view and are estimates.
 
 ## Targets and results
 
-| Target | Limit | A0, 770 MHz (whole run, `a65757b`) | B0, 800 MHz (whole run, `8945148`) | B1, 800 MHz (whole run, `8945148`) | C0, 900 MHz (whole run, `256183c`) | 1,024-slot derivative, 800 MHz (`--only slack,electrical`, `678dd7e`) | Compact derivative, 800 MHz (`--only slack,electrical`, `678dd7e`) | Source |
+| Target | Limit | A0, 770 MHz (whole run, `a65757b`) | B0, 800 MHz (whole run, `8945148`) | B1, 800 MHz (whole run, `8945148`) | C0, 900 MHz (whole run, `256183c`) | 1,024-slot derivative, 800 MHz (`--only slack,electrical`, `678dd7e`; whole run `256183c` fails the die goal) | Compact derivative, 800 MHz (`--only slack,electrical`, `678dd7e`) | Source |
 |---|---|---|---|---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns, 1.25 ns and 1.1111 ns | setup +55.2 ps | setup +85.2 ps | setup +85.9 ps | setup +8.4 ps | setup +83.2 ps | setup +62.2 ps | sign-off `slack` |
 | Hold, FF and SS, both modes | 0 | +9.8 ps | +9.5 ps | +9.5 ps | +10.0 ps | +10.0 ps | +9.7 ps | sign-off `slack` |
@@ -37,7 +40,7 @@ typical-only view and are estimates.
 | Slew, capacitance, fanout | kit limits | met | met | met | met | met | met | sign-off `electrical` |
 | Uncertainty | setup 3% of the period, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | the constraints, sign-off `sdc` in whole runs |
 | Port budgets | 35 / 45 / 40 / 40%, APB 40% | from the mean clock arrival | the same shares of 1.25 ns | the same shares of 1.25 ns | the same shares of 1.1111 ns; `presetn` wire bounded in the `pclk` domain | the same shares of 1.25 ns | the same shares of 1.25 ns | the constraints |
-| Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0, C0) and 24,840 um2 (derivative); compact: 2.5:1, die at most 17,776 um2 | core 228.15 x 91.26 um, die 22,219 um2 | the same | the same as B0 | the same | core 241.65 x 96.66 um (48.1%), die 24,838 um2 | core 203.20 x 81.27 um (60.6%), die 17,762 um2 | sign-off `goals` (whole runs), `scripts/check_floorplan.py` |
+| Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0, C0) and 24,840 um2 (derivative); compact: 2.5:1, die at most 17,776 um2 | core 228.15 x 91.26 um, die 22,219 um2 | the same | the same as B0 | the same | core 242.35 x 96.93 um (47.9%), die 24,976 um2, over the limit: open | core 203.20 x 81.27 um (60.6%), die 17,762 um2 | sign-off `goals` (whole runs), `scripts/check_floorplan.py` |
 | Pins | wide ports north in order, APB, scan, clocks west | met | the same | the same as B0 | the same | met | met; west pins 0.768 um apart | `scripts/check_floorplan.py`, sign-off `frozen` |
 | Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | M1 to M7 frozen against B0 (`make b1-frozen`) | M8 and M9 frozen | not judged | not judged | sign-off `routing`, `frozen` |
 | SLVT share | at most 28% | 2.2% | 2.7% | 2.7% | 3.1% | 1.4% after synthesis | 2.0% after synthesis | `scripts/check_targets.py`, `scripts/count_eco.py`, synthesis |
@@ -119,7 +122,10 @@ if you want results to outlive the checkout.
 Each item is given in full in [doc/status.rst](doc/status.rst), under
 "What is not checked" unless another section is named.
 
-- Release 1.7 is not complete: both derivatives have no whole run of their new layouts, and no configuration has a
+- Release 1.7 is not complete: the 1,024-slot derivative's die is
+  24,976 um2 against its limit of 24,840 um2, because the mended RTL's cells
+  at 48% starting utilization need a larger core, the compact derivative
+  has no whole run of its new layout, and no configuration has a
   `--release` run ([status](doc/status.rst#sign-off-status-and-open-items)).
 - C0 keeps 11.5 ps on its SRAM-launched paths in the flow's timer, against
   55 to 66 ps that a slow-corner access could take beyond the derated view
