@@ -38,7 +38,7 @@ help:
 	@echo "make release   a recorded make signoff, then the release runs of all six configurations"
 
 # Run the landing checks in order
-ci: bench-signoff model-test ci-flow equiv ci-1024 ci-compact ci-b1
+ci: bench-signoff model-test ci-flow die-limit-bad equiv ci-1024 ci-compact ci-b1
 	@echo "ci: all stages passed"
 
 # Synthesize and place the 1,024-slot derivative, with its early sign-off and equivalence

@@ -559,6 +559,14 @@ Core                               241.65 x 96.66 um, 48.1% utilization
 Die                                245.97 x 100.98 um, 24,838 um2
 =================================  ==========================================
 
+This die became the locked limit of 24,840 um2. Every floorplan reads its
+configuration's die limit from the locked limits and stops with an error on
+a larger die. The current RTL synthesizes to 8,288.8 um2 of cells at this
+size, which at 48.0% would round to 359 rows and a die of 24,976 um2. The
+derivative's settings therefore aim at 48.2%, which keeps the core at 358
+rows, 241.65 x 96.66 um, and the die at 24,838 um2. The floorplan check
+accepts a starting utilization within half a point of its setting.
+
 Macros and regions
 ~~~~~~~~~~~~~~~~~~
 

@@ -31,11 +31,36 @@ puts [format "floorplan: core %.3f x %.3f um, %d rows, utilization %.1f%%" \
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
-# Stop on a die over the limit rather than shrink it silently
-if {$die_area_limit > 0 && $die_width * $die_height > $die_area_limit} {
-    error [format "floorplan: die %.3f x %.3f um is %.1f um2, over the limit of %.1f um2" \
-        $die_width $die_height [expr {$die_width * $die_height}] $die_area_limit]
+# Read the die limit from the locked limits: the maximum of the goal on die_area_um2
+# A file without that goal stops the stage, so that no configuration is laid out without its limit.
+proc read_die_limit {path} {
+    set text [open $path]
+    set goal ""
+    set limit ""
+    while {[gets $text line] >= 0} {
+        if {[regexp {^\s*\[\[} $line]} {
+            set goal ""
+        } elseif {[regexp {^\s*figure\s*=\s*"([^"]*)"} $line -> figure]} {
+            set goal $figure
+        } elseif {$goal eq "die_area_um2" && [regexp {^\s*max\s*=\s*([0-9.]+)\s*$} $line -> value]} {
+            set limit $value
+        }
+    }
+    close $text
+    if {$limit eq ""} {
+        error "floorplan: $path has no maximum for die_area_um2"
+    }
+    return $limit
 }
+set die_area_limit [read_die_limit $::env(DIE_LIMITS)]
+
+# Stop on a die over the limit rather than shrink it silently
+set die_area [expr {$die_width * $die_height}]
+if {$die_area > $die_area_limit} {
+    error [format "floorplan: die %.3f x %.3f um is %.1f um2, over the limit of %.1f um2 in %s" \
+        $die_width $die_height $die_area $die_area_limit $::env(DIE_LIMITS)]
+}
+puts [format "floorplan: die %.3f x %.3f um, %.1f um2 of at most %.1f um2" $die_width $die_height $die_area $die_area_limit]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

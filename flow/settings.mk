@@ -7,6 +7,8 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 DESIGN := viviers_ccs
 RTL_SOURCES ?= rtl/ccs_pkg.sv $(filter-out rtl/ccs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/viviers_ccs.sdc
+# Locked limits that hold the die area
+DIE_LIMITS := signoff/viviers_ccs.limits.toml
 SHIFT_SDC := constraints/viviers_ccs_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(wildcard constraints/*.sdc)
 

@@ -29,8 +29,7 @@ set clock_wire_layer M5
 set core_utilization 0.48
 set core_aspect 2.5
 set core_margin 2.16
-# Largest die allowed in um2, or 0 for none
-set die_area_limit 0
+# The die limit is the goal on die_area_um2 in the configuration's locked limits (DIE_LIMITS).
 
 # Macros
 set step_table_master fakeram7_*

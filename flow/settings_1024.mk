@@ -6,6 +6,7 @@ SYNTH_SOURCES := $(filter-out rtl/viviers_ccs.sv,$(RTL_SOURCES)) $(SLOTS_TOP)
 
 # Clock at 800 MHz from the first synthesis
 FUNC_SDC := constraints/viviers_ccs_1024.sdc
+DIE_LIMITS := signoff/viviers_ccs_1024.limits.toml
 
 # Banks of 128 rows
 MACROS := fakeram7_128x64 fakeregfile_128x64

@@ -1,5 +1,11 @@
 # 1,024-slot derivative layout settings
 
+# Outline
+# The die limit allows a 2.5:1 core of at most 358 rows inside the 2.16 um margin: 241.65 x 96.66 um gives a die of
+# 24,838 um2. Its cells and macros fill it to 48.2%, within half a point of the required 48%. At 48.0% the core takes
+# 359 rows, and the die, at 24,976 um2, is over the limit.
+set core_utilization 0.482
+
 # Macros
 # The east end of the macro row is left to the report, whose pins end the north edge.
 set macro_east_reserve 40.0

@@ -4,6 +4,7 @@ FLOW_DIR := build/compact
 
 # Clock at 800 MHz from the first synthesis
 FUNC_SDC := constraints/viviers_ccs_compact.sdc
+DIE_LIMITS := signoff/viviers_ccs_compact.limits.toml
 SDC_FILES += $(FUNC_SDC)
 
 # Keep timing repair from INVx1 repeaters

@@ -4,7 +4,6 @@
 # Outline
 # The utilization is the one that gives the largest 2.5:1 core whose die stays within the specification's limit.
 set core_utilization 0.607
-set die_area_limit 17776
 
 # Macros
 # The six gaps between the groups shrink to about 6.5 um, and every pin edge stands on an M5 track.

@@ -41,7 +41,7 @@ endif
 compact-pitch-bad:
 	@test -s $(COMPACT_DIR)/5_1_global.def || { echo "floorplan: no placed compact layout in $(COMPACT_DIR)"; exit 1; }
 	@if python3 scripts/check_floorplan.py --def $(COMPACT_DIR)/5_1_global.def --floorplan $(COMPACT_DIR)/2_floorplan.def \
-	  --settings flow/settings.tcl flow/settings_compact.tcl tests/cases/compact_west_pitch_a0.tcl \
+	  --settings flow/settings.tcl flow/settings_compact.tcl tests/cases/compact_west_pitch_a0.tcl --limits signoff/viviers_ccs_compact.limits.toml \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(COMPACT_DIR)/pitch_bad.log 2>&1; then \
 	  cat $(COMPACT_DIR)/pitch_bad.log; echo "floorplan: the wrong pitch passed"; exit 1; fi
 	@grep '^FAIL: pins: west ports .* 0.864 um stated' $(COMPACT_DIR)/pitch_bad.log || { cat $(COMPACT_DIR)/pitch_bad.log; echo "floorplan: the check failed for another reason"; exit 1; }

@@ -29,7 +29,7 @@ endif
 FLOW_DIR ?= build/flow
 SYNTH_SOURCES ?= $(RTL_SOURCES)
 
-export DESIGN LAYOUT_DONT_USE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC SHIFT_SDC FLOW_DIR RCX_RULES
+export DIE_LIMITS DESIGN LAYOUT_DONT_USE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC SHIFT_SDC FLOW_DIR RCX_RULES
 ifdef FLOW_SETTINGS
 export FLOW_SETTINGS
 endif
@@ -77,7 +77,7 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 synth: $(FLOW_DIR)/synth.v
 
 # Floorplan, macros, pins and taps
-floorplan_inputs := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl $(flow_common) $(FLOW_DIR)/synth.v
+floorplan_inputs := flow/floorplan.tcl $(DIE_LIMITS) flow/macros.tcl flow/pins.tcl flow/taps.tcl $(flow_common) $(FLOW_DIR)/synth.v
 $(FLOW_DIR)/2_floorplan.inputs: $(floorplan_inputs) FORCE
 	$(call content_stamp,$(floorplan_inputs))
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
@@ -262,14 +262,35 @@ port-distance: $(FLOW_DIR)/final.odb
 # Floorplan and scan targets
 CHECK_DEF ?= $(FLOW_DIR)/5_1_global.def
 floorplan-check: $(FLOW_DIR)/5_1_global.odb
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl $(FLOW_SETTINGS) \
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl $(FLOW_SETTINGS) --limits $(DIE_LIMITS) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Fail the die limit on bad limits
+# The floorplan must stop on a limit below A0's die and on limits without the goal, and the floorplan check must fail
+# on A0's placed layout under the low limit.
+DIE_BAD_DIR = $(FLOW_DIR)/die_limit_bad
+.PHONY: die-limit-bad
+die-limit-bad: $(FLOW_DIR)/5_1_global.odb
+	rm -rf $(DIE_BAD_DIR) && mkdir -p $(DIE_BAD_DIR)
+	@for case in low none; do \
+	  if DIE_LIMITS=tests/cases/die_limit_$$case.limits.toml STAGE_IN=$(FLOW_DIR)/synth.v STAGE_OUT=$(DIE_BAD_DIR)/$$case \
+	    $(call run_layout,flow/floorplan.tcl) > $(DIE_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "floorplan: the $$case limit passed"; exit 1; fi; \
+	done
+	@grep 'floorplan: die .* over the limit of 22000.0 um2' $(DIE_BAD_DIR)/low.log || { tail $(DIE_BAD_DIR)/low.log; echo "floorplan: stopped for another reason"; exit 1; }
+	@grep 'floorplan: .* has no maximum for die_area_um2' $(DIE_BAD_DIR)/none.log || { tail $(DIE_BAD_DIR)/none.log; echo "floorplan: stopped for another reason"; exit 1; }
+	@if python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_1_global.def --floorplan $(FLOW_DIR)/2_floorplan.def \
+	  --settings flow/settings.tcl $(FLOW_SETTINGS) --limits tests/cases/die_limit_low.limits.toml \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(DIE_BAD_DIR)/check.log 2>&1; then \
+	  cat $(DIE_BAD_DIR)/check.log; echo "floorplan: the check passed a die over the limit"; exit 1; fi
+	@grep '^FAIL: die .* limit 22000 um2' $(DIE_BAD_DIR)/check.log || { cat $(DIE_BAD_DIR)/check.log; echo "floorplan: the check failed for another reason"; exit 1; }
+	@echo "floorplan: both bad limits stop the floorplan, and the check fails a die over the limit"
 
 # Checks on every landing
 SIGNOFF_CONFIG ?= signoff/viviers_ccs.toml
 ci-flow: $(FLOW_DIR)/5_1_global.odb
 	python3 scripts/check_stage.py $(FLOW_DIR)/5_1_global.log
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_1_global.def --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl $(FLOW_SETTINGS) \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_1_global.def --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl $(FLOW_SETTINGS) --limits $(DIE_LIMITS) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_1_global.def --out $(FLOW_DIR)/signoff-early
 

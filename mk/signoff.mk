@@ -55,7 +55,7 @@ check-targets:
 # Hold the final layout to the floorplan and scan targets
 floorplan-final:
 	@echo "own: floorplan and scan targets of $(FINAL_DEF)"
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl $(FLOW_SETTINGS) \
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl $(FLOW_SETTINGS) --limits $(DIE_LIMITS) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Compare the IR-drop feed points with the bump plan

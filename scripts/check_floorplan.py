@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -135,7 +136,17 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def check_outline(design, settings, report):
+def read_die_limit(path):
+    """The maximum of the goal on die_area_um2 in a limits file."""
+    with open(path, "rb") as text:
+        limits = tomllib.load(text)
+    found = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if len(found) != 1:
+        raise CheckError(f"limits: {path} has {len(found)} maxima for die_area_um2, not one")
+    return float(found[0])
+
+
+def check_outline(design, settings, limit, report):
     dbu = design["dbu"]
     margin = float(settings["core_margin"])
     die = design["die"]
@@ -144,10 +155,8 @@ def check_outline(design, settings, report):
     ratio = width / height
     aspect = float(settings["core_aspect"])
     report(abs(ratio - aspect) <= 0.01 * aspect, f"outline {width:.2f} x {height:.2f} um, ratio {ratio:.3f} for {aspect}")
-    limit = float(settings.get("die_area_limit", 0))
     die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
-    if limit > 0:
-        report(die_area <= limit, f"die {die_area:.1f} um2, limit {limit:.0f} um2")
+    report(die_area <= limit, f"die {die_area:.1f} um2, limit {limit:.0f} um2")
     return (margin, margin, margin + width, margin + height)
 
 
@@ -408,6 +417,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="design at the floorplan, for the starting utilization")
     parser.add_argument("--settings", nargs="+", required=True, help="flow settings, later files over earlier ones")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--limits", required=True, help="locked limits with the goal on die_area_um2")
     args = parser.parse_args()
 
     failures = []
@@ -420,13 +430,14 @@ def main():
     try:
         print(f"check: reading {' and '.join(args.settings)} and {len(args.lef)} LEF files", flush=True)
         settings = read_settings(args.settings)
+        limit = read_die_limit(args.limits)
         masters = read_lefs(args.lef)
         print(f"check: reading {args.floorplan}", flush=True)
         floorplan = read_def(args.floorplan)
         print(f"check: reading {args.layout}", flush=True)
         design = read_def(args.layout)
 
-        core = check_outline(design, settings, report)
+        core = check_outline(design, settings, limit, report)
         check_utilization(floorplan, masters, core, settings, report)
         boxes = check_macros(design, masters, core, settings, report)
         check_keepouts(design, masters, boxes, settings, report)
@@ -435,7 +446,7 @@ def main():
         check_pin_pitch(design, core, settings, report)
         check_layers(design, settings, report)
         check_scan(design, settings, report)
-    except (OSError, CheckError, ValueError, KeyError, IndexError) as error:
+    except (OSError, CheckError, ValueError, KeyError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL: check could not run: {error}", flush=True)
         sys.exit(1)
 
