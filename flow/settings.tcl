@@ -110,6 +110,9 @@ set repair_setup_margin 15.0
 set hold_margin 10.0
 set slew_margin 20
 set cap_margin 10
+# Whether each slew round also runs repair_design on the global-route estimate after it grows the drivers (1), or
+# only when a pin over a limit is left after the resize (0)
+set slew_estimate_repair 1
 set test_controls {scan_en test_mode}
 
 # Routing

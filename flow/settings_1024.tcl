@@ -10,6 +10,12 @@ set core_utilization 0.482
 # The east end of the macro row is left to the report, whose pins end the north edge.
 set macro_east_reserve 40.0
 
+# Slew rounds
+# Over the macro row M6 is the only free horizontal layer. At the 358-row outline the repair on the global-route
+# estimate put buffers on nets that cross the banks, where the extracted wires already met the limit, and the
+# router left 50 to 71 violations at the west edge of bank 4 in two rounds.
+set slew_estimate_repair 0
+
 # Bank pin edges on M5 tracks (offset and pitch)
 # The 128-row banks were placed by sites alone at first, and three of them left the router 1,183 spacing faults at their pins.
 set macro_pin_tracks {0.012 0.048}

@@ -47,19 +47,37 @@ proc grow_slew_drivers {margin} {
         report_check_types -max_slew -violators
     }
     set drivers [dict create]
+    set unmet 0
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit]} {
             set pin [get_pins -quiet $name]
             if {[llength $pin] == 0} {
+                incr unmet
                 continue
             }
             set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-            if {[llength $driver] == 1 && ![[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getMaster] isBlock]} {
-                dict set drivers [get_full_name [get_cells -of_objects $driver]] [expr {$limit * (1.0 - $margin / 100.0)}]
+            if {[llength $driver] != 1} {
+                incr unmet
+                continue
             }
+            set driver_name [get_full_name [get_cells -of_objects $driver]]
+            set inst [[ord::get_db_block] findInst $driver_name]
+            if {[[$inst getMaster] isBlock]} {
+                incr unmet
+                continue
+            }
+            if {[dict exists $drivers $driver_name]} {
+                continue
+            }
+            dict set drivers $driver_name [expr {$limit * (1.0 - $margin / 100.0)}]
         }
     }
     dict for {name target} $drivers {
+        # The timing repair marks the buffers it adds do-not-touch, which bars their removal. A larger cell of the same
+        # function keeps the buffer, so the mark is lifted for the resize and set again after it.
+        set inst [[ord::get_db_block] findInst $name]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         set cell [get_cells $name]
         set original [get_lib_cells -of_objects $cell]
         set threshold [regsub {^.*_} [get_name $original] ""]
@@ -94,11 +112,14 @@ proc grow_slew_drivers {margin} {
         }
         if {$grown eq ""} {
             replace_cell $cell [get_name $original]
+            incr unmet
             puts "route: $name ([get_name $original]) has no larger cell that meets [format %.1f $target] ps"
         } else {
             puts [format "route: %s grown from %s to %s, %.1f ps on its net" $name [get_name $original] $grown $worst]
         }
+        $inst setDoNotTouch $held
     }
+    return $unmet
 }
 
 # Repair the drivers and route their nets again
@@ -108,10 +129,16 @@ set changed {}
 if {$slew_before > 0 || $cap_before > 0} {
     remove_fillers
     global_route -start_incremental
-    grow_slew_drivers $slew_margin
-    unset_case_analysis [get_ports $test_controls]
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    set_case_analysis 0 [get_ports $test_controls]
+    set unmet [grow_slew_drivers $slew_margin]
+    # repair_design judges every net by its global-route estimate, and also changes nets that meet the limits on
+    # the extracted wires. Where the settings ask, it runs only when a pin over a limit is left after the resize.
+    if {$slew_estimate_repair || $unmet > 0 || $cap_before > 0} {
+        unset_case_analysis [get_ports $test_controls]
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        set_case_analysis 0 [get_ports $test_controls]
+    } else {
+        puts "route: every driver over the slew limit was grown, so the repair on the global-route estimate is left out"
+    }
     set changed [eco_changed $masters]
     if {[llength $changed] > 0} {
         eco_legalize $changed
