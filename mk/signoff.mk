@@ -49,7 +49,7 @@ xprop-gates:
 check-targets:
 	@echo "own: targets of $(FINAL_DEF)"
 	python3 scripts/check_targets.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --floorplan $(FLOW_DIR)/2_floorplan.def \
-	  --settings flow/settings.tcl $(FLOW_SETTINGS) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	  --settings flow/settings.tcl $(FLOW_SETTINGS) --limits $(DIE_LIMITS) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 
 # Hold the final layout to the floorplan and scan targets

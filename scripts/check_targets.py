@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="design at the floorplan")
     parser.add_argument("--settings", nargs="+", required=True, help="flow settings, later files over earlier ones")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--limits", required=True, help="locked limits with the goal on die_area_um2")
     args = parser.parse_args()
 
     failures = []
@@ -67,7 +68,7 @@ def main():
 
     # Outline ratio and starting utilization, with the other floorplan targets
     command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorplan.py"),
-               "--def", args.layout, "--floorplan", args.floorplan, "--settings"] + args.settings + ["--lef"] + args.lef
+               "--def", args.layout, "--floorplan", args.floorplan, "--settings"] + args.settings + ["--lef"] + args.lef + ["--limits", args.limits]
     print("targets: running the floorplan check", flush=True)
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     for line in result.stdout.splitlines():
