@@ -193,12 +193,12 @@ COMPARE_DRIVER := BUFx4_ASAP7_75t_R
 COMPARE_LOAD := 4.0
 
 # Listed misses
-# Four scan inputs and rpt_ready of the compact derivative reach their first buffer over a port wire of 20 to 32 fF
-# and 1.8 to 3.2 kOhm (scan_in[4] 10 fF), about the output resistance of the drivers a chip would use. A Liberty pin holds one lumped capacitance and checks
+# Three scan inputs and rpt_ready of the compact derivative and scan_in[5] of the 1,024-slot derivative reach their
+# first buffer over a port wire of 20 to 32 fF and 1.8 to 3.2 kOhm (the compact's scan_in[4] 10 fF; the derivative's
+# scan_in[5] 20.2 fF and 2.0 kOhm), about the output resistance of the drivers a chip would use. A Liberty pin holds one lumped capacitance and checks
 # indexed by the transition at the pin, and no such pair gave the flat driver delay and the flat waveform at the
 # buffer within the tolerance for BUFx2, BUFx4 and BUFx8 drivers. In A0, B0 and C0 the views read the setup of paddr[2] up to 2.5 ps
-# below flat timing at the slow corner, and in the 1,024-slot derivative that of paddr[3] 2.1 ps below, on the safe side. Their port
-# wires are short (0.2 fF, 120 ohm), and the cause was not found. The released layouts keep these ports, so they are compared and
+# below flat timing at the slow corner, on the safe side. Its port wire is short (0.2 fF, 120 ohm), and the cause was not found. The released layouts keep these ports, so they are compared and
 # reported as misses, and a listed port that comes within the tolerance fails the comparison.
 # Each entry is point:port.
 miss_reason := port wire too resistive for a lumped pin model
@@ -206,7 +206,7 @@ apb_miss_reason := view reads less setup slack than flat timing, on the safe sid
 a0_listed_misses := bare:paddr[2] driven:paddr[2]
 b0_listed_misses := bare:paddr[2] driven:paddr[2]
 c0_listed_misses := bare:paddr[2] driven:paddr[2]
-d1024_listed_misses := bare:paddr[3]
+d1024_listed_misses := driven:scan_in[5]
 compact_listed_misses := driven:scan_in[3] driven:scan_in[4] driven:scan_in[6] driven:rpt_ready
 listed_miss_options = $(foreach entry,$(if $(2),$(filter $(2):%,$($(1)_listed_misses)),$($(1)_listed_misses)),\
   --listed-miss $(word 1,$(subst :, ,$(entry))) '$(word 2,$(subst :, ,$(entry)))' '$(if $(findstring paddr,$(entry)),$(apb_miss_reason),$(miss_reason))')
