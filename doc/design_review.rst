@@ -12,7 +12,7 @@ plan, row S4 from C0's first release run, rows K1 to K5 from the
 review of the compact derivative's plan, rows H1 and K6 from the
 review of release 1.4, rows E1 to E14 from the review of B1's change and
 its ECO, row H2 from the review of the views' single operating point, and
-rows G1 to G9 from a review of the released RTL and from its new layouts.
+rows G1 to G11 from a review of the released RTL and from its new layouts.
 Where a later fix replaced an earlier one, the row gives the fix now in the
 design. The last column names the testbench runs (``+test=`` name) and
 checks that cover the row, in the default build of 512 slots unless another
@@ -861,3 +861,26 @@ size is named. A check that has not produced a result yet says so.
      - C0 round 2 repairs setup in a session of the slow corner alone.
      - ``make c0-flow-timing`` in C0's own checks;
        runs/2026-12-27-scan-tail-vias.rst
+   * - G10
+     - Only the compact settings gave the floorplan a die limit. The
+       1,024-slot derivative's floorplan sized its core from the starting
+       utilization alone, and when the RTL grew its cells the die reached
+       24,976 um2 against the locked 24,840 um2, which only the whole run's
+       goals caught.
+     - Serious
+     - Every floorplan reads the maximum of the goal on ``die_area_um2``
+       from its configuration's locked limits and stops on a larger die or
+       on limits without the goal, and the floorplan check holds every
+       layout to the same limit. The derivative's core aims at 48.2%, which
+       keeps it at 358 rows and the die at 24,838 um2.
+     - ``make die-limit-bad`` (in CI); the floorplan check in CI and in
+       every configuration's own checks; runs/2026-12-27-die-limit.rst
+   * - G11
+     - The timing repair marks the buffers it adds do-not-touch, and the
+       slew round's resize of such a driver stopped the derivative's first
+       layout at the new outline with an error.
+     - Moderate
+     - The slew round lifts the mark for the resize of a driver to a
+       larger cell of the same function and sets it again after it.
+     - The derivative's slew rounds at the new outline;
+       runs/2026-12-27-die-limit.rst

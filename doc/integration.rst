@@ -222,13 +222,14 @@ configurations and fails when it fails.
 
 The driven point misses the tolerance at four inputs of the compact
 derivative: ``scan_in[3]``, ``[4]`` and ``[6]`` (up to 9.0 ps) and
-``rpt_ready`` (up to 3.3 ps). Their port wires to the first buffer carry 10
-to 32 fF through 1.8 to 3.2 kOhm, and a Liberty pin holds only one lumped
-capacitance, so no view can give the flat driver delay and waveform for
-every driver. The views of A0, B0 and C0 read the setup of ``paddr[2]`` up
-to 2.5 ps below flat timing at the slow corner, and those of the 1,024-slot
-derivative ``paddr[3]`` 2.1 ps below at the bare point. These misses are on
-the safe side, over a short port wire, and their cause was not found. The
+``rpt_ready`` (up to 3.3 ps), and at ``scan_in[5]`` of the 1,024-slot
+derivative (up to 6.8 ps). Their port wires to the first buffer carry 10
+to 32 fF through 1.8 to 3.2 kOhm (the derivative's ``scan_in[5]`` 20.2 fF
+and 2.0 kOhm), and a Liberty pin holds only one lumped capacitance, so no
+view can give the flat driver delay and waveform for every driver. The
+views of A0, B0 and C0 read the setup of ``paddr[2]`` up to 2.5 ps below
+flat timing at the slow corner. This miss is on the safe side, over a short
+port wire, and its cause was not found. The
 comparison lists all of them as misses and still prints their figures.
 Time these inputs flat with the hand-off netlist and SPEF, ``rpt_ready`` of
 the compact derivative in functional mode included
@@ -253,15 +254,16 @@ A0              1.94 ps         1.75 ps         ``paddr[2]``, both points     21
 B0              1.94 ps         1.75 ps         ``paddr[2]``, both points     22 and 21
 B1              0.70 ps         1.21 ps         none                          22 and 21
 C0              1.94 ps         1.75 ps         ``paddr[2]``, both points     22 and 22
-Derivative      0.62 ps         1.37 ps         ``paddr[3]``, bare            26 and 23
+Derivative      0.71 ps         0.91 ps         ``scan_in[5]``, driven        21 and 21
 Compact         0.62 ps         1.50 ps         ``scan_in[3]``, ``[4]``,      5 and 8
                                                 ``[6]``, ``rpt_ready``,
                                                 driven
 ==============  ==============  ==============  ============================  ==============================
 
 The group figures leave out the listed misses. They come from the views
-of the working build of commit ``256183c``, whose final DEFs are the clean
-clone's byte for byte.
+of the working build, the derivative's at commit ``f225c52`` and the
+others' at commit ``256183c``, whose final DEFs are those of the release
+build's clean clone byte for byte.
 
 Pin order
 ---------

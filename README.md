@@ -74,7 +74,7 @@ clean clone of `8945148` it passed in 2,366 s while sign-off runs shared the
 machine.
 
 | Target | What it does |
-|---|---|---|---|---|---|---|---|---|
+|---|---|
 | `make bench` | the twelve testbench runs in Verilator |
 | `make model` | the two protocol models (needs the `rumur` package, outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
@@ -93,6 +93,7 @@ machine.
 | `make VARIANT=compact trial-route` | a global route of the placed design before the clock tree, which fails on any overflow |
 | `make route-usage` | each layer's share of the router's capacity in the pin field, the crossbar band and the centre |
 | `make unit-regions` | the placed area of each unit in each region of the final layout (`VARIANT=compact` adds the report's box) |
+| `make die-limit-bad` | the floorplan on a die limit below A0's die and on limits without the goal, and the floorplan check under the low limit, each of which must fail (in `make ci`) |
 | `make compact-pitch-bad` | the floorplan check on the compact layout with A0's west pin pitch, which must fail |
 | `make port-distance` | the distance of each port register from its pin, placed and final (`SLOTS=1024` for the derivative) |
 | `make handoff-compare` | each release's Liberty views against its flat timing, by port group at both corners and in both modes, with no port driver and with BUFx4 on every input and 4 fF on every output (`make handoff-compare-bad` must fail on a changed arc, and on a changed slope at the driven point only) |
