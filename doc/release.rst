@@ -6,25 +6,27 @@ Release 1.7 (not complete)
 
 Release 1.7 mends two faults of the RTL, the stall monitor's scan
 starvation count and the OLDEST_AGE register (review rows G1 and G2,
-runs/2026-12-27-rtl-mend.rst), and five faults of the flow that its new
-layouts showed (review rows G5 to G9, runs/2026-12-27-scan-tail-vias.rst).
-The locked limits, the constraints and B1's change are those of release
-1.6. Every configuration was laid out from commit ``678dd7e`` (C0 from
-``256183c``), and whole sign-off runs with ``--record`` on a clean clone, one at a time, gave:
+runs/2026-12-27-rtl-mend.rst), and seven faults of the flow that its new
+layouts showed (review rows G5 to G11, runs/2026-12-27-scan-tail-vias.rst
+and runs/2026-12-27-die-limit.rst). The locked limits, the constraints and
+B1's change are those of release 1.6. ``make release`` on a clean clone of
+commit ``f225c52``, with ``build/`` linked to an empty cache folder and 8
+threads, rebuilt all six layouts, and its recorded ``make signoff`` gave:
 
 .. code-block:: text
 
    SIGNOFF PASS viviers_ccs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_1024: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS viviers_ccs_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS viviers_ccs_b1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS viviers_ccs_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-The runs are those of A0 at commit ``a65757b``, B0 and B1 at ``8945148``
-and C0 at ``256183c``, and every own check of the four passed. The
-1,024-slot derivative's whole run at ``256183c`` gave SIGNOFF FAIL on one
-locked goal, its die of 24,976 um2 against at most 24,840 um2. The compact
-derivative has no whole run yet, and no configuration has a ``--release``
-run.
+Every own check of the six, ``make handoff-compare`` with its listed
+misses, both bad cases and ``make arc-timing`` passed in the same run.
+The release runs that ``make release`` runs next, ``signoff run
+--release`` on all six, had not ended when this work stopped, so release
+1.7 is not complete.
 doc/status.rst gives the status of each configuration and the open items.
 
 Changes since release 1.6
@@ -59,8 +61,16 @@ Changes since release 1.6
   the slow corner alone, as sign-off times it (review row G9). C0's former
   SRAM round 2 and rounds 3 to 5 are kept in ``eco/unused``, because they
   changed no cell on the new B0 layout.
+- Every floorplan takes the die limit of its configuration's locked limits
+  and stops on a larger die, and the 1,024-slot derivative's core aims at
+  48.2%, which keeps it at 358 rows and its die at 24,838 um2 of at most
+  24,840 um2 (review row G10).
+- A slew round resizes a driver that the timing repair marked
+  do-not-touch, and the 1,024-slot derivative's rounds run the repair on
+  the global-route estimate only where a pin over a limit is left after the
+  resize (review row G11).
 - The comparison's listed misses follow the new layouts: ``paddr[2]`` in A0,
-  B0 and C0, ``paddr[3]`` in the 1,024-slot derivative, and ``scan_in[3]``,
+  B0 and C0, ``scan_in[5]`` in the 1,024-slot derivative, and ``scan_in[3]``,
   ``[4]``, ``[6]`` and ``rpt_ready`` in the compact derivative.
 - The interface specification states the measured issue rates with
   dependencies and every bench run's traffic, the reset assertion in step
@@ -70,8 +80,7 @@ Changes since release 1.6
 Open in release 1.7
 ~~~~~~~~~~~~~~~~~~~
 
-- The 1,024-slot derivative's die (24,976 um2 against 24,840 um2), the
-  compact derivative's whole run, and the ``--release`` runs of all six.
+- The ``--release`` runs of all six.
 - C0 keeps 11.5 ps on its SRAM-launched paths in the flow's timer, against
   61.7 ps at sign-off in release 1.6 (doc/status.rst, "Risk of C0").
 - The listed misses of the hand-off comparison above.

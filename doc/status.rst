@@ -4,11 +4,13 @@ Sign-off status and open items
 Release 1.7 is the first release of the mended RTL (commit ``42e3490``),
 with the scan chain tails, the via resistance, the slew rounds' driver
 growth, the B1 patch's solver limit and C0's slow-corner round of review
-rows G5 to G9. Every configuration was laid out from commit ``678dd7e``,
-and C0 from commit ``256183c``, which adds its second round.
-Whole sign-off runs with ``--record`` run one at a time on a clean clone,
-and each took 30 to 50 minutes, about a third of it in the timing check's
-audit of every port. The status of each configuration:
+rows G5 to G9, and the die limit of every floorplan of review rows G10 and
+G11. Its figures come from ``make release`` on a clean clone of commit
+``f225c52``, which rebuilt all six layouts, ran the whole sign-off runs with
+``--record`` one at a time with the own checks of each, wrote and compared
+the hand-off views, and then went on to ``signoff run --release`` on all
+six, which had not ended when this work stopped
+(runs/2026-12-27-die-limit.rst). The status of each configuration:
 
 .. list-table::
    :header-rows: 1
@@ -17,25 +19,30 @@ audit of every port. The status of each configuration:
    * - Configuration
      - Status
    * - A0
-     - SIGNOFF PASS in its whole run (27 checks, commit ``a65757b``), and every own check passes
+     - SIGNOFF PASS in its whole run (27 checks), and every own check passes.
    * - B0
-     - SIGNOFF PASS in its whole run (28 checks, commit ``8945148``), and every own check passes
+     - SIGNOFF PASS in its whole run (28 checks), and every own check passes.
    * - B1
-     - SIGNOFF PASS in its whole run (28 checks, commit ``8945148``), and every own check passes. The clean clone built the same B1 layout as the working build
+     - SIGNOFF PASS in its whole run (28 checks), and every own check passes.
    * - C0
-     - SIGNOFF PASS in its whole run (28 checks, commit ``256183c``), and every own check passes. A first whole run with round 1 alone passed the command and failed ``c0-flow-timing`` at -2.4 ps
+     - SIGNOFF PASS in its whole run (28 checks), and every own check passes.
    * - 1,024-slot derivative
-     - SIGNOFF FAIL in its whole run (commit ``256183c``): 26 checks passed and ``goals`` failed on the die, 24,976 um2 against at most 24,840 um2. The mended RTL's 8,289 um2 of cells at 48% starting utilization and the 2.16 um core margin give a die of 246.67 x 101.25 um. Setup +83.1 ps and hold +10.0 ps, and every own check passes in the working build
+     - SIGNOFF PASS in its whole run (27 checks), and every own check passes: die 24,838 um2 of at most 24,840 um2, setup +68.9 ps, hold +9.8 ps.
    * - Compact derivative
-     - No whole run yet. ``--only slack,electrical`` passes (+62.2 ps setup, +9.7 ps hold, no pin over the slew limit), and every own check passes
+     - SIGNOFF PASS in its whole run (27 checks), and every own check passes: setup +62.2 ps, hold +9.7 ps.
 
-No configuration has a ``--release`` run yet. ``signoff/pending`` lists
-each open item with its figure. Its ``arc-timing`` row is a ``tool:`` row
-for the sign-off timer's omission of the adders' CON to SN arc, because
-the timing script of signoff 1.6d still suppresses ``STA-1212``. ``signoff lock`` in
-the working checkout gave LOCK PASS. The flow's figures of each round and
-ECO stage come from the working build, whose final DEFs are the clean
-clone's byte for byte (runs/2026-12-27-scan-tail-vias.rst). Figures that
+The hand-off views of all six passed ``make handoff-compare`` with their
+listed misses and ``make arc-timing`` in the same build. By the requirements' rule, one ``make signoff`` run from
+a clean checkout with SIGNOFF PASS at every level and every own script
+passing, the design is signed off. No configuration has a ``signoff run
+--release`` result for release 1.7 yet, because the release runs had not
+ended when this work stopped.
+``signoff/pending`` lists each open item with its figure. Its
+``arc-timing`` row is a ``tool:`` row for the sign-off timer's omission of
+the adders' CON to SN arc, because the timing script of signoff 1.6d still
+suppresses ``STA-1212``. ``signoff lock`` in the working checkout gave LOCK
+PASS. The flow's figures of each round and ECO stage come from the working
+build, whose final DEFs are the clean clone's byte for byte. Figures that
 touch an SRAM rest on its typical-only view and are estimates.
 
 B0 ECO round
@@ -213,15 +220,15 @@ follow the arc.
 ``make handoff-compare`` compares the views with flat timing at two
 operating points, with no port driver and with BUFx4 on every input and
 4 fF on every output. B1 passes at both. Four inputs of the compact
-derivative, ``scan_in[3]``, ``[4]``, ``[6]`` and ``rpt_ready``, miss the
-driven point by up to 9.0 ps, because their port wires are too resistive
-for a lumped pin model. The views of A0, B0 and C0 read the setup of
-``paddr[2]`` up to 2.5 ps below flat timing, and those of the 1,024-slot
-derivative ``paddr[3]`` 2.1 ps below, on the safe side, over a short port
-wire, and the cause was not found. These are listed misses: the comparison
+derivative, ``scan_in[3]``, ``[4]``, ``[6]`` and ``rpt_ready``, and
+``scan_in[5]`` of the 1,024-slot derivative miss the driven point by up to
+9.0 ps, because their port wires are too resistive for a lumped pin model.
+The views of A0, B0 and C0 read the setup of ``paddr[2]`` up to 2.5 ps
+below flat timing, on the safe side, over a short port wire, and the cause
+was not found. These are listed misses: the comparison
 prints them, judges the rest without them, and fails if one of them comes
 within the tolerance (runs/2026-12-26-handoff-driven-point.rst,
-runs/2026-12-27-scan-tail-vias.rst).
+runs/2026-12-27-scan-tail-vias.rst, runs/2026-12-27-die-limit.rst).
 
 Bump plan and size
 ------------------
@@ -276,11 +283,11 @@ What is not checked
   chip's checks for them.
 - The compact derivative's views of ``scan_in[3]``, ``[4]``, ``[6]`` and
   ``rpt_ready`` miss flat timing at the driven point by up to 9.0 ps
-  (``rpt_ready`` by 3.3 ps, its hold 3.0 ps optimistic). A chip must time
+  (``rpt_ready`` by 3.3 ps, its hold 3.0 ps optimistic), and the 1,024-slot
+  derivative's view of ``scan_in[5]`` by up to 6.8 ps. A chip must time
   these ports flat. A port buffer at those pins would close them and was
-  not tried on this layout. The listed misses at ``paddr[2]`` (A0, B0, C0)
-  and ``paddr[3]`` (1,024-slot derivative) are on the safe side, and their
-  cause was not found.
+  not tried on these layouts. The listed miss at ``paddr[2]`` (A0, B0, C0)
+  is on the safe side, and its cause was not found.
 - In B1, no testbench run aims a read of LAST_TIMEOUT at the cycle of an
   update (review row E8), and the released testbench of the other releases
   does not check that 0x11C ends with ``pslverr``. The protocol model in

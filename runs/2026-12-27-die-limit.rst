@@ -121,3 +121,64 @@ On this layout in the working build:
   mode. A first try ran before the views were written again, on the old
   views with the new netlist, and failed (hold -8.37 ps); the comparison
   and the arc timing read the views as they stand and do not rebuild them.
+
+Release run
+-----------
+
+``make release`` on a clean clone of ``f225c52`` at
+/var/cache/viviers-release, with ``build/`` linked to an empty cache folder
+and ``FLOW_THREADS=8``, started at 23:25 UTC. Its ``make signoff`` built the
+six layouts three at a time and ran the whole sign-off runs with
+``--record`` one at a time on the lock, each followed by the configuration's
+own checks:
+
+::
+
+   SIGNOFF PASS viviers_ccs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_1024: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_b1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viviers_ccs_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   PASS  goals        4 of 4 items passed, 0 s      (1,024-slot derivative, die 24,838.05 um2)
+
+Each whole run took 26 to 42 minutes on the lock, the mutant check alone
+up to 1,388 s. Every own check of the six passed, and ``c0-flow-timing``
+reads no negative setup slack on C0. ``lock`` is not applicable in the
+clone, which has no locked limits beside it; ``signoff lock`` in the
+working checkout gave LOCK PASS.
+
+========================  ==========  ==========  ========  =========  ===============  ===========
+Configuration             Setup       Hold        IR drop   Power      Lines, branches  Die (um2)
+========================  ==========  ==========  ========  =========  ===============  ===========
+A0, 1298.7 ps             +55.2 ps    +9.8 ps     1.49%     68.0 mW    99.5%, 99.0%     22,219.5
+B0, 1250 ps               +85.2 ps    +9.5 ps     1.54%     70.0 mW    99.1%, 98.7%     22,219.5
+B1, 1250 ps               +85.9 ps    +9.5 ps     1.54%     70.1 mW    99.7%, 99.3%     22,219.5
+C0, 1111.1 ps             +8.4 ps     +10.0 ps    1.68%     76.7 mW    99.5%, 98.7%     22,219.5
+1,024-slot, 1250 ps       +68.9 ps    +9.8 ps     1.02%     71.1 mW    99.1%, 98.7%     24,838.1
+Compact, 1250 ps          +62.2 ps    +9.7 ps     1.55%     70.1 mW    99.1%, 98.7%     17,761.8
+========================  ==========  ==========  ========  =========  ===============  ===========
+
+Every run caught 30 of 30 mutants and 20 of 20 in control. The IR drop and
+power figures are estimates, because the SRAM views are typical only. The
+clean clone's final DEFs equal the working build's byte for byte: A0
+``d1552297...``, B0 ``4c3fdf6c...``, B1 ``0c9948ab...``, C0
+``da479181...``, the 1,024-slot derivative ``4edf7cfd...`` and the compact
+derivative ``c114345e...``. A0, B0, B1 and C0 keep the layouts of their
+earlier whole runs, and their figures are those runs' to the last digit;
+runs/signoff.csv changes only in the derivatives' rows.
+
+The hand-off stage of the same run then wrote the views of all six, and
+``make handoff-compare`` passed on each, A0, B0 and C0 with ``paddr[2]``
+listed, B1 with no listed miss, the 1,024-slot derivative with
+``scan_in[5]`` and the compact derivative with its four. Both bad cases
+failed as they must, and ``make arc-timing`` passed on all six. ``make
+signoff`` thus ended with every part passing at 03:37 UTC, after 4 h 12 min.
+``make release`` then started ``signoff run --release`` on A0, the first of
+six runs of about 30 minutes each, one at a time. The work stopped at the
+six-hour mark before any release run ended, so no configuration has a
+release-run result, and ``release-runs`` is back in ``signoff/pending``.
+
+``.ci/run`` passed on a clean clone of ``f225c52`` with an empty ``HOME``
+in 2,330 s while the release run shared the machine, ``make die-limit-bad``
+included.

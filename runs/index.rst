@@ -408,6 +408,15 @@ its typical-only view and are estimates.
      - deck clean beyond stock rules (A0)
      - 9,121 of cells (A0)
      - 2026-12-27-scan-tail-vias.rst
+   * - The die limit in every floorplan and the 1,024-slot derivative at 358 rows (four layouts of its slew rounds in the working build); ``make release`` on a clean clone of ``f225c52``
+     - six layouts to GDS; all six SIGNOFF PASS in whole runs with ``--record``, every own check, ``handoff-compare`` and ``arc-timing`` passed; no ``--release`` run ended before the work stopped
+     - +55.2 at 1298.7 ps (A0), +68.9 (1,024-slot), +62.2 (compact)
+     - 0 (A0)
+     - +9.8 (A0), +9.8 (1,024-slot)
+     - 0
+     - deck clean beyond stock rules (A0)
+     - die 24,838 (1,024-slot)
+     - 2026-12-27-die-limit.rst
 
 ``.ci/run`` on a clean clone of ``956a447`` with an empty ``HOME`` passed in
 400 s of wall time (runs/2026-12-25-a0-closure.rst), and on a clean clone of
@@ -445,3 +454,7 @@ On a clean clone of ``8945148``, which holds the scan chain tails, the via
 resistance, the slew rounds' driver growth and the B1 solver limit,
 ``.ci/run`` passed in 2,366 s while sign-off runs shared the machine
 (runs/2026-12-27-scan-tail-vias.rst).
+On a clean clone of ``f225c52``, which holds the die limit of every
+floorplan and the derivative's new outline and slew rounds, ``.ci/run``
+passed in 2,330 s while the release run shared the machine
+(runs/2026-12-27-die-limit.rst).

@@ -31,19 +31,21 @@ viviers_ccs_1024,bench_issue_8chunk_per_kcycle,1000
 viviers_ccs_1024,bench_issue_busy_per_kcycle,1000
 viviers_ccs_1024,bench_issue_per_kcycle,1000
 viviers_ccs_1024,bench_latency_cycles,8
-viviers_ccs_1024,cell_area_um2,10167
+viviers_ccs_1024,bench_stale_flood_drops_per_scan_read,14
+viviers_ccs_1024,bench_stale_flood_reissue_edges,1948
+viviers_ccs_1024,cell_area_um2,10241.4
 viviers_ccs_1024,core_area_um2,23357.9
 viviers_ccs_1024,die_area_um2,24838.1
 viviers_ccs_1024,excepted_endpoints,644
 viviers_ccs_1024,exceptions,10
-viviers_ccs_1024,hold_slack_ns,0.00975
+viviers_ccs_1024,hold_slack_ns,0.009758
 viviers_ccs_1024,max_delays_ns,11.25
 viviers_ccs_1024,period_ns,1.25
-viviers_ccs_1024,power_mw,71.2323
-viviers_ccs_1024,setup_slack_ns,0.067877
-viviers_ccs_1024,synth_cells,60624
-viviers_ccs_1024,timed_endpoints,53874
-viviers_ccs_1024,wire_length_um,744711
+viviers_ccs_1024,power_mw,71.145
+viviers_ccs_1024,setup_slack_ns,0.068909
+viviers_ccs_1024,synth_cells,60473
+viviers_ccs_1024,timed_endpoints,53930
+viviers_ccs_1024,wire_length_um,765259
 viviers_ccs_b0,bench_completions_busy_per_kcycle,6000
 viviers_ccs_b0,bench_completions_per_kcycle,8000
 viviers_ccs_b0,bench_issue_1chunk_per_kcycle,398
@@ -121,16 +123,18 @@ viviers_ccs_compact,bench_issue_4chunk_per_kcycle,1000
 viviers_ccs_compact,bench_issue_busy_per_kcycle,1000
 viviers_ccs_compact,bench_issue_per_kcycle,1000
 viviers_ccs_compact,bench_latency_cycles,8
-viviers_ccs_compact,cell_area_um2,9089.04
+viviers_ccs_compact,bench_stale_flood_drops_per_scan_read,30
+viviers_ccs_compact,bench_stale_flood_reissue_edges,2028
+viviers_ccs_compact,cell_area_um2,9115.88
 viviers_ccs_compact,core_area_um2,16514.2
 viviers_ccs_compact,die_area_um2,17761.8
 viviers_ccs_compact,excepted_endpoints,644
 viviers_ccs_compact,exceptions,10
-viviers_ccs_compact,hold_slack_ns,0.009336
+viviers_ccs_compact,hold_slack_ns,0.009719
 viviers_ccs_compact,max_delays_ns,11.25
 viviers_ccs_compact,period_ns,1.25
-viviers_ccs_compact,power_mw,70.2032
-viviers_ccs_compact,setup_slack_ns,0.056011
-viviers_ccs_compact,synth_cells,52357
-viviers_ccs_compact,timed_endpoints,49706
-viviers_ccs_compact,wire_length_um,688290
+viviers_ccs_compact,power_mw,70.1438
+viviers_ccs_compact,setup_slack_ns,0.062153
+viviers_ccs_compact,synth_cells,53736
+viviers_ccs_compact,timed_endpoints,49764
+viviers_ccs_compact,wire_length_um,681355

@@ -17,45 +17,41 @@ is the 512-slot design laid out fresh at 800 MHz in 80% of A0's die.
 ![Placed cells of A0 coloured by unit, with the SRAMs outlined](doc/images/layout.png)
 
 Release 1.7 carries the mended RTL of commit `42e3490` (the scan
-starvation count and OLDEST_AGE), and every configuration was laid out from
-commit `678dd7e` (C0 from `256183c`, which adds its second round), whose
-scan chains end on flops that no SRAM output reaches and whose extraction
-counts the via resistance. A0, B0, B1 and C0 have SIGNOFF PASS in whole runs on a clean clone, and
-their own checks pass. The 1,024-slot derivative's whole run fails one
-locked goal, its die of 24,976 um2 against at most 24,840 um2, and the
-compact derivative has no whole run yet. No
-configuration has a `--release` run yet, so release 1.7 is not complete.
-Each open item stands in `signoff/pending` and in
-[doc/status.rst](doc/status.rst). Each column of the table names the run
-and commit of its figures. Figures that touch an SRAM rest on its
-typical-only view and are estimates.
+starvation count and OLDEST_AGE). `make release` on a clean clone of
+commit `f225c52` rebuilt all six layouts from it, and its `make signoff`
+gave SIGNOFF PASS in the whole run of each configuration, passed every own
+check, and passed the hand-off comparison and the flat timing with the
+adders' arc on all six. All six configurations are therefore signed off by that run. `make release` then runs `signoff run --release` on each, one at a time, and those runs had not ended when this work stopped, so release 1.7 is not complete. Each open item stands in
+`signoff/pending` and in [doc/status.rst](doc/status.rst). Each column of
+the table names the run and commit of its figures. Figures that touch an
+SRAM rest on its typical-only view and are estimates.
 
 ## Targets and results
 
-| Target | Limit | A0, 770 MHz (whole run, `a65757b`) | B0, 800 MHz (whole run, `8945148`) | B1, 800 MHz (whole run, `8945148`) | C0, 900 MHz (whole run, `256183c`) | 1,024-slot derivative, 800 MHz (whole run, `256183c`, fails the die goal) | Compact derivative, 800 MHz (`--only slack,electrical`, `678dd7e`) | Source |
+| Target | Limit | A0, 770 MHz (`make release`, `f225c52`) | B0, 800 MHz (`make release`, `f225c52`) | B1, 800 MHz (`make release`, `f225c52`) | C0, 900 MHz (`make release`, `f225c52`) | 1,024-slot derivative, 800 MHz (`make release`, `f225c52`) | Compact derivative, 800 MHz (`make release`, `f225c52`) | Source |
 |---|---|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns, 1.25 ns and 1.1111 ns | setup +55.2 ps | setup +85.2 ps | setup +85.9 ps | setup +8.4 ps | setup +83.1 ps | setup +62.2 ps | sign-off `slack` |
-| Hold, FF and SS, both modes | 0 | +9.8 ps | +9.5 ps | +9.5 ps | +10.0 ps | +10.0 ps | +9.7 ps | sign-off `slack` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.2987 ns, 1.25 ns and 1.1111 ns | setup +55.2 ps | setup +85.2 ps | setup +85.9 ps | setup +8.4 ps | setup +68.9 ps | setup +62.2 ps | sign-off `slack` |
+| Hold, FF and SS, both modes | 0 | +9.8 ps | +9.5 ps | +9.5 ps | +10.0 ps | +9.8 ps | +9.7 ps | sign-off `slack` |
 | APB clock, scan shift | 100 MHz | met | met | met | met | met | met | sign-off `slack` |
 | Slew, capacitance, fanout | kit limits | met | met | met | met | met | met | sign-off `electrical` |
 | Uncertainty | setup 3% of the period, hold 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | 39 ps, 8 ps | the constraints, sign-off `sdc` in whole runs |
 | Port budgets | 35 / 45 / 40 / 40%, APB 40% | from the mean clock arrival | the same shares of 1.25 ns | the same shares of 1.25 ns | the same shares of 1.1111 ns; `presetn` wire bounded in the `pclk` domain | the same shares of 1.25 ns | the same shares of 1.25 ns | the constraints |
-| Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0, C0) and 24,840 um2 (derivative); compact: 2.5:1, die at most 17,776 um2 | core 228.15 x 91.26 um, die 22,219 um2 | the same | the same as B0 | the same | core 242.35 x 96.93 um (47.9%), die 24,976 um2, over the limit: open | core 203.20 x 81.27 um (60.6%), die 17,762 um2 | sign-off `goals` (whole runs), `scripts/check_floorplan.py` |
+| Outline | 2.5:1, 48% at start; die at most 22,220 um2 (A0, B0, C0) and 24,840 um2 (derivative); compact: 2.5:1, die at most 17,776 um2 | core 228.15 x 91.26 um, die 22,219 um2 | the same | the same as B0 | the same | core 241.65 x 96.66 um (48.2%), die 24,838 um2 | core 203.20 x 81.27 um (60.6%), die 17,762 um2 | sign-off `goals` (whole runs), `scripts/check_floorplan.py` |
 | Pins | wide ports north in order, APB, scan, clocks west | met | the same | the same as B0 | the same | met | met; west pins 0.768 um apart | `scripts/check_floorplan.py`, sign-off `frozen` |
-| Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | M1 to M7 frozen against B0 (`make b1-frozen`) | M8 and M9 frozen | met | not judged | sign-off `routing`, `frozen` |
-| SLVT share | at most 28% | 2.2% | 2.7% | 2.7% | 3.1% | 1.4% after synthesis | 2.0% after synthesis | `scripts/check_targets.py`, `scripts/count_eco.py`, synthesis |
-| Static IR drop (estimate) | at most 2.5% a rail | 1.49% at 68.0 mW | 1.54% at 70.0 mW | 1.54% at 70.1 mW | 1.68% at 76.7 mW | 1.31% at 71.2 mW | not run | sign-off `ir`, `power` |
+| Layers | signals M1 to M7, power M8 and M9 | met | M8 and M9 frozen | M1 to M7 frozen against B0 (`make b1-frozen`) | M8 and M9 frozen | met | met | sign-off `routing`, `frozen` |
+| SLVT share | at most 28% | 2.2% | 2.7% | 2.7% | 3.1% | 5.4% | 3.9% | `scripts/check_targets.py`, `scripts/count_eco.py` |
+| Static IR drop (estimate) | at most 2.5% a rail | 1.49% at 68.0 mW | 1.54% at 70.0 mW | 1.54% at 70.1 mW | 1.68% at 76.7 mW | 1.02% at 71.1 mW | 1.55% at 70.1 mW | sign-off `ir`, `power` |
 | ECO changes | at most 5% of A0's cells (B0, C0), 1% of B0's (B1) |  | 808 of 64,099 (1.26%) | 430 of B0's 64,099 (0.67%): 271 added, 150 removed, 9 resized | 1,496 of 64,099 (2.33%), B0's 808 included |  |  | `scripts/count_eco.py` |
 | Equivalence with the frozen RTL | proved | equiv and rtl pass; final netlist EQUIVALENT | equiv and rtl pass; final netlist EQUIVALENT | equiv and rtl pass; final netlist EQUIVALENT against the patched RTL | equiv and rtl pass; both rounds' netlists EQUIVALENT | equiv and rtl pass; final netlist EQUIVALENT | final netlist EQUIVALENT | sign-off `equiv`, `rtl` (whole runs); `make equiv-final`, `equiv-b0`, `equiv-b1`, `equiv-c0` |
-| Hand-off Liberty against flat timing | within 2 ps, both corners and modes, with no port driver (bare) and with BUFx4 and 4 fF (driven) | 1.94 ps, 1.75 ps; `paddr[2]` a listed miss (2.5 ps, safe side) | 1.94 ps, 1.75 ps; `paddr[2]` a listed miss, as A0 | 0.70 ps, 1.21 ps | 1.94 ps, 1.75 ps; `paddr[2]` a listed miss, as A0 | 0.62 ps, 1.37 ps; `paddr[3]` a listed miss at the bare point (2.1 ps, safe side) | 0.62 ps, 1.50 ps; `scan_in[3]`, `[4]`, `[6]` and `rpt_ready` listed misses at the driven point (up to 9.0 ps) | `make handoff-compare` in the working build of the same layouts |
+| Hand-off Liberty against flat timing | within 2 ps, both corners and modes, with no port driver (bare) and with BUFx4 and 4 fF (driven) | 1.94 ps, 1.75 ps; `paddr[2]` a listed miss (2.5 ps, safe side) | 1.94 ps, 1.75 ps; `paddr[2]` a listed miss, as A0 | 0.70 ps, 1.21 ps | 1.94 ps, 1.75 ps; `paddr[2]` a listed miss, as A0 | 0.71 ps, 0.91 ps; `scan_in[5]` a listed miss at the driven point (6.8 ps) | 0.62 ps, 1.50 ps; `scan_in[3]`, `[4]`, `[6]` and `rpt_ready` listed misses at the driven point (up to 9.0 ps) | `make handoff-compare` in the working build of the same layouts |
 | Flat timing with the adders' CON to SN arc | no negative slack | met | met | met | met | met | met | `make arc-timing` in the working build (stands in for sign-off, see below) |
 | Four-state reset of the final netlist | control outputs known after reset | pass | pass | pass | pass | pass | pass | `make xprop-gates` |
-| Latency, completion to issue | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | not run | testbench `test=latency` in sign-off `bench` |
-| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | not run | `test=workload` in sign-off `bench` |
-| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | not run | `test=burst` in sign-off `bench` |
-| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 53,960 after synthesis, 64,099 placed, taps and fill aside | 64,099 | 64,220 | 64,100 | 60,473 after synthesis, 70,750 in the flow's final layout | 53,736 after synthesis, 62,259 in the flow's final layout | sign-off `size`, `scripts/count_eco.py`, the flow |
-| Mutants, at each configuration's period | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | not run | sign-off `mutants` |
-| Coverage, at each configuration's period | 90% lines and branches | 99.5% lines, 99.0% branches | 99.1% lines, 98.7% branches | 99.7% lines, 99.3% branches | 99.5% lines, 98.7% branches | 99.1% lines, 98.7% branches | not run | sign-off `coverage` |
+| Latency, completion to issue | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | 8 | testbench `test=latency` in sign-off `bench` |
+| Sustained issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | `test=workload` in sign-off `bench` |
+| Completions, eight banks, issue idle | 8,000 per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | `test=burst` in sign-off `bench` |
+| Cells | about 50,000; limits plan 100,000 and allow 150,000 | 53,960 after synthesis, 64,099 placed, taps and fill aside | 64,099 | 64,220 | 64,100 | 60,473 after synthesis, 71,382 placed | 53,736 after synthesis, 62,259 placed | sign-off `size`, `scripts/count_eco.py`, the flow |
+| Mutants, at each configuration's period | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage, at each configuration's period | 90% lines and branches | 99.5% lines, 99.0% branches | 99.1% lines, 98.7% branches | 99.7% lines, 99.3% branches | 99.5% lines, 98.7% branches | 99.1% lines, 98.7% branches | 99.1% lines, 98.7% branches | sign-off `coverage` |
 
 The IR-drop figures hold under the bump plan of [doc/integration.rst](doc/integration.rst).
 The 512-slot size and its step rate limit are explained in [doc/status.rst](doc/status.rst#bump-plan-and-size).
@@ -64,14 +60,14 @@ The 512-slot size and its step rate limit are explained in [doc/status.rst](doc/
 
 The test command is `make ci`. For A0 it runs the sign-off command's design, testbench, coverage and
 mutant checks, the reference model and script tests, synthesis through
-global placement with the early sign-off and the floorplan check, and the
-equivalence check of the placed netlist. It then runs synthesis through the
+global placement with the early sign-off and the floorplan check, the
+die limit's bad cases, and the equivalence check of the placed netlist. It then runs synthesis through the
 equivalence check for the 1,024-slot derivative and the compact derivative,
 and lays B1's patched copies and runs the design and testbench checks on
 them.
 `.ci/run` installs what it needs and calls it. With an empty `HOME` on a
-clean clone of `8945148` it passed in 2,366 s while sign-off runs shared the
-machine.
+clean clone of `f225c52` it passed in 2,330 s while the release run shared
+the machine.
 
 | Target | What it does |
 |---|---|
@@ -123,11 +119,11 @@ if you want results to outlive the checkout.
 Each item is given in full in [doc/status.rst](doc/status.rst), under
 "What is not checked" unless another section is named.
 
-- Release 1.7 is not complete: the 1,024-slot derivative's die is
-  24,976 um2 against its limit of 24,840 um2, because the mended RTL's cells
-  at 48% starting utilization need a larger core, the compact derivative
-  has no whole run of its new layout, and no configuration has a
-  `--release` run ([status](doc/status.rst#sign-off-status-and-open-items)).
+- No configuration has a `signoff run --release` result for release 1.7.
+  `make release` on a clean clone of `f225c52` passed its `make signoff`
+  part, and its release runs, about 30 minutes each and one at a time, had
+  not ended when this work stopped
+  ([status](doc/status.rst#sign-off-status-and-open-items)).
 - C0 keeps 11.5 ps on its SRAM-launched paths in the flow's timer, against
   55 to 66 ps that a slow-corner access could take beyond the derated view
   ([Risk of C0](doc/status.rst#risk-of-c0-the-sram-launched-paths)). A0
@@ -146,13 +142,12 @@ Each item is given in full in [doc/status.rst](doc/status.rst), under
 - The views carry no check at `rst_n` and `presetn`, and the reset ports
   are not compared; [doc/integration.rst](doc/integration.rst) gives the
   chip's checks.
-- Three scan inputs and `rpt_ready` of the compact derivative miss flat
-  timing at the driven point by up to 9.0 ps and are listed misses of
-  `make handoff-compare`, because their port wires are too resistive for a
-  lumped pin model. The views of A0, B0 and C0 read `paddr[2]` up to 2.5 ps
-  and those of the 1,024-slot derivative `paddr[3]` 2.1 ps below flat
-  timing, on the safe side, and are listed misses whose cause was not
-  found.
+- Three scan inputs and `rpt_ready` of the compact derivative and
+  `scan_in[5]` of the 1,024-slot derivative miss flat timing at the driven
+  point by up to 9.0 ps and are listed misses of `make handoff-compare`,
+  because their port wires are too resistive for a lumped pin model. The
+  views of A0, B0 and C0 read `paddr[2]` up to 2.5 ps below flat timing,
+  on the safe side, and it is a listed miss whose cause was not found.
 - In B1 no testbench run aims a read of LAST_TIMEOUT at the cycle of an
   update, and the patch's solver proves only the sinks that share a source
   with a changed cone; the equivalence check covers the rest.
