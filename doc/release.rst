@@ -24,9 +24,11 @@ threads, rebuilt all six layouts, and its recorded ``make signoff`` gave:
 
 Every own check of the six, ``make handoff-compare`` with its listed
 misses, both bad cases and ``make arc-timing`` passed in the same run.
-The release runs that ``make release`` runs next, ``signoff run
---release`` on all six, had not ended when this work stopped, so release
-1.7 is not complete.
+``make release`` then runs ``signoff run --release`` on all six, one at a
+time. A0's gave ``SIGNOFF PASS viviers_ccs: 28 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults``, with the record's 25
+figures matched. The other five had not run when this work stopped, so
+release 1.7 is not complete.
 doc/status.rst gives the status of each configuration and the open items.
 
 Changes since release 1.6
@@ -80,7 +82,7 @@ Changes since release 1.6
 Open in release 1.7
 ~~~~~~~~~~~~~~~~~~~
 
-- The ``--release`` runs of all six.
+- The ``--release`` runs of B0, B1, C0 and both derivatives.
 - C0 keeps 11.5 ps on its SRAM-launched paths in the flow's timer, against
   61.7 ps at sign-off in release 1.6 (doc/status.rst, "Risk of C0").
 - The listed misses of the hand-off comparison above.

@@ -9,7 +9,7 @@ G11. Its figures come from ``make release`` on a clean clone of commit
 ``f225c52``, which rebuilt all six layouts, ran the whole sign-off runs with
 ``--record`` one at a time with the own checks of each, wrote and compared
 the hand-off views, and then went on to ``signoff run --release`` on all
-six, which had not ended when this work stopped
+six, of which A0's had given SIGNOFF PASS when this work stopped
 (runs/2026-12-27-die-limit.rst). The status of each configuration:
 
 .. list-table::
@@ -34,9 +34,9 @@ six, which had not ended when this work stopped
 The hand-off views of all six passed ``make handoff-compare`` with their
 listed misses and ``make arc-timing`` in the same build. By the requirements' rule, one ``make signoff`` run from
 a clean checkout with SIGNOFF PASS at every level and every own script
-passing, the design is signed off. No configuration has a ``signoff run
---release`` result for release 1.7 yet, because the release runs had not
-ended when this work stopped.
+passing, the design is signed off. A0's ``signoff run --release`` gave
+SIGNOFF PASS (28 checks, the record's 25 figures matched). The release runs
+of B0, B1, C0 and both derivatives had not run when this work stopped.
 ``signoff/pending`` lists each open item with its figure. Its
 ``arc-timing`` row is a ``tool:`` row for the sign-off timer's omission of
 the adders' CON to SN arc, because the timing script of signoff 1.6d still

@@ -174,10 +174,15 @@ listed, B1 with no listed miss, the 1,024-slot derivative with
 ``scan_in[5]`` and the compact derivative with its four. Both bad cases
 failed as they must, and ``make arc-timing`` passed on all six. ``make
 signoff`` thus ended with every part passing at 03:37 UTC, after 4 h 12 min.
-``make release`` then started ``signoff run --release`` on A0, the first of
-six runs of about 30 minutes each, one at a time. The work stopped at the
-six-hour mark before any release run ended, so no configuration has a
-release-run result, and ``release-runs`` is back in ``signoff/pending``.
+``make release`` then ran ``signoff run --release`` on A0, the first of six
+runs of about 30 minutes each, one at a time::
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS viviers_ccs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The work stopped at the six-hour mark as B0's release run began, so B0,
+B1, C0 and both derivatives have no release-run result, and
+``release-runs`` is back in ``signoff/pending``.
 
 ``.ci/run`` passed on a clean clone of ``f225c52`` with an empty ``HOME``
 in 2,330 s while the release run shared the machine, ``make die-limit-bad``

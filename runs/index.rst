@@ -409,7 +409,7 @@ its typical-only view and are estimates.
      - 9,121 of cells (A0)
      - 2026-12-27-scan-tail-vias.rst
    * - The die limit in every floorplan and the 1,024-slot derivative at 358 rows (four layouts of its slew rounds in the working build); ``make release`` on a clean clone of ``f225c52``
-     - six layouts to GDS; all six SIGNOFF PASS in whole runs with ``--record``, every own check, ``handoff-compare`` and ``arc-timing`` passed; no ``--release`` run ended before the work stopped
+     - six layouts to GDS; all six SIGNOFF PASS in whole runs with ``--record``, every own check, ``handoff-compare`` and ``arc-timing`` passed; A0's ``--release`` run SIGNOFF PASS; the other five not run
      - +55.2 at 1298.7 ps (A0), +68.9 (1,024-slot), +62.2 (compact)
      - 0 (A0)
      - +9.8 (A0), +9.8 (1,024-slot)

@@ -21,7 +21,7 @@ starvation count and OLDEST_AGE). `make release` on a clean clone of
 commit `f225c52` rebuilt all six layouts from it, and its `make signoff`
 gave SIGNOFF PASS in the whole run of each configuration, passed every own
 check, and passed the hand-off comparison and the flat timing with the
-adders' arc on all six. All six configurations are therefore signed off by that run. `make release` then runs `signoff run --release` on each, one at a time, and those runs had not ended when this work stopped, so release 1.7 is not complete. Each open item stands in
+adders' arc on all six. All six configurations are therefore signed off by that run. `make release` then runs `signoff run --release` on each, one at a time: A0's gave SIGNOFF PASS (28 checks, the record's 25 figures matched), and the other five had not run when this work stopped, so release 1.7 is not complete. Each open item stands in
 `signoff/pending` and in [doc/status.rst](doc/status.rst). Each column of
 the table names the run and commit of its figures. Figures that touch an
 SRAM rest on its typical-only view and are estimates.
@@ -119,10 +119,11 @@ if you want results to outlive the checkout.
 Each item is given in full in [doc/status.rst](doc/status.rst), under
 "What is not checked" unless another section is named.
 
-- No configuration has a `signoff run --release` result for release 1.7.
-  `make release` on a clean clone of `f225c52` passed its `make signoff`
-  part, and its release runs, about 30 minutes each and one at a time, had
-  not ended when this work stopped
+- Only A0 has a `signoff run --release` result for release 1.7 (SIGNOFF
+  PASS). `make release` on a clean clone of `f225c52` passed its `make
+  signoff` part and A0's release run, and the release runs of B0, B1, C0
+  and both derivatives, about 30 minutes each and one at a time, had not
+  run when this work stopped
   ([status](doc/status.rst#sign-off-status-and-open-items)).
 - C0 keeps 11.5 ps on its SRAM-launched paths in the flow's timer, against
   55 to 66 ps that a slow-corner access could take beyond the derated view
